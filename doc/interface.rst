@@ -1,0 +1,794 @@
+Interface
+=========
+
+This chapter gives every port and register of the retiming core at both
+levels, with the behaviour seen at them. It is written to be verified from.
+Times are in cycles of the named clock. ``P`` stands for ``NUM_PORTS`` (4 to
+8, even, default 8), and ``p`` for a port number from 0 to P-1. Die ``d``
+(0 to 2P-1) is chip enable ``d mod 2`` of port ``d / 2``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - level
+     - function
+   * - ``core_clk``
+     - both
+     - core clock, 1.0 GHz; host side, spine, FIFO read side, write staging
+   * - ``dp_clk`` / ``dp_clk[p]``
+     - partition / top
+     - port clock of port p, 600 MHz (1.667 ns); deskew, duty loop,
+       sequencer, FIFO write side, write drain
+   * - ``apb_clk``
+     - top
+     - APB clock, 100 MHz
+   * - ``core_rst_n``
+     - both
+     - core reset, active low
+   * - ``dp_rst_n`` / ``dp_rst_n[p]``
+     - partition / top
+     - reset of port p's port-clock domain, active low
+   * - ``apb_rst_n``
+     - top
+     - APB reset, active low
+
+The clocks are asynchronous to each other. Each reset is asserted
+asynchronously at its pin and released through a two-flop synchronizer of
+its own domain. The behaviour of each reset is given under `Resets`_.
+
+Host PHY interface (top, ``core_clk``)
+--------------------------------------
+
+Every ``host_`` input is registered at the pins, and every ``host_`` output
+comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``host_ca_valid``
+     - in
+     - 1
+     - a command entry is presented
+   * - ``host_ca_die``
+     - in
+     - 4
+     - target die d
+   * - ``host_ca_type``
+     - in
+     - 2
+     - 0 command cycle, 1 address cycle, 2 read burst, 3 write burst
+   * - ``host_ca_data``
+     - in
+     - 16
+     - command or address byte in bits 7:0 (bits 15:8 zero); for a burst,
+       its length in bytes (even, 2 to 65,534)
+   * - ``host_ca_ready``
+     - out
+     - P
+     - port p takes a command entry
+   * - ``host_ca_err``
+     - out
+     - 1
+     - pulse: the entry presented two cycles earlier was refused
+   * - ``host_wr_valid``
+     - in
+     - 1
+     - a write word is presented
+   * - ``host_wr_port``
+     - in
+     - 3
+     - target port of the write turn
+   * - ``host_wr_data``
+     - in
+     - 64
+     - write word; byte 0 in bits 7:0 goes to the die first
+   * - ``host_wr_last``
+     - in
+     - 1
+     - last word of the write turn
+   * - ``host_wr_ready``
+     - out
+     - P
+     - port p has a free bank for a whole write turn
+   * - ``host_rd_pop``
+     - in
+     - 1
+     - read one word of the current read turn
+   * - ``host_rd_port``
+     - in
+     - 3
+     - port of the pop
+   * - ``host_rd_ready``
+     - out
+     - P
+     - port p can serve a whole read turn
+   * - ``host_rd_valid``
+     - out
+     - 1
+     - a read word is presented, exactly ``RD_LATENCY`` cycles after its pop
+   * - ``host_rd_data``
+     - out
+     - 64
+     - read word; byte 0 in bits 7:0 came from the die first
+   * - ``host_rd_mask``
+     - out
+     - 8
+     - valid bytes of the word (0x03, 0x0F, 0x3F or 0xFF)
+   * - ``host_rd_err``
+     - out
+     - 1
+     - the pop had no credit; data and mask are zero
+   * - ``host_rb_n``
+     - out
+     - 2P
+     - ready/busy of die d, synchronized to ``core_clk``
+   * - ``host_irq``
+     - out
+     - 1
+     - level: some bit of ``STATUS`` is set and enabled in ``IRQ_EN``
+
+Command entries
+~~~~~~~~~~~~~~~
+
+An entry presented with ``host_ca_valid`` is taken when its port exists, is
+up (see `Resets`_) and shows ``host_ca_ready``. Otherwise it is refused:
+``host_ca_err`` pulses two cycles after the entry was presented, the bit
+``CA_REFUSED`` of the port is set in ``STATUS``, and nothing reaches the
+port. ``host_ca_ready[p]`` falls when the port's command FIFO (16 entries)
+has no free place that the front end has not already spent, while the port
+is down, and while the ZQ injector owns the port.
+
+Entries of one port reach the die strictly in the order presented. Entries
+of different ports are independent. Command and address cycles become die
+command and address cycles. A read burst makes the die send the given number
+of bytes into the port's read FIFO. A write burst sends the given number of
+bytes from the oldest filled write bank to the die. The host must issue the
+die's own commands around a burst, and must wait for ready/busy itself.
+
+Write turns
+~~~~~~~~~~~
+
+A write turn is the words presented with ``host_wr_valid`` for one port from
+the first word up to and including the word with ``host_wr_last``. A turn
+holds 1 to 256 words and fills one write bank of the port. The turn is
+accepted when ``host_wr_ready[p]`` was 1 in the cycle of its first word.
+A port has two banks. A bank is free again when the die has taken all its
+words, so ``host_wr_ready[p]`` is 1 while a free bank remains that no
+accepted turn has claimed, the port is up and no aborted turn of that port
+is open.
+
+A turn is refused whole when its first word finds no free bank or the port
+down, and is aborted when the port goes down during it. A refused or
+aborted turn's remaining words up to ``host_wr_last`` are discarded, and
+``WR_REFUSED`` of the port is set in ``STATUS``. Words past the 256th of a
+turn are discarded and set ``WR_REFUSED`` too. The words of an aborted turn
+that had reached the bank are dropped with the bank. Words of turns to
+different ports may be interleaved cycle by cycle. A turn to port p started
+while an earlier turn to p is still open continues that turn.
+
+A write burst entry takes the oldest filled bank. Its bytes are the first
+bytes of the bank's words, in order. If the burst is shorter than the words
+in the bank, the rest of the bank is dropped. If it is longer, the burst
+ends early at the bank's last word, ``DATA_SHORT`` is set in the port's
+``SEQ_STATUS``, and the bank is freed as usual.
+
+Read turns
+~~~~~~~~~~
+
+A read burst fills the port's read FIFO (64 words of 64 bits) at the die's
+rate of 4 bytes a port clock, 0.3 words per core cycle. Each burst starts on
+a word boundary. Its last word carries only the burst's remaining bytes, and
+``host_rd_mask`` shows which. The front end holds a credit count for each
+port, the words in the FIFO not yet popped.
+
+A read turn is a sequence of pops to one port with no pop to another port in
+between. A pop may come in any cycle. A pop to a port with credit returns
+the next word of that port, ``host_rd_valid`` being 1 exactly
+``RD_LATENCY`` cycles after the pop was presented. A pop to a port with no
+credit, or to a port that does not exist, returns ``host_rd_err`` at the
+same latency with zero data and mask, sets ``POP_NO_CREDIT`` of the port in
+``STATUS``, and takes no word from the FIFO. No word is lost or repeated by
+such a pop.
+
+``host_rd_ready[p]`` is 1 when the port is up, its credit is at least
+``RD_READY_WORDS`` (``RD_TURN.ready_words``), and port p's last turn ended
+at least ``RD_TURN_GAP`` (``RD_TURN.gap``) cycles ago. A turn ends when a
+pop to another port is presented. A turn of at most
+min(``RD_TURN_MAX``, 2 x ``RD_READY_WORDS``) words that starts while
+``host_rd_ready[p]`` is 1, and whose pops are at most 3 in any 5
+consecutive cycles, never meets a zero credit while the die's burst lasts,
+for ``SEQ_TIMING1.rd_return`` up to 12. The derivation of the figures is in
+the plan, section Read turns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``RD_TURN_MAX``
+     - 96 words
+   * - ``RD_READY_WORDS`` (reset value)
+     - 48 words
+   * - ``RD_TURN_GAP`` (reset value)
+     - 64 core cycles
+   * - ``RD_LATENCY`` (reset value, minimum)
+     - 9 core cycles
+
+Two ports that stream read bursts and are popped in alternate turns of
+``RD_TURN_MAX`` words fill the host bus: one word every 1.667 core cycles.
+
+APB interface (top, ``apb_clk``)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+   * - ``apb_paddr``
+     - in
+     - 12
+   * - ``apb_pwdata``
+     - in
+     - 32
+   * - ``apb_prdata``
+     - out
+     - 32
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+
+APB3 with word addresses (``apb_paddr[1:0]`` ignored). Every access takes
+at least three ``apb_clk`` cycles of access phase, since each crosses to
+``core_clk``. ``apb_pslverr`` is 1 with ``apb_pready`` for: an address with
+no register, an access to a port that does not exist or is down, an access
+held when the core reset is asserted, and an access that starts while the
+core reset is in force. ``apb_pready`` stays 0 while the APB reset is in
+force. A read that ends with an error returns zero.
+
+ZQ interface (top)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``zq_comp``
+     - in
+     - 1
+     - comparator, asynchronous: 1 when the leg under calibration is
+       stronger than the reference
+   * - ``zq_cal_en``
+     - out
+     - 1
+     - calibration in progress, leg connected to the reference
+   * - ``zq_cal_pd``
+     - out
+     - 1
+     - 0 pull-up leg, 1 pull-down leg
+   * - ``zq_pu_code``, ``zq_pd_code``
+     - out
+     - 6 each
+     - drive-strength codes of the host-side drivers
+
+A calibration runs when ``ZQ_CTRL.start`` is written with 1, and every
+``ZQ_CTRL.period`` x 65,536 core cycles when the period is not zero. It
+searches the pull-up code and then the pull-down code by successive
+approximation, most significant bit first: the bit under test is set, the
+code is held for ``ZQ_CTRL.settle`` x 16 core cycles, and the bit is
+cleared again when the synchronized comparator reads 1. During the search
+the code under test is driven on its output. The other code keeps its last
+result. ``zq_cal_en`` is 1 from the first step to the last; ``zq_cal_pd``
+selects the leg. After the search ``ZQ_STATUS.done`` is set.
+
+With ``ZQ_CTRL.die_zq`` set, each calibration also sends a ZQ short
+calibration to every die: command 0xD9 and address 0x00, to chip enable 0
+and then 1 of each port that is up and idle (no host entry in its command
+FIFO and no read or write turn open). While the injector sends to a port,
+``host_ca_ready`` of that port is 0, and a host entry presented then is
+refused as above.
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - level
+     - width
+   * - ``scan_en``
+     - both
+     - 1
+   * - ``scan_in``, ``scan_out``
+     - partition
+     - 4 each (chains 0 and 1 on ``dp_clk``, 2 and 3 on ``core_clk``)
+   * - ``scan_in``, ``scan_out``
+     - top
+     - 2 + 4P each: chains 0 and 1 of the top's own flops, then 4p+2 to
+       4p+5 for the chains of partition p
+
+The RTL ties ``scan_out`` low. The chains are stitched in the layout.
+
+Die PHY interface (``dp_clk`` of the port)
+------------------------------------------
+
+At the top each ``dp_`` port below is a vector of P times its width, port p
+in bits ``p*W`` up to ``p*W+W-1``. Every ``dp_`` input is registered at the
+partition pins, and every ``dp_`` output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``dp_dq_samples``
+     - in
+     - 128
+     - DQ samples of one port clock, bit ``16*lane + 4*ui + phase``; UI 0
+       is the earliest
+   * - ``dp_dqs_samples``
+     - in
+     - 16
+     - DQS samples, bit ``4*ui + phase``
+   * - ``dp_rb_n``
+     - in
+     - 2
+     - ready/busy of chip enables 0 and 1, asynchronous
+   * - ``dp_ce_n``
+     - out
+     - 2
+     - chip enables
+   * - ``dp_ca_valid``
+     - out
+     - 1
+     - a command or address cycle in this port clock
+   * - ``dp_ca_cle``, ``dp_ca_ale``
+     - out
+     - 1 each
+     - cycle type
+   * - ``dp_ca_data``
+     - out
+     - 8
+     - command or address byte
+   * - ``dp_re_toggle``
+     - out
+     - 2
+     - one RE cycle (two bytes) for UIs 0 and 1 (bit 0) and 2 and 3 (bit 1)
+   * - ``dp_dq_out``
+     - out
+     - 32
+     - write data, byte ``ui`` in bits ``8*ui`` up
+   * - ``dp_dbi_out``
+     - out
+     - 4
+     - DBI flag of each UI's byte
+   * - ``dp_dqs_toggle``
+     - out
+     - 2
+     - one DQS cycle (two bytes) for UIs 0 and 1 and for UIs 2 and 3
+   * - ``dp_dq_oe``
+     - out
+     - 1
+     - DQ and DQS driven by the PHY
+   * - ``dp_dqs_trim``, ``dp_re_trim``
+     - out
+     - 6 each
+     - DQS receive and RE drive trim codes
+
+Read data
+~~~~~~~~~
+
+Each RE cycle asked for by ``dp_re_toggle`` in port clock ``t`` returns two
+bytes whose samples arrive in port clock ``t + RD_RETURN`` (port register
+``SEQ_TIMING1``), moved later by the lane's skew. The lane deskew takes for
+each lane one of the four phases and delays the lane by its slip of 0 to 7
+UI, so that a lane whose bit of UI ``u`` of port clock ``t + RD_RETURN``
+arrives ``k`` UI early is read correctly with slip ``k``. The deskewed bytes
+of each RE cycle go to the read FIFO in order, unless training is on.
+
+Phase pick. While ``DSK_CTRL.train`` is set, the first read burst trains the
+phases. For each lane and each of its four phase boundaries (boundary b
+between phase b and b+1 of a UI, boundary 3 between phase 3 and phase 0 of
+the next UI), a 12-bit saturating counter counts the UIs of the burst's
+returned data in which the two samples differ. At the burst's end each
+lane's phase becomes ``(b + 2) mod 4`` for the boundary b with the highest
+count (the lowest b of equal counts), and the counters clear.
+
+Bit slip. The second burst in training trains the slips. The die sends the
+PRBS-7 pattern on every lane: a 7-bit register starts at all ones, and each
+UI's bit is bit 6 XOR bit 5 of the register, which is then shifted left by
+one with that bit in. The lane's slip becomes the lowest k from 0 to 7 for
+which every bit of the burst matched the pattern; a lane with no such k
+keeps its slip and sets its bit in ``DSK_STATUS.fail``. Training then ends:
+``DSK_CTRL.train`` clears and ``DSK_STATUS.trained`` is set. Bursts read
+in training put no words into the FIFO and give no credit.
+
+Error counters. While ``DSK_CTRL.prbs_check`` is set, every deskewed bit of
+every read burst is compared with the PRBS-7 pattern restarted at the
+burst's first byte, and each mismatch adds one to the lane's 16-bit
+saturating counter. Writing ``DSK_ERR_CLEAR`` clears all eight.
+
+Write data and DBI
+~~~~~~~~~~~~~~~~~~
+
+Write bytes go out four a port clock in order, two UIs for each bit of
+``dp_dqs_toggle``. With ``SEQ_CTRL.dbi`` set, a byte with more than four
+zero bits is sent inverted with its DBI flag 1; otherwise the flag is 0.
+
+Command cycles and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer takes entries from the command FIFO in order. A command or
+address cycle drives ``dp_ca_valid`` for one port clock, with ``dp_ce_n``
+low for the entry's die from ``SEQ_TIMING0.t_ce`` port clocks before the
+first cycle to the end of the entry's last data byte or cycle. Between two
+cycles there are at least ``SEQ_TIMING0.t_ca`` port clocks, between a cycle
+and the first byte of a burst at least ``t_ca_data``, and between a burst's
+last byte and the next cycle at least ``t_data_ca``.
+
+A read burst of B bytes sends B/2 RE cycles, two per port clock, pausing
+while the FIFO has no room for the words the burst still owes. A write burst
+sends its bytes at four a port clock, pausing while the bank's words have
+not yet reached the port clock side.
+
+``port_idle`` (internal, ``dp_clk``) is 1 when the command FIFO is empty,
+no entry is in progress, and every byte asked for by an RE cycle has
+passed the deskew and been written to the FIFO or dropped. It falls when
+the sequencer takes an entry, at least ``TRIM_SETTLE`` = 4 port clocks
+before that entry's first RE or DQS edge. ``SEQ_STATUS.idle`` shows it.
+
+Duty-correction loop
+~~~~~~~~~~~~~~~~~~~~
+
+During returned data of a read burst, each port clock's 16 DQS samples give
+a duty error, the samples at 1 less the samples at 0 (from -16 to 16). The
+errors are summed per code of the trim that the loop drives (``LOOP_CTRL.
+target``: 0 the RE trim, 1 the DQS trim) into a 64-bin histogram of signed
+28-bit saturating sums, held in the 64x28 SRAM. The loop also sums the
+errors of ``LOOP_CTRL.window`` x 16 port clocks of returned data into a
+signed window sum S. At the window's end, when ``LOOP_CTRL.enable`` is set,
+the driven trim moves by ``-(S >>> LOOP_CTRL.shift)``, limited to -4 to +4
+and to codes 0 to 63, and S clears. The other trim is the value of its
+register field. While the loop is disabled both trims are their register
+fields.
+
+Spine interface (partition, ``core_clk``)
+-----------------------------------------
+
+Every ``sp_`` port is registered at the partition's pins, inputs and
+outputs alike, and the top registers them again in the spine stations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``sp_ca_valid``
+     - in
+     - 1
+     - a command entry for this port
+   * - ``sp_ca_type``
+     - in
+     - 2
+     - as ``host_ca_type``
+   * - ``sp_ca_ce``
+     - in
+     - 1
+     - chip enable of the entry
+   * - ``sp_ca_data``
+     - in
+     - 16
+     - as ``host_ca_data``
+   * - ``sp_ca_credit``
+     - out
+     - 1
+     - pulse: one command FIFO place is free again
+   * - ``sp_wr_valid``
+     - in
+     - 1
+     - a write word for this port
+   * - ``sp_wr_data``
+     - in
+     - 64
+     - write word
+   * - ``sp_wr_last``
+     - in
+     - 1
+     - last word of the turn
+   * - ``sp_wr_abort``
+     - in
+     - 1
+     - pulse: the open turn is aborted, its bank is dropped
+   * - ``sp_bank_free``
+     - out
+     - 1
+     - pulse: a bank has been drained or dropped and is free
+   * - ``sp_rd_pop``
+     - in
+     - 1
+     - read one FIFO word
+   * - ``sp_rd_data``
+     - out
+     - 64
+     - the popped word, three cycles after ``sp_rd_pop`` at the pins;
+       zero in other cycles
+   * - ``sp_rd_mask``
+     - out
+     - 8
+     - its valid bytes; zero in other cycles
+   * - ``sp_rd_credit``
+     - out
+     - 1
+     - pulse: one more FIFO word can be popped
+   * - ``sp_reg_req``
+     - in
+     - 1
+     - pulse: start a register access
+   * - ``sp_reg_write``
+     - in
+     - 1
+     - access is a write
+   * - ``sp_reg_addr``
+     - in
+     - 5
+     - register word index
+   * - ``sp_reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``sp_reg_ack``
+     - out
+     - 1
+     - pulse: access done
+   * - ``sp_reg_err``
+     - out
+     - 1
+     - with ``sp_reg_ack``: access failed, no register written
+   * - ``sp_reg_rdata``
+     - out
+     - 32
+     - read data with ``sp_reg_ack``
+   * - ``sp_port_up``
+     - out
+     - 1
+     - both of the port's domains are out of reset and the histogram is
+       clear
+   * - ``sp_port_idle``
+     - out
+     - 1
+     - ``port_idle`` synchronized to ``core_clk``
+   * - ``sp_rb_n``
+     - out
+     - 2
+     - ``dp_rb_n`` synchronized to ``core_clk``
+
+While ``sp_port_up`` is 0 the partition takes nothing from the spine: a
+command entry, write word or pop is dropped, and a register request is
+answered with ``sp_reg_err``. The top holds its credits for the port at
+their reset values (16 command places, 2 banks, 0 read words) while the
+port is down. A register request is answered within 64 port clocks plus
+8 core clocks; one that is waiting when the port's reset is asserted is
+answered with ``sp_reg_err``.
+
+Registers
+---------
+
+The top's registers lie at APB word addresses 0x000 to 0x0FF. Port p's
+registers lie at 0x400 + 0x80 p, word index 0 to 31. Fields not named read
+zero and ignore writes. W1C bits clear where a 1 is written.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - field (bits)
+     - access
+     - reset
+   * - 0x000
+     - ``ID``
+     - 0x46424331
+     - RO
+     -
+   * - 0x004
+     - ``CTRL``
+     - ``rd_latency`` (3:0), 9 to 15; a write below 9 gives 9
+     - RW
+     - 9
+   * - 0x008
+     - ``STATUS``
+     - ``POP_NO_CREDIT`` (7:0), ``CA_REFUSED`` (15:8), ``WR_REFUSED``
+       (23:16), bit p+8k for port p
+     - W1C
+     - 0
+   * - 0x00C
+     - ``IRQ_EN``
+     - enables of ``STATUS`` (23:0)
+     - RW
+     - 0
+   * - 0x010
+     - ``PORT_STATE``
+     - ``up`` (7:0), ``idle`` (15:8)
+     - RO
+     -
+   * - 0x014
+     - ``RD_TURN``
+     - ``ready_words`` (6:0), ``gap`` (15:8)
+     - RW
+     - 48, 64
+   * - 0x018
+     - ``ZQ_CTRL``
+     - ``start`` (0, reads 0), ``die_zq`` (1), ``settle`` (7:4),
+       ``period`` (15:8)
+     - RW
+     - 0, 0, 4, 0
+   * - 0x01C
+     - ``ZQ_STATUS``
+     - ``busy`` (0), ``done`` (1, W1C), ``pu_code`` (13:8),
+       ``pd_code`` (21:16)
+     - RO/W1C
+     - 0, 0, 32, 32
+
+Port registers
+~~~~~~~~~~~~~~
+
+Port registers live in the port-clock domain. A read of a counter returns
+a copy taken in one port clock, so its bits are consistent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - field (bits)
+     - access
+     - reset
+   * - 0
+     - ``DSK_CTRL``
+     - ``train`` (0), ``prbs_check`` (1)
+     - RW
+     - 0
+   * - 1
+     - ``DSK_STATUS``
+     - ``trained`` (0), ``fail`` (15:8), lane l in bit 8+l
+     - RO
+     - 0
+   * - 2
+     - ``DSK_PHASE``
+     - phase of lane l in bits 2l+1:2l
+     - RW
+     - 0
+   * - 3
+     - ``DSK_SLIP``
+     - slip of lane l in bits 3l+2:3l
+     - RW
+     - 0
+   * - 4
+     - ``DSK_ERR_CLEAR``
+     - any write clears the error counters
+     - WO
+     -
+   * - 8 to 15
+     - ``DSK_ERR0`` to ``DSK_ERR7``
+     - error count of lane l (15:0)
+     - RO
+     - 0
+   * - 16
+     - ``LOOP_CTRL``
+     - ``enable`` (0), ``target`` (1), ``shift`` (7:4), ``window`` (15:8)
+     - RW
+     - 0, 0, 4, 16
+   * - 17
+     - ``TRIM``
+     - ``dqs`` (5:0), ``re`` (13:8); reads the codes in use
+     - RW
+     - 32, 32
+   * - 18
+     - ``HIST_INDEX``
+     - bin (5:0)
+     - RW
+     - 0
+   * - 19
+     - ``HIST_DATA``
+     - signed sum of the bin named by ``HIST_INDEX`` (27:0), sign-extended
+     - RO
+     - 0
+   * - 20
+     - ``SEQ_CTRL``
+     - ``dbi`` (0)
+     - RW
+     - 0
+   * - 21
+     - ``SEQ_STATUS``
+     - ``idle`` (0), ``DATA_SHORT`` (8, W1C)
+     - RO/W1C
+     - 1, 0
+   * - 22
+     - ``SEQ_TIMING0``
+     - ``t_ca`` (5:0), ``t_ca_data`` (13:8), ``t_data_ca`` (21:16),
+       ``t_ce`` (27:24)
+     - RW
+     - 15, 30, 30, 4
+   * - 23
+     - ``SEQ_TIMING1``
+     - ``rd_return`` (4:0), 4 to 31 port clocks
+     - RW
+     - 8
+
+Writes to ``DSK_PHASE``, ``DSK_SLIP``, ``SEQ_CTRL``, ``SEQ_TIMING0``,
+``SEQ_TIMING1`` and ``LOOP_CTRL.target`` take effect only while the port
+is idle; a write at another time is held until the port is idle, and the
+access completes when it has taken effect. ``TRIM`` writes the register
+fields; while the loop drives a trim, that field is the start code, applied
+when the loop is enabled. A read of ``HIST_DATA`` while the loop swaps bins
+waits for the swap, and returns the bin's sum including the samples counted
+up to the read.
+
+Resets
+------
+
+A reset ends, for this specification, when its release has passed the
+synchronizer of every domain that must see it and the logic behind each
+port is out of reset. Until then no port accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset asserted alone
+     - effect
+     - kept
+   * - ``core_rst_n``
+     - the front end, spine and every port's core side are cleared; each
+       sequencer ends its entry at the next cycle boundary, stops RE and
+       DQS, and drops returned bytes until it is idle; command FIFOs,
+       read FIFOs, write banks and drain FIFOs are emptied; a held APB
+       access ends with ``apb_pslverr``; all ports show down until the
+       release
+     - phases, slips, trims, histogram, port registers
+   * - ``dp_rst_n[p]``
+     - port p's port-clock side is cleared; its core side empties the
+       read FIFO, write banks and command FIFO; the front end drops port
+       p's credits and open pops (each such pop returns ``host_rd_err``)
+       and aborts its open write turn; a register access to port p ends
+       with ``apb_pslverr``; the histogram is cleared in 64 port clocks
+       after the release
+     - other ports, top registers
+   * - ``apb_rst_n``
+     - the APB side of the register handshake; an access in progress on
+       the core side completes there and its answer is discarded
+     - all core and port state
+
+Minimum lengths. ``core_rst_n`` must stay low for at least 40 ns, so that
+the APB side (three ``apb_clk`` cycles) and every port clock side see it.
+``dp_rst_n[p]`` must stay low for at least 10 ns (six port clocks).
+``apb_rst_n`` must stay low for at least 40 ns.
+
+Release. The core side is out of reset three core clocks after
+``core_rst_n`` rises. Port p is up (``sp_port_up``, ``PORT_STATE.up``)
+when both its domains are out of reset and its histogram is clear: at most
+3 port clocks + 64 port clocks + 4 core clocks after the later release.
+The APB side takes accesses three ``apb_clk`` cycles after ``apb_rst_n``
+rises.
