@@ -1,0 +1,40 @@
+include = "signoff/fbc_core.limits.toml"
+design = "designs/fbc_core.json"
+patience = 4
+
+[files]
+synth = "build/fbc_core/1_synth.v"
+def = "build/fbc_core/final/fbc_core.def"
+gds = "build/fbc_core/final/fbc_core.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fbc_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbc_core_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fbc_port"
+lef = "build/fbc_port/final/fbc_port.lef"
+gds = "build/fbc_port/final/fbc_port.gds"
+lib = { slow = "build/fbc_port/final/fbc_port_ss.lib", typical = "build/fbc_port/final/fbc_port_tt.lib", fast = "build/fbc_port/final/fbc_port_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
