@@ -144,7 +144,10 @@ up (see `Resets`_) and shows ``host_ca_ready``. Otherwise it is refused:
 ``CA_REFUSED`` of the port is set in ``STATUS``, and nothing reaches the
 port. ``host_ca_ready[p]`` falls when the port's command FIFO (16 entries)
 has no free place that the front end has not already spent, while the port
-is down, and while the ZQ injector owns the port.
+is down, and while the ZQ injector owns the port. The ready outputs come
+from registers and cannot see an entry or turn presented in the same cycle,
+so while a single free command place or bank remains, its ready is shown
+only in every other cycle.
 
 Entries of one port reach the die strictly in the order presented. Entries
 of different ports are independent. Command and address cycles become die
@@ -194,18 +197,19 @@ between. A pop may come in any cycle. A pop to a port with credit returns
 the next word of that port, ``host_rd_valid`` being 1 exactly
 ``RD_LATENCY`` cycles after the pop was presented. A pop to a port with no
 credit, or to a port that does not exist, returns ``host_rd_err`` at the
-same latency with zero data and mask, sets ``POP_NO_CREDIT`` of the port in
-``STATUS``, and takes no word from the FIFO. No word is lost or repeated by
-such a pop.
+same latency in place of ``host_rd_valid``, with zero data and mask, sets
+``POP_NO_CREDIT`` of the port in ``STATUS``, and takes no word from the
+FIFO. No word is lost or repeated by such a pop. ``CTRL.rd_latency`` may
+be changed only while no pop is in flight.
 
 ``host_rd_ready[p]`` is 1 when the port is up, its credit is at least
 ``RD_READY_WORDS`` (``RD_TURN.ready_words``), and port p's last turn ended
 at least ``RD_TURN_GAP`` (``RD_TURN.gap``) cycles ago. A turn ends when a
 pop to another port is presented. A turn of at most
-min(``RD_TURN_MAX``, 2 x ``RD_READY_WORDS``) words that starts while
-``host_rd_ready[p]`` is 1, and whose pops are at most 3 in any 5
+min(``RD_TURN_MAX``, 2 x (``RD_READY_WORDS`` - 1)) words that starts
+while ``host_rd_ready[p]`` is 1, and whose pops are at most 3 in any 5
 consecutive cycles, never meets a zero credit while the die's burst lasts,
-for ``SEQ_TIMING1.rd_return`` up to 12. The derivation of the figures is in
+for ``SEQ_TIMING1.rd_return`` up to 10. The derivation of the figures is in
 the plan, section Read turns.
 
 .. list-table::
@@ -216,7 +220,7 @@ the plan, section Read turns.
    * - ``RD_TURN_MAX``
      - 96 words
    * - ``RD_READY_WORDS`` (reset value)
-     - 48 words
+     - 49 words
    * - ``RD_TURN_GAP`` (reset value)
      - 64 core cycles
    * - ``RD_LATENCY`` (reset value, minimum)
@@ -638,7 +642,7 @@ Top registers
      - ``RD_TURN``
      - ``ready_words`` (6:0), ``gap`` (15:8)
      - RW
-     - 48, 64
+     - 49, 64
    * - 0x018
      - ``ZQ_CTRL``
      - ``start`` (0, reads 0), ``die_zq`` (1), ``settle`` (7:4),
@@ -786,7 +790,7 @@ the APB side (three ``apb_clk`` cycles) and every port clock side see it.
 ``dp_rst_n[p]`` must stay low for at least 10 ns (six port clocks).
 ``apb_rst_n`` must stay low for at least 40 ns.
 
-Release. The core side is out of reset three core clocks after
+Release. The core side is out of reset at most three core clocks after
 ``core_rst_n`` rises. Port p is up (``sp_port_up``, ``PORT_STATE.up``)
 when both its domains are out of reset and its histogram is clear: at most
 3 port clocks + 64 port clocks + 4 core clocks after the later release.

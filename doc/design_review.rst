@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below is a fault that was shown with a failing case,
+the change that fixed it in the plan or the specification, and the
+testbench run or flow check that covers it. Runs and checks marked "not
+built yet" do not yet exist in the repository. Those marked "not run yet"
+exist but have no passing result on record.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A core reset alone in mid-read leaves the sequencer toggling RE, and
+       the tail of the old page is served to the next host read as new
+       data. A port reset in mid-write leaves the bank owner stale, so the
+       bank is never freed. A core reset during a held APB access leaves
+       ``apb_pready`` low for good.
+     - high
+     - Each reset also aborts the transfers that cross into its domain.
+       The Interface chapter lists what each reset alone clears and keeps,
+       and a held APB access ends with ``apb_pslverr``.
+     - ``reset_core``, ``reset_port``, ``reset_apb``
+     - not run yet (``reset_apb`` not built yet)
+   * - R2
+     - One port driven at host rate wants a write bank back while it is
+       still draining, and a long read turn empties a full FIFO with no
+       wait state on the host bus.
+     - high
+     - Bank-free credits over the spine, a write turn of at most one free
+       bank, a derived read turn limit with a ready rule, and an error for
+       a pop without credit.
+     - ``write_banks``, ``read_paths``
+     - not run yet
+   * - R3
+     - A host entry, a command to a port whose port side is still in
+       reset, or an APB setup phase in the first cycle after a pin release
+       reaches logic that is still in reset and is lost.
+     - high
+     - A reset ends at its internal release. Until then the port shows
+       down, its entries are refused with an error, and APB holds
+       ``apb_pready`` low or answers with ``apb_pslverr``.
+     - ``reset_core``, ``reset_port``, ``reset_apb``, ``reset_min``
+     - not run yet (``reset_apb`` and ``reset_min`` not built yet)
+   * - R4
+     - A burst with an odd number of 32-bit beats leaves half a word in
+       the packer, and every later word of that port is shifted by
+       4 bytes.
+     - high
+     - The sequencer marks each burst's last beat, and the packer flushes
+       a padded word with a byte mask that credits and the front end
+       honour.
+     - ``bursts``
+     - not run yet
+   * - R5
+     - The histogram needs a read and a write of the single-port SRAM in
+       the same port clock.
+     - medium
+     - The current bin is summed in a register, and the SRAM is touched
+       only when the trim code changes and for filter and register reads.
+     - ``duty_loop``
+     - not run yet
+   * - R6
+     - A register behind a clock gate that opens only during live reads
+       sees no edge during a synchronous reset, so a trim can stay unknown,
+       and histogram bins can start near saturation.
+     - medium
+     - Every clock gate's enable is ORed with its domain's reset, and the
+       histogram is cleared after a port reset while the port shows down.
+     - four-state check after reset, ``reset_min``
+     - not built yet
+   * - R7
+     - A core-clock read of a port-clock counter that moves from 0x00FF to
+       0x0102 can return 0x01FF.
+     - medium
+     - Port registers live in the port clock behind a request and
+       acknowledge handshake, counters are copied in one port clock, and
+       configuration changes only while the port is idle.
+     - ``registers``, sign-off crossing check
+     - not run yet
+   * - R8
+     - Two ports supply exactly 1.667 cycles per word, so a 22-cycle
+       start-up on a 4,096-word run gives 1.672, over the 1.67 limit.
+     - medium
+     - The figure is measured between the first and last word of a steady
+       window of several thousand words.
+     - ``workload``
+     - not run yet
+   * - R9
+     - An outline fixed from the synthesized area ends at 58 to 65%
+       utilization once scan, clock tree, hold buffers and repair are
+       added.
+     - medium
+     - The trial floorplan grows the synthesized cell area by 1.15, and the
+       outline is fixed at RTL freeze from the first full pass.
+     - floorplan check script, on the first full pass and the final layout
+     - not built yet
+   * - R10
+     - A top ``dp_`` port wired straight to a partition pin meets neither a
+       buffer nor a pad, so every such port fails the electrical check.
+     - medium
+     - The partitions stand 4 um inside the die edge, with one top buffer
+       per ``dp_`` data port in that strip, charged to the die PHY budget.
+     - top's early sign-off run, flat timing across both levels
+     - not built yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R11
+     - ``port_idle`` did not wait for returning read data. A trim applied
+       when it rose could shift DQS under the last words of a burst, and
+       late words of an aborted read could enter the cleared FIFO.
+     - high
+     - ``port_idle`` now waits until every requested byte has passed the
+       deskew and been written or dropped, and falls at least
+       ``TRIM_SETTLE`` port clocks before the next RE or DQS edge.
+     - ``duty_loop``, ``reset_core``
+     - not run yet
+   * - R12
+     - A maximum read turn underran when the port had stopped on a full
+       FIFO, because its restart delay had not been counted.
+     - high
+     - The turn limit and ready rule are derived from a stopped port with
+       its full restart delay, and a turn gap is added (Plan, section Read
+       turns).
+     - ``read_paths``, with a maximum read turn right after a long write
+       turn on another port
+     - not run yet
+   * - R13
+     - A port reset during a register access to that port left APB
+       waiting for an answer that never came.
+     - medium
+     - The partition's core side answers a cancelled request with an
+       error, returned as ``apb_pslverr``, and an access that starts
+       during the reset gets the same error.
+     - ``reset_port``, ``registers``
+     - not run yet
+   * - R14
+     - The rest of a write turn cut by a port reset was accepted as a new
+       turn's data.
+     - high
+     - The front end aborts the turn, discards its remaining words up to
+       the end of the old turn, and keeps the port busy until then. A read
+       turn cut by a port reset returns ``host_rd_err`` for its open pops.
+     - ``reset_port``
+     - not run yet
+   * - R15
+     - The clock trees were built to their 60 ps slew limit at the typical
+       corner only, and can exceed it at the slow corner.
+     - medium
+     - The trees are built for 60 ps at the slow corner, and checked at
+       every corner and mode right after clock tree synthesis and on the
+       final layout.
+     - clock slew check
+     - not built yet
