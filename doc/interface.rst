@@ -402,7 +402,8 @@ Read data
 
 Each RE cycle asked for by ``dp_re_toggle`` in port clock ``t`` returns two
 bytes whose samples arrive in port clock ``t + RD_RETURN`` (port register
-``SEQ_TIMING1``), moved later by the lane's skew. The lane deskew takes for
+``SEQ_TIMING1``), moved earlier by the lane's skew of 0 to 7 UI.
+``RD_RETURN`` is set for the latest lane. The lane deskew takes for
 each lane one of the four phases and delays the lane by its slip of 0 to 7
 UI, so that a lane whose bit of UI ``u`` of port clock ``t + RD_RETURN``
 arrives ``k`` UI early is read correctly with slip ``k``. The deskewed bytes
@@ -591,8 +592,9 @@ command entry, write word or pop is dropped, and a register request is
 answered with ``sp_reg_err``. The top holds its credits for the port at
 their reset values (16 command places, 2 banks, 0 read words) while the
 port is down. A register request is answered within 64 port clocks plus
-8 core clocks; one that is waiting when the port's reset is asserted is
-answered with ``sp_reg_err``.
+8 core clocks, or, for a write that is held until the port is idle, within
+that time after the port becomes idle. One that is waiting when the port's
+reset is asserted is answered with ``sp_reg_err``.
 
 Registers
 ---------
