@@ -75,8 +75,9 @@ module fbc_deskew (
     end
   end
 
-  // training steps: phases first, then slips
-  assign phase_end = valid_1 && last_1 && train_1 && !slip_step_1;
+  // training steps: phases first, then slips. the phase step ends a frame
+  // later than the counters see its last edges, as they add a stage
+  assign phase_end = valid_2 && last_2 && train_2 && !slip_step_2;
   assign slip_end = valid_2 && last_2 && train_2 && slip_step_2;
 
   always_ff @(posedge clk) begin

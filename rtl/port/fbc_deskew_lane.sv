@@ -25,6 +25,8 @@ module fbc_deskew_lane (
   logic        previous_sample;
   logic [3:0]  edges [4];
   logic [2:0]  edge_total [4];
+  logic        total_count;
+  logic        total_restart;
   logic [11:0] edge_counter [4];
   logic [3:0]  picked;
   logic [7:0]  history;
@@ -55,17 +57,40 @@ module fbc_deskew_lane (
     end
   end
 
-  // saturating edge counters
+  // saturating edge counters, one stage behind the edge totals. each lane
+  // keeps its own copy of the count controls to bound their fan-out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total_count <= 1'b0;
+      total_restart <= 1'b0;
+    end else begin
+      total_count <= edge_count;
+      total_restart <= edge_restart;
+    end
+  end
+
   for (genvar boundary = 0; boundary < 4; boundary++) begin : g_counter
+    logic [2:0]  frame_edges;
     logic [12:0] counter_sum;
 
-    assign edge_total[boundary] = 3'(edges[boundary][0]) + 3'(edges[boundary][1]) + 3'(edges[boundary][2]) + 3'(edges[boundary][3]);
-    assign counter_sum = (edge_restart ? 13'd0 : {1'b0, edge_counter[boundary]}) + 13'(edge_total[boundary]);
+    assign frame_edges = 3'(edges[boundary][0]) + 3'(edges[boundary][1]) + 3'(edges[boundary][2]) + 3'(edges[boundary][3]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        edge_total[boundary] <= '0;
+      end else begin
+        edge_total[boundary] <= frame_edges;
+      end
+    end
+
+    assign counter_sum = {1'b0, edge_counter[boundary]} + 13'(edge_total[boundary]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         edge_counter[boundary] <= '0;
-      end else if (edge_count) begin
+      end else if (total_count && total_restart) begin
+        edge_counter[boundary] <= 12'(edge_total[boundary]);
+      end else if (total_count) begin
         edge_counter[boundary] <= counter_sum[12] ? 12'hfff : counter_sum[11:0];
       end
     end

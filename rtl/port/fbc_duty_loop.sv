@@ -68,6 +68,7 @@ module fbc_duty_loop (
   logic signed [7:0]  stepped;
   logic [5:0]         stepped_code;
   logic [5:0]         target_code;
+  logic [5:0]         pin_code;
 
   // duty error of each returned frame: ones less zeros
   always_comb begin
@@ -94,11 +95,15 @@ module fbc_duty_loop (
   assign re_trim = (loop_active && !loop_target) ? loop_code : trim_re_field;
   assign target_code = loop_target ? dqs_trim : re_trim;
 
+  // bins follow the driven code as the pin registers show it, a cycle
+  // behind target_code, which keeps the trim muxes off the swap decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target_seen <= 1'b0;
+      pin_code <= 6'd32;
     end else begin
       target_seen <= loop_target;
+      pin_code <= target_code;
     end
   end
 
@@ -172,7 +177,7 @@ module fbc_duty_loop (
 
   // the current bin is summed in bin_sum and the others rest in the sram.
   // frames that arrive during a swap are summed in aside and merged after it
-  assign swap_start = (state == ACCUMULATE) && (target_code != bin_code);
+  assign swap_start = (state == ACCUMULATE) && (pin_code != bin_code);
   assign current_lookup = hist_pending && (hist_index == bin_code);
   assign lookup_start = (state == ACCUMULATE) && !swap_start && hist_pending && !current_lookup;
   assign accumulate = (state == ACCUMULATE) || (state == MERGE) || (state == LOOKUP);
@@ -201,14 +206,14 @@ module fbc_duty_loop (
           clear_address <= clear_address + 6'd1;
           if (clear_address == 6'd63) begin
             state <= ACCUMULATE;
-            bin_code <= target_code;
+            bin_code <= pin_code;
             hist_ready <= 1'b1;
           end
         end
         ACCUMULATE: begin
           if (swap_start) begin
             state <= FETCH;
-            bin_code <= target_code;
+            bin_code <= pin_code;
           end else if (lookup_start) begin
             state <= LOOKUP;
           end

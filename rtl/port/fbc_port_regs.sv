@@ -57,6 +57,9 @@ module fbc_port_regs (
   localparam logic [4:0] SEQ_TIMING0 = 5'd22;
   localparam logic [4:0] SEQ_TIMING1 = 5'd23;
 
+  logic [4:0]  access_address;
+  logic        access_write;
+  logic        target_change;
   logic        pending;
   logic        hist_wait;
   logic        quasi_static;
@@ -68,23 +71,37 @@ module fbc_port_regs (
   logic        short_seen;
   logic [31:0] read_value;
 
+  // the request's fields are registered so that decoding starts at a flop.
+  // loop_target cannot change before this access completes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_address <= '0;
+      access_write <= 1'b0;
+      target_change <= 1'b0;
+    end else if (reg_req) begin
+      access_address <= reg_addr;
+      access_write <= reg_write;
+      target_change <= reg_wdata[1] != loop_target;
+    end
+  end
+
   // quasi-static fields wait for an idle port
   always_comb begin
-    case (reg_addr)
+    case (access_address)
       DSK_PHASE: quasi_static = 1'b1;
       DSK_SLIP: quasi_static = 1'b1;
       SEQ_CTRL: quasi_static = 1'b1;
       SEQ_TIMING0: quasi_static = 1'b1;
       SEQ_TIMING1: quasi_static = 1'b1;
-      LOOP_CTRL: quasi_static = reg_wdata[1] != loop_target;
+      LOOP_CTRL: quasi_static = target_change;
       default: quasi_static = 1'b0;
     endcase
   end
 
-  assign hist_read = !reg_write && (reg_addr == HIST_DATA);
-  assign complete = pending && !hist_read && (!reg_write || !quasi_static || port_idle);
-  assign write_now = complete && reg_write;
-  assign dsk_error_clear = write_now && (reg_addr == DSK_ERR_CLEAR);
+  assign hist_read = !access_write && (access_address == HIST_DATA);
+  assign complete = pending && !hist_read && (!access_write || !quasi_static || port_idle);
+  assign write_now = complete && access_write;
+  assign dsk_error_clear = write_now && (access_address == DSK_ERR_CLEAR);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +131,7 @@ module fbc_port_regs (
       dsk_prbs_check <= 1'b0;
       trained <= 1'b0;
       lane_fail <= '0;
-    end else if (write_now && (reg_addr == DSK_CTRL)) begin
+    end else if (write_now && (access_address == DSK_CTRL)) begin
       dsk_train <= reg_wdata[0];
       dsk_prbs_check <= reg_wdata[1];
       if (reg_wdata[0]) begin
@@ -131,7 +148,7 @@ module fbc_port_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dsk_phase <= '0;
-    end else if (write_now && (reg_addr == DSK_PHASE)) begin
+    end else if (write_now && (access_address == DSK_PHASE)) begin
       dsk_phase <= reg_wdata[15:0];
     end else if (phase_load) begin
       dsk_phase <= phase_value;
@@ -141,7 +158,7 @@ module fbc_port_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dsk_slip <= '0;
-    end else if (write_now && (reg_addr == DSK_SLIP)) begin
+    end else if (write_now && (access_address == DSK_SLIP)) begin
       dsk_slip <= reg_wdata[23:0];
     end else if (slip_load) begin
       dsk_slip <= slip_value;
@@ -159,17 +176,17 @@ module fbc_port_regs (
       trim_re_field <= 6'd32;
       hist_index <= '0;
     end else if (write_now) begin
-      if (reg_addr == LOOP_CTRL) begin
+      if (access_address == LOOP_CTRL) begin
         loop_enable <= reg_wdata[0];
         loop_target <= reg_wdata[1];
         loop_shift <= reg_wdata[7:4];
         loop_window <= reg_wdata[15:8];
       end
-      if (reg_addr == TRIM) begin
+      if (access_address == TRIM) begin
         trim_dqs_field <= reg_wdata[5:0];
         trim_re_field <= reg_wdata[13:8];
       end
-      if (reg_addr == HIST_INDEX) begin
+      if (access_address == HIST_INDEX) begin
         hist_index <= reg_wdata[5:0];
       end
     end
@@ -185,16 +202,16 @@ module fbc_port_regs (
       t_ce <= 4'd4;
       rd_return <= 5'd8;
     end else if (write_now) begin
-      if (reg_addr == SEQ_CTRL) begin
+      if (access_address == SEQ_CTRL) begin
         seq_dbi <= reg_wdata[0];
       end
-      if (reg_addr == SEQ_TIMING0) begin
+      if (access_address == SEQ_TIMING0) begin
         t_ca <= reg_wdata[5:0];
         t_ca_data <= reg_wdata[13:8];
         t_data_ca <= reg_wdata[21:16];
         t_ce <= reg_wdata[27:24];
       end
-      if (reg_addr == SEQ_TIMING1) begin
+      if (access_address == SEQ_TIMING1) begin
         rd_return <= (reg_wdata[4:0] < 5'd4) ? 5'd4 : reg_wdata[4:0];
       end
     end
@@ -205,7 +222,7 @@ module fbc_port_regs (
       short_seen <= 1'b0;
     end else if (data_short) begin
       short_seen <= 1'b1;
-    end else if (write_now && (reg_addr == SEQ_STATUS) && reg_wdata[8]) begin
+    end else if (write_now && (access_address == SEQ_STATUS) && reg_wdata[8]) begin
       short_seen <= 1'b0;
     end
   end
@@ -213,7 +230,7 @@ module fbc_port_regs (
   // read data, counters copied in the cycle of the answer
   always_comb begin
     read_value = '0;
-    case (reg_addr)
+    case (access_address)
       DSK_CTRL: read_value = {30'd0, dsk_prbs_check, dsk_train};
       DSK_STATUS: read_value = {16'd0, lane_fail, 7'd0, trained};
       DSK_PHASE: read_value = {16'd0, dsk_phase};
@@ -226,8 +243,8 @@ module fbc_port_regs (
       SEQ_TIMING0: read_value = {4'd0, t_ce, 2'd0, t_data_ca, 2'd0, t_ca_data, 2'd0, t_ca};
       SEQ_TIMING1: read_value = {27'd0, rd_return};
       default: begin
-        if (reg_addr[4:3] == 2'b01) begin
-          read_value = {16'd0, error_counts[16 * reg_addr[2:0] +: 16]};
+        if (access_address[4:3] == 2'b01) begin
+          read_value = {16'd0, error_counts[16 * access_address[2:0] +: 16]};
         end
       end
     endcase
