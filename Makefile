@@ -1,0 +1,101 @@
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+# ASAP7 kit, slow corner for synthesis and placement
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS = RVT LVT
+CELL_GROUPS = AO INVBUF OA SIMPLE SEQ
+lib_name = $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_$(if $(filter SEQ,$(1)),220123.lib,$(if $(filter INVBUF,$(1)),220122.lib.gz,211120.lib.gz))
+export SLOW_LIBS = $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),$(call lib_name,$(group),$(vt),SS)))
+export FAST_LIBS = $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),$(call lib_name,$(group),$(vt),FF)))
+MACROS = fakeram_256x64 fakeregfile_64x64 fakeram7_64x28
+export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export PLATFORM_DIR
+
+PORT_DIR = build/fbc_port
+CORE_DIR = build/fbc_core
+PORT_RTL = $(sort $(wildcard rtl/lib/*.sv rtl/port/*.sv))
+CORE_RTL = $(sort $(wildcard rtl/core/*.sv))
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE port-synth port-floorplan port-pdn port-scan-swap port-global-place port-scan-stitch port-place \
+        port-picture port-check port-check-case core-synth versions
+
+# A key holds the hash of a stage's inputs and is rewritten only when that hash changes,
+# so stages follow content and not the dates of a fresh checkout.
+define update_key
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# partition: synthesis
+port-synth: $(PORT_DIR)/1_synth.v
+$(PORT_DIR)/1_synth.key: $(PORT_RTL) tools/synth.tcl tools/tools.mk constraints/fbc_port_func.sdc FORCE
+	$(update_key)
+$(PORT_DIR)/1_synth.v: $(PORT_DIR)/1_synth.key
+	@mkdir -p $(PORT_DIR)/logs
+	DESIGN_TOP=fbc_port RTL_FILES="$(PORT_RTL)" SDC_FILE=constraints/fbc_port_func.sdc OUT_DIR=$(PORT_DIR) \
+	  $(SYNTH) 2>&1 | tee $(PORT_DIR)/logs/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# partition: layout stages, each reading the database of the one before
+PORT_FLOW_COMMON = flow/setup.tcl flow/timing_report.tcl flow/fbc_port/settings.tcl constraints/fbc_port_func.sdc
+PORT_ENV = LEVEL=fbc_port BUILD_DIR=$(PORT_DIR) SDC_FILE=constraints/fbc_port_func.sdc
+
+define port_stage
+port-$(1): $(PORT_DIR)/$(2).odb
+$(PORT_DIR)/$(2).key: $(PORT_DIR)/$(3).key $(4) $(PORT_FLOW_COMMON) FORCE
+	$$(update_key)
+$(PORT_DIR)/$(2).odb: $(PORT_DIR)/$(2).key $(PORT_DIR)/$(3).$(if $(filter 1_synth,$(3)),v,odb)
+	@mkdir -p $(PORT_DIR)/logs
+	$(PORT_ENV) STAGE=$(2) PREVIOUS=$(3) $$(PNR) $(4) 2>&1 | tee $(PORT_DIR)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+	$$(PNR_LOG_GATE) $(PORT_DIR)/logs/$(2).log
+endef
+
+$(eval $(call port_stage,floorplan,2_floorplan,1_synth,flow/fbc_port/floorplan.tcl))
+$(eval $(call port_stage,pdn,3_power_grid,2_floorplan,flow/fbc_port/power_grid.tcl))
+$(eval $(call port_stage,scan-swap,4_scan_swap,3_power_grid,flow/scan_swap.tcl))
+$(eval $(call port_stage,global-place,5_global_place,4_scan_swap,flow/global_place.tcl))
+$(eval $(call port_stage,scan-stitch,6_scan_stitch,5_global_place,flow/scan_stitch.tcl))
+$(eval $(call port_stage,place,7_detail_place,6_scan_stitch,flow/detail_place.tcl))
+
+# partition: picture and floorplan check of the placed layout
+PORT_PLACED_DEF = $(PORT_DIR)/7_detail_place.def
+port-picture: $(PORT_DIR)/7_detail_place.odb
+	DEF_FILE=$(PORT_PLACED_DEF) IMAGE_FILE=$(abspath $(PORT_DIR))/7_detail_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl
+
+port-check: $(PORT_DIR)/7_detail_place.odb
+	LAYOUT_DEF=$(PORT_PLACED_DEF) SETTINGS=flow/fbc_port/settings.tcl openroad -exit -no_init -no_splash flow/checks/floorplan_check.tcl
+
+# each bad case must fail, and on the item that it was made for
+port-check-case:
+	@mkdir -p build/checks
+	@for case in tests/cases/floorplan_*; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case/expect); \
+	  output=build/checks/$$(basename $$case).out; \
+	  if LAYOUT_DEF=$$case/layout.def SETTINGS=$$case/settings.tcl openroad -exit -no_init -no_splash \
+	       flow/checks/floorplan_check.tcl > $$output 2>&1; then echo "$$case: passed, but must fail"; exit 1; fi; \
+	  grep -q "$$expected" $$output || { echo "$$case: failed without '$$expected'"; cat $$output; exit 1; }; \
+	  echo "$$case: fails as expected ($$expected)"; \
+	done
+
+# top: synthesis with the partition as a black box
+core-synth: $(CORE_DIR)/1_synth.v
+$(CORE_DIR)/1_synth.key: $(CORE_RTL) $(PORT_RTL) tools/synth.tcl tools/tools.mk constraints/fbc_core_func.sdc FORCE
+	$(update_key)
+$(CORE_DIR)/1_synth.v: $(CORE_DIR)/1_synth.key
+	@mkdir -p $(CORE_DIR)/logs
+	DESIGN_TOP=fbc_core RTL_FILES="$(CORE_RTL) $(PORT_RTL)" BLACKBOXES=fbc_port SDC_FILE=constraints/fbc_core_func.sdc \
+	  OUT_DIR=$(CORE_DIR) $(SYNTH) 2>&1 | tee $(CORE_DIR)/logs/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# top: layout stages
+include flow/fbc_core/stages.mk

@@ -1,0 +1,21 @@
+source flow/setup.tcl
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Slew, load and fanout are repaired first, scan_en's buffer tree among them, then setup at the slow corner.
+# Hold waits for the clock tree.
+repair_design
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+check_supplies
+check_endpoints
+
+estimate_parasitics -placement
+report_stage_timing
+save_stage
+write_def $build_dir/$::env(STAGE).def

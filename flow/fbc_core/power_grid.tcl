@@ -1,0 +1,97 @@
+source flow/setup.tcl
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+# supplies of cells, taps, buffers and partitions
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis: take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# the free areas between the partitions, from the placed partitions
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 0 }]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes { lindex $box 2 }]]
+set spine_centre [expr {$die_width / 2.0}]
+set south_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 1 }]]
+set bottoms [lsort -real -unique [lmap box $partition_boxes { lindex $box 1 }]]
+set tops [lsort -real -unique [lmap box $partition_boxes { lindex $box 3 }]]
+set pair_pitch [expr {[lindex $bottoms 1] - [lindex $bottoms 0]}]
+
+# rails on M1 and M2, M5 and M6 straps between the partitions, M7 over them outside the spine band,
+# M8 and M9 over the whole die with the block's supply pins on M9
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# The M5 pitch divides the distance from the west strip to the spine, so that a pair of straps lies in both
+# strips and in the spine channel. The M6 pitch divides the pair pitch, so that a pair lies in every stacked channel.
+set m5_width 0.12
+set m5_spacing 0.072
+set strip_centre [expr {$west_edge / 2.0}]
+set steps [expr {round(($spine_centre - $strip_centre) / 5.4)}]
+set m5_pitch [format %.3f [expr {($spine_centre - $strip_centre) / $steps}]]
+set m5_offset [format %.3f [expr {$strip_centre - $m5_width - $m5_spacing / 2.0}]]
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+
+set m6_width 0.288
+set m6_spacing 0.096
+set channel_centre [expr {([lindex $tops 0] + [lindex $bottoms 1]) / 2.0}]
+set steps [expr {round($pair_pitch / 5.4)}]
+set m6_pitch [format %.3f [expr {$pair_pitch / $steps}]]
+set m6_first [expr {$channel_centre - $m6_width - $m6_spacing / 2.0}]
+set m6_offset [format %.3f [expr {$m6_first - floor($m6_first / $m6_pitch) * $m6_pitch}]]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
+set band_west [expr {$spine_centre - $spine_band / 2.0}]
+set band_east [expr {$spine_centre + $spine_band / 2.0}]
+set m7_offset 2.0
+set m7_count [expr {int(($band_west - $m7_offset - $m7_pitch / 2 - $m7_width) / $m7_pitch) + 1}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+    -number_of_straps $m7_count
+set m7_east_offset [expr {$die_width - $m7_offset - ($m7_count - 1) * $m7_pitch - $m7_pitch / 2 - $m7_width}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_east_offset \
+    -number_of_straps $m7_count
+
+# M8 and M9 at half the feed pitch, so that every feed point lies on a strap
+set strap_pitch [expr {$feed_pitch / 2.0}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset 2.0
+
+# Cuts between M6 and M7 and between M8 and M9 are spread out, because the default arrays break the via spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 supply pins meet the M7 straps that cross them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fbc_port -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage

@@ -1,0 +1,57 @@
+# columns: pair k holds port 2k in the west column and port 2k+1 in the east column, pair 0 at the south
+# The partition is drawn for the east column, so the west column is its mirror image about the y axis.
+set column_of_parity {west east}
+set orientation_of_column {west MY east R0}
+
+# channels and margins, in microns, before they are put on the grids below
+set spine_channel 10.0
+set stack_channel 4.0
+set edge_strip 4.0
+set south_depth 20.0
+set north_margin 2.0
+
+# grids: the site in x, and in y the step that keeps the partition's M4 and M6 pins on the top's tracks
+set site_width 0.054
+set row_height 0.27
+set pin_grid 0.192
+
+# rows are cut this far from the partitions
+set partition_halo {0.54 0.27}
+
+# die PHY buffers in the edge strips
+set port_buffer BUFx2_ASAP7_75t_R
+set strip_buffer_ports dp_*
+
+# taps
+set tap_distance 25
+
+# south edge: pins west of the spine, at the spine and east of it, on alternating layers
+set south_pins_west {apb_clk apb_rst_n apb_* zq_* scan_en scan_in* scan_out*}
+set south_pins_centre {core_clk core_rst_n}
+set south_pins_east {host_*}
+set south_pin_layers {M5 M7}
+set south_pin_pitch 0.576
+
+# fences: each station in the middle of its pair's spine channel, the rest of the top in the south region
+set station_pattern {g_station\[([0-9]+)\]\.u_station\.}
+set station_share 0.5
+set south_patterns {u_host_fe. u_zq. u_apb_regs. u_core_rst u_apb_rst}
+
+# power grid: the band along the spine kept free of M7 straps for the long spine wires, and the feed pitch on M9
+set spine_band 30.0
+set feed_pitch 40.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.55
+
+# scan: the top's own chains, chain 0 on core_clk and chain 1 on apb_clk
+set scan_chain_clocks {core_clk apb_clk}
+
+# the partition's timing view is read with the cell libraries in every stage, the shared ones too
+if {[info exists ::env(PORT_LIB)]} {
+    read_liberty $::env(PORT_LIB)
+}

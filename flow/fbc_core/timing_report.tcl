@@ -1,0 +1,59 @@
+# odb keeps the netlist's escapes in instance names, so patterns are matched without them
+proc cells_named {pattern} {
+    set names [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[regexp $pattern [string map {\\ {}} [$inst getName]]] ? [$inst getName] : [continue]}
+    }]
+    if {![llength $names]} {
+        error "no cell matches $pattern"
+    }
+    get_cells $names
+}
+
+proc report_stage_timing {} {
+    set file $::build_dir/reports/$::env(STAGE)_timing.txt
+    file mkdir [file dirname $file]
+    set out [open $file w]
+
+    puts $out "clock        WNS (ps)   TNS (ps)   failing endpoints"
+    foreach clock [all_clocks] {
+        lassign [clock_slack [get_name $clock]] worst total count
+        set line [format "%-12s %9s %10.1f %6d" [get_name $clock] $worst $total $count]
+        puts $out $line
+        puts "timing $::env(STAGE): $line"
+    }
+    puts $out ""
+    puts $out [text_of report_design_area]
+    puts "timing $::env(STAGE): [text_of report_design_area]"
+    puts $out [text_of report_checks -path_delay max -group_path_count 10 -format end]
+    puts $out [text_of report_checks -path_delay max -fields {slew cap fanout} -digits 1]
+
+    # read return: pair pick of each station (E2) to the south capture register (E3), the far station first
+    set capture [cells_named {^u_host_fe\.e3_}]
+    foreach station {3 2 1 0} {
+        set picks [cells_named "^g_station\\\[$station\\\]\\.u_station\\.pick_q"]
+        if {![llength $picks]} continue
+        puts $out "station $station pair pick (E2) to south capture (E3)"
+        puts $out [text_of report_checks -path_delay max -from $picks -to $capture -fields {slew cap fanout} -digits 1]
+    }
+
+    # partition read data pins (E1) to the pair pick registers (E2)
+    set picks [cells_named {^g_station\[[0-9]+\]\.u_station\.pick_q}]
+    set partitions [get_cells -filter "ref_name == fbc_port" *]
+    set read_pins [concat {*}[lmap cell $partitions { get_pins "[get_full_name $cell]/sp_rd_data*" }]]
+    puts $out "partition sp_rd_data pins (E1) to pair pick (E2)"
+    puts $out [text_of report_checks -path_delay max -from $read_pins -to $picks -digits 1]
+
+    # south broadcast to the stations, and the stations to the partitions' spine inputs
+    set stations [cells_named {^g_station\[[0-9]+\]\.u_station\.}]
+    puts $out "south region to the stations"
+    puts $out [text_of report_checks -path_delay max -from [cells_named {^u_host_fe\.}] -to $stations -digits 1]
+    puts $out "stations to the partitions"
+    puts $out [text_of report_checks -path_delay max -from $stations -to $partitions -digits 1]
+
+    # die PHY ports through the strip buffers
+    puts $out "die PHY inputs"
+    puts $out [text_of report_checks -path_delay max -from [get_ports -filter "direction == input" dp_*] -digits 1]
+    puts $out "die PHY outputs"
+    puts $out [text_of report_checks -path_delay max -to [get_ports -filter "direction == output" dp_*] -digits 1]
+    close $out
+}

@@ -1,0 +1,6 @@
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+# supply straps hidden, so that cells and macros show
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
