@@ -35,7 +35,42 @@
       "target_ns": 1.0
     },
     {
-      "port": "dp_clk",
+      "port": "dp_clk[0]",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    },
+    {
+      "port": "dp_clk[1]",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    },
+    {
+      "port": "dp_clk[2]",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    },
+    {
+      "port": "dp_clk[3]",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    },
+    {
+      "port": "dp_clk[4]",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    },
+    {
+      "port": "dp_clk[5]",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    },
+    {
+      "port": "dp_clk[6]",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    },
+    {
+      "port": "dp_clk[7]",
       "period_ns": 1.667,
       "target_ns": 1.667
     },

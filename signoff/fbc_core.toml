@@ -15,6 +15,34 @@ sdc = ["constraints/fbc_core_func.sdc"]
 name = "shift"
 sdc = ["constraints/fbc_core_shift.sdc"]
 
+# ZQ codes drive the host-side drivers, which settle for many cycles
+[[timing.port]]
+name = ["zq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# scan chain 1 of the top runs on apb_clk
+[[timing.port]]
+name = ["scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# scan in functional mode: held off by case analysis, timed against the chain's clock
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# shift: the tester launches and captures every port at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]

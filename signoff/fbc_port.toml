@@ -14,6 +14,27 @@ sdc = ["constraints/fbc_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/fbc_port_shift.sdc"]
 
+# spine: registered on both sides; the station's register and the spine wire take 600 ps
+[[timing.port]]
+name = ["sp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# scan in functional mode: held off by case analysis, timed against the chain's clock
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# shift: the tester launches and captures every port at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
