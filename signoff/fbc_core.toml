@@ -2,6 +2,10 @@ include = "signoff/fbc_core.limits.toml"
 design = "designs/fbc_core.json"
 patience = 4
 
+# views of the routed partition; early runs point this at the placed one
+[vars]
+port_views = "build/fbc_port/final"
+
 [files]
 synth = "build/fbc_core/1_synth.v"
 def = "build/fbc_core/final/fbc_core.def"
@@ -57,9 +61,9 @@ model = ["models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fbc_port"
-lef = "build/fbc_port/final/fbc_port.lef"
+lef = "$port_views/fbc_port.lef"
 gds = "build/fbc_port/final/fbc_port.gds"
-lib = { slow = "build/fbc_port/final/fbc_port_ss.lib", typical = "build/fbc_port/final/fbc_port_tt.lib", fast = "build/fbc_port/final/fbc_port_ff.lib" }
+lib = { slow = "$port_views/fbc_port_slow.lib", typical = "$port_views/fbc_port_typical.lib", fast = "$port_views/fbc_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -82,7 +82,9 @@ lassign $partition_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-# die PHY pins on the west and east edges, each level with the partition pin that it meets
+# die PHY pins on the west and east edges, each level with the partition pin that it meets;
+# the note for every pin put on a track at the edge is left out
+suppress_message PPL 70
 proc pin_layer {iterm} {
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach shape [$mpin getGeometry] {
