@@ -13,6 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Functional mode holds scan off. The layout flow sets scan_enable_free instead, so that shift paths are repaired too.
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # layout only: scan_en moves only in shift, which the shift constraints time at 10 ns, so the
+    # flow gives its paths ten core cycles instead of repairing them for 1 GHz
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 # on-chip variation

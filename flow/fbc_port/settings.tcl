@@ -23,3 +23,22 @@ set outer_edge right
 
 # scan
 set scan_chain_clocks {dp_clk dp_clk core_clk core_clk}
+
+# clock tree
+set clock_slew_limit 60
+set clock_slew_aim 48
+set clock_skew_limit 20
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set min_clock_routing_layer M4
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set port_register_spread 30
+
+# timing repair after the tree
+set hold_margin 20
+
+# routing
+set routing_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

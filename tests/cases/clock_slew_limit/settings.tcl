@@ -1,0 +1,2 @@
+source flow/fbc_port/settings.tcl
+set clock_slew_limit 20
