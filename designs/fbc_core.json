@@ -111,15 +111,14 @@
     "plusargs": [
       "+test=workload",
       "+test=read_paths",
-      "+test=write_banks",
-      "+test=bursts",
+      "+test=write_pages",
+      "+test=odd_bursts",
       "+test=deskew",
       "+test=duty_loop",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_port",
-      "+test=reset_apb",
-      "+test=reset_min",
+      "+test=reset_sweep",
       "+test=zq"
     ]
   },

@@ -163,10 +163,11 @@ A write turn is the words presented with ``host_wr_valid`` for one port from
 the first word up to and including the word with ``host_wr_last``. A turn
 holds 1 to 256 words and fills one write bank of the port. The turn is
 accepted when ``host_wr_ready[p]`` was 1 in the cycle of its first word.
-A port has two banks. A bank is free again when the die has taken all its
-words, so ``host_wr_ready[p]`` is 1 while a free bank remains that no
-accepted turn has claimed, the port is up and no aborted turn of that port
-is open.
+A port has two banks. A bank is free again when its last word has left it
+for the port clock side, so at most the 8 words of the drain FIFO are
+still on their way to the die. ``host_wr_ready[p]`` is 1 while a free bank
+remains that no accepted turn has claimed, the port is up and no aborted
+turn of that port is open.
 
 A turn is refused whole when its first word finds no free bank or the port
 down, and is aborted when the port goes down during it. A refused or
@@ -467,7 +468,9 @@ During returned data of a read burst, each port clock's 16 DQS samples give
 a duty error, the samples at 1 less the samples at 0 (from -16 to 16). The
 errors are summed per code of the trim that the loop drives (``LOOP_CTRL.
 target``: 0 the RE trim, 1 the DQS trim) into a 64-bin histogram of signed
-28-bit saturating sums, held in the 64x28 SRAM. The loop also sums the
+28-bit saturating sums, held in the 64x28 SRAM. The error of the samples
+that arrive at the pins in port clock t goes to the bin of the code that
+the trim output drives in port clock t + 1. The loop also sums the
 errors of ``LOOP_CTRL.window`` x 16 port clocks of returned data into a
 signed window sum S. At the window's end, when ``LOOP_CTRL.enable`` is set,
 the driven trim moves by ``-(S >>> LOOP_CTRL.shift)``, limited to -4 to +4
@@ -778,9 +781,10 @@ port is out of reset. Until then no port accepts a transfer.
      - port p's port-clock side is cleared; its core side empties the
        read FIFO, write banks and command FIFO; the front end drops port
        p's credits and open pops (each such pop returns ``host_rd_err``)
-       and aborts its open write turn; a register access to port p ends
-       with ``apb_pslverr``; the histogram is cleared in 64 port clocks
-       after the release
+       and aborts its open write turn; a register access to port p whose
+       request is still at the port ends with ``apb_pslverr``, while one
+       whose answer has left the port completes; the histogram is cleared
+       in 64 port clocks after the release
      - other ports, top registers
    * - ``apb_rst_n``
      - the APB side of the register handshake; an access in progress on

@@ -1,0 +1,319 @@
+module fbc_die_model
+  import fbc_tb_pkg::*;
+  import fbc_model_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         dp_clk,
+  input  logic [1:0]   dp_ce_n,
+  input  logic         dp_ca_valid,
+  input  logic         dp_ca_cle,
+  input  logic         dp_ca_ale,
+  input  logic [7:0]   dp_ca_data,
+  input  logic [1:0]   dp_re_toggle,
+  input  logic [31:0]  dp_dq_out,
+  input  logic [3:0]   dp_dbi_out,
+  input  logic [1:0]   dp_dqs_toggle,
+  input  logic         dp_dq_oe,
+  input  logic [5:0]   dp_dqs_trim,
+  input  logic [5:0]   dp_re_trim,
+  output logic [127:0] dp_dq_samples,
+  output logic [15:0]  dp_dqs_samples,
+  output logic [1:0]   dp_rb_n
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SLOTS = 1024;
+  localparam int CLOCKS = 256;
+
+  // lane bits by arrival slot (one UI each), and clocks that carry returned data
+  bit lane_bits[LANES][SLOTS];
+  bit returned[CLOCKS];
+  int returned_epoch[CLOCKS];
+  int returned_bytes[CLOCKS];
+
+  longint cycle;
+  int read_index;
+  int write_index;
+  int ce_low_clocks[2];
+  longint last_ca_cycle;
+  longint last_data_cycle;
+  longint first_data_cycle;
+  bit in_data;
+  int zq_step;
+  int bursts_read;
+  int bursts_written;
+  int last_code = -1;
+
+  initial begin
+    cycle = 100;
+    last_ca_cycle = 0;
+    last_data_cycle = 0;
+    read_index = 0;
+    write_index = 0;
+    zq_step = 0;
+    dp_dq_samples = '0;
+    dp_dqs_samples = '0;
+    dp_rb_n = 2'b11;
+  end
+
+  function automatic bit tolerated();
+    return $realtime < tolerate_until[PORT];
+  endfunction
+
+  function automatic string where_();
+    return $sformatf("port %0d die", PORT);
+  endfunction
+
+  function automatic void check_ce(int ce, string what);
+    logic [1:0] expected;
+    expected = ce ? 2'b01 : 2'b10;
+    if (dp_ce_n !== expected && !tolerated())
+      mismatch($sformatf("%s: dp_ce_n during %s", where_(), what),
+               $sformatf("%b", expected), $sformatf("%b", dp_ce_n));
+  endfunction
+
+  // ZQ short calibration sent by the injector: D9 then 00 on CE 0, then on CE 1
+  function automatic bit zq_cycle();
+    logic [7:0] data;
+    bit cle;
+    int ce;
+    if (zq_expected[PORT] == 0)
+      return 0;
+    data = zq_step % 2 == 0 ? 8'hD9 : 8'h00;
+    cle = zq_step % 2 == 0;
+    ce = zq_step / 2;
+    if (dp_ca_data !== data || dp_ca_cle !== cle || dp_ca_ale !== !cle)
+      return 0;
+    check_ce(ce, "ZQ injection");
+    zq_step++;
+    if (zq_step == 4) begin
+      zq_step = 0;
+      zq_expected[PORT]--;
+      zq_seen[PORT]++;
+    end
+    return 1;
+  endfunction
+
+  function automatic void command_cycle();
+    die_item_t item;
+    int t_ca;
+    int t_data_ca;
+    t_ca = timing0[PORT][5:0];
+    t_data_ca = timing0[PORT][21:16];
+    if (zq_step != 0 && zq_cycle())
+      return;
+    if (die_q[PORT].size() == 0 || die_q[PORT][0].kind > K_ADDR) begin
+      if (zq_cycle())
+        return;
+      if (!tolerated())
+        mismatch($sformatf("%s: command cycle 0x%02h", where_(), dp_ca_data),
+                 die_q[PORT].size() == 0 ? "no cycle" : $sformatf("entry type %0d", die_q[PORT][0].kind),
+                 $sformatf("cle %b ale %b", dp_ca_cle, dp_ca_ale));
+      return;
+    end
+    item = die_q[PORT].pop_front();
+    if (dp_ca_cle !== (item.kind == K_CMD) || dp_ca_ale !== (item.kind == K_ADDR) ||
+        dp_ca_data !== item.data[7:0])
+      mismatch($sformatf("%s: command cycle", where_()),
+               $sformatf("%s 0x%02h", item.kind == K_CMD ? "cmd" : "addr", item.data[7:0]),
+               $sformatf("cle %b ale %b 0x%02h", dp_ca_cle, dp_ca_ale, dp_ca_data));
+    check_ce(item.ce, "command cycle");
+    if (ce_low_clocks[item.ce] < timing0[PORT][27:24] && !tolerated())
+      mismatch($sformatf("%s: CE low before a command cycle (t_ce)", where_()),
+               $sformatf(">= %0d clocks", timing0[PORT][27:24]), $sformatf("%0d", ce_low_clocks[item.ce]));
+    if (last_ca_cycle != 0 && cycle - last_ca_cycle < t_ca && !tolerated())
+      mismatch($sformatf("%s: clocks between command cycles (t_ca)", where_()),
+               $sformatf(">= %0d", t_ca), $sformatf("%0d", cycle - last_ca_cycle));
+    if (last_data_cycle > last_ca_cycle && cycle - last_data_cycle < t_data_ca && !tolerated())
+      mismatch($sformatf("%s: clocks from data to command cycle (t_data_ca)", where_()),
+               $sformatf(">= %0d", t_data_ca), $sformatf("%0d", cycle - last_data_cycle));
+    last_ca_cycle = cycle;
+  endfunction
+
+  function automatic void data_start(int ce);
+    int t_ca_data;
+    t_ca_data = timing0[PORT][13:8];
+    check_ce(ce, "data");
+    if (!in_data) begin
+      in_data = 1;
+      first_re_ns[PORT] = $realtime;
+      first_data_cycle = cycle;
+      if (last_ca_cycle != 0 && last_ca_cycle > last_data_cycle && cycle - last_ca_cycle < t_ca_data &&
+          !tolerated())
+        mismatch($sformatf("%s: clocks from command cycle to data (t_ca_data)", where_()),
+                 $sformatf(">= %0d", t_ca_data), $sformatf("%0d", cycle - last_ca_cycle));
+    end
+    last_data_cycle = cycle;
+  endfunction
+
+  // RE cycles: two bytes each, returned rd_return clocks later, early lanes ahead
+  function automatic void read_cycles();
+    die_item_t item;
+    longint target;
+    logic [7:0] b;
+    int slot;
+    if (die_q[PORT].size() == 0 || die_q[PORT][0].kind != K_READ) begin
+      if (!tolerated())
+        mismatch($sformatf("%s: RE toggle %b", where_(), dp_re_toggle),
+                 die_q[PORT].size() == 0 ? "no read burst" : $sformatf("entry type %0d", die_q[PORT][0].kind),
+                 "RE cycle");
+      return;
+    end
+    item = die_q[PORT][0];
+    data_start(item.ce);
+    target = cycle + rd_return[PORT];
+    for (int half = 0; half < 2; half++) begin
+      if (!dp_re_toggle[half] || read_index >= item.len)
+        continue;
+      for (int j = 0; j < 2; j++) begin
+        b = die_byte(PORT, item.serial, read_index, item.mode) ^
+            die_flips(PORT, item.serial, read_index, item.density);
+        for (int l = 0; l < LANES; l++) begin
+          slot = int'((4 * target + 2 * half + j - skew_early[PORT][l]) % SLOTS);
+          lane_bits[l][slot] = b[l];
+        end
+        read_index++;
+      end
+      returned[target % CLOCKS] = 1;
+      returned_epoch[target % CLOCKS] = item.epoch;
+      if (!item.train)
+        returned_bytes[target % CLOCKS] += 2;
+    end
+    if (dp_re_toggle[1] && !dp_re_toggle[0])
+      mismatch($sformatf("%s: RE toggle", where_()), "UI pair 0 before pair 1", "2'b10");
+    if (read_index >= item.len) begin
+      burst_end_ns[PORT] = $realtime + rd_return[PORT] * DP_PERIOD_NS;
+      void'(die_q[PORT].pop_front());
+      read_index = 0;
+      in_data = 0;
+      bursts_read++;
+    end
+  endfunction
+
+  // DQS cycles: write bytes after DBI decode against the bank contents
+  function automatic void write_cycles();
+    die_item_t item;
+    logic [7:0] b;
+    logic [7:0] expected;
+    bit flag;
+    if (die_q[PORT].size() == 0 || die_q[PORT][0].kind != K_WRITE) begin
+      if (!tolerated())
+        mismatch($sformatf("%s: DQS toggle %b", where_(), dp_dqs_toggle),
+                 die_q[PORT].size() == 0 ? "no write burst" : $sformatf("entry type %0d", die_q[PORT][0].kind),
+                 "DQS cycle");
+      return;
+    end
+    item = die_q[PORT][0];
+    data_start(item.ce);
+    if (dp_dq_oe !== 1'b1)
+      mismatch($sformatf("%s: dp_dq_oe with write data", where_()), "1", $sformatf("%b", dp_dq_oe));
+    for (int ui = 0; ui < 4; ui++) begin
+      if (!dp_dqs_toggle[ui / 2] || write_index >= item.len)
+        continue;
+      b = dp_dq_out[8 * ui +: 8];
+      flag = dp_dbi_out[ui];
+      if (flag && !dbi[PORT])
+        mismatch($sformatf("%s: DBI flag with DBI off, byte %0d", where_(), write_index), "0", "1");
+      if (flag)
+        b = ~b;
+      if (dbi[PORT] && flag != (zeros8(b) > 4))
+        mismatch($sformatf("%s: DBI flag of byte %0d (0x%02h)", where_(), write_index, b),
+                 $sformatf("%0d", zeros8(b) > 4), $sformatf("%0d", flag));
+      expected = wr_bytes[PORT].size() ? wr_bytes[PORT].pop_front() : 8'hxx;
+      checks++;
+      if (b !== expected)
+        mismatch($sformatf("%s: write byte %0d of burst", where_(), write_index),
+                 $sformatf("0x%02h", expected), $sformatf("0x%02h", b));
+      write_index++;
+      bytes_written[PORT]++;
+    end
+    if (write_index >= item.len) begin
+      void'(die_q[PORT].pop_front());
+      write_index = 0;
+      in_data = 0;
+      bursts_written++;
+      bank_done(PORT);
+    end
+  endfunction
+
+  // duty error grows with the trim codes, zero near the centre
+  function automatic int high_samples();
+    int x;
+    int h;
+    x = int'(dp_dqs_trim) + int'(dp_re_trim) - duty_centre[PORT];
+    h = 8 + x / 4;
+    if (h < 0)
+      h = 0;
+    if (h > 16)
+      h = 16;
+    return h;
+  endfunction
+
+  always @(negedge dp_clk) begin
+    logic [1:0] ce_low;
+    int base;
+    int h;
+    int code;
+
+    // outputs of this port clock
+    ce_low = ~dp_ce_n;
+    for (int c = 0; c < 2; c++)
+      ce_low_clocks[c] = ce_low[c] ? ce_low_clocks[c] + 1 : 0;
+    if (tolerated()) begin
+      read_index = 0;
+      write_index = 0;
+      in_data = 0;
+      zq_step = 0;
+    end
+    if (dp_ca_valid === 1'b1)
+      command_cycle();
+    if (dp_re_toggle !== 2'b00)
+      read_cycles();
+    if (dp_dqs_toggle !== 2'b00)
+      write_cycles();
+    if (!tolerated() && (dp_ca_valid === 1'bx || ^dp_re_toggle === 1'bx || ^dp_dqs_toggle === 1'bx))
+      mismatch($sformatf("%s: control outputs known", where_()), "0 or 1",
+               $sformatf("valid %b re %b dqs %b", dp_ca_valid, dp_re_toggle, dp_dqs_toggle));
+
+    // samples of this port clock
+    base = int'((4 * cycle) % SLOTS);
+    for (int l = 0; l < LANES; l++)
+      for (int ui = 0; ui < 4; ui++)
+        for (int ph = 0; ph < 4; ph++)
+          dp_dq_samples[16 * l + 4 * ui + ph] =
+            ph >= skew_quarter[PORT][l] ? lane_bits[l][(base + ui) % SLOTS]
+                                        : lane_bits[l][(base + ui + SLOTS - 1) % SLOTS];
+    for (int l = 0; l < LANES; l++)
+      for (int ui = -1; ui < 3; ui++)
+        lane_bits[l][(base + ui + SLOTS) % SLOTS] = 0;
+
+    if (returned[cycle % CLOCKS]) begin
+      h = high_samples();
+      dp_dqs_samples = 16'((32'h1 << h) - 1);
+      code = loop_ctrl[PORT][1] ? int'(dp_dqs_trim) : int'(dp_re_trim);
+      if (returned_epoch[cycle % CLOCKS] == epoch[PORT]) begin
+        hist_die[PORT][code] += 2 * h - 16;
+        duty_total[PORT] += 2 * h - 16;
+        duty_clocks[PORT]++;
+        if (code != last_code)
+          hist_visits[PORT][code]++;
+        last_code = code;
+        if (code < duty_code_min[PORT])
+          duty_code_min[PORT] = code;
+        if (code > duty_code_max[PORT])
+          duty_code_max[PORT] = code;
+        delivered_bytes[PORT] += returned_bytes[cycle % CLOCKS];
+      end
+      returned[cycle % CLOCKS] = 0;
+      returned_bytes[cycle % CLOCKS] = 0;
+    end else begin
+      dp_dqs_samples = '0;
+    end
+    dp_rb_n = {rb_n[PORT][1], rb_n[PORT][0]};
+    cycle++;
+  end
+
+endmodule

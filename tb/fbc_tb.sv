@@ -1,0 +1,1671 @@
+module fbc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import fbc_tb_pkg::*;
+  import fbc_model_pkg::*;
+
+  localparam int P = NUM_PORTS;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic [P-1:0] dp_clk;
+  logic apb_clk = 0;
+  logic core_rst_n = 0;
+  logic [P-1:0] dp_rst_n = '0;
+  logic apb_rst_n = 0;
+  real core_period = 1.0;
+
+  // host PHY
+  logic host_ca_valid = 0;
+  logic [3:0] host_ca_die = 0;
+  logic [1:0] host_ca_type = 0;
+  logic [15:0] host_ca_data = 0;
+  logic [P-1:0] host_ca_ready;
+  logic host_ca_err;
+  logic host_wr_valid = 0;
+  logic [2:0] host_wr_port = 0;
+  logic [63:0] host_wr_data = 0;
+  logic host_wr_last = 0;
+  logic [P-1:0] host_wr_ready;
+  logic host_rd_pop = 0;
+  logic [2:0] host_rd_port = 0;
+  logic [P-1:0] host_rd_ready;
+  logic host_rd_valid;
+  logic [63:0] host_rd_data;
+  logic [7:0] host_rd_mask;
+  logic host_rd_err;
+  logic [2*P-1:0] host_rb_n;
+  logic host_irq;
+
+  // APB
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // ZQ
+  logic zq_comp = 0;
+  logic zq_cal_en;
+  logic zq_cal_pd;
+  logic [5:0] zq_pu_code;
+  logic [5:0] zq_pd_code;
+
+  // die PHY
+  logic [128*P-1:0] dp_dq_samples;
+  logic [16*P-1:0] dp_dqs_samples;
+  logic [2*P-1:0] dp_rb_n;
+  logic [2*P-1:0] dp_ce_n;
+  logic [P-1:0] dp_ca_valid;
+  logic [P-1:0] dp_ca_cle;
+  logic [P-1:0] dp_ca_ale;
+  logic [8*P-1:0] dp_ca_data;
+  logic [2*P-1:0] dp_re_toggle;
+  logic [32*P-1:0] dp_dq_out;
+  logic [4*P-1:0] dp_dbi_out;
+  logic [2*P-1:0] dp_dqs_toggle;
+  logic [P-1:0] dp_dq_oe;
+  logic [6*P-1:0] dp_dqs_trim;
+  logic [6*P-1:0] dp_re_trim;
+
+  // scan held off
+  logic scan_en = 0;
+  logic [4*P+1:0] scan_in = '0;
+  logic [4*P+1:0] scan_out;
+
+  fbc_core dut (.*);
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+
+  // port clocks at 1.667 ns, each with its own phase
+  for (genvar g = 0; g < P; g++) begin : g_port
+    logic clock = 0;
+
+    initial begin
+      #(0.11 + 0.193 * g);
+      forever begin
+        #0.833 clock = 1;
+        #0.834 clock = 0;
+      end
+    end
+
+    assign dp_clk[g] = clock;
+
+    fbc_die_model #(.PORT(g)) u_die (
+      .dp_clk        (dp_clk[g]),
+      .dp_ce_n       (dp_ce_n[2*g +: 2]),
+      .dp_ca_valid   (dp_ca_valid[g]),
+      .dp_ca_cle     (dp_ca_cle[g]),
+      .dp_ca_ale     (dp_ca_ale[g]),
+      .dp_ca_data    (dp_ca_data[8*g +: 8]),
+      .dp_re_toggle  (dp_re_toggle[2*g +: 2]),
+      .dp_dq_out     (dp_dq_out[32*g +: 32]),
+      .dp_dbi_out    (dp_dbi_out[4*g +: 4]),
+      .dp_dqs_toggle (dp_dqs_toggle[2*g +: 2]),
+      .dp_dq_oe      (dp_dq_oe[g]),
+      .dp_dqs_trim   (dp_dqs_trim[6*g +: 6]),
+      .dp_re_trim    (dp_re_trim[6*g +: 6]),
+      .dp_dq_samples (dp_dq_samples[128*g +: 128]),
+      .dp_dqs_samples(dp_dqs_samples[16*g +: 16]),
+      .dp_rb_n       (dp_rb_n[2*g +: 2])
+    );
+  end
+
+  // ZQ comparator: the leg is stronger than the reference above its threshold
+  always @(negedge core_clk)
+    zq_comp <= zq_cal_en === 1'b1 &&
+               (zq_cal_pd ? int'(zq_pd_code) > zq_pd_ref : int'(zq_pu_code) > zq_pu_ref);
+
+  // output snapshot at mid-cycle: the values that the next core clock edge samples
+  logic [P-1:0] snap_ca_ready;
+  logic [P-1:0] snap_wr_ready;
+  logic [P-1:0] snap_rd_ready;
+  logic snap_ca_err;
+  logic snap_rd_valid;
+  logic snap_rd_err;
+  logic [63:0] snap_rd_data;
+  logic [7:0] snap_rd_mask;
+
+  always @(negedge core_clk) begin
+    snap_ca_ready = host_ca_ready;
+    snap_wr_ready = host_wr_ready;
+    snap_rd_ready = host_rd_ready;
+    snap_ca_err = host_ca_err;
+    snap_rd_valid = host_rd_valid;
+    snap_rd_err = host_rd_err;
+    snap_rd_data = host_rd_data;
+    snap_rd_mask = host_rd_mask;
+  end
+
+  // reset bookkeeping in core cycles
+  longint cyc = 0;
+  longint core_assert_cyc = 0;
+  longint core_release_cyc = 0;
+  longint port_assert_cyc[P];
+  real port_release_ns[P];
+  bit check_ready = 1;
+
+  function automatic bit core_quiet();
+    return !core_rst_n || cyc - core_release_cyc < 4 || cyc - core_assert_cyc < 6;
+  endfunction
+
+  // scoreboard of host pops
+  typedef struct {
+    longint cycle;
+    int port;
+    bit strict;
+    bit flushed;
+    longint delivered;
+  } pop_t;
+
+  pop_t pops[$];
+  int outstanding[P];
+  int pop_errors[P];
+  int pop_words[P];
+  longint word_cycles[$];
+  bit record_words = 0;
+  longint ca_err_due[$];
+  int ca_refused_count[P];
+  int ca_taken_count[P];
+
+  function automatic void pop_result(pop_t pop);
+    rd_word_t word;
+    string name;
+    name = $sformatf("host read of port %0d popped in cycle %0d", pop.port, pop.cycle);
+    outstanding[pop.port]--;
+    if (snap_rd_err) begin
+      pop_errors[pop.port]++;
+      status[pop.port] = 1;
+      check_eq({name, ": data and mask with host_rd_err"}, 0, {snap_rd_data, snap_rd_mask});
+      if (pop.strict)
+        mismatch({name, ": credit in a turn within the limit"}, "word", "host_rd_err");
+      return;
+    end
+    if (pop.flushed && rd_flushed[pop.port].size() > 0) begin
+      word = rd_flushed[pop.port].pop_front();
+    end else if (rd_words[pop.port].size() == 0) begin
+      mismatch(name, "host_rd_err (no word expected)", $sformatf("word %h mask %h", snap_rd_data, snap_rd_mask));
+      return;
+    end else begin
+      word = rd_words[pop.port].pop_front();
+      if (word.end_byte > pop.delivered)
+        mismatch({name, ": word given before the die sent it"},
+                 $sformatf("byte %0d sent", word.end_byte), $sformatf("%0d sent", pop.delivered));
+    end
+    pop_words[pop.port]++;
+    words_read[pop.port]++;
+    checks++;
+    if (snap_rd_mask !== word.mask)
+      mismatch({name, $sformatf(": mask of word %0d", words_read[pop.port] - 1)},
+               $sformatf("%h", word.mask), $sformatf("%h", snap_rd_mask));
+    for (int i = 0; i < 8; i++)
+      if (word.mask[i] && snap_rd_data[8*i +: 8] !== word.data[8*i +: 8]) begin
+        mismatch({name, $sformatf(": data of word %0d", words_read[pop.port] - 1)},
+                 $sformatf("%h", word.data), $sformatf("%h", snap_rd_data));
+        break;
+      end
+    if (record_words)
+      word_cycles.push_back(cyc);
+  endfunction
+
+  bit pop_strict = 0;
+
+  always @(posedge core_clk) begin
+    pop_t pop;
+    int p;
+
+    // read returns
+    if (core_quiet()) begin
+      pops.delete();
+      for (int i = 0; i < P; i++)
+        outstanding[i] = 0;
+    end else begin
+      if (host_rd_pop) begin
+        pop.cycle = cyc;
+        pop.port = host_rd_port;
+        pop.strict = pop_strict;
+        pop.flushed = 0;
+        pop.delivered = delivered_bytes[host_rd_port];
+        pops.push_back(pop);
+        outstanding[host_rd_port]++;
+      end
+      // a pop without credit returns host_rd_err, with or without host_rd_valid
+      if (snap_rd_valid === 1'b1 || snap_rd_err === 1'b1) begin
+        if (pops.size() == 0 || pops[0].cycle + rd_latency != cyc)
+          mismatch(snap_rd_err ? "host_rd_err" : "host_rd_valid", pops.size() == 0 ? "no pop outstanding" :
+                   $sformatf("cycle %0d", pops[0].cycle + rd_latency),
+                   $sformatf("valid in cycle %0d", cyc));
+        else
+          pop_result(pops.pop_front());
+      end else if (pops.size() > 0 && pops[0].cycle + rd_latency <= cyc) begin
+        mismatch("host_rd_valid", $sformatf("1 in cycle %0d for the pop of cycle %0d",
+                 pops[0].cycle + rd_latency, pops[0].cycle), $sformatf("%b", snap_rd_valid));
+        outstanding[pops[0].port]--;
+        void'(pops.pop_front());
+      end
+    end
+
+    // command entries
+    if (!core_quiet()) begin
+      while (ca_err_due.size() > 0 && ca_err_due[0] < cyc) begin
+        mismatch("host_ca_err", $sformatf("pulse in cycle %0d", ca_err_due[0]), "none");
+        void'(ca_err_due.pop_front());
+      end
+      if (ca_err_due.size() > 0 && ca_err_due[0] == cyc) begin
+        if (snap_ca_err !== 1'b1)
+          mismatch("host_ca_err", $sformatf("pulse in cycle %0d", cyc), $sformatf("%b", snap_ca_err));
+        void'(ca_err_due.pop_front());
+      end else if (snap_ca_err !== 1'b0) begin
+        mismatch("host_ca_err", "0", $sformatf("%b in cycle %0d", snap_ca_err, cyc));
+      end
+      if (host_ca_valid) begin
+        p = host_ca_die / 2;
+        if (p < P && snap_ca_ready[p]) begin
+          ca_taken(p, host_ca_die % 2, host_ca_type, host_ca_data);
+          ca_taken_count[p]++;
+        end else begin
+          ca_err_due.push_back(cyc + 2);
+          ca_refused_count[p]++;
+          if (p < P)
+            status[8 + p] = 1;
+        end
+      end
+    end else begin
+      ca_err_due.delete();
+    end
+
+    // write words; an aborted turn keeps its port busy up to its last word
+    if (host_wr_valid && !core_quiet()) begin
+      if (aborted[host_wr_port] && cyc - port_assert_cyc[host_wr_port] >= 8)
+        check_eq($sformatf("host_wr_ready[%0d] within an aborted turn", host_wr_port), 0,
+                 snap_wr_ready[host_wr_port]);
+      wr_word(host_wr_port, host_wr_data, host_wr_last, snap_wr_ready[host_wr_port]);
+    end
+    if (core_quiet())
+      for (int i = 0; i < P; i++) begin
+        turn_state[i] = 0;
+        aborted[i] = 0;
+      end
+
+    // nothing is ready while its logic is in reset
+    if (check_ready && !core_rst_n && cyc - core_assert_cyc >= 3)
+      check_eq("ready outputs during the core reset", 0, {snap_ca_ready, snap_wr_ready, snap_rd_ready});
+    if (check_ready && core_rst_n && cyc - core_release_cyc < 3)
+      check_eq($sformatf("ready outputs %0d cycles after the core reset", cyc - core_release_cyc), 0,
+               {snap_ca_ready, snap_wr_ready, snap_rd_ready});
+    for (int i = 0; i < P; i++) begin
+      if (check_ready && !dp_rst_n[i] && cyc - port_assert_cyc[i] >= 8)
+        check_eq($sformatf("ready outputs of port %0d during its reset", i), 0,
+                 {snap_ca_ready[i], snap_wr_ready[i], snap_rd_ready[i]});
+      if (check_ready && dp_rst_n[i] && $realtime < port_release_ns[i] + 64 * DP_PERIOD_NS)
+        check_eq($sformatf("ready outputs of port %0d before its histogram is clear", i), 0,
+                 {snap_ca_ready[i], snap_wr_ready[i], snap_rd_ready[i]});
+    end
+
+    cyc++;
+  end
+
+  // host drivers: inputs change at the falling edge
+  task automatic ca_entry(int p, int ce, int kind, int data, bit wait_ready = 1);
+    @(negedge core_clk);
+    if (wait_ready)
+      while (!host_ca_ready[p])
+        @(negedge core_clk);
+    host_ca_valid = 1;
+    host_ca_die = 4'(2 * p + ce);
+    host_ca_type = 2'(kind);
+    host_ca_data = 16'(data);
+    @(negedge core_clk);
+    host_ca_valid = 0;
+    host_ca_data = 0;
+  endtask
+
+  task automatic page_read(int p, int ce, int bytes, int row = 0);
+    ca_entry(p, ce, K_CMD, 8'h00);
+    ca_entry(p, ce, K_ADDR, 8'h00);
+    ca_entry(p, ce, K_ADDR, 8'h00);
+    ca_entry(p, ce, K_ADDR, row & 8'hFF);
+    ca_entry(p, ce, K_ADDR, (row >> 8) & 8'hFF);
+    ca_entry(p, ce, K_ADDR, p);
+    ca_entry(p, ce, K_CMD, 8'h30);
+    ca_entry(p, ce, K_READ, bytes);
+  endtask
+
+  task automatic page_program(int p, int ce, int bytes, int row = 0);
+    ca_entry(p, ce, K_CMD, 8'h80);
+    ca_entry(p, ce, K_ADDR, 8'h00);
+    ca_entry(p, ce, K_ADDR, 8'h00);
+    ca_entry(p, ce, K_ADDR, row & 8'hFF);
+    ca_entry(p, ce, K_ADDR, (row >> 8) & 8'hFF);
+    ca_entry(p, ce, K_ADDR, p);
+    ca_entry(p, ce, K_WRITE, bytes);
+    ca_entry(p, ce, K_CMD, 8'h10);
+  endtask
+
+  // one word per cycle, or with a gap every fourth word
+  task automatic write_turn(int p, int words, int seed, bit wait_ready = 1, bit gaps = 0);
+    @(negedge core_clk);
+    if (wait_ready)
+      while (!host_wr_ready[p])
+        @(negedge core_clk);
+    for (int w = 0; w < words; w++) begin
+      host_wr_valid = 1;
+      host_wr_port = 3'(p);
+      host_wr_data = {mix(p, seed, 2 * w), mix(p, seed, 2 * w + 1)};
+      host_wr_last = w == words - 1;
+      @(negedge core_clk);
+      if (gaps && w % 4 == 3) begin
+        host_wr_valid = 0;
+        @(negedge core_clk);
+      end
+    end
+    host_wr_valid = 0;
+    host_wr_last = 0;
+  endtask
+
+  // pops at most three in five cycles
+  task automatic pop_turn(int p, int words, bit strict);
+    int done;
+    done = 0;
+    @(negedge core_clk);
+    while (done < words) begin
+      if (cyc % 5 < 3) begin
+        host_rd_pop = 1;
+        host_rd_port = 3'(p);
+        pop_strict = strict;
+        done++;
+      end
+      @(negedge core_clk);
+      host_rd_pop = 0;
+    end
+  endtask
+
+  function automatic int words_left(int p);
+    return rd_words[p].size() - outstanding[p];
+  endfunction
+
+  function automatic bit all_sent(int p);
+    if (rd_words[p].size() == 0)
+      return 1;
+    return delivered_bytes[p] >= rd_words[p][rd_words[p].size() - 1].end_byte;
+  endfunction
+
+  task automatic wait_results();
+    repeat (rd_latency + 3)
+      @(negedge core_clk);
+  endtask
+
+  // pop everything port p still owes; turns while ready, the tail once sent
+  task automatic drain(int p, int timeout_cycles = 200000);
+    longint start;
+    longint sent_at;
+    start = cyc;
+    sent_at = -1;
+    while (words_left(p) > 0 || outstanding[p] > 0) begin
+      if (cyc - start > timeout_cycles) begin
+        mismatch($sformatf("read words of port %0d", p), "all popped",
+                 $sformatf("%0d left", words_left(p)));
+        return;
+      end
+      if (words_left(p) == 0) begin
+        @(negedge core_clk);
+        continue;
+      end
+      if (all_sent(p) && sent_at < 0)
+        sent_at = cyc;
+      if (host_rd_ready[p] && words_left(p) > 0)
+        pop_turn(p, words_left(p) < RD_TURN_MAX ? words_left(p) : RD_TURN_MAX, 0);
+      else if (sent_at >= 0 && cyc - sent_at > 40) begin
+        pop_turn(p, words_left(p), 0);
+        wait_results();
+      end else
+        @(negedge core_clk);
+      wait_results();
+    end
+  endtask
+
+  // APB master
+  int apb_cycles;
+  real apb_ready_ns;
+  real apb_read_start_ns;
+
+  task automatic apb_access(bit write, int addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit err, input int timeout = 400);
+    int n;
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = 12'(addr);
+    apb_pwdata = write ? wdata : 32'h0;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    n = 1;
+    while (apb_pready !== 1'b1 && n < timeout) begin
+      @(negedge apb_clk);
+      n++;
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    apb_cycles = n;
+    apb_ready_ns = $realtime - APB_PERIOD_NS / 2.0;
+    if (n >= timeout)
+      mismatch($sformatf("APB %s of 0x%03h", write ? "write" : "read", addr), "PREADY", "none");
+    else if (!err && n < 3)
+      mismatch($sformatf("APB access cycles of 0x%03h", addr), ">= 3", $sformatf("%0d", n));
+    @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic reg_read(int addr, output logic [31:0] data, output bit err);
+    apb_access(0, addr, 0, data, err);
+  endtask
+
+  task automatic reg_write(int addr, logic [31:0] data, output bit err);
+    logic [31:0] unused;
+    apb_access(1, addr, data, unused, err);
+    if (!err) begin
+      if (addr >= 12'h400 && (addr - 12'h400) / 12'h80 < P)
+        port_reg_written((addr - 12'h400) / 12'h80, ((addr - 12'h400) % 12'h80) / 4, data);
+      else
+        top_reg_written(addr, data);
+    end
+  endtask
+
+  task automatic write_ok(int addr, logic [31:0] data);
+    bit err;
+    reg_write(addr, data, err);
+    check_eq($sformatf("PSLVERR of a write to 0x%03h", addr), 0, err);
+  endtask
+
+  task automatic read_ok(int addr, output logic [31:0] data);
+    bit err;
+    reg_read(addr, data, err);
+    check_eq($sformatf("PSLVERR of a read of 0x%03h", addr), 0, err);
+  endtask
+
+  task automatic expect_top(int addr, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] v;
+    read_ok(addr, v);
+    check_eq($sformatf("top register 0x%03h", addr), top_reg_value(addr) & mask, v & mask);
+  endtask
+
+  task automatic expect_port(int p, int index, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] v;
+    read_ok(port_addr(p, index), v);
+    check_eq($sformatf("port %0d register %0d", p, index), port_reg_value(p, index) & mask, v & mask);
+  endtask
+
+  task automatic port_write(int p, int index, logic [31:0] data);
+    write_ok(port_addr(p, index), data);
+  endtask
+
+  task automatic expect_error(bit write, int addr);
+    logic [31:0] v;
+    bit err;
+    apb_access(write, addr, 32'h5A5A_0001, v, err);
+    check_eq($sformatf("PSLVERR of %s 0x%03h", write ? "write" : "read", addr), 1, err);
+    if (!write)
+      check_eq($sformatf("read data of 0x%03h with PSLVERR", addr), 0, v);
+  endtask
+
+  task automatic wait_port_idle(int p, int timeout_ns = 20000);
+    logic [31:0] v;
+    real start;
+    start = $realtime;
+    do begin
+      read_ok(A_PORT_STATE, v);
+      if ($realtime - start > timeout_ns) begin
+        mismatch($sformatf("PORT_STATE.idle of port %0d", p), "1", "0 until timeout");
+        return;
+      end
+    end while (!v[8 + p]);
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(real length_ns);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_assert_cyc = cyc;
+    core_reset();
+    #(length_ns);
+    core_rst_n = 1;
+    core_release_cyc = cyc;
+  endtask
+
+  task automatic port_reset_pulse(int p, real length_ns);
+    dp_rst_n[p] = 0;
+    port_assert_cyc[p] = cyc;
+    for (int i = 0; i < pops.size(); i++)
+      if (pops[i].port == p)
+        pops[i].flushed = 1;
+    port_reset(p);
+    #(length_ns);
+    dp_rst_n[p] = 1;
+    port_release_ns[p] = $realtime;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    apb_rst_n = 0;
+    #(length_ns);
+    apb_rst_n = 1;
+  endtask
+
+  // port up within the bound after the later release
+  task automatic wait_up(int p, real from_ns);
+    real limit;
+    limit = from_ns + 67 * DP_PERIOD_NS + 6 * core_period;
+    while (!host_ca_ready[p] && $realtime < limit + 100)
+      @(negedge core_clk);
+    check_true($sformatf("port %0d up %0.1f ns after the release", p, $realtime - from_ns),
+               $realtime <= limit, $sformatf("up at %0.1f ns, bound %0.1f ns", $realtime, limit));
+  endtask
+
+  task automatic wait_all_up();
+    for (int p = 0; p < P; p++)
+      while (!host_ca_ready[p])
+        @(negedge core_clk);
+  endtask
+
+  task automatic check_no_x(string when);
+    logic [4095:0] all;
+    all = {host_ca_ready, host_ca_err, host_wr_ready, host_rd_ready, host_rd_valid, host_rd_data,
+           host_rd_mask, host_rd_err, host_rb_n, host_irq, apb_prdata, apb_pready, apb_pslverr,
+           zq_cal_en, zq_cal_pd, zq_pu_code, zq_pd_code, dp_ce_n, dp_ca_valid, dp_ca_cle, dp_ca_ale,
+           dp_ca_data, dp_re_toggle, dp_dq_out, dp_dbi_out, dp_dqs_toggle, dp_dq_oe, dp_dqs_trim,
+           dp_re_trim};
+    checks++;
+    if ($isunknown(all))
+      mismatch({"outputs known ", when}, "no X", "X on an output");
+  endtask
+
+  task automatic power_on();
+    reset_model();
+    for (int p = 0; p < P; p++)
+      tolerate_until[p] = CORE_RESET_NS;
+    for (int p = 0; p < P; p++) begin
+      port_assert_cyc[p] = 0;
+      port_release_ns[p] = -1000.0;
+      rb_n[p][0] = 1;
+      rb_n[p][1] = 1;
+    end
+    #(CORE_RESET_NS + 5.0);
+    dp_rst_n = '1;
+    apb_rst_n = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_release_cyc = cyc;
+    for (int p = 0; p < P; p++)
+      port_release_ns[p] = $realtime;
+    wait_all_up();
+    repeat (10)
+      @(negedge core_clk);
+    check_no_x("after reset");
+  endtask
+
+  task automatic run_workload();
+    localparam int BYTES = 32768;
+    localparam int SKIP = 300;
+    int current;
+    int n;
+    longint sent_at[2];
+    longint first;
+    longint last;
+    int count;
+    real figure;
+
+    watchdog_ns = 60000.0;
+    page_read(0, 0, BYTES, 1);
+    page_read(1, 1, BYTES, 2);
+
+    // alternate turns of at most RD_TURN_MAX words
+    record_words = 1;
+    current = 0;
+    sent_at[0] = -1;
+    sent_at[1] = -1;
+    while (words_left(0) + words_left(1) > 0) begin
+      if (words_left(current) == 0) begin
+        current = 1 - current;
+        continue;
+      end
+      @(negedge core_clk);
+      while (!host_rd_ready[current]) begin
+        if (all_sent(current) && sent_at[current] < 0)
+          sent_at[current] = cyc;
+        if (sent_at[current] >= 0 && cyc - sent_at[current] > 40)
+          break;
+        @(negedge core_clk);
+      end
+      n = words_left(current) < RD_TURN_MAX ? words_left(current) : RD_TURN_MAX;
+      pop_turn(current, n, host_rd_ready[current]);
+      current = 1 - current;
+    end
+    wait_results();
+    record_words = 0;
+
+    // steady window between the first and the last host word
+    count = word_cycles.size() - 2 * SKIP;
+    check_true("words in the workload window", count > 4000, $sformatf("%0d", count));
+    if (count > 1) begin
+      first = word_cycles[SKIP];
+      last = word_cycles[word_cycles.size() - 1 - SKIP];
+      figure = real'(last - first) / real'(count - 1);
+      $display("workload window: %0d words from cycle %0d to %0d", count, first, last);
+      $display("FIGURE host_word_cycles %0.4f", figure);
+      check_true("host_word_cycles within 1.67", figure <= 1.67, $sformatf("%0.4f", figure));
+    end
+    check_eq("words read from port 0", BYTES / 8, pop_words[0]);
+    check_eq("words read from port 1", BYTES / 8, pop_words[1]);
+  endtask
+
+  // PORT_STATE.idle stays low until the last returned byte has passed
+  task automatic check_idle_after_read(int p);
+    logic [31:0] v;
+    real done_ns;
+    int late_reads;
+    bit err;
+    write_ok(port_addr(p, R_SEQ_TIMING1), 31);
+    first_re_ns[p] = -1.0;
+    burst_end_ns[p] = 1.0e9;
+    page_read(p, 0, 512, 7);
+    while (first_re_ns[p] < 0.0)
+      @(negedge core_clk);
+    late_reads = 0;
+    fork
+      drain(p);
+      begin
+        do begin
+          reg_read(A_PORT_STATE, v, err);
+          done_ns = $realtime;
+          if (done_ns < burst_end_ns[p])
+            check_eq($sformatf("PORT_STATE.idle of port %0d before its last byte returned (%0.1f ns)", p,
+                               burst_end_ns[p]), 0, v[8 + p]);
+          else
+            late_reads++;
+        end while (!v[8 + p] && done_ns < burst_end_ns[p] + 2000.0);
+        check_eq($sformatf("PORT_STATE.idle of port %0d after its read", p), 1, v[8 + p]);
+      end
+    join
+    write_ok(port_addr(p, R_SEQ_TIMING1), 8);
+    expect_port(p, R_SEQ_STATUS);
+  endtask
+
+  task automatic run_read_paths();
+    int start_count;
+
+    watchdog_ns = 120000.0;
+
+    // nearest and farthest pairs, both orientations, a turn at the limit each
+    page_read(0, 0, 4096, 10);
+    page_read(1, 1, 4096, 11);
+    page_read(6, 0, 4096, 12);
+    page_read(7, 1, 4096, 13);
+    foreach (pop_words[i])
+      pop_words[i] = 0;
+    for (int i = 0; i < 4; i++) begin
+      int p;
+      p = i < 2 ? i : i + 4;
+      @(negedge core_clk);
+      while (!host_rd_ready[p])
+        @(negedge core_clk);
+      pop_turn(p, RD_TURN_MAX, 1);
+      wait_results();
+      check_eq($sformatf("words of the limit turn on port %0d", p), RD_TURN_MAX, pop_words[p]);
+    end
+    for (int i = 0; i < 4; i++)
+      drain(i < 2 ? i : i + 4);
+
+    // one port at host rate: reads
+    page_read(7, 1, 16384, 14);
+    while (words_left(7) >= RD_TURN_MAX) begin
+      @(negedge core_clk);
+      while (!host_rd_ready[7])
+        @(negedge core_clk);
+      pop_turn(7, RD_TURN_MAX, 1);
+    end
+    drain(7);
+
+    // one port at host rate: writes
+    for (int t = 0; t < 4; t++) begin
+      write_turn(1, BANK_WORDS, 100 + t);
+      page_program(1, t % 2, 8 * BANK_WORDS, t);
+    end
+
+    // a turn beyond the limit: errors, nothing lost or repeated
+    page_read(0, 0, 8192, 15);
+    start_count = pop_errors[0];
+    @(negedge core_clk);
+    while (!host_rd_ready[0])
+      @(negedge core_clk);
+    pop_turn(0, 2 * RD_TURN_MAX, 0);
+    wait_results();
+    check_true("host_rd_err in a turn beyond the limit", pop_errors[0] > start_count,
+               $sformatf("%0d errors", pop_errors[0] - start_count));
+    drain(0);
+    expect_top(A_STATUS);
+    write_ok(A_STATUS, 32'h00FF_FFFF);
+    expect_top(A_STATUS);
+
+    // a full FIFO waits through a long write turn elsewhere, then a turn at the limit
+    page_read(6, 0, 4096, 16);
+    repeat (600)
+      @(negedge core_clk);
+    write_turn(7, BANK_WORDS, 200);
+    @(negedge core_clk);
+    check_eq("host_rd_ready of the full port 6 after the write turn", 1, host_rd_ready[6]);
+    pop_turn(6, RD_TURN_MAX, 1);
+    drain(6);
+    page_program(7, 0, 8 * BANK_WORDS, 3);
+
+    check_idle_after_read(1);
+    wait_port_idle(1);
+    wait_port_idle(7);
+    for (int p = 0; p < P; p++)
+      check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
+  endtask
+
+  task automatic run_write_pages();
+    logic [31:0] v;
+    int start_count;
+
+    watchdog_ns = 120000.0;
+    port_write(2, R_SEQ_CTRL, 1);
+    port_write(3, R_SEQ_CTRL, 0);
+
+    // both banks, then a turn refused for want of a bank
+    write_turn(2, BANK_WORDS, 1);
+    write_turn(2, BANK_WORDS, 2);
+    repeat (4)
+      @(negedge core_clk);
+    check_eq("host_wr_ready[2] with both banks filled", 0, host_wr_ready[2]);
+    write_turn(2, 10, 3, 0);
+    expect_top(A_STATUS);
+    write_ok(A_STATUS, 32'h0004_0000);
+
+    // the host is held off the draining bank until the die has taken it
+    start_count = bytes_written[2];
+    page_program(2, 0, 8 * BANK_WORDS, 1);
+    while (bytes_written[2] < start_count + 8 * BANK_WORDS) begin
+      @(negedge core_clk);
+      if (host_wr_ready[2] === 1'b1 && bytes_written[2] < start_count + 8 * BANK_WORDS) begin
+        mismatch("host_wr_ready[2] while its bank drains", "0",
+                 $sformatf("1 after %0d bytes", bytes_written[2] - start_count));
+        break;
+      end
+    end
+    page_program(2, 1, 8 * BANK_WORDS, 2);
+    wait_port_idle(2);
+    check_eq("host_wr_ready[2] with both banks drained", 1, host_wr_ready[2]);
+
+    // turns to two ports interleaved word by word, DBI on port 2 only
+    @(negedge core_clk);
+    while (!host_wr_ready[2] || !host_wr_ready[3])
+      @(negedge core_clk);
+    for (int w = 0; w < 2 * 128; w++) begin
+      host_wr_valid = 1;
+      host_wr_port = 3'(2 + w % 2);
+      host_wr_data = w % 8 == 0 ? 64'h0 : {mix(7, w, 1), mix(7, w, 2)};
+      host_wr_last = w >= 2 * 128 - 2;
+      @(negedge core_clk);
+    end
+    host_wr_valid = 0;
+    host_wr_last = 0;
+    page_program(2, 1, 8 * 128, 4);
+    page_program(3, 0, 8 * 128, 4);
+
+    // a burst shorter than the bank drops the rest, a longer one ends early
+    write_turn(3, BANK_WORDS, 5);
+    page_program(3, 0, 1000, 5);
+    write_turn(3, 100, 6);
+    page_program(3, 1, 8 * BANK_WORDS, 6);
+    wait_port_idle(3);
+    expect_port(3, R_SEQ_STATUS);
+    port_write(3, R_SEQ_STATUS, 32'h100);
+    expect_port(3, R_SEQ_STATUS);
+
+    // words past the 256th are discarded
+    write_turn(3, BANK_WORDS + 44, 7);
+    page_program(3, 0, 8 * BANK_WORDS, 7);
+    wait_port_idle(3);
+    wait_port_idle(2);
+    expect_top(A_STATUS);
+    for (int p = 2; p < 4; p++) begin
+      check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
+      check_eq($sformatf("write bytes left for port %0d", p), 0, wr_bytes[p].size());
+    end
+  endtask
+
+  task automatic run_odd_bursts();
+    int lengths[4] = '{2, 4, 6, 4100};
+
+    watchdog_ns = 80000.0;
+    for (int p = 4; p < 6; p++)
+      foreach (lengths[i]) begin
+        page_read(p, p % 2, lengths[i], i);
+        page_read(p, p % 2, 512, 10 + i);
+        drain(p);
+      end
+    for (int p = 4; p < 6; p++) begin
+      wait_port_idle(p);
+      check_eq($sformatf("words read from port %0d", p), 1 + 1 + 1 + 513 + 4 * 64, pop_words[p]);
+    end
+  endtask
+
+  task automatic train_port(int p);
+    logic [31:0] v;
+    real start;
+    mode[p] = MODE_PRBS;
+    density[p] = 0;
+    port_write(p, R_DSK_CTRL, 1);
+    page_read(p, 0, 512, 1);
+    page_read(p, 0, 512, 2);
+    start = $realtime;
+    do begin
+      read_ok(port_addr(p, R_DSK_STATUS), v);
+    end while (!v[0] && $realtime - start < 20000.0);
+    expect_port(p, R_DSK_STATUS);
+    expect_port(p, R_DSK_CTRL);
+    expect_port(p, R_DSK_PHASE);
+    expect_port(p, R_DSK_SLIP);
+  endtask
+
+  task automatic run_deskew();
+    int early[LANES] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int quarter[LANES] = '{0, 1, 2, 3, 1, 3, 0, 2};
+    logic [31:0] v;
+    int last_count[LANES];
+    int reads;
+
+    watchdog_ns = 120000.0;
+
+    // lane skew: early by whole UIs and late by quarter UIs
+    for (int l = 0; l < LANES; l++) begin
+      skew_early[3][l] = early[l];
+      skew_quarter[3][l] = quarter[l];
+      skew_early[4][l] = early[LANES - 1 - l];
+      skew_quarter[4][l] = quarter[(l + 3) % LANES];
+    end
+    skew_early[4][5] = 9;
+    skew_quarter[4][5] = 1;
+    train_port(3);
+    train_port(4);
+
+    // error counters against injected bit errors, read while they move
+    port_write(3, R_DSK_ERR_CLEAR, 0);
+    port_write(3, R_DSK_CTRL, 2);
+    density[3] = 37;
+    foreach (last_count[l])
+      last_count[l] = 0;
+    reads = 0;
+    first_re_ns[3] = -1.0;
+    burst_end_ns[3] = 1.0e9;
+    page_read(3, 0, 8192, 3);
+    fork
+      drain(3);
+      begin
+        while (first_re_ns[3] < 0.0 || $realtime < burst_end_ns[3]) begin
+          for (int l = 0; l < LANES; l++) begin
+            read_ok(port_addr(3, R_DSK_ERR0 + l), v);
+            reads++;
+            check_true($sformatf("DSK_ERR%0d of port 3 never falls", l), v >= last_count[l],
+                       $sformatf("0x%0h after 0x%0h", v, last_count[l]));
+            check_true($sformatf("DSK_ERR%0d of port 3 within the injected errors", l),
+                       v <= err_count[3][l], $sformatf("0x%0h over 0x%0h", v, err_count[3][l]));
+            last_count[l] = v;
+          end
+        end
+      end
+    join
+    wait_port_idle(3);
+    for (int l = 0; l < LANES; l++)
+      expect_port(3, R_DSK_ERR0 + l);
+    check_true("moving error counter reads", reads > 8, $sformatf("%0d", reads));
+    port_write(3, R_DSK_ERR_CLEAR, 0);
+    expect_port(3, R_DSK_ERR0);
+
+    // trained lanes carry ordinary data
+    port_write(3, R_DSK_CTRL, 0);
+    mode[3] = MODE_DATA;
+    density[3] = 0;
+    page_read(3, 0, 2048, 4);
+    drain(3);
+    wait_port_idle(3);
+  endtask
+
+  // the loop's own trajectory when the die's duty error does not depend on the code
+  task automatic expect_saturating_hist(int p, int error, int start_code);
+    longint sums[64];
+    int code;
+    longint left;
+    int clocks;
+    int window;
+    int move;
+    logic [31:0] v;
+    logic [31:0] expected;
+    window = 16 * loop_ctrl[p][15:8];
+    foreach (sums[b])
+      sums[b] = 0;
+    code = start_code;
+    left = duty_clocks[p];
+    while (left > 0) begin
+      clocks = left < window ? left : window;
+      sums[code] += clocks * error;
+      left -= clocks;
+      if (clocks == window) begin
+        move = -((window * error) >>> loop_ctrl[p][7:4]);
+        move = move > 4 ? 4 : move < -4 ? -4 : move;
+        code = code + move > 63 ? 63 : code + move < 0 ? 0 : code + move;
+      end
+    end
+    for (int b = 0; b < 64; b++) begin
+      port_write(p, R_HIST_INDEX, b);
+      read_ok(port_addr(p, R_HIST_DATA), v);
+      expected = 32'(sums[b]);
+      check_eq($sformatf("histogram bin %0d of port %0d (die-side sum %0d)", b, p, hist_die[p][b]), expected, v);
+    end
+    read_ok(port_addr(p, R_TRIM), v);
+    check_eq($sformatf("driven trim of port %0d", p), code, loop_ctrl[p][1] ? v[5:0] : v[13:8]);
+  endtask
+
+  task automatic run_duty_loop();
+    logic [31:0] v;
+    longint total;
+    longint tolerance;
+
+    watchdog_ns = 150000.0;
+
+    // saturation at 63 (DQS trim) and at 0 (RE trim), window of 16 clocks
+    duty_centre[5] = 1000;
+    duty_centre[2] = -1000;
+    port_write(5, R_LOOP_CTRL, 32'h0143);
+    port_write(2, R_LOOP_CTRL, 32'h0141);
+    page_read(5, 1, 1024, 1);
+    page_read(2, 0, 1024, 1);
+    drain(5);
+    drain(2);
+    wait_port_idle(5);
+    wait_port_idle(2);
+    check_eq("die clocks of returned data on port 5", 256, duty_clocks[5]);
+    expect_saturating_hist(5, -16, 32);
+    expect_saturating_hist(2, 16, 32);
+    read_ok(port_addr(5, R_TRIM), v);
+    check_eq("RE trim of port 5 while the loop drives DQS", 32, v[13:8]);
+    port_write(5, R_LOOP_CTRL, 32'h0142);
+    port_write(2, R_LOOP_CTRL, 32'h0140);
+    expect_port(5, R_TRIM);
+    expect_port(2, R_TRIM);
+
+    // a live loop stepping every window, histogram against the die's own record
+    duty_centre[6] = 72;
+    port_write(6, R_LOOP_CTRL, 32'h0123);
+    first_re_ns[6] = -1.0;
+    burst_end_ns[6] = 1.0e9;
+    page_read(6, 0, 4096, 2);
+    fork
+      drain(6);
+      begin
+        while (first_re_ns[6] < 0.0 || $realtime < burst_end_ns[6]) begin
+          read_ok(port_addr(6, R_TRIM), v);
+          if (duty_clocks[6] > 0)
+            check_true("TRIM of port 6 reads a code in use",
+                       v[5:0] >= duty_code_min[6] - 4 && v[5:0] <= duty_code_max[6] + 4,
+                       $sformatf("%0d outside %0d to %0d", v[5:0], duty_code_min[6], duty_code_max[6]));
+          read_ok(port_addr(6, R_HIST_DATA), v);
+        end
+      end
+    join
+    wait_port_idle(6);
+    read_ok(port_addr(6, R_TRIM), v);
+    check_true("DQS trim of port 6 settles at the duty centre", v[5:0] >= 34 && v[5:0] <= 44,
+               $sformatf("%0d", v[5:0]));
+    total = 0;
+    for (int b = 0; b < 64; b++) begin
+      port_write(6, R_HIST_INDEX, b);
+      read_ok(port_addr(6, R_HIST_DATA), v);
+      total += longint'(signed'(v));
+      tolerance = 16 * 6 * 2 * hist_visits[6][b];
+      check_true($sformatf("histogram bin %0d of port 6 near the die's sum %0d", b, hist_die[6][b]),
+                 longint'(signed'(v)) >= hist_die[6][b] - tolerance &&
+                 longint'(signed'(v)) <= hist_die[6][b] + tolerance,
+                 $sformatf("%0d", signed'(v)));
+    end
+    check_eq("histogram total of port 6", duty_total[6], total);
+    port_write(6, R_LOOP_CTRL, 32'h0122);
+    expect_port(6, R_TRIM);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] v;
+    int indices[18] = '{0, 1, 2, 3, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21};
+    int rw[7] = '{2, 3, 16, 17, 18, 20, 22};
+    logic [31:0] pattern;
+
+    watchdog_ns = 150000.0;
+
+    // top registers
+    expect_top(A_ID);
+    expect_top(A_CTRL);
+    expect_top(A_STATUS);
+    expect_top(A_IRQ_EN);
+    expect_top(A_RD_TURN);
+    expect_top(A_ZQ_CTRL);
+    expect_top(A_ZQ_STATUS);
+    read_ok(A_PORT_STATE, v);
+    check_eq("PORT_STATE after reset", 16'hFFFF, v);
+    write_ok(A_CTRL, 3);
+    expect_top(A_CTRL);
+    write_ok(A_CTRL, 12);
+    expect_top(A_CTRL);
+    page_read(0, 0, 256, 1);
+    drain(0);
+    write_ok(A_CTRL, 9);
+    write_ok(A_RD_TURN, 32'h0000_5028);
+    expect_top(A_RD_TURN);
+    write_ok(A_RD_TURN, 32'h0000_4030);
+    write_ok(A_ZQ_CTRL, 32'h0000_3A52);
+    expect_top(A_ZQ_CTRL);
+    write_ok(A_ZQ_CTRL, 32'h0000_0040);
+
+    // interrupt from a pop without credit
+    pop_turn(2, 1, 0);
+    wait_results();
+    expect_top(A_STATUS);
+    check_eq("host_irq with IRQ_EN clear", 0, host_irq);
+    write_ok(A_IRQ_EN, 32'h0000_0004);
+    repeat (4)
+      @(negedge core_clk);
+    check_eq("host_irq with POP_NO_CREDIT[2] enabled", 1, host_irq);
+    write_ok(A_STATUS, 32'h0000_0004);
+    repeat (4)
+      @(negedge core_clk);
+    check_eq("host_irq after the W1C", 0, host_irq);
+    write_ok(A_IRQ_EN, 0);
+
+    // a full command FIFO refuses entries
+    for (int i = 0; i < 24; i++)
+      ca_entry(4, i % 2, K_CMD, 8'h70, 0);
+    check_true("entries refused by a full command FIFO", ca_refused_count[4] > 0,
+               $sformatf("%0d", ca_refused_count[4]));
+    wait_port_idle(4);
+    expect_top(A_STATUS);
+    write_ok(A_STATUS, 32'h00FF_FFFF);
+
+    // every partition: reset values, writable fields, holes
+    for (int p = 0; p < P; p++) begin
+      foreach (indices[i])
+        expect_port(p, indices[i]);
+      expect_port(p, R_SEQ_TIMING0);
+      expect_port(p, R_SEQ_TIMING1);
+      foreach (rw[i]) begin
+        pattern = mix(p, rw[i], 3);
+        if (rw[i] == R_LOOP_CTRL)
+          pattern[0] = 0;
+        port_write(p, rw[i], pattern);
+        expect_port(p, rw[i]);
+      end
+      port_write(p, R_SEQ_TIMING1, 32'h1F);
+      expect_port(p, R_SEQ_TIMING1);
+      port_write(p, R_DSK_PHASE, 0);
+      port_write(p, R_DSK_SLIP, 0);
+      port_write(p, R_LOOP_CTRL, 32'h1040);
+      port_write(p, R_TRIM, 32'h2020);
+      port_write(p, R_SEQ_CTRL, 0);
+      port_write(p, R_SEQ_TIMING0, 32'h041E_1E0F);
+      port_write(p, R_SEQ_TIMING1, 8);
+      expect_error(0, port_addr(p, 5));
+      expect_error(1, port_addr(p, 24));
+      expect_error(0, port_addr(p, 31));
+    end
+    expect_error(0, 12'h0FC);
+    expect_error(0, 12'h200);
+    expect_error(0, 12'h800);
+    expect_error(1, 12'hC04);
+    expect_error(0, 12'hFFC);
+
+    // counters moving under a fast error stream
+    mode[4] = MODE_PRBS;
+    density[4] = 3;
+    port_write(4, R_DSK_CTRL, 2);
+    first_re_ns[4] = -1.0;
+    burst_end_ns[4] = 1.0e9;
+    page_read(4, 0, 8192, 2);
+    fork
+      drain(4);
+      begin
+        int last;
+        last = 0;
+        while (first_re_ns[4] < 0.0 || $realtime < burst_end_ns[4]) begin
+          read_ok(port_addr(4, R_DSK_ERR0 + 2), v);
+          check_true("DSK_ERR2 of port 4 never falls", v >= last, $sformatf("0x%0h after 0x%0h", v, last));
+          check_true("DSK_ERR2 of port 4 within the injected errors", v <= err_count[4][2],
+                     $sformatf("0x%0h over 0x%0h", v, err_count[4][2]));
+          last = v;
+        end
+      end
+    join
+    wait_port_idle(4);
+    for (int l = 0; l < LANES; l++)
+      expect_port(4, R_DSK_ERR0 + l);
+
+    // ready/busy reaches the host
+    rb_n[5][1] = 0;
+    rb_n[2][0] = 0;
+    repeat (20)
+      @(negedge core_clk);
+    for (int d = 0; d < 2 * P; d++)
+      check_eq($sformatf("host_rb_n[%0d]", d), rb_n[d / 2][d % 2], host_rb_n[d]);
+    rb_n[5][1] = 1;
+    rb_n[2][0] = 1;
+    repeat (20)
+      @(negedge core_clk);
+    check_eq("host_rb_n all ready", {2 * P{1'b1}}, host_rb_n);
+  endtask
+
+  // an APB access with a reset asserted some time into it
+  bit apb_done;
+  real apb_done_ns;
+  logic [31:0] apb_data;
+  bit apb_err;
+
+  task automatic apb_read_background(int addr);
+    apb_done = 0;
+    apb_read_start_ns = $realtime;
+    apb_access(0, addr, 0, apb_data, apb_err, 2000);
+    apb_done = 1;
+    apb_done_ns = $realtime;
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] v;
+    bit err;
+    real release_ns;
+
+    watchdog_ns = 120000.0;
+
+    // mid-read
+    port_write(1, R_TRIM, 32'h1A25);
+    page_read(1, 0, 8192, 1);
+    @(negedge core_clk);
+    while (!host_rd_ready[1])
+      @(negedge core_clk);
+    pop_turn(1, RD_TURN_MAX, 1);
+    fork
+      pop_turn(1, 30, 0);
+      begin
+        repeat (20)
+          @(negedge core_clk);
+        core_reset_pulse(CORE_RESET_NS);
+      end
+    join
+
+    // first cycle after the pin release: entry, pop and write word
+    host_ca_valid = 1;
+    host_ca_die = 0;
+    host_ca_type = K_CMD;
+    host_ca_data = 8'hFF;
+    host_rd_pop = 1;
+    host_rd_port = 1;
+    host_wr_valid = 1;
+    host_wr_port = 2;
+    host_wr_data = 64'hDEAD_BEEF_0BAD_F00D;
+    host_wr_last = 1;
+    @(negedge core_clk);
+    host_ca_valid = 0;
+    host_rd_pop = 0;
+    host_wr_valid = 0;
+    host_wr_last = 0;
+    release_ns = $realtime;
+    for (int p = 0; p < P; p++)
+      wait_up(p, release_ns);
+    expect_top(A_CTRL);
+    expect_top(A_RD_TURN);
+    expect_port(1, R_TRIM);
+    page_read(1, 0, 1024, 2);
+    drain(1);
+    write_turn(2, 64, 3);
+    page_program(2, 0, 512, 3);
+    wait_port_idle(2);
+
+    // mid-program
+    write_turn(3, BANK_WORDS, 4);
+    page_program(3, 1, 8 * BANK_WORDS, 4);
+    while (bytes_written[3] < 600)
+      @(negedge core_clk);
+    core_reset_pulse(CORE_RESET_NS);
+    release_ns = $realtime;
+    wait_all_up();
+    check_eq("host_wr_ready[3] after the core reset", 1, host_wr_ready[3]);
+    write_turn(3, 128, 5);
+    page_program(3, 1, 1024, 5);
+    wait_port_idle(3);
+
+    // mid-register-access: a held transfer ends with PSLVERR
+    fork
+      apb_read_background(port_addr(6, R_HIST_DATA));
+      begin
+        #25.0;
+        core_reset_pulse(CORE_RESET_NS);
+      end
+    join
+    check_eq("PSLVERR of an access held across a core reset", 1, apb_err);
+    check_eq("read data of an access ended by a core reset", 0, apb_data);
+    wait_all_up();
+
+    // an access that starts in the first APB cycle after the core pin release
+    fork
+      core_reset_pulse(CORE_RESET_NS);
+      begin
+        @(posedge core_rst_n);
+        apb_access(0, port_addr(1, R_TRIM), 0, v, err, 2000);
+        if (!err)
+          check_eq("TRIM read right after the core reset", port_reg_value(1, R_TRIM), v);
+      end
+    join
+    wait_all_up();
+    expect_port(1, R_TRIM);
+
+    // APB reset alone, mid-access, with a read stream running
+    page_read(0, 0, 4096, 6);
+    fork
+      drain(0);
+      begin
+        @(negedge apb_clk);
+        apb_psel = 1;
+        apb_pwrite = 0;
+        apb_paddr = port_addr(1, R_TRIM);
+        @(negedge apb_clk);
+        apb_penable = 1;
+        #15.0;
+        apb_rst_n = 0;
+        repeat (4) begin
+          @(negedge apb_clk);
+          check_eq("PREADY during the APB reset", 0, apb_pready);
+        end
+        apb_rst_n = 1;
+        apb_psel = 0;
+        apb_penable = 0;
+        apb_access(0, port_addr(1, R_TRIM), 0, v, err, 2000);
+        check_true("APB access after the APB reset waits three cycles", apb_cycles >= 3,
+                   $sformatf("%0d cycles", apb_cycles));
+        check_eq("PSLVERR after the APB reset", 0, err);
+        check_eq("TRIM after the APB reset", port_reg_value(1, R_TRIM), v);
+      end
+    join
+    expect_top(A_CTRL);
+  endtask
+
+  task automatic run_reset_port();
+    logic [31:0] v;
+    bit err;
+    bit busy_seen;
+    real release_ns;
+
+    watchdog_ns = 120000.0;
+
+    // mid-read on port 3 with port 0 streaming beside it
+    port_write(3, R_LOOP_CTRL, 32'h2250);
+    port_write(3, R_TRIM, 32'h0A0A);
+    page_read(3, 0, 8192, 1);
+    page_read(0, 0, 8192, 1);
+    fork
+      drain(0);
+      begin
+        @(negedge core_clk);
+        while (!host_rd_ready[3])
+          @(negedge core_clk);
+        pop_turn(3, RD_TURN_MAX, 1);
+        fork
+          pop_turn(3, 40, 0);
+          begin
+            repeat (20)
+              @(negedge core_clk);
+            @(posedge dp_clk[3]);
+            port_reset_pulse(3, PORT_RESET_NS);
+          end
+        join
+        @(negedge core_clk);
+        release_ns = $realtime;
+        ca_entry(3, 0, K_CMD, 8'h70, 0);
+        pop_turn(3, 1, 0);
+        wait_up(3, release_ns);
+        expect_port(3, R_LOOP_CTRL);
+        expect_port(3, R_TRIM);
+        page_read(3, 0, 512, 2);
+        drain(3);
+      end
+    join
+
+    // mid-write turn: the rest of the turn is discarded, the port busy until its last word
+    fork
+      write_turn(4, 200, 3);
+      begin
+        repeat (50)
+          @(negedge core_clk);
+        port_reset_pulse(4, PORT_RESET_NS);
+        busy_seen = 0;
+        while (host_wr_valid) begin
+          @(negedge core_clk);
+          if (host_wr_ready[4] !== 1'b0 && host_wr_valid)
+            busy_seen = 1;
+        end
+        check_eq("host_wr_ready[4] before the aborted turn's last word", 0, busy_seen);
+      end
+    join
+    wait_up(4, port_release_ns[4]);
+    expect_top(A_STATUS);
+    write_ok(A_STATUS, 32'h00FF_FFFF);
+    write_turn(4, 64, 4);
+    page_program(4, 0, 512, 4);
+    wait_port_idle(4);
+
+    // mid-register-access
+    fork
+      apb_read_background(port_addr(5, R_HIST_DATA));
+      begin
+        @(posedge apb_penable);
+        #5.0;
+        port_reset_pulse(5, PORT_RESET_NS);
+      end
+    join
+    check_eq("PSLVERR of a port register access across its port reset", 1, apb_err);
+    wait_up(5, port_release_ns[5]);
+    expect_port(5, R_TRIM);
+    wait_port_idle(0);
+  endtask
+
+  task automatic run_reset_sweep();
+    logic [31:0] v;
+    bit err;
+    real assert_ns;
+
+    watchdog_ns = 200000.0;
+    port_write(6, R_TRIM, 32'h1122);
+
+    // core reset at its minimum length across a register crossing
+    for (int offset = 0; offset < 90; offset++) begin
+      fork
+        apb_read_background(port_addr(6, R_TRIM));
+        begin
+          @(posedge apb_psel);
+          repeat (offset)
+            @(posedge core_clk);
+          assert_ns = $realtime;
+          core_reset_pulse(CORE_RESET_NS);
+        end
+      join
+      if (assert_ns < apb_ready_ns)
+        check_eq($sformatf("PSLVERR of an access held at a core reset %0d cycles in", offset), 1, apb_err);
+      else if (!apb_err)
+        check_eq($sformatf("TRIM read before a core reset %0d cycles in", offset), 32'h1122, apb_data);
+      wait_all_up();
+    end
+
+    // port reset at its minimum length across the same crossing
+    for (int offset = 0; offset < 120; offset++) begin
+      logic [31:0] trim_value;
+      trim_value = port_reg_value(6, R_TRIM);
+      fork
+        apb_read_background(port_addr(6, R_TRIM));
+        begin
+          @(posedge apb_psel);
+          repeat (offset)
+            @(posedge core_clk);
+          assert_ns = $realtime;
+          port_reset_pulse(6, PORT_RESET_NS);
+        end
+      join
+      if (assert_ns < apb_ready_ns) begin
+        check_eq($sformatf("PSLVERR of an access held at a port reset %0d cycles in", offset), 1, apb_err);
+        if (!apb_err)
+          check_eq($sformatf("TRIM read across a port reset %0d cycles in", offset), trim_value, apb_data);
+      end else if (!apb_err)
+        check_eq($sformatf("TRIM read before a port reset %0d cycles in", offset), trim_value, apb_data);
+      wait_up(6, port_release_ns[6]);
+    end
+    expect_port(6, R_TRIM);
+
+    // APB reset at its minimum length in each cycle of an access
+    for (int offset = 0; offset < 8; offset++) begin
+      @(negedge apb_clk);
+      apb_psel = 1;
+      apb_pwrite = 0;
+      apb_paddr = port_addr(6, R_TRIM);
+      for (int c = 0; c < offset; c++) begin
+        @(negedge apb_clk);
+        apb_penable = 1;
+        if (apb_pready === 1'b1)
+          break;
+      end
+      #1.0;
+      apb_rst_n = 0;
+      apb_psel = 0;
+      apb_penable = 0;
+      #(APB_RESET_NS);
+      apb_rst_n = 1;
+      apb_access(0, port_addr(6, R_TRIM), 0, v, err, 2000);
+      check_eq($sformatf("TRIM read after an APB reset %0d cycles in", offset), port_reg_value(6, R_TRIM), v);
+    end
+
+    // core reset in each cycle of a read crossing
+    for (int offset = 0; offset < 10; offset++) begin
+      first_re_ns[7] = -1.0;
+      page_read(7, 1, 512, offset);
+      while (first_re_ns[7] < 0.0)
+        @(posedge core_clk);
+      repeat (20 + offset)
+        @(posedge core_clk);
+      core_reset_pulse(CORE_RESET_NS);
+      wait_all_up();
+      page_read(7, 1, 256, 100 + offset);
+      drain(7);
+    end
+
+    // every reset at once, each at its minimum
+    @(negedge core_clk);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    dp_rst_n = '0;
+    core_assert_cyc = cyc;
+    core_reset();
+    for (int p = 0; p < P; p++) begin
+      port_assert_cyc[p] = cyc;
+      port_reset(p);
+    end
+    #(PORT_RESET_NS);
+    dp_rst_n = '1;
+    for (int p = 0; p < P; p++)
+      port_release_ns[p] = $realtime;
+    #(CORE_RESET_NS - PORT_RESET_NS);
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    core_release_cyc = cyc;
+    for (int p = 0; p < P; p++)
+      wait_up(p, $realtime);
+    check_no_x("after every reset");
+    expect_top(A_CTRL);
+    expect_port(6, R_TRIM);
+    for (int p = 0; p < P; p++)
+      page_read(p, p % 2, 64, 200 + p);
+    for (int p = 0; p < P; p++)
+      drain(p);
+  endtask
+
+  // SAR steps seen on the ZQ pins
+  int zq_steps[$];
+  int zq_step_cycles[$];
+
+  task automatic watch_zq(real limit_ns);
+    int code;
+    int held;
+    zq_steps.delete();
+    zq_step_cycles.delete();
+    while (zq_cal_en !== 1'b1 && $realtime < limit_ns)
+      @(posedge core_clk);
+    code = -1;
+    held = 0;
+    while (zq_cal_en === 1'b1 && $realtime < limit_ns) begin
+      if ({zq_cal_pd, zq_cal_pd ? zq_pd_code : zq_pu_code} != code) begin
+        if (code >= 0)
+          zq_step_cycles.push_back(held);
+        code = {zq_cal_pd, zq_cal_pd ? zq_pd_code : zq_pu_code};
+        zq_steps.push_back(code);
+        held = 0;
+      end
+      held++;
+      @(posedge core_clk);
+    end
+    zq_step_cycles.push_back(held);
+  endtask
+
+  task automatic check_zq(int pu, int pd, int settle, bit read_status = 1);
+    int expected[$];
+    int result;
+    logic [31:0] v;
+    for (int leg = 0; leg < 2; leg++) begin
+      result = 0;
+      for (int b = 5; b >= 0; b--) begin
+        expected.push_back(64 * leg + (result | (1 << b)));
+        if ((result | (1 << b)) <= (leg ? pd : pu))
+          result = result | (1 << b);
+      end
+    end
+    check_eq("ZQ search steps", expected.size(), zq_steps.size());
+    foreach (zq_steps[i]) begin
+      if (i < expected.size())
+        check_eq($sformatf("ZQ step %0d: leg and code", i), expected[i], zq_steps[i]);
+      if (i < zq_step_cycles.size() && i + 1 < zq_steps.size())
+        check_true($sformatf("ZQ step %0d held for settle x 16 cycles", i),
+                   zq_step_cycles[i] >= 16 * settle && zq_step_cycles[i] <= 16 * settle + 16,
+                   $sformatf("%0d cycles", zq_step_cycles[i]));
+    end
+    zq_pu_result = pu;
+    zq_pd_result = pd;
+    zq_done = 1;
+    if (read_status)
+      expect_top(A_ZQ_STATUS);
+    check_eq("zq_pu_code", pu, zq_pu_code);
+    check_eq("zq_pd_code", pd, zq_pd_code);
+  endtask
+
+  task automatic run_zq();
+    logic [31:0] v;
+    int refused;
+    bit owned;
+
+    watchdog_ns = 60000.0;
+    check_eq("zq codes after reset", {6'd32, 6'd32}, {zq_pu_code, zq_pd_code});
+
+    // search against the comparator, then both ends of the code range
+    zq_pu_ref = 41;
+    zq_pd_ref = 22;
+    fork
+      watch_zq($realtime + 20000.0);
+      write_ok(A_ZQ_CTRL, 32'h0000_0011);
+    join
+    check_zq(41, 22, 1);
+    write_ok(A_ZQ_STATUS, 32'h2);
+    zq_done = 0;
+    expect_top(A_ZQ_STATUS);
+    zq_pu_ref = 63;
+    zq_pd_ref = 0;
+    fork
+      watch_zq($realtime + 20000.0);
+      write_ok(A_ZQ_CTRL, 32'h0000_0041);
+    join
+    check_zq(63, 0, 4);
+
+    // ZQ short calibration to every idle die; port 3 refuses host entries meanwhile
+    for (int p = 0; p < P; p++)
+      zq_expected[p] = 1;
+    zq_pu_ref = 30;
+    zq_pd_ref = 33;
+    refused = 0;
+    owned = 0;
+    fork
+      watch_zq($realtime + 20000.0);
+      write_ok(A_ZQ_CTRL, 32'h0000_0013);
+      begin
+        real limit;
+        limit = $realtime + 20000.0;
+        while (zq_seen[3] == 0 && $realtime < limit) begin
+          @(negedge core_clk);
+          if (zq_cal_en === 1'b0 && host_ca_ready[3] === 1'b0 && zq_seen[3] == 0) begin
+            owned = 1;
+            host_ca_valid = 1;
+            host_ca_die = 6;
+            host_ca_type = K_CMD;
+            host_ca_data = 8'h70;
+            @(negedge core_clk);
+            host_ca_valid = 0;
+            refused++;
+          end
+        end
+      end
+    join
+    check_zq(30, 33, 1, 0);
+    repeat (2000)
+      @(negedge core_clk);
+    expect_top(A_ZQ_STATUS);
+    check_true("port 3 held by the ZQ injector", owned);
+    check_eq("host entries refused on port 3", refused, ca_refused_count[3]);
+    for (int p = 0; p < P; p++) begin
+      check_eq($sformatf("ZQ short calibrations sent on port %0d", p), 1, zq_seen[p]);
+      zq_expected[p] = 0;
+    end
+    expect_top(A_STATUS);
+  endtask
+
+  // watchdog
+  real watchdog_ns = 600000.0;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #1000;
+    $display("%0.3f ns WATCHDOG run %s did not finish", $realtime, run_name);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    power_on();
+    case (run_name)
+      "workload": run_workload();
+      "read_paths": run_read_paths();
+      "write_pages": run_write_pages();
+      "odd_bursts": run_odd_bursts();
+      "deskew": run_deskew();
+      "duty_loop": run_duty_loop();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_port": run_reset_port();
+      "reset_sweep": run_reset_sweep();
+      "zq": run_zq();
+      default: mismatch("run name", "a known run", run_name);
+    endcase
+    repeat (20)
+      @(negedge core_clk);
+    check_no_x("at the end");
+    $display("%0.3f ns run %s: %0d checks, %0d mismatches", $realtime, run_name, checks, errors);
+    if (errors == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
