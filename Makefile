@@ -1,8 +1,14 @@
 SHELL := /bin/bash
 
+# sign-off groups of every landing, and the cores for sign-off and the layout checks
+CI_GROUPS ?= lock,design,bench
+SIGNOFF_THREADS ?= 4
+CHECK_THREADS ?= 4
+
 include tools/tools.mk
 
 # ASAP7 kit, slow corner for synthesis and placement
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS = RVT LVT
@@ -24,7 +30,9 @@ CORE_RTL = $(sort $(wildcard rtl/core/*.sv))
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE port-synth port-floorplan port-pdn port-scan-swap port-global-place port-scan-stitch port-place \
-        port-picture port-check port-check-case core-synth versions
+        port-picture port-check port-check-case port-gates port-gate-case port-equiv core-synth versions \
+        ci-install ci-port-function ci-core-function ci-port-place ci-port-equiv ci-port-early ci-core-early \
+        ci-floorplan-check
 
 # A key holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so stages follow content and not the dates of a fresh checkout.
@@ -65,13 +73,14 @@ $(eval $(call port_stage,scan-stitch,6_scan_stitch,5_global_place,flow/scan_stit
 $(eval $(call port_stage,place,7_detail_place,6_scan_stitch,flow/detail_place.tcl))
 
 # partition: picture and floorplan check of the placed layout
+OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 PORT_PLACED_DEF = $(PORT_DIR)/7_detail_place.def
 port-picture: $(PORT_DIR)/7_detail_place.odb
 	DEF_FILE=$(PORT_PLACED_DEF) IMAGE_FILE=$(abspath $(PORT_DIR))/7_detail_place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash flow/picture.tcl
+	  $(OPENROAD) flow/picture.tcl
 
 port-check: $(PORT_DIR)/7_detail_place.odb
-	LAYOUT_DEF=$(PORT_PLACED_DEF) SETTINGS=flow/fbc_port/settings.tcl openroad -exit -no_init -no_splash flow/checks/floorplan_check.tcl
+	LAYOUT_DEF=$(PORT_PLACED_DEF) SETTINGS=flow/fbc_port/settings.tcl $(OPENROAD) flow/checks/floorplan_check.tcl
 
 # each bad case must fail, and on the item that it was made for
 port-check-case:
@@ -79,11 +88,45 @@ port-check-case:
 	@for case in tests/cases/floorplan_*; do \
 	  expected=$$(sed -n 's/^# expect: //p' $$case/expect); \
 	  output=build/checks/$$(basename $$case).out; \
-	  if LAYOUT_DEF=$$case/layout.def SETTINGS=$$case/settings.tcl openroad -exit -no_init -no_splash \
+	  if LAYOUT_DEF=$$case/layout.def SETTINGS=$$case/settings.tcl $(OPENROAD) \
 	       flow/checks/floorplan_check.tcl > $$output 2>&1; then echo "$$case: passed, but must fail"; exit 1; fi; \
 	  grep -q "$$expected" $$output || { echo "$$case: failed without '$$expected'"; cat $$output; exit 1; }; \
 	  echo "$$case: fails as expected ($$expected)"; \
 	done
+
+# partition: gates on the placed layout, which stop the landing
+# The session's own log also goes through the log gate, so that a constraint that matches nothing fails here too.
+port-gates: $(PORT_DIR)/7_detail_place.odb
+	LAYOUT_DEF=$(PORT_PLACED_DEF) SDC_FILE=constraints/fbc_port_func.sdc $(OPENROAD) flow/checks/placement_gates.tcl 2>&1 | \
+	  tee $(PORT_DIR)/logs/gates.log; test $${PIPESTATUS[0]} -eq 0
+	$(PNR_LOG_GATE) $(PORT_DIR)/logs/gates.log
+
+# each bad layout or constraint must stop the gates, on the item that it was made for
+port-gate-case:
+	@mkdir -p build/checks
+	@for case in tests/cases/gate_*; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case/expect); \
+	  output=build/checks/$$(basename $$case).out; \
+	  if LAYOUT_DEF=$$case/layout.def SDC_FILE=$$case/constraints.sdc $(OPENROAD) \
+	       flow/checks/placement_gates.tcl > $$output 2>&1 && $(PNR_LOG_GATE) $$output > /dev/null; then \
+	    echo "$$case: passed, but must fail"; exit 1; fi; \
+	  grep -q "$$expected" $$output || { echo "$$case: failed without '$$expected'"; cat $$output; exit 1; }; \
+	  echo "$$case: fails as expected ($$expected)"; \
+	done
+
+# partition: the placed netlist, scan chains included, proved equal to the RTL with scan_en held at 0
+PORT_EQUIV_DIR = $(PORT_DIR)/equiv
+$(PORT_DIR)/7_detail_place.v: $(PORT_DIR)/7_detail_place.odb flow/checks/write_netlist.tcl
+	DATABASE=$< NETLIST=$@ $(PNR) flow/checks/write_netlist.tcl 2>&1 | tee $(PORT_DIR)/logs/7_netlist.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+port-equiv: $(PORT_DIR)/7_detail_place.v
+	rm -rf $(PORT_EQUIV_DIR)
+	mkdir -p $(PORT_EQUIV_DIR)/inputs
+	$(call equiv_reference,fbc_port,$(PORT_EQUIV_DIR)/inputs/reference.v,scan_out,$(PORT_RTL))
+	$(call without_output,scan_out) $< > $(PORT_EQUIV_DIR)/inputs/netlist.v
+	$(call equiv_job,fbc_port,core_clk dp_clk,$(PORT_EQUIV_DIR)/job.yaml)
+	$(call equiv_run,$(PORT_EQUIV_DIR))
 
 # top: synthesis with the partition as a black box
 core-synth: $(CORE_DIR)/1_synth.v
@@ -97,5 +140,43 @@ $(CORE_DIR)/1_synth.v: $(CORE_DIR)/1_synth.key
 versions:
 	@$(TOOL_VERSIONS)
 
+# landing checks, as the CI script calls them
+# Commands of the machine's image are only looked for. Others come from Debian, and only when missing.
+CI_IMAGE_COMMANDS = signoff openroad $(TOOL_COMMANDS)
+CI_PACKAGES = verilator:verilator python3:python3 realpath:coreutils sha256sum:coreutils sed:sed git:git
+ci-install:
+	@missing=$$(for command in $(CI_IMAGE_COMMANDS); do command -v $$command > /dev/null || echo $$command; done); \
+	  if [ -n "$$missing" ]; then echo "not on this machine's image:" $$missing; exit 1; fi
+	@test -f $(TECH_LEF) || { echo "ASAP7 platform not found in $(PLATFORM_DIR)"; exit 1; }
+	@packages=$$(for pair in $(CI_PACKAGES); do command -v $${pair%%:*} > /dev/null || echo $${pair#*:}; done | sort -u); \
+	  if [ -n "$$packages" ]; then \
+	    apt-get update && DEBIAN_FRONTEND=noninteractive apt-get install -y --no-install-recommends $$packages < /dev/null; \
+	  fi
+
+ci-port-function:
+	signoff run signoff/fbc_port.toml -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out build/signoff/ci_fbc_port
+
+ci-core-function:
+	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out build/signoff/ci_fbc_core
+
+ci-port-place: port-place port-gates
+
+ci-port-equiv: port-equiv
+
+ci-port-early: $(PORT_DIR)/7_detail_place.odb
+	signoff run signoff/fbc_port.toml -j $(SIGNOFF_THREADS) --early $(PORT_PLACED_DEF) --out build/signoff/ci_fbc_port.early
+
+# the top is placed in under a minute, so its early run reads the placed DEF rather than the synthesized netlist
+ci-core-early: $(CORE_DIR)/7_detail_place.odb
+	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --early $(CORE_DIR)/7_detail_place.def --out build/signoff/ci_fbc_core.early
+
+ci-floorplan-check: port-check port-check-case port-gate-case
+
 # top: layout stages
 include flow/fbc_core/stages.mk
+
+# partition: clock trees, routing, final layout and views
+include flow/fbc_port/backend.mk
+
+# own sign-off scripts
+include signoff/checks.mk
