@@ -1,0 +1,140 @@
+.PHONY: own-checks own-check-cases scan-shift scan-shift-case reset-x reset-x-case read-latency read-latency-case \
+        layout-targets layout-targets-case flat-timing flat-timing-placed
+
+CHECK_DIR = build/own_checks
+OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
+
+SIM_ENV = SIM_BENCH="$(SIM_BENCH)"
+
+own-checks: scan-shift reset-x read-latency layout-targets flat-timing
+own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case
+
+# the final layout of each level once it exists, else the placed one
+PORT_CHECK_DEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.def) $(PORT_DIR)/7_detail_place.def)
+CORE_CHECK_DEF ?= $(firstword $(wildcard $(CORE_DIR)/final/fbc_core.def) $(CORE_DIR)/7_detail_place.def)
+PORT_CHECK_LEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.lef) $(VIEW_DIR)/fbc_port.lef)
+CHECK_CELL_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# a bad case must fail, and with the line that its expect file names
+define expect_failure
+	@mkdir -p $(CHECK_DIR)/cases
+	@if $(2) > $(CHECK_DIR)/cases/$(1).out 2>&1; then \
+	  cat $(CHECK_DIR)/cases/$(1).out; echo "$(1): passed, but must fail"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' tests/cases/$(1)/expect); \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/cases/$(1).out || \
+	  { cat $(CHECK_DIR)/cases/$(1).out; echo "$(1): failed without '$$expected'"; exit 1; }; \
+	  echo "$(1): fails as expected ($$expected)"
+endef
+
+# netlists written from the layouts, scan chains included
+$(CHECK_DIR)/fbc_port.v: $(PORT_CHECK_DEF)
+	@mkdir -p $(dir $@)
+	LAYOUT_DEF=$< NETLIST=$@ $(OPENROAD_BATCH) scripts/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(CHECK_DIR)/fbc_core.v: $(CORE_CHECK_DEF)
+	@mkdir -p $(dir $@)
+	LAYOUT_DEF=$< NETLIST=$@ MACRO_LEFS="$(MACRO_LEFS) $(PORT_CHECK_LEF)" \
+	  $(OPENROAD_BATCH) scripts/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# scan shift through the partition's four chains and the top's 34
+PORT_CHAINS = $(PORT_DIR)/reports/scan_chains.txt
+CORE_CHAINS = $(CORE_DIR)/reports/scan_chains.txt
+
+scan-shift: $(CHECK_DIR)/fbc_port.v $(CHECK_DIR)/fbc_core.v
+	$(SIM_ENV) python3 scripts/scan_shift.py --level fbc_port --netlist $(CHECK_DIR)/fbc_port.v \
+	  --report $(PORT_CHAINS) --work $(CHECK_DIR)/scan_fbc_port
+	$(SIM_ENV) python3 scripts/scan_shift.py --level fbc_core --netlist $(CHECK_DIR)/fbc_core.v \
+	  --netlist $(CHECK_DIR)/fbc_port.v --report $(CORE_CHAINS) --report $(PORT_CHAINS) --work $(CHECK_DIR)/scan_fbc_core
+
+$(CHECK_DIR)/cases/scan_swapped_links.v: $(PORT_CHECK_DEF) tests/cases/scan_swapped_links/swap_links.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_DEF=$< NETLIST=$@ EDIT_SCRIPT=tests/cases/scan_swapped_links/swap_links.tcl \
+	  $(OPENROAD_BATCH) scripts/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+scan-shift-case: $(CHECK_DIR)/cases/scan_swapped_links.v
+	$(call expect_failure,scan_swapped_links,$(SIM_ENV) python3 scripts/scan_shift.py --level fbc_port \
+	  --netlist $< --report $(PORT_CHAINS) --work $(CHECK_DIR)/cases/scan_swapped_links)
+
+# four-state simulation of the RTL from unknown registers and SRAM words through each reset
+reset-x:
+	$(SIM_ENV) scripts/rtl_check.sh reset_x_tb $(CHECK_DIR)/reset_x
+
+reset-x-case:
+	$(call expect_failure,reset_x_missing_reset,$(SIM_ENV) scripts/rtl_check.sh reset_x_tb \
+	  $(CHECK_DIR)/cases/reset_x_missing_reset tests/cases/reset_x_missing_reset/no_pd_code_reset.patch)
+
+# FIFO read to the host PHY pins, for every port
+read-latency:
+	$(SIM_ENV) scripts/rtl_check.sh read_latency_tb $(CHECK_DIR)/read_latency
+
+read-latency-case:
+	$(call expect_failure,read_latency_extra_stages,$(SIM_ENV) scripts/rtl_check.sh read_latency_tb \
+	  $(CHECK_DIR)/cases/read_latency_extra_stages tests/cases/read_latency_extra_stages/three_read_stages.patch)
+
+# the partition's floorplan check on the layout judged here, then the targets that it and the sign-off run leave out
+LAYOUT_TARGETS = CELL_LEFS="$(CHECK_CELL_LEFS)" $(OPENROAD_BATCH) scripts/layout_targets.tcl
+layout_result = grep -E '^(pass|FAIL|PASS|      )' $(1)
+
+layout-targets:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	LAYOUT_DEF=$(PORT_CHECK_DEF) SETTINGS=flow/fbc_port/settings.tcl $(OPENROAD_BATCH) flow/checks/floorplan_check.tcl \
+	  > $(CHECK_DIR)/floorplan_fbc_port.log 2>&1 || status=1; \
+	$(call layout_result,$(CHECK_DIR)/floorplan_fbc_port.log) || status=1; \
+	LAYOUT_DEF=$(PORT_CHECK_DEF) SETTINGS=flow/fbc_port/settings.tcl $(LAYOUT_TARGETS) \
+	  > $(CHECK_DIR)/layout_fbc_port.log 2>&1 || status=1; \
+	$(call layout_result,$(CHECK_DIR)/layout_fbc_port.log) || status=1; \
+	LAYOUT_DEF=$(CORE_CHECK_DEF) SETTINGS=flow/fbc_core/settings.tcl MACRO_LEFS="$(MACRO_LEFS) $(PORT_CHECK_LEF)" \
+	  $(LAYOUT_TARGETS) > $(CHECK_DIR)/layout_fbc_core.log 2>&1 || status=1; \
+	$(call layout_result,$(CHECK_DIR)/layout_fbc_core.log) || status=1; \
+	exit $$status
+
+layout-targets-case:
+	$(call expect_failure,layout_wide_channel,env LAYOUT_DEF=tests/cases/layout_wide_channel/layout.def \
+	  SETTINGS=flow/fbc_core/settings.tcl MACRO_LEFS="$(MACRO_LEFS) $(PORT_CHECK_LEF)" $(LAYOUT_TARGETS))
+	$(call expect_failure,layout_slvt_share,env LAYOUT_DEF=tests/cases/layout_slvt_share/layout.def \
+	  SETTINGS=flow/fbc_port/settings.tcl $(LAYOUT_TARGETS))
+
+# Flat timing of both levels, each partition instance with its own parasitics, beside the top timed with the
+# partition's views. The defaults are the sign-off run's exports of the routed levels, corners SS and FF.
+FLAT_CORE_NETLIST ?= build/signoff/fbc_core/layout/final.v
+FLAT_PORT_NETLIST ?= build/signoff/fbc_port/layout/final.v
+FLAT_CORE_SPEF ?= build/signoff/fbc_core/parasitics/%s.spef
+FLAT_PORT_SPEF ?= build/signoff/fbc_port/parasitics/%s.spef
+FLAT_PORT_LIBS ?= $(PORT_DIR)/final/fbc_port_slow.lib $(PORT_DIR)/final/fbc_port_fast.lib
+FLAT_CLOCKS ?= propagated
+FLAT_DIR ?= $(CHECK_DIR)/flat_timing
+FLAT_MODES = func shift
+
+flat_session = VIEW=$(1) MODE=$(2) MODE_SDC=constraints/fbc_core_$(2).sdc RESULT=$(FLAT_DIR)/$(1)_$(2).txt \
+  CORE_NETLIST=$(FLAT_CORE_NETLIST) PORT_NETLIST=$(FLAT_PORT_NETLIST) CORE_SPEF=$(FLAT_CORE_SPEF) \
+  PORT_SPEF=$(FLAT_PORT_SPEF) PORT_LIB_SLOW=$(word 1,$(FLAT_PORT_LIBS)) PORT_LIB_FAST=$(word 2,$(FLAT_PORT_LIBS)) \
+  CLOCKS=$(FLAT_CLOCKS) sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -5 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+
+define run_flat_timing
+	@mkdir -p $(FLAT_DIR)
+	$(foreach mode,$(FLAT_MODES),$(call flat_session,abstract,$(mode)); $(call flat_session,flat,$(mode));)
+	python3 scripts/timing_compare.py $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/flat_$(mode).txt $(FLAT_DIR)/abstract_$(mode).txt)
+endef
+
+flat-timing:
+	$(run_flat_timing)
+
+# a trial before routing: the placed netlists with estimated parasitics and ideal clocks
+$(CHECK_DIR)/fbc_port_estimated.spef: $(PORT_CHECK_DEF)
+	LAYOUT_DEF=$< SPEF=$@ $(OPENROAD_BATCH) scripts/estimate_parasitics.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(CHECK_DIR)/fbc_core_estimated.spef: $(CORE_CHECK_DEF)
+	LAYOUT_DEF=$< SPEF=$@ MACRO_LEFS="$(MACRO_LEFS) $(PORT_CHECK_LEF)" MACRO_LIBS="$(MACRO_LIBS) $(VIEW_DIR)/fbc_port_slow.lib" \
+	  $(OPENROAD_BATCH) scripts/estimate_parasitics.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+flat-timing-placed: FLAT_CLOCKS = ideal
+flat-timing-placed: FLAT_DIR = $(CHECK_DIR)/flat_timing_placed
+flat-timing-placed: FLAT_CORE_NETLIST = $(CHECK_DIR)/fbc_core.v
+flat-timing-placed: FLAT_PORT_NETLIST = $(CHECK_DIR)/fbc_port.v
+flat-timing-placed: FLAT_CORE_SPEF = $(CHECK_DIR)/fbc_core_estimated.spef
+flat-timing-placed: FLAT_PORT_SPEF = $(CHECK_DIR)/fbc_port_estimated.spef
+flat-timing-placed: FLAT_PORT_LIBS = $(VIEW_DIR)/fbc_port_slow.lib $(VIEW_DIR)/fbc_port_fast.lib
+flat-timing-placed: $(CHECK_DIR)/fbc_port.v $(CHECK_DIR)/fbc_core.v $(CHECK_DIR)/fbc_port_estimated.spef \
+                    $(CHECK_DIR)/fbc_core_estimated.spef
+	$(run_flat_timing)
