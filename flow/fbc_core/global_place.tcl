@@ -39,6 +39,47 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Synthesis merges the stations' OR chain into one gate per bit in the south region, which takes a copy of
+# the read bus from every station down the spine and overfills the channel. Each such gate is built again as a
+# chain of two-input gates, one in each station, so that one copy of the bus runs down the spine.
+set chain_master [[ord::get_db] findMaster $chain_gate]
+set chain_gates [dict create]
+set rebuilt 0
+foreach inst [$block getInsts] {
+    if {![string match AND4x* [[$inst getMaster] getName]]} continue
+    set inputs [dict create]
+    foreach pin {A B C D} {
+        set net [[$inst findITerm $pin] getNet]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [regexp "^$station_pattern" [plain_name [$term getInst]] whole station]} {
+                dict set inputs $station $net
+            }
+        }
+    }
+    if {[dict size $inputs] != 4} continue
+    set output [[$inst findITerm Y] getNet]
+    set name [plain_name $inst]
+    odb::dbInst_destroy $inst
+    set order [lsort -integer -decreasing [dict keys $inputs]]
+    set carry [dict get $inputs [lindex $order 0]]
+    foreach station [lrange $order 1 end] {
+        set gate [odb::dbInst_create $block $chain_master ${name}_station_$station]
+        if {$station == [lindex $order end]} {
+            set next $output
+        } else {
+            set next [odb::dbNet_create $block ${name}_station_${station}_net]
+        }
+        [$gate findITerm A] connect $carry
+        [$gate findITerm B] connect [dict get $inputs $station]
+        [$gate findITerm Y] connect $next
+        dict lappend chain_gates $station $gate
+        set carry $next
+    }
+    incr rebuilt
+}
+puts "station chains: $rebuilt gates built again as chains"
+
 dict for {station registers} $stations {
     set bottom [lindex $bottoms $station]
     lassign [lsort -integer -index 0 [dict get $pairs $bottom]] west east
@@ -46,13 +87,46 @@ dict for {station registers} $stations {
     set lower [expr {$bottom + round((1 - $station_share) / 2 * $height)}]
     set box [list [expr {[lindex $west 1] + round($halo_x * $dbu)}] $lower \
         [expr {[lindex $east 0] - round($halo_x * $dbu)}] [expr {$lower + round($station_share * $height)}]]
-    fence station_$station $box [concat $registers [gate_cone $registers]]
+    set chain [expr {[dict exists $chain_gates $station] ? [dict get $chain_gates $station] : {}}]
+    fence station_$station $box [concat $registers [gate_cone $registers] $chain]
 }
 
-# south region: front end, ZQ, register block and reset synchronizers with their gates
+# A gate whose inputs all come from one station's cells joins that station, as the inverters that give the
+# partitions the true output of a station register do.
+set joined 1
+while {$joined} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![is_gate $inst]} continue
+        set groups {}
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            set group NULL
+            foreach other [[$term getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set group [[$other getInst] getGroup]
+                }
+            }
+            lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && [string match station_* $groups]} {
+            [$block findGroup $groups] addInst $inst
+            incr joined
+        }
+    }
+}
+
+# South region: front end, ZQ, register block and reset synchronizers, and every other cell that no station
+# took, the gates behind the south registers and the port buffers among them. The placer keeps cells of no
+# group out of a fence, and would push these into the channels between the partitions.
 set die [$block getDieArea]
 set box [list [$die xMin] [$die yMin] [$die xMax] [expr {[lindex $bottoms 0] - round($halo_y * $dbu)}]]
-fence south $box [concat $south_registers [gate_cone $south_registers]]
+set south_cells [lmap inst [$block getInsts] {
+    expr {[$inst getGroup] eq "NULL" && ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"
+          && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+fence south $box $south_cells
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -34,8 +34,9 @@ set south_pin_pitch 0.576
 
 # fences: each station in the middle of its pair's spine channel, the rest of the top in the south region
 set station_pattern {g_station\[([0-9]+)\]\.u_station\.}
-set station_share 0.5
+set station_share 0.95
 set south_patterns {u_host_fe. u_zq. u_apb_regs. u_core_rst u_apb_rst}
+set chain_gate AND2x2_ASAP7_75t_R
 
 # power grid: the band along the spine kept free of M7 straps for the long spine wires, and the feed pitch on M9
 set spine_band 30.0
@@ -44,12 +45,34 @@ set feed_pitch 40.0
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The spine channel carries every top-level bus in 10 um, and the partitions leave only M7 above them, so the
+# global router keeps its full track count on every layer.
+set routing_layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 
 # placement
 set place_density 0.55
 
 # scan: the top's own chains, chain 0 on core_clk and chain 1 on apb_clk
 set scan_chain_clocks {core_clk apb_clk}
+
+# clock trees: a core_clk trunk up the spine with a tap at each station, the rest built by the tree builder
+set clock_slew_limit 60
+set clock_slew_aim 48
+set clock_skew_limit 20
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx6f_ASAP7_75t_L
+set station_gate_cell ICGx4_ASAP7_75t_R
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_trim_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+set clock_wire_layer M5
+set min_clock_routing_layer M4
+
+# timing repair after the tree
+set hold_margin 20
 
 # the partition's timing view is read with the cell libraries in every stage, the shared ones too
 if {[info exists ::env(PORT_LIB)]} {

@@ -1,36 +1,42 @@
 .PHONY: core-views core-floorplan core-pdn core-scan-swap core-global-place core-scan-stitch core-place \
-        core-picture core-early
+        core-picture core-early core-cts core-grt core-route core-final core-final-picture core-clock-slew core-slack
 
-VIEW_DIR = build/fbc_port_views
+# partition views: the routed partition's where they exist, else views written from its placed database
+PLACED_VIEW_DIR = build/fbc_port_views
+ROUTED_VIEW_DIR = $(PORT_DIR)/final
+PORT_VIEWS ?= $(if $(wildcard $(ROUTED_VIEW_DIR)/fbc_port_slow.lib),routed,placed)
+VIEW_DIR = $(if $(filter routed,$(PORT_VIEWS)),$(ROUTED_VIEW_DIR),$(PLACED_VIEW_DIR))
 PORT_PLACED_DB = $(PORT_DIR)/7_detail_place.odb
 TYPICAL_LIBS = $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),$(call lib_name,$(group),$(vt),TT)))
 VIEW_CORNERS = slow typical fast
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 # partition views from its placed database, one corner per session
-core-views: $(VIEW_DIR)/fbc_port.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fbc_port_$(corner).lib)
-$(VIEW_DIR)/views.key: $(PORT_DIR)/7_detail_place.key flow/fbc_core/partition_view.tcl flow/fbc_core/partition_view.sdc \
+core-views: $(PLACED_VIEW_DIR)/fbc_port.lef $(foreach corner,$(VIEW_CORNERS),$(PLACED_VIEW_DIR)/fbc_port_$(corner).lib)
+$(PLACED_VIEW_DIR)/views.key: $(PORT_DIR)/7_detail_place.key flow/fbc_core/partition_view.tcl flow/fbc_core/partition_view.sdc \
                        constraints/fbc_port_func.sdc FORCE
 	$(update_key)
-$(VIEW_DIR)/fbc_port_views.sdc: $(VIEW_DIR)/views.key
+$(PLACED_VIEW_DIR)/fbc_port_views.sdc: $(PLACED_VIEW_DIR)/views.key
 	grep -v '^set_driving_cell' constraints/fbc_port_func.sdc > $@
 
 define view_corner
-$(VIEW_DIR)/fbc_port_$(1).lib: $(VIEW_DIR)/views.key $(VIEW_DIR)/fbc_port_views.sdc $(PORT_PLACED_DB)
-	@mkdir -p $(VIEW_DIR)/logs
-	VIEW_DIR=$(VIEW_DIR) CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" PARTITION_DB=$(PORT_PLACED_DB) \
-	  VIEW_SDC=$(VIEW_DIR)/fbc_port_views.sdc $$(PNR) flow/fbc_core/partition_view.tcl 2>&1 | \
-	  tee $(VIEW_DIR)/logs/view_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+$(PLACED_VIEW_DIR)/fbc_port_$(1).lib: $(PLACED_VIEW_DIR)/views.key $(PLACED_VIEW_DIR)/fbc_port_views.sdc $(PORT_PLACED_DB)
+	@mkdir -p $(PLACED_VIEW_DIR)/logs
+	VIEW_DIR=$(PLACED_VIEW_DIR) CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" PARTITION_DB=$(PORT_PLACED_DB) \
+	  VIEW_SDC=$(PLACED_VIEW_DIR)/fbc_port_views.sdc $$(PNR) flow/fbc_core/partition_view.tcl 2>&1 | \
+	  tee $(PLACED_VIEW_DIR)/logs/view_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
-$(VIEW_DIR)/fbc_port.lef: $(VIEW_DIR)/fbc_port_slow.lib
+$(PLACED_VIEW_DIR)/fbc_port.lef: $(PLACED_VIEW_DIR)/fbc_port_slow.lib
 
 # top: layout stages on the synthesized netlist, with the partitions placed from their views
 CORE_FLOW_COMMON = flow/setup.tcl flow/fbc_core/timing_report.tcl flow/fbc_core/settings.tcl flow/fbc_core/regions.tcl \
+                   flow/fbc_core/corners.tcl flow/fbc_core/clock_groups.tcl \
                    constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc $(VIEW_DIR)/views.key
 CORE_FLOW_SDC = $(CORE_DIR)/fbc_core_flow.sdc
 CORE_ENV = LEVEL=fbc_core BUILD_DIR=$(CORE_DIR) SDC_FILE=$(CORE_FLOW_SDC) \
-           PORT_LEF=$(VIEW_DIR)/fbc_port.lef PORT_LIB=$(VIEW_DIR)/fbc_port_slow.lib
+           PORT_LEF=$(VIEW_DIR)/fbc_port.lef PORT_LIB=$(VIEW_DIR)/fbc_port_slow.lib PORT_VIEW_DIR=$(VIEW_DIR) \
+           PORT_GDS=$(ROUTED_VIEW_DIR)/fbc_port.gds
 
 # the functional constraints, and the boundary of the partitions' views while the top is timed by them
 $(CORE_FLOW_SDC): constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc
@@ -53,6 +59,10 @@ $(eval $(call core_stage,scan-swap,4_scan_swap,3_power_grid,flow/scan_swap.tcl))
 $(eval $(call core_stage,global-place,5_global_place,4_scan_swap,flow/fbc_core/global_place.tcl))
 $(eval $(call core_stage,scan-stitch,6_scan_stitch,5_global_place,flow/scan_stitch.tcl))
 $(eval $(call core_stage,place,7_detail_place,6_scan_stitch,flow/fbc_core/detail_place.tcl))
+$(eval $(call core_stage,cts,8_cts,7_detail_place,flow/fbc_core/cts.tcl))
+$(eval $(call core_stage,grt,9_grt,8_cts,flow/fbc_core/route.tcl))
+$(eval $(call core_stage,route,10_route,9_grt,flow/fbc_core/route.tcl))
+$(eval $(call core_stage,final,11_final,10_route,flow/fbc_core/final.tcl))
 
 # picture and early constraint check of the placed top
 CORE_PLACED_DEF = $(CORE_DIR)/7_detail_place.def
@@ -62,3 +72,21 @@ core-picture: $(CORE_DIR)/7_detail_place.odb
 
 core-early: $(CORE_DIR)/7_detail_place.odb
 	signoff run signoff/fbc_core.toml --early $(CORE_PLACED_DEF)
+
+# final layout: picture, clock slew at every tree pin, and the sign-off timing, clock and electrical checks
+CORE_FINAL_DIR = $(CORE_DIR)/final
+CORE_FINAL_FILES = $(addprefix $(CORE_FINAL_DIR)/fbc_core,.odb .def .gds .v .spef)
+$(CORE_FINAL_FILES): $(CORE_DIR)/11_final.odb
+
+core-final-picture: $(CORE_DIR)/11_final.odb
+	DEF_FILE=$(CORE_FINAL_DIR)/fbc_core.def IMAGE_FILE=$(abspath $(CORE_FINAL_DIR))/fbc_core.png QT_QPA_PLATFORM=offscreen \
+	  PORT_LEF=$(VIEW_DIR)/fbc_port.lef $(OPENROAD) flow/fbc_core/picture.tcl
+
+CORE_CLOCK_SLEW_ENV = LEVEL=fbc_core SETTINGS=flow/fbc_core/settings.tcl PORT_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+                      MODE_SDCS="func constraints/fbc_core_func.sdc shift constraints/fbc_core_shift.sdc"
+core-clock-slew: $(CORE_DIR)/11_final.odb
+	$(CORE_CLOCK_SLEW_ENV) LAYOUT_DB=$(CORE_FINAL_DIR)/fbc_core.odb LAYOUT_SPEF=$(CORE_FINAL_DIR)/fbc_core.spef \
+	  $(PNR) flow/checks/clock_slew.tcl
+
+core-slack: $(CORE_FINAL_FILES)
+	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --only slack,clocks,electrical --out build/signoff/core_slack

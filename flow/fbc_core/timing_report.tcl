@@ -57,3 +57,27 @@ proc report_stage_timing {} {
     puts $out [text_of report_checks -path_delay max -to [get_ports -filter "direction == output" dp_*] -digits 1]
     close $out
 }
+
+# Once the input delays take a reference pin, input ports without a load (apb_paddr[1:0]) count as
+# unconstrained endpoints. They are listed, and only other endpoints stop the flow.
+proc check_timed_endpoints {} {
+    set file $::build_dir/reports/$::env(STAGE)_unconstrained.txt
+    file mkdir [file dirname $file]
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $file
+    set untimed 0
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        set name [string trim $line]
+        if {![string match {  *} $line] || $name eq ""} continue
+        set port [get_ports -quiet $name]
+        if {$port ne "" && [get_property [get_nets -of_objects $port] pin_capacitance] == 0} {
+            puts "unloaded input port $name left untimed"
+        } else {
+            incr untimed
+        }
+    }
+    close $channel
+    if {$untimed} {
+        error "$untimed endpoints or clock pins are untimed, see $file"
+    }
+}
