@@ -96,7 +96,8 @@ module fbc_reg_bridge (
     .q    (request_synced)
   );
 
-  assign accept = request_synced != request_seen && !busy;
+  // no access starts at the edge where a core reset takes hold, since that edge clears reg_req
+  assign accept = dp_both_rst_n && request_synced != request_seen && !busy;
 
   always_ff @(posedge dp_clk) begin
     if (!dp_both_rst_n) begin
