@@ -65,7 +65,17 @@
     "seconds": 40,
     "instance": "dut.g_port[0].u_port",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=read_paths",
+      "+test=write_pages",
+      "+test=odd_bursts",
+      "+test=deskew",
+      "+test=duty_loop",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=reset_sweep",
+      "+test=zq"
     ]
   },
   "spec": "doc/interface.rst",

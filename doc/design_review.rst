@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault that was shown with a failing case,
 the change that fixed it in the plan or the specification, and the
-testbench run or flow check that covers it. Runs and checks marked "not
-built yet" do not yet exist in the repository. Those marked "not run yet"
-exist but have no passing result on record.
+testbench run or flow check that covers it. The status is that of the RTL
+testbench runs recorded in the Verification chapter. A run marked "fails"
+is listed as pending with its figure. Checks marked "not built yet" do not
+yet exist in the repository, and those marked "not run" exist but were not
+run for this table.
 
 First review
 ------------
@@ -31,8 +33,10 @@ First review
      - Each reset also aborts the transfers that cross into its domain.
        The Interface chapter lists what each reset alone clears and keeps,
        and a held APB access ends with ``apb_pslverr``.
-     - ``reset_core``, ``reset_port``, ``reset_apb``
-     - not run yet (``reset_apb`` not built yet)
+     - ``reset_core``, ``reset_port``, ``reset_sweep``
+     - ``reset_core`` and ``reset_port`` pass; ``reset_sweep`` fails (a
+       core reset during a port register access can leave that port's
+       register path hung)
    * - R2
      - One port driven at host rate wants a write bank back while it is
        still draining, and a long read turn empties a full FIFO with no
@@ -41,8 +45,8 @@ First review
      - Bank-free credits over the spine, a write turn of at most one free
        bank, a derived read turn limit with a ready rule, and an error for
        a pop without credit.
-     - ``write_banks``, ``read_paths``
-     - not run yet
+     - ``write_pages``, ``read_paths``
+     - pass
    * - R3
      - A host entry, a command to a port whose port side is still in
        reset, or an APB setup phase in the first cycle after a pin release
@@ -51,8 +55,9 @@ First review
      - A reset ends at its internal release. Until then the port shows
        down, its entries are refused with an error, and APB holds
        ``apb_pready`` low or answers with ``apb_pslverr``.
-     - ``reset_core``, ``reset_port``, ``reset_apb``, ``reset_min``
-     - not run yet (``reset_apb`` and ``reset_min`` not built yet)
+     - ``reset_core``, ``reset_port``, ``reset_sweep``
+     - ``reset_core`` and ``reset_port`` pass; ``reset_sweep`` fails as
+       under R1
    * - R4
      - A burst with an odd number of 32-bit beats leaves half a word in
        the packer, and every later word of that port is shifted by
@@ -61,8 +66,8 @@ First review
      - The sequencer marks each burst's last beat, and the packer flushes
        a padded word with a byte mask that credits and the front end
        honour.
-     - ``bursts``
-     - not run yet
+     - ``odd_bursts``
+     - passes
    * - R5
      - The histogram needs a read and a write of the single-port SRAM in
        the same port clock.
@@ -70,7 +75,8 @@ First review
      - The current bin is summed in a register, and the SRAM is touched
        only when the trim code changes and for filter and register reads.
      - ``duty_loop``
-     - not run yet
+     - fails (each bin takes the code of port clock t + 2, one port clock
+       after the specified t + 1)
    * - R6
      - A register behind a clock gate that opens only during live reads
        sees no edge during a synchronous reset, so a trim can stay unknown,
@@ -78,8 +84,10 @@ First review
      - medium
      - Every clock gate's enable is ORed with its domain's reset, and the
        histogram is cleared after a port reset while the port shows down.
-     - four-state check after reset, ``reset_min``
-     - not built yet
+     - four-state check after reset, ``reset_sweep`` and ``reset_core``
+       from a random start state in the four-state simulator
+     - ``reset_core`` passes from every random start; ``reset_sweep`` fails
+       as under R1; the X check after reset not run
    * - R7
      - A core-clock read of a port-clock counter that moves from 0x00FF to
        0x0102 can return 0x01FF.
@@ -88,7 +96,7 @@ First review
        acknowledge handshake, counters are copied in one port clock, and
        configuration changes only while the port is idle.
      - ``registers``, sign-off crossing check
-     - not run yet
+     - ``registers`` passes; crossing check not run
    * - R8
      - Two ports supply exactly 1.667 cycles per word, so a 22-cycle
        start-up on a 4,096-word run gives 1.672, over the 1.67 limit.
@@ -96,7 +104,7 @@ First review
      - The figure is measured between the first and last word of a steady
        window of several thousand words.
      - ``workload``
-     - not run yet
+     - passes (1.6672 cycles per word)
    * - R9
      - An outline fixed from the synthesized area ends at 58 to 65%
        utilization once scan, clock tree, hold buffers and repair are
@@ -104,8 +112,8 @@ First review
      - medium
      - The trial floorplan grows the synthesized cell area by 1.15, and the
        outline is fixed at RTL freeze from the first full pass.
-     - floorplan check script, on the first full pass and the final layout
-     - not built yet
+     - layout targets check, on the first full pass and the final layout
+     - not run
    * - R10
      - A top ``dp_`` port wired straight to a partition pin meets neither a
        buffer nor a pad, so every such port fails the electrical check.
@@ -113,7 +121,7 @@ First review
      - The partitions stand 4 um inside the die edge, with one top buffer
        per ``dp_`` data port in that strip, charged to the die PHY budget.
      - top's early sign-off run, flat timing across both levels
-     - not built yet
+     - not run
 
 Second review
 -------------
@@ -136,8 +144,9 @@ Second review
      - ``port_idle`` now waits until every requested byte has passed the
        deskew and been written or dropped, and falls at least
        ``TRIM_SETTLE`` port clocks before the next RE or DQS edge.
-     - ``duty_loop``, ``reset_core``
-     - not run yet
+     - ``duty_loop``, ``read_paths``, ``reset_core``
+     - ``read_paths`` and ``reset_core`` pass; ``duty_loop`` fails as
+       under R5
    * - R12
      - A maximum read turn underran when the port had stopped on a full
        FIFO, because its restart delay had not been counted.
@@ -147,7 +156,7 @@ Second review
        turns).
      - ``read_paths``, with a maximum read turn right after a long write
        turn on another port
-     - not run yet
+     - passes
    * - R13
      - A port reset during a register access to that port left APB
        waiting for an answer that never came.
@@ -155,8 +164,9 @@ Second review
      - The partition's core side answers a cancelled request with an
        error, returned as ``apb_pslverr``, and an access that starts
        during the reset gets the same error.
-     - ``reset_port``, ``registers``
-     - not run yet
+     - ``reset_port``, ``reset_sweep``, ``registers``
+     - ``reset_port`` and ``registers`` pass; ``reset_sweep`` fails as
+       under R1
    * - R14
      - The rest of a write turn cut by a port reset was accepted as a new
        turn's data.
@@ -165,7 +175,7 @@ Second review
        the end of the old turn, and keeps the port busy until then. A read
        turn cut by a port reset returns ``host_rd_err`` for its open pops.
      - ``reset_port``
-     - not run yet
+     - passes
    * - R15
      - The clock trees were built to their 60 ps slew limit at the typical
        corner only, and can exceed it at the slow corner.

@@ -260,7 +260,9 @@ at least three ``apb_clk`` cycles of access phase, since each crosses to
 ``core_clk``. ``apb_pslverr`` is 1 with ``apb_pready`` for: an address with
 no register, an access to a port that does not exist or is down, an access
 held when the core reset is asserted, and an access that starts while the
-core reset is in force. ``apb_pready`` stays 0 while the APB reset is in
+core reset is in force. The APB side sees the core reset through its own
+synchronizer, up to three ``apb_clk`` cycles after the pin, so an answer
+that reaches the APB side before then completes normally. ``apb_pready`` stays 0 while the APB reset is in
 force. A read that ends with an error returns zero.
 
 ZQ interface (top)
@@ -470,7 +472,8 @@ errors are summed per code of the trim that the loop drives (``LOOP_CTRL.
 target``: 0 the RE trim, 1 the DQS trim) into a 64-bin histogram of signed
 28-bit saturating sums, held in the 64x28 SRAM. The error of the samples
 that arrive at the pins in port clock t goes to the bin of the code that
-the trim output drives in port clock t + 1. The loop also sums the
+the trim output drives in port clock t + 2, counting port clocks as
+``RD_RETURN`` does. The loop also sums the
 errors of ``LOOP_CTRL.window`` x 16 port clocks of returned data into a
 signed window sum S. At the window's end, when ``LOOP_CTRL.enable`` is set,
 the driven trim moves by ``-(S >>> LOOP_CTRL.shift)``, limited to -4 to +4

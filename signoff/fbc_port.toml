@@ -52,3 +52,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dp_rst_n"]
+to = ["u_core_reset_sync.stage*", "u_core_reset_dp_sync.stage*", "u_dp_reset_sync.stage*", "u_dp_reset_core_sync.stage*"]
+modes = ["func"]
+reason = "each raw reset is released through a two-flop synchronizer in every domain that must see it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["dp_rb_n"]
+to = ["u_spine_if.u_rb_n_sync.stage1"]
+reason = "ready/busy of the dies is an asynchronous pin, synchronized bit by bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_dp_sync.stage2"]
+to = ["u_core_release_sync.stage1"]
+reason = "the port clock side's view of the core release returns to the core side, so the port shows up only once both sides run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.read_gray", "u_cmd_fifo.write_gray", "u_rd_fifo.read_gray", "u_rd_fifo.write_gray", "u_wr_stage.u_drain_fifo.read_gray", "u_wr_stage.u_drain_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers: one bit changes per step, so each synchronized value is an old or a new pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_dp.u_duty_loop.hist_ready", "u_port_dp.u_sequencer.port_idle"]
+reason = "single status levels that change at most once per port clock and are read as levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_toggle", "u_reg_bridge.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.storage", "u_wr_stage.u_drain_fifo.storage", "u_rd_fifo.mask_store"]
+reason = "FIFO words are read only behind the synchronized write pointer, so they are stable when read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_write", "u_reg_bridge.held_address", "u_reg_bridge.held_data", "u_reg_bridge.read_data"]
+reason = "register access fields and read data are held from before the toggle that announces them until the answer"
+
+[[allow]]
+what = "unread_input"
+names = ["sp_reg_wdata[28]", "sp_reg_wdata[29]", "sp_reg_wdata[30]", "sp_reg_wdata[31]"]
+reason = "no port register has a field in write data bits 31 to 28; the spine carries the full word to every port"

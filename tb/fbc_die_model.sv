@@ -42,10 +42,14 @@ module fbc_die_model
   longint last_data_cycle;
   longint first_data_cycle;
   bit in_data;
+  bit bank_released;
   int zq_step;
   int bursts_read;
   int bursts_written;
-  int last_code = -1;
+  bit duty_pending;
+  int duty_error;
+  bit duty_pending_2;
+  int duty_error_2;
 
   initial begin
     cycle = 100;
@@ -115,6 +119,7 @@ module fbc_die_model
       return;
     end
     item = die_q[PORT].pop_front();
+    die_taken_ns[PORT] = $realtime;
     if (dp_ca_cle !== (item.kind == K_CMD) || dp_ca_ale !== (item.kind == K_ADDR) ||
         dp_ca_data !== item.data[7:0])
       mismatch($sformatf("%s: command cycle", where_()),
@@ -187,6 +192,7 @@ module fbc_die_model
     if (read_index >= item.len) begin
       burst_end_ns[PORT] = $realtime + rd_return[PORT] * DP_PERIOD_NS;
       void'(die_q[PORT].pop_front());
+      die_taken_ns[PORT] = $realtime;
       read_index = 0;
       in_data = 0;
       bursts_read++;
@@ -210,6 +216,10 @@ module fbc_die_model
     data_start(item.ce);
     if (dp_dq_oe !== 1'b1)
       mismatch($sformatf("%s: dp_dq_oe with write data", where_()), "1", $sformatf("%b", dp_dq_oe));
+    if (!bank_released && write_index + 8 * DRAIN_FIFO_WORDS >= item.len) begin
+      bank_may_free(PORT);
+      bank_released = 1;
+    end
     for (int ui = 0; ui < 4; ui++) begin
       if (!dp_dqs_toggle[ui / 2] || write_index >= item.len)
         continue;
@@ -232,10 +242,15 @@ module fbc_die_model
     end
     if (write_index >= item.len) begin
       void'(die_q[PORT].pop_front());
+      die_taken_ns[PORT] = $realtime;
       write_index = 0;
       in_data = 0;
       bursts_written++;
-      bank_done(PORT);
+      if (!bank_released)
+        bank_may_free(PORT);
+      bank_released = 0;
+      // words of the bank past a short burst still drain, two port clocks each at most
+      bank_done(PORT, $realtime + 40.0 + 2.0 * DP_PERIOD_NS * (item.words - (item.len + 7) / 8));
     end
   endfunction
 
@@ -267,6 +282,9 @@ module fbc_die_model
       write_index = 0;
       in_data = 0;
       zq_step = 0;
+      bank_released = 0;
+      duty_pending = 0;
+      duty_pending_2 = 0;
     end
     if (dp_ca_valid === 1'b1)
       command_cycle();
@@ -290,21 +308,30 @@ module fbc_die_model
       for (int ui = -1; ui < 3; ui++)
         lane_bits[l][(base + ui + SLOTS) % SLOTS] = 0;
 
+    // the error of the samples two clocks back goes to the code driven in this one
+    if (duty_pending_2) begin
+      code = loop_ctrl[PORT][1] ? int'(dp_dqs_trim) : int'(dp_re_trim);
+      hist_die[PORT][code] += duty_error_2;
+      duty_total[PORT] += duty_error_2;
+      duty_clocks[PORT]++;
+      if (duty_codes[PORT].size() == 0 || code != duty_codes[PORT][$])
+        duty_codes[PORT].push_back(code);
+      if (code < duty_code_min[PORT])
+        duty_code_min[PORT] = code;
+      if (code > duty_code_max[PORT])
+        duty_code_max[PORT] = code;
+      duty_pending_2 = 0;
+    end
+    duty_pending_2 = duty_pending;
+    duty_error_2 = duty_error;
+    duty_pending = 0;
+
     if (returned[cycle % CLOCKS]) begin
       h = high_samples();
       dp_dqs_samples = 16'((32'h1 << h) - 1);
-      code = loop_ctrl[PORT][1] ? int'(dp_dqs_trim) : int'(dp_re_trim);
       if (returned_epoch[cycle % CLOCKS] == epoch[PORT]) begin
-        hist_die[PORT][code] += 2 * h - 16;
-        duty_total[PORT] += 2 * h - 16;
-        duty_clocks[PORT]++;
-        if (code != last_code)
-          hist_visits[PORT][code]++;
-        last_code = code;
-        if (code < duty_code_min[PORT])
-          duty_code_min[PORT] = code;
-        if (code > duty_code_max[PORT])
-          duty_code_max[PORT] = code;
+        duty_pending = 1;
+        duty_error = 2 * h - 16;
         delivered_bytes[PORT] += returned_bytes[cycle % CLOCKS];
       end
       returned[cycle % CLOCKS] = 0;

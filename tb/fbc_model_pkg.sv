@@ -26,6 +26,7 @@ package fbc_model_pkg;
 
   // die-side expectations
   die_item_t die_q[NUM_PORTS][$];
+  real die_taken_ns[NUM_PORTS];
   logic [7:0] wr_bytes[NUM_PORTS][$];
   int serial[NUM_PORTS];
   int epoch[NUM_PORTS];
@@ -51,6 +52,8 @@ package fbc_model_pkg;
   logic [63:0] filled_words[NUM_PORTS][$];
   int filled_len[NUM_PORTS][$];
   int claimed[NUM_PORTS];
+  int unfreed[NUM_PORTS];
+  real free_due[NUM_PORTS][$];
   bit data_short[NUM_PORTS];
   longint bytes_written[NUM_PORTS];
 
@@ -92,7 +95,7 @@ package fbc_model_pkg;
   longint duty_total[NUM_PORTS];
   int duty_code_min[NUM_PORTS];
   int duty_code_max[NUM_PORTS];
-  int hist_visits[NUM_PORTS][64];
+  int duty_codes[NUM_PORTS][$];
   real first_re_ns[NUM_PORTS];
   real burst_end_ns[NUM_PORTS];
 
@@ -120,8 +123,7 @@ package fbc_model_pkg;
     duty_total[p] = 0;
     duty_code_min[p] = 63;
     duty_code_max[p] = 0;
-    for (int b = 0; b < 64; b++)
-      hist_visits[p][b] = 0;
+    duty_codes[p].delete();
   endfunction
 
   // everything queued toward or from port p is gone
@@ -136,6 +138,8 @@ package fbc_model_pkg;
     filled_words[p].delete();
     filled_len[p].delete();
     claimed[p] = 0;
+    unfreed[p] = 0;
+    free_due[p].delete();
     train_left[p] = 0;
     if ($realtime + settle_ns > tolerate_until[p])
       tolerate_until[p] = $realtime + settle_ns;
@@ -270,6 +274,7 @@ package fbc_model_pkg;
       return;
     end
     words = filled_len[p].pop_front();
+    item.words = words;
     bytes = item.len;
     if (bytes > 8 * words) begin
       bytes = 8 * words;
@@ -291,6 +296,7 @@ package fbc_model_pkg;
       if (ready) begin
         turn_state[p] = 1;
         claimed[p]++;
+        unfreed[p]++;
         check_true($sformatf("host_wr_ready[%0d] only with a free bank", p), claimed[p] <= 2,
                    $sformatf("%0d banks claimed", claimed[p]));
         open_words[p].delete();
@@ -317,10 +323,23 @@ package fbc_model_pkg;
     end
   endfunction
 
-  // a bank has been taken by the die
-  function automatic void bank_done(int p);
+  // a bank may be free once no more than the drain FIFO's words are left for the die
+  function automatic void bank_may_free(int p);
     if (claimed[p] > 0)
       claimed[p]--;
+  endfunction
+
+  // and is free for certain a while after its burst has ended
+  function automatic void bank_done(int p, real due_ns);
+    free_due[p].push_back(due_ns);
+  endfunction
+
+  function automatic void bank_settle(int p);
+    while (free_due[p].size() > 0 && free_due[p][0] <= $realtime) begin
+      void'(free_due[p].pop_front());
+      if (unfreed[p] > 0)
+        unfreed[p]--;
+    end
   endfunction
 
   function automatic logic [31:0] port_reg_value(int p, int index);

@@ -129,6 +129,7 @@ module fbc_tb;
   logic [P-1:0] snap_wr_ready;
   logic [P-1:0] snap_rd_ready;
   logic snap_ca_err;
+  logic snap_irq;
   logic snap_rd_valid;
   logic snap_rd_err;
   logic [63:0] snap_rd_data;
@@ -139,6 +140,7 @@ module fbc_tb;
     snap_wr_ready = host_wr_ready;
     snap_rd_ready = host_rd_ready;
     snap_ca_err = host_ca_err;
+    snap_irq = host_irq;
     snap_rd_valid = host_rd_valid;
     snap_rd_err = host_rd_err;
     snap_rd_data = host_rd_data;
@@ -152,6 +154,156 @@ module fbc_tb;
   longint port_assert_cyc[P];
   real port_release_ns[P];
   bit check_ready = 1;
+
+  // ready outputs against the model
+  real up_ns[P];
+  bit last_wr_ready[P];
+  int turn_idle[P];
+  int claimed_seen[P];
+  int queued_seen[P];
+  bit last_ca_ready[P];
+  int last_claimed[P];
+  int last_queued[P];
+  real ca_suspect_ns[P] = '{P{-1.0}};
+  longint ca_suspect_cyc[P];
+  string ca_suspect[P];
+  int wr_free_cycles[P];
+  longint turn_end_cyc[P];
+  longint last_pop_cyc[P];
+  int turn_port = -1;
+  real ca_idle_ns[P];
+
+  // host_irq against STATUS and IRQ_EN, judged where the model has been steady around it
+  localparam int IRQ_SETTLE = 40;
+  bit irq_seen[128];
+  bit irq_expected;
+  longint irq_changed_cyc;
+
+  function automatic void check_irq();
+    bit expected;
+    expected = |(status & irq_en);
+    irq_seen[cyc % 128] = snap_irq === 1'b1;
+    if (core_quiet() || expected != irq_expected) begin
+      irq_expected = expected;
+      irq_changed_cyc = cyc;
+    end
+    if (cyc - irq_changed_cyc >= 2 * IRQ_SETTLE)
+      check_eq($sformatf("host_irq in cycle %0d, STATUS 0x%06h", cyc - IRQ_SETTLE, status), expected,
+               irq_seen[(cyc - IRQ_SETTLE) % 128]);
+  endfunction
+
+  typedef struct {
+    real at;
+    longint bytes;
+  } delivery_t;
+
+  delivery_t deliveries[P][$];
+
+  // words queued in order of their last byte
+  function automatic int words_delivered(int p, longint bytes);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = rd_words[p].size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (rd_words[p][middle].end_byte <= bytes)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // a port is up from the first rise of host_ca_ready after its later release
+  function automatic bit settled(int p);
+    return up_ns[p] >= 0.0 && $realtime > up_ns[p] + 5.0 * core_period && !core_quiet() &&
+           !tolerated_port(p);
+  endfunction
+
+  function automatic bit tolerated_port(int p);
+    return $realtime < tolerate_until[p];
+  endfunction
+
+  function automatic void check_ready_outputs(int p);
+    longint low_bytes;
+    int credit_high;
+    int credit_low;
+
+    // port up
+    if (!dp_rst_n[p] || !core_rst_n)
+      up_ns[p] = -1.0;
+    else if (up_ns[p] < 0.0 && snap_ca_ready[p] === 1'b1)
+      up_ns[p] = $realtime - core_period / 2.0;
+
+    // write banks
+    bank_settle(p);
+    turn_idle[p] = turn_state[p] == 0 && !aborted[p] ? turn_idle[p] + 1 : 0;
+    wr_free_cycles[p] = unfreed[p] == 0 ? wr_free_cycles[p] + 1 : 0;
+    if (settled(p)) begin
+      if (snap_wr_ready[p] === 1'b1 && claimed_seen[p] >= 2)
+        mismatch($sformatf("host_wr_ready[%0d]", p), "0 with both banks claimed", $sformatf("1 in cycle %0d", cyc));
+      if (turn_idle[p] >= 3 && snap_wr_ready[p] === 1'b1 && last_wr_ready[p] && last_claimed[p] >= 1)
+        mismatch($sformatf("host_wr_ready[%0d] with a single free bank", p), "shown every other cycle",
+                 $sformatf("1 in cycles %0d and %0d", cyc - 1, cyc));
+      if (turn_idle[p] >= 3 && wr_free_cycles[p] >= 4 && snap_wr_ready[p] !== 1'b1)
+        mismatch($sformatf("host_wr_ready[%0d] with both banks free", p), "1", $sformatf("0 in cycle %0d", cyc));
+      if (turn_idle[p] >= 3 && unfreed[p] <= 1 && snap_wr_ready[p] !== 1'b1 && !last_wr_ready[p])
+        mismatch($sformatf("host_wr_ready[%0d] with a free bank", p), "1 in every other cycle",
+                 $sformatf("0 in cycles %0d and %0d", cyc - 1, cyc));
+    end
+    last_wr_ready[p] = snap_wr_ready[p] === 1'b1;
+    last_claimed[p] = claimed_seen[p];
+
+    // read credit, bounded by the words the die has sent now and 60 ns ago
+    deliveries[p].push_back('{$realtime, delivered_bytes[p]});
+    while (deliveries[p].size() > 1 && deliveries[p][1].at <= $realtime - 60.0)
+      void'(deliveries[p].pop_front());
+    low_bytes = deliveries[p][0].at <= $realtime - 60.0 ? deliveries[p][0].bytes : 0;
+    if (settled(p) && outstanding[p] == 0 && cyc - last_pop_cyc[p] > rd_latency + 2) begin
+      credit_high = words_delivered(p, delivered_bytes[p]);
+      credit_low = words_delivered(p, low_bytes);
+      if (snap_rd_ready[p] === 1'b1 && credit_high < ready_words)
+        mismatch($sformatf("host_rd_ready[%0d]", p), $sformatf("0 with at most %0d words", credit_high),
+                 $sformatf("1 in cycle %0d", cyc));
+      if (snap_rd_ready[p] === 1'b1 && cyc - turn_end_cyc[p] < turn_gap)
+        mismatch($sformatf("host_rd_ready[%0d]", p), $sformatf("0 for %0d cycles after its turn", turn_gap),
+                 $sformatf("1 %0d cycles after", cyc - turn_end_cyc[p]));
+      if (snap_rd_ready[p] !== 1'b1 && credit_low >= ready_words && cyc - turn_end_cyc[p] > turn_gap + 4)
+        mismatch($sformatf("host_rd_ready[%0d]", p), $sformatf("1 with at least %0d words", credit_low),
+                 $sformatf("0 in cycle %0d", cyc));
+    end
+
+    // command places: the FIFO and the sequencer hold at most 17 entries; an entry whose
+    // cycle is still on its way to the pins is counted, so a case is judged only when the
+    // die has taken no entry within the next 8 ns
+    if (ca_suspect_ns[p] >= 0.0 && $realtime - ca_suspect_ns[p] > 8.0) begin
+      if (die_taken_ns[p] < ca_suspect_ns[p])
+        mismatch($sformatf("host_ca_ready[%0d]", p), ca_suspect[p], $sformatf("1 in cycle %0d", ca_suspect_cyc[p]));
+      ca_suspect_ns[p] = -1.0;
+    end
+    if (settled(p) && zq_expected[p] == 0 && ca_suspect_ns[p] < 0.0) begin
+      if (queued_seen[p] > CA_FIFO_DEPTH && snap_ca_ready[p] === 1'b1) begin
+        ca_suspect_ns[p] = $realtime;
+        ca_suspect_cyc[p] = cyc;
+        ca_suspect[p] = $sformatf("0 with %0d entries queued", queued_seen[p]);
+      end else if (last_queued[p] >= CA_FIFO_DEPTH && queued_seen[p] >= CA_FIFO_DEPTH && snap_ca_ready[p] === 1'b1 &&
+                   last_ca_ready[p]) begin
+        ca_suspect_ns[p] = $realtime;
+        ca_suspect_cyc[p] = cyc;
+        ca_suspect[p] = "shown every other cycle with one place at most";
+      end
+    end
+    last_ca_ready[p] = snap_ca_ready[p] === 1'b1;
+    last_queued[p] = queued_seen[p];
+
+    // a port whose entries have all reached the die takes more
+    if (die_q[p].size() != 0 || zq_expected[p] != 0)
+      ca_idle_ns[p] = $realtime;
+    if (settled(p) && $realtime - ca_idle_ns[p] > 100.0 && snap_ca_ready[p] !== 1'b1)
+      mismatch($sformatf("host_ca_ready[%0d] with an empty command FIFO", p), "1", $sformatf("0 in cycle %0d", cyc));
+  endfunction
 
   function automatic bit core_quiet();
     return !core_rst_n || cyc - core_release_cyc < 4 || cyc - core_assert_cyc < 6;
@@ -222,13 +374,26 @@ module fbc_tb;
     pop_t pop;
     int p;
 
+    // the ready outputs of this cycle cannot see the turns it starts
+    for (int i = 0; i < P; i++) begin
+      claimed_seen[i] = claimed[i];
+      queued_seen[i] = die_q[i].size();
+    end
+
     // read returns
     if (core_quiet()) begin
       pops.delete();
-      for (int i = 0; i < P; i++)
+      turn_port = -1;
+      for (int i = 0; i < P; i++) begin
         outstanding[i] = 0;
+        turn_end_cyc[i] = -1000;
+      end
     end else begin
       if (host_rd_pop) begin
+        if (turn_port >= 0 && turn_port != host_rd_port)
+          turn_end_cyc[turn_port] = cyc;
+        turn_port = host_rd_port;
+        last_pop_cyc[host_rd_port] = cyc;
         pop.cycle = cyc;
         pop.port = host_rd_port;
         pop.strict = pop_strict;
@@ -237,7 +402,11 @@ module fbc_tb;
         pops.push_back(pop);
         outstanding[host_rd_port]++;
       end
-      // a pop without credit returns host_rd_err, with or without host_rd_valid
+      // a pop without credit returns host_rd_err in place of host_rd_valid
+      checks++;
+      if (snap_rd_valid !== 1'b0 && snap_rd_err !== 1'b0)
+        mismatch("host_rd_valid with host_rd_err", "one of them", $sformatf("valid %b err %b in cycle %0d",
+                 snap_rd_valid, snap_rd_err, cyc));
       if (snap_rd_valid === 1'b1 || snap_rd_err === 1'b1) begin
         if (pops.size() == 0 || pops[0].cycle + rd_latency != cyc)
           mismatch(snap_rd_err ? "host_rd_err" : "host_rd_valid", pops.size() == 0 ? "no pop outstanding" :
@@ -308,7 +477,9 @@ module fbc_tb;
       if (check_ready && dp_rst_n[i] && $realtime < port_release_ns[i] + 64 * DP_PERIOD_NS)
         check_eq($sformatf("ready outputs of port %0d before its histogram is clear", i), 0,
                  {snap_ca_ready[i], snap_wr_ready[i], snap_rd_ready[i]});
+      check_ready_outputs(i);
     end
+    check_irq();
 
     cyc++;
   end
@@ -422,7 +593,7 @@ module fbc_tb;
       if (all_sent(p) && sent_at < 0)
         sent_at = cyc;
       if (host_rd_ready[p] && words_left(p) > 0)
-        pop_turn(p, words_left(p) < RD_TURN_MAX ? words_left(p) : RD_TURN_MAX, 0);
+        pop_turn(p, words_left(p) < turn_limit(ready_words) ? words_left(p) : turn_limit(ready_words), 0);
       else if (sent_at >= 0 && cyc - sent_at > 40) begin
         pop_turn(p, words_left(p), 0);
         wait_results();
@@ -434,6 +605,7 @@ module fbc_tb;
 
   // APB master
   int apb_cycles;
+  real apb_psel_ns;
   real apb_ready_ns;
   real apb_read_start_ns;
 
@@ -442,6 +614,7 @@ module fbc_tb;
     int n;
     @(negedge apb_clk);
     apb_psel = 1;
+    apb_psel_ns = $realtime;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = 12'(addr);
@@ -564,10 +737,11 @@ module fbc_tb;
   task automatic wait_up(int p, real from_ns);
     real limit;
     limit = from_ns + 67 * DP_PERIOD_NS + 6 * core_period;
-    while (!host_ca_ready[p] && $realtime < limit + 100)
+    while (up_ns[p] < 0.0 && $realtime < limit + 100)
       @(negedge core_clk);
-    check_true($sformatf("port %0d up %0.1f ns after the release", p, $realtime - from_ns),
-               $realtime <= limit, $sformatf("up at %0.1f ns, bound %0.1f ns", $realtime, limit));
+    $display("%0.3f ns port %0d up %0.1f ns after the release", $realtime, p, up_ns[p] - from_ns);
+    check_true($sformatf("port %0d up %0.1f ns after the release", p, up_ns[p] - from_ns),
+               up_ns[p] >= 0.0 && up_ns[p] <= limit, $sformatf("up at %0.1f ns, bound %0.1f ns", up_ns[p], limit));
   endtask
 
   task automatic wait_all_up();
@@ -593,6 +767,7 @@ module fbc_tb;
     for (int p = 0; p < P; p++)
       tolerate_until[p] = CORE_RESET_NS;
     for (int p = 0; p < P; p++) begin
+      turn_end_cyc[p] = -1000;
       port_assert_cyc[p] = 0;
       port_release_ns[p] = -1000.0;
       rb_n[p][0] = 1;
@@ -610,6 +785,10 @@ module fbc_tb;
     repeat (10)
       @(negedge core_clk);
     check_no_x("after reset");
+
+    // every STATUS bit raises host_irq, except where the run tests IRQ_EN itself
+    if (run_name != "registers")
+      write_ok(A_IRQ_EN, 32'h00FF_FFFF);
   endtask
 
   task automatic run_workload();
@@ -627,7 +806,7 @@ module fbc_tb;
     page_read(0, 0, BYTES, 1);
     page_read(1, 1, BYTES, 2);
 
-    // alternate turns of at most RD_TURN_MAX words
+    // alternate turns of at most the turn limit
     record_words = 1;
     current = 0;
     sent_at[0] = -1;
@@ -645,7 +824,7 @@ module fbc_tb;
           break;
         @(negedge core_clk);
       end
-      n = words_left(current) < RD_TURN_MAX ? words_left(current) : RD_TURN_MAX;
+      n = words_left(current) < turn_limit(ready_words) ? words_left(current) : turn_limit(ready_words);
       pop_turn(current, n, host_rd_ready[current]);
       current = 1 - current;
     end
@@ -717,20 +896,20 @@ module fbc_tb;
       @(negedge core_clk);
       while (!host_rd_ready[p])
         @(negedge core_clk);
-      pop_turn(p, RD_TURN_MAX, 1);
+      pop_turn(p, turn_limit(ready_words), 1);
       wait_results();
-      check_eq($sformatf("words of the limit turn on port %0d", p), RD_TURN_MAX, pop_words[p]);
+      check_eq($sformatf("words of the limit turn on port %0d", p), turn_limit(ready_words), pop_words[p]);
     end
     for (int i = 0; i < 4; i++)
       drain(i < 2 ? i : i + 4);
 
     // one port at host rate: reads
     page_read(7, 1, 16384, 14);
-    while (words_left(7) >= RD_TURN_MAX) begin
+    while (words_left(7) >= turn_limit(ready_words)) begin
       @(negedge core_clk);
       while (!host_rd_ready[7])
         @(negedge core_clk);
-      pop_turn(7, RD_TURN_MAX, 1);
+      pop_turn(7, turn_limit(ready_words), 1);
     end
     drain(7);
 
@@ -746,7 +925,7 @@ module fbc_tb;
     @(negedge core_clk);
     while (!host_rd_ready[0])
       @(negedge core_clk);
-    pop_turn(0, 2 * RD_TURN_MAX, 0);
+    pop_turn(0, 2 * turn_limit(ready_words), 0);
     wait_results();
     check_true("host_rd_err in a turn beyond the limit", pop_errors[0] > start_count,
                $sformatf("%0d errors", pop_errors[0] - start_count));
@@ -762,7 +941,7 @@ module fbc_tb;
     write_turn(7, BANK_WORDS, 200);
     @(negedge core_clk);
     check_eq("host_rd_ready of the full port 6 after the write turn", 1, host_rd_ready[6]);
-    pop_turn(6, RD_TURN_MAX, 1);
+    pop_turn(6, turn_limit(ready_words), 1);
     drain(6);
     page_program(7, 0, 8 * BANK_WORDS, 3);
 
@@ -791,12 +970,12 @@ module fbc_tb;
     expect_top(A_STATUS);
     write_ok(A_STATUS, 32'h0004_0000);
 
-    // the host is held off the draining bank until the die has taken it
+    // the host is held off the draining bank until no more than the drain FIFO is left
     start_count = bytes_written[2];
     page_program(2, 0, 8 * BANK_WORDS, 1);
-    while (bytes_written[2] < start_count + 8 * BANK_WORDS) begin
+    while (bytes_written[2] < start_count + 8 * (BANK_WORDS - DRAIN_FIFO_WORDS)) begin
       @(negedge core_clk);
-      if (host_wr_ready[2] === 1'b1 && bytes_written[2] < start_count + 8 * BANK_WORDS) begin
+      if (host_wr_ready[2] === 1'b1 && bytes_written[2] < start_count + 8 * (BANK_WORDS - DRAIN_FIFO_WORDS)) begin
         mismatch("host_wr_ready[2] while its bank drains", "0",
                  $sformatf("1 after %0d bytes", bytes_written[2] - start_count));
         break;
@@ -941,45 +1120,50 @@ module fbc_tb;
     wait_port_idle(3);
   endtask
 
-  // the loop's own trajectory when the die's duty error does not depend on the code
-  task automatic expect_saturating_hist(int p, int error, int start_code);
-    longint sums[64];
-    int code;
-    longint left;
-    int clocks;
-    int window;
-    int move;
+  // every bin against the die's own record, exactly
+  task automatic expect_hist(int p);
     logic [31:0] v;
-    logic [31:0] expected;
-    window = 16 * loop_ctrl[p][15:8];
-    foreach (sums[b])
-      sums[b] = 0;
-    code = start_code;
-    left = duty_clocks[p];
-    while (left > 0) begin
-      clocks = left < window ? left : window;
-      sums[code] += clocks * error;
-      left -= clocks;
-      if (clocks == window) begin
-        move = -((window * error) >>> loop_ctrl[p][7:4]);
-        move = move > 4 ? 4 : move < -4 ? -4 : move;
-        code = code + move > 63 ? 63 : code + move < 0 ? 0 : code + move;
-      end
-    end
+    longint total;
+    total = 0;
     for (int b = 0; b < 64; b++) begin
       port_write(p, R_HIST_INDEX, b);
       read_ok(port_addr(p, R_HIST_DATA), v);
-      expected = 32'(sums[b]);
-      check_eq($sformatf("histogram bin %0d of port %0d (die-side sum %0d)", b, p, hist_die[p][b]), expected, v);
+      total += longint'(signed'(v));
+      checks++;
+      if (longint'(signed'(v)) != hist_die[p][b])
+        mismatch($sformatf("histogram bin %0d of port %0d", b, p), $sformatf("%0d", hist_die[p][b]),
+                 $sformatf("%0d", signed'(v)));
     end
+    check_eq($sformatf("histogram total of port %0d", p), duty_total[p], total);
+  endtask
+
+  // codes driven by a loop whose die error does not depend on the code
+  task automatic expect_trajectory(int p, int error, int start_code);
+    int code;
+    int window;
+    int move;
+    int expected[$];
+    logic [31:0] v;
+    window = 16 * loop_ctrl[p][15:8];
+    code = start_code;
+    expected.push_back(code);
+    for (longint left = duty_clocks[p]; left >= window; left -= window) begin
+      move = -((window * error) >>> loop_ctrl[p][7:4]);
+      move = move > 4 ? 4 : move < -4 ? -4 : move;
+      code = code + move > 63 ? 63 : code + move < 0 ? 0 : code + move;
+      if (code != expected[$])
+        expected.push_back(code);
+    end
+    check_eq($sformatf("trim codes driven on port %0d", p), expected.size(), duty_codes[p].size());
+    foreach (expected[i])
+      if (i < duty_codes[p].size())
+        check_eq($sformatf("trim code %0d driven on port %0d", i, p), expected[i], duty_codes[p][i]);
     read_ok(port_addr(p, R_TRIM), v);
     check_eq($sformatf("driven trim of port %0d", p), code, loop_ctrl[p][1] ? v[5:0] : v[13:8]);
   endtask
 
   task automatic run_duty_loop();
     logic [31:0] v;
-    longint total;
-    longint tolerance;
 
     watchdog_ns = 150000.0;
 
@@ -995,8 +1179,10 @@ module fbc_tb;
     wait_port_idle(5);
     wait_port_idle(2);
     check_eq("die clocks of returned data on port 5", 256, duty_clocks[5]);
-    expect_saturating_hist(5, -16, 32);
-    expect_saturating_hist(2, 16, 32);
+    expect_trajectory(5, -16, 32);
+    expect_trajectory(2, 16, 32);
+    expect_hist(5);
+    expect_hist(2);
     read_ok(port_addr(5, R_TRIM), v);
     check_eq("RE trim of port 5 while the loop drives DQS", 32, v[13:8]);
     port_write(5, R_LOOP_CTRL, 32'h0142);
@@ -1027,18 +1213,7 @@ module fbc_tb;
     read_ok(port_addr(6, R_TRIM), v);
     check_true("DQS trim of port 6 settles at the duty centre", v[5:0] >= 34 && v[5:0] <= 44,
                $sformatf("%0d", v[5:0]));
-    total = 0;
-    for (int b = 0; b < 64; b++) begin
-      port_write(6, R_HIST_INDEX, b);
-      read_ok(port_addr(6, R_HIST_DATA), v);
-      total += longint'(signed'(v));
-      tolerance = 16 * 6 * 2 * hist_visits[6][b];
-      check_true($sformatf("histogram bin %0d of port 6 near the die's sum %0d", b, hist_die[6][b]),
-                 longint'(signed'(v)) >= hist_die[6][b] - tolerance &&
-                 longint'(signed'(v)) <= hist_die[6][b] + tolerance,
-                 $sformatf("%0d", signed'(v)));
-    end
-    check_eq("histogram total of port 6", duty_total[6], total);
+    expect_hist(6);
     port_write(6, R_LOOP_CTRL, 32'h0122);
     expect_port(6, R_TRIM);
   endtask
@@ -1070,7 +1245,7 @@ module fbc_tb;
     write_ok(A_CTRL, 9);
     write_ok(A_RD_TURN, 32'h0000_5028);
     expect_top(A_RD_TURN);
-    write_ok(A_RD_TURN, 32'h0000_4030);
+    write_ok(A_RD_TURN, 32'h0000_4031);
     write_ok(A_ZQ_CTRL, 32'h0000_3A52);
     expect_top(A_ZQ_CTRL);
     write_ok(A_ZQ_CTRL, 32'h0000_0040);
@@ -1197,7 +1372,7 @@ module fbc_tb;
     @(negedge core_clk);
     while (!host_rd_ready[1])
       @(negedge core_clk);
-    pop_turn(1, RD_TURN_MAX, 1);
+    pop_turn(1, turn_limit(ready_words), 1);
     fork
       pop_turn(1, 30, 0);
       begin
@@ -1307,7 +1482,6 @@ module fbc_tb;
     logic [31:0] v;
     bit err;
     bit busy_seen;
-    real release_ns;
 
     watchdog_ns = 120000.0;
 
@@ -1322,7 +1496,7 @@ module fbc_tb;
         @(negedge core_clk);
         while (!host_rd_ready[3])
           @(negedge core_clk);
-        pop_turn(3, RD_TURN_MAX, 1);
+        pop_turn(3, turn_limit(ready_words), 1);
         fork
           pop_turn(3, 40, 0);
           begin
@@ -1333,10 +1507,9 @@ module fbc_tb;
           end
         join
         @(negedge core_clk);
-        release_ns = $realtime;
         ca_entry(3, 0, K_CMD, 8'h70, 0);
         pop_turn(3, 1, 0);
-        wait_up(3, release_ns);
+        wait_up(3, port_release_ns[3]);
         expect_port(3, R_LOOP_CTRL);
         expect_port(3, R_TRIM);
         page_read(3, 0, 512, 2);
@@ -1358,6 +1531,8 @@ module fbc_tb;
             busy_seen = 1;
         end
         check_eq("host_wr_ready[4] before the aborted turn's last word", 0, busy_seen);
+        $display("%0.3f ns port 4: aborted turn's last word %0.1f ns after the release, host_ca_ready up %0.1f ns after",
+                 $realtime, $realtime - port_release_ns[4], up_ns[4] - port_release_ns[4]);
       end
     join
     wait_up(4, port_release_ns[4]);
@@ -1386,9 +1561,20 @@ module fbc_tb;
     logic [31:0] v;
     bit err;
     real assert_ns;
+    real latency_max;
+    int first_complete;
+    int last_error;
 
     watchdog_ns = 200000.0;
     port_write(6, R_TRIM, 32'h1122);
+
+    // longest answer of a plain access, for the port reset sweep
+    latency_max = 0.0;
+    repeat (4) begin
+      apb_read_background(port_addr(6, R_TRIM));
+      if (apb_ready_ns - apb_psel_ns > latency_max)
+        latency_max = apb_ready_ns - apb_psel_ns;
+    end
 
     // core reset at its minimum length across a register crossing
     for (int offset = 0; offset < 90; offset++) begin
@@ -1402,14 +1588,26 @@ module fbc_tb;
           core_reset_pulse(CORE_RESET_NS);
         end
       join
-      if (assert_ns < apb_ready_ns)
+      // the APB side sees the core reset three apb_clk cycles late, and an answer already there completes
+      if (assert_ns < apb_ready_ns && (apb_err || apb_ready_ns - assert_ns > APB_RESET_SEEN_NS))
         check_eq($sformatf("PSLVERR of an access held at a core reset %0d cycles in", offset), 1, apb_err);
+      else if (assert_ns < apb_ready_ns)
+        check_eq($sformatf("TRIM read completing as a core reset lands %0d cycles in", offset), 32'h1122, apb_data);
       else if (!apb_err)
         check_eq($sformatf("TRIM read before a core reset %0d cycles in", offset), 32'h1122, apb_data);
       wait_all_up();
+      apb_access(0, port_addr(6, R_TRIM), 0, v, err, 200);
+      check_eq($sformatf("TRIM read after a core reset %0d cycles into the last access", offset), 32'h1122,
+               err ? 32'hFFFF_FFFF : v);
+
+      // a register path that hangs would hold every later access, so the sweep stops there
+      if (apb_cycles >= 200)
+        break;
     end
 
     // port reset at its minimum length across the same crossing
+    first_complete = -1;
+    last_error = -1;
     for (int offset = 0; offset < 120; offset++) begin
       logic [31:0] trim_value;
       trim_value = port_reg_value(6, R_TRIM);
@@ -1423,14 +1621,26 @@ module fbc_tb;
           port_reset_pulse(6, PORT_RESET_NS);
         end
       join
-      if (assert_ns < apb_ready_ns) begin
-        check_eq($sformatf("PSLVERR of an access held at a port reset %0d cycles in", offset), 1, apb_err);
-        if (!apb_err)
-          check_eq($sformatf("TRIM read across a port reset %0d cycles in", offset), trim_value, apb_data);
-      end else if (!apb_err)
-        check_eq($sformatf("TRIM read before a port reset %0d cycles in", offset), trim_value, apb_data);
+      // an answer that has left the port completes, a request still there fails
+      if (apb_err) begin
+        last_error = offset;
+        check_eq($sformatf("read data with PSLVERR at a port reset %0d cycles in", offset), 0, apb_data);
+        check_true($sformatf("PSLVERR at a port reset %0d cycles in, after a normal answer", offset),
+                   assert_ns - apb_psel_ns < latency_max,
+                   $sformatf("reset %0.1f ns after PSEL, answer within %0.1f ns", assert_ns - apb_psel_ns, latency_max));
+      end else begin
+        if (first_complete < 0)
+          first_complete = offset;
+        check_eq($sformatf("TRIM read across a port reset %0d cycles in", offset), trim_value, apb_data);
+        check_true($sformatf("access completed at a port reset %0d cycles in, answer still at the port", offset),
+                   assert_ns >= apb_ready_ns - ANSWER_RETURN_NS,
+                   $sformatf("reset %0.1f ns before PREADY", apb_ready_ns - assert_ns));
+      end
       wait_up(6, port_release_ns[6]);
     end
+    $display("port reset sweep: PSLVERR up to %0d cycles after PSEL, completed from %0d, answer within %0.1f ns",
+             last_error, first_complete, latency_max);
+    check_true("port reset sweep reaches both outcomes", last_error >= 0 && first_complete >= 0);
     expect_port(6, R_TRIM);
 
     // APB reset at its minimum length in each cycle of an access

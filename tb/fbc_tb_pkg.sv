@@ -6,14 +6,19 @@ package fbc_tb_pkg;
   localparam int NUM_PORTS = 8;
   localparam int LANES = 8;
   localparam int RD_TURN_MAX = 96;
-  localparam int RD_READY_WORDS = 48;
+  localparam int RD_READY_WORDS = 49;
   localparam int RD_TURN_GAP = 64;
   localparam int RD_LATENCY = 9;
   localparam int CA_FIFO_DEPTH = 16;
   localparam int BANK_WORDS = 256;
+  localparam int DRAIN_FIFO_WORDS = 8;
   localparam int TOP_ID = 32'h46424331;
   localparam real DP_PERIOD_NS = 1.667;
   localparam real APB_PERIOD_NS = 10.0;
+  localparam real APB_RESET_SEEN_NS = 3.0 * APB_PERIOD_NS;
+
+  // answer from the partition pins to apb_pready: spine, register block and the APB crossing
+  localparam real ANSWER_RETURN_NS = 4 * APB_PERIOD_NS;
 
   // minimum reset lengths
   localparam real CORE_RESET_NS = 40.0;
@@ -66,6 +71,7 @@ package fbc_tb_pkg;
     int density;
     bit train;
     int epoch;
+    int words;
   } die_item_t;
 
   typedef struct {
@@ -73,6 +79,11 @@ package fbc_tb_pkg;
     logic [7:0] mask;
     longint end_byte;
   } rd_word_t;
+
+  // longest read turn that is served in full
+  function automatic int turn_limit(int ready_words);
+    return 2 * (ready_words - 1) < RD_TURN_MAX ? 2 * (ready_words - 1) : RD_TURN_MAX;
+  endfunction
 
   function automatic int port_addr(int port, int index);
     return 12'h400 + 12'h080 * port + 4 * index;
