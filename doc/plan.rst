@@ -128,7 +128,11 @@ its own edges after the pin rises.
      - ``apb_clk``, 10 ns
      - 30 ns
 
-The Interface chapter specifies minimum lengths at or above these figures.
+The Interface chapter specifies 40 ns, 10 ns and 40 ns: one more period of
+the slowest clock than derived for ``core_rst_n`` and ``apb_rst_n``, and six
+port clocks for ``dp_rst_n``, so that a reset pulse that is cut short by the
+board's own tolerance still clears everything. The testbench applies the
+resets at the specified lengths.
 After the release a port stays down for its synchronizers (at most three
 edges of each clock), the histogram clear after a port reset (64 port
 clocks) and the return of ``sp_port_up`` to the core clock.
@@ -231,7 +235,7 @@ A port whose FIFO is full has stopped its RE cycles. Its restart delay runs
 from the first pop of a turn until the first new word is counted as a credit
 at the front end. Each synchronizer is counted at three periods of its
 receiving clock (one of phase and two stages). The port figures assume
-``SEQ_TIMING1.rd_return`` = 12 and up to 7 UI of lane skew.
+``SEQ_TIMING1.rd_return`` = 10 and up to 7 UI of lane skew.
 
 .. list-table::
    :header-rows: 1
@@ -259,31 +263,35 @@ receiving clock (one of phase and two stages). The port figures assume
    * - die and PHY return, second port clock of the word, lane skew,
        pin registers
      - port
-     - 12 + 1 + 2 + 1
-     - 40.0 ns
+     - 10 + 1 + 2 + 1
+     - 36.7 ns
    * - deskew (phase pick, slip, beat register)
      - port
      - 3
-     - 45.0 ns
+     - 41.7 ns
    * - packer writes the word, write pointer advances
      - port
      - 1
-     - 46.7 ns
+     - 43.3 ns
    * - write pointer synchronized to ``core_clk``
      - core
      - 3
-     - 50 ns
+     - 47 ns
+   * - write pointer captured, credit register of the read FIFO
+     - core
+     - 2
+     - 49 ns
    * - credit pulse at the partition's spine pins
      - core
      - 1
-     - 51 ns
+     - 50 ns
    * - station register
      - core
      - 1
-     - 52 ns
-   * - front end credit count
+     - 51 ns
+   * - front end credit register and count
      - core
-     - 1
+     - 2
      - 53 ns
 
 The restart delay D is therefore 53 core cycles. Every register added on
@@ -299,7 +307,7 @@ pop, the 96th pop of a full-rate turn is presented in cycle 157 and needs 32
 new words counted by then. New words arrive one every 3.33 cycles, so the
 first must be counted by cycle 54. The table gives 53, which leaves one
 cycle. Each further port clock of ``rd_return`` costs 1.67 cycles, so the
-guarantee holds for ``rd_return`` up to 12 and ``RD_TURN_MAX`` is 96 words.
+guarantee holds for ``rd_return`` up to 10 and ``RD_TURN_MAX`` is 96 words.
 
 Streaming port
 ~~~~~~~~~~~~~~
@@ -346,7 +354,7 @@ is 64 cycles, 11 above D.
      - 64 cycles
      - at least D = 53
    * - ``rd_return`` bound
-     - 12 port clocks
+     - 10 port clocks
      - first new credit by cycle 54
 
 Two-port throughput

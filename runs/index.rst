@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is the
+worst at the slow corner (SS) for setup and at the fast corner (FF) for
+hold, in ps, from the flow's own timing unless the row names sign-off.
+Area is the placed standard-cell and macro area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `first synthesis <01_first_synthesis.rst>`__
+     - 36d4031
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,744 / 1,033
+   * - `port-clock paths <02_port_clock_paths.rst>`__
+     - 36d4031
+     - ``fbc_port_dp``
+     - synthesis
+     - -93 to +154
+     - 
+     - 
+     - 
+     - 
+     - 1,063
+   * - `partition placed <03_partition_placed.rst>`__
+     - c019ffd
+     - ``fbc_port``
+     - detailed placement
+     - +159
+     - 0
+     - 
+     - 
+     - 
+     - 4,172
+   * - `partition routed <04_partition_routed.rst>`__
+     - 5951011
+     - ``fbc_port``
+     - GDS
+     - +190
+     - 0
+     - +14
+     - 0
+     - 0
+     - 4,355
+   * - `top spine congestion <05_top_spine_congestion.rst>`__
+     - a82e5e6
+     - ``fbc_core``
+     - global route
+     - +101
+     - 0
+     - +19
+     - 23,022 to 0
+     - 
+     - 70,275
+   * - `top die-PHY hold <06_top_die_hold.rst>`__
+     - a82e5e6
+     - ``fbc_core``
+     - GDS, sign-off timing
+     - +81 (sign-off)
+     - 0
+     - -119 (sign-off, SS)
+     - 0
+     - 0
+     - 70,275
+   * - `partition sign-off <07_partition_signoff.rst>`__
+     - 2b6f0be
+     - ``fbc_port``
+     - full sign-off
+     - +189 (sign-off)
+     - 0
+     - +14 (sign-off)
+     - 0
+     - 0
+     - 4,355
