@@ -180,3 +180,40 @@ include flow/fbc_port/backend.mk
 
 # own sign-off scripts
 include signoff/checks.mk
+
+# hand-off views of both levels: GDS, abstract, Liberty a corner, netlist, parasitics and constraints by mode
+HANDOFF_DIR = build/handoff
+PORT_HANDOFF = $(addprefix $(PORT_FINAL_DIR)/fbc_port,.gds .lef .v .spef $(foreach corner,$(PORT_VIEW_CORNERS),_$(corner).lib)) \
+               constraints/fbc_port_func.sdc constraints/fbc_port_shift.sdc
+CORE_HANDOFF = $(addprefix $(CORE_FINAL_DIR)/fbc_core,.gds .v .spef) $(CORE_VIEW_FILES) \
+               constraints/fbc_core_func.sdc constraints/fbc_core_shift.sdc
+.PHONY: handoff signoff clean-levels
+handoff: $(PORT_HANDOFF) $(CORE_HANDOFF)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/fbc_port $(HANDOFF_DIR)/fbc_core
+	cp $(PORT_HANDOFF) $(HANDOFF_DIR)/fbc_port/
+	cp $(CORE_HANDOFF) $(HANDOFF_DIR)/fbc_core/
+	cd $(HANDOFF_DIR) && sha256sum fbc_port/* fbc_core/* > manifest.sha256
+
+# Every folder that the levels' builds, sign-off runs and own checks write, all inside build/. The build/ link
+# itself and the folders of other targets stay.
+LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) build/signoff/fbc_port build/signoff/fbc_core
+clean-levels:
+	rm -rf $(LEVEL_FOLDERS)
+
+# Sign-off from nothing: both levels rebuilt to GDS, the partition first, since the top reads its views. The
+# sign-off command then runs in full on the partition and on the top, whose levels check reads the partition's
+# run in build/signoff/fbc_port. The own checks, the clock slew at every tree pin and the hand-off views follow.
+# A failed build stops at once. A failed check does not stop the others, but the target fails at the end.
+signoff: clean-levels
+	$(MAKE) port-views
+	$(MAKE) PORT_VIEWS=routed core-final
+	@status=0; \
+	signoff run signoff/fbc_port.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_port || status=1; \
+	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_core || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) port-clock-slew || status=1; \
+	$(MAKE) PORT_VIEWS=routed core-clock-slew || status=1; \
+	$(MAKE) PORT_VIEWS=routed handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or check failed, see above"; fi; \
+	exit $$status

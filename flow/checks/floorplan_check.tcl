@@ -20,8 +20,9 @@ proc microns {value} {
 }
 
 # settings against the targets
-set utilization_low 0.49
-set utilization_high 0.55
+# The placed layout still lacks the clock tree and hold buffers, which the outline's growth allows for, so its band
+# lies lower than that of the final layout (known by its filler cells).
+set utilization_bands {placed {0.47 0.53} final {0.50 0.54}}
 result "settings utilization" [expr {abs($utilization - 0.52) < 1e-6}] "$utilization (target 0.52)"
 result "settings outline aspect" [expr {abs($depth_over_width - 2.0) < 1e-6}] "$depth_over_width (target 2)"
 result "settings macro halo" [expr {$macro_halo >= 2.0}] "$macro_halo um (target at least 2)"
@@ -40,8 +41,12 @@ set core_width [microns [$core dy]]
 set core_area [expr {$core_depth * $core_width}]
 set used 0.0
 set macros {}
+set stage placed
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        set stage final
+    }
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
@@ -49,8 +54,10 @@ foreach inst [$block getInsts] {
     }
 }
 set share [expr {$core_area > 0 ? $used / $core_area : 0}]
+lassign [dict get $utilization_bands $stage] utilization_low utilization_high
 result "utilization" [expr {$share >= $utilization_low && $share <= $utilization_high}] \
-    [format "%.1f%% (band %.0f to %.0f%%)" [expr {100 * $share}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+    [format "%.1f%% of the %s layout (band %.0f to %.0f%%)" [expr {100 * $share}] $stage [expr {100 * $utilization_low}] \
+        [expr {100 * $utilization_high}]]
 result "outline aspect" [expr {$core_width > 0 && abs($core_depth / $core_width - 2.0) < 0.02}] \
     [format "core %.2f deep, %.2f wide" $core_depth $core_width]
 

@@ -56,6 +56,7 @@ foreach term $partition_terms {
 }
 
 # trunk: root at the pin, one buffer level with each pair's partition pins, in the spine channel
+# A net must not share a buffer's name, or a parasitics reader takes the net's nodes for pins of the buffer.
 set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {round(2 * $row_height * $dbu)}]
@@ -74,7 +75,7 @@ foreach pair [lsort -integer [dict keys $pair_terms]] {
     dict set tap_x $pair [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     dict set tap_y $pair [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set node_net [clock_net clock_trunk_[expr {$pair + 1}]]
-    clock_buffer $trunk_buffer clock_trunk_$pair [dict get $tap_x $pair] [dict get $tap_y $pair] $trunk_net $node_net
+    clock_buffer $trunk_buffer clock_trunk_buffer_$pair [dict get $tap_x $pair] [dict get $tap_y $pair] $trunk_net $node_net
     set trunk_net $node_net
 
     # tap of the pair's partitions

@@ -134,26 +134,49 @@ proc ports_of {patterns} {
     }
     return $names
 }
+# Slots run outward from the spine at the pin pitch, on alternating layers. A slot whose layer has a strap there
+# takes the other layer, and a slot under straps of both layers is skipped.
+source flow/fbc_core/straps.tcl
+set straps [grid_straps]
+proc clear_of_straps {layer x} {
+    foreach span [strap_spans $::straps $layer] {
+        lassign $span low high
+        if {$x > $low - $::south_pin_clearance && $x < $high + $::south_pin_clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+proc place_south {names x step} {
+    set turn 0
+    foreach name $names {
+        while {1} {
+            set layers [lrange [concat $::south_pin_layers $::south_pin_layers] $turn [expr {$turn + 1}]]
+            set turn [expr {1 - $turn}]
+            set x [format %.3f $x]
+            set free [lmap layer $layers { expr {[clear_of_straps $layer $x] ? $layer : [continue]} }]
+            set here $x
+            set x [expr {$x + $step}]
+            if {[llength $free]} break
+        }
+        place_pin -pin_name $name -layer [lindex $free 0] -location [list $here 0] -force_to_die_boundary
+    }
+}
 set spine_x [expr {$die_width / 2.0}]
 set centre [ports_of $south_pins_centre]
 set west [ports_of $south_pins_west]
 set east [ports_of $south_pins_east]
-set first [expr {$spine_x - ([llength $centre] - 1) / 2.0 * $south_pin_pitch}]
-set index 0
-foreach name [concat [lreverse $west] $centre $east] {
-    set slot [expr {$index - [llength $west]}]
-    set x [expr {$first + $slot * $south_pin_pitch}]
-    set layer [lindex $south_pin_layers [expr {$index % [llength $south_pin_layers]}]]
-    place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
-    incr index
-}
+set centre_width [expr {[llength $centre] * $south_pin_pitch}]
+place_south $centre [expr {$spine_x - ([llength $centre] - 1) / 2.0 * $south_pin_pitch}] $south_pin_pitch
+place_south $west [expr {$spine_x - $centre_width / 2.0 - $south_pin_pitch / 2.0}] -$south_pin_pitch
+place_south $east [expr {$spine_x + $centre_width / 2.0 + $south_pin_pitch / 2.0}] $south_pin_pitch
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         error "port [$bterm getName] has no place on an edge"
     }
 }
 
-# one buffer per die PHY port in the edge strip, in the row of its pin, held in place
+# one buffer per die PHY port in the edge strip, near the row of its pin, held in place
 set occupied [dict create]
 foreach inst [$block getInsts] {
     if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
@@ -161,9 +184,21 @@ foreach inst [$block getInsts] {
         dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
+
+# A row takes no more cells once this share of it is used, so that chains spread to the rows beside their pins.
 proc free_site {row width from_right} {
     set box [$row getBBox]
     set spans [expr {[dict exists $::occupied [$box yMin]] ? [dict get $::occupied [$box yMin]] : {}}]
+    set used 0
+    foreach span $spans {
+        lassign $span left right
+        if {$left >= [$box xMin] && $right <= [$box xMax]} {
+            set used [expr {$used + $right - $left}]
+        }
+    }
+    if {$used + $width > $::strip_row_fill * [$box dx]} {
+        return ""
+    }
     set step [expr {round($::site_width * $::dbu)}]
     if {$from_right} {
         set x [expr {[$box xMax] - $width}]
@@ -196,45 +231,62 @@ foreach row [$block getRows] {
         dict lappend strip_rows east $row
     }
 }
-set buffer_master [$db findMaster $port_buffer]
-set buffer_width [$buffer_master getWidth]
+
+# the row nearest the pin that still has room, searched outward from it
+proc place_in_strip {inst column y} {
+    set rows [lsort -real -index 0 [lmap row [dict get $::strip_rows $column] {
+        set box [$row getBBox]
+        list [expr {abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}] $row
+    }]]
+    set width [[$inst getMaster] getWidth]
+    foreach candidate $rows {
+        set row [lindex $candidate 1]
+        set x [free_site $row $width [expr {$column eq "west"}]]
+        if {$x eq ""} continue
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        return
+    }
+    error "no room in the $column strip for [$inst getName]"
+}
+proc strip_cell {name column y input output} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $::port_buffer] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    place_in_strip $inst $column $y
+}
+
+# The die PHY launches the samples at the bare clock edge, while the partition's view asks for its own clock
+# insertion delay as hold time at the sample pins. A chain of buffers after the port buffer supplies that delay.
+set delay_cells 0
 foreach entry $strip_terms {
     lassign $entry bterm iterm column y
     set net [$bterm getNet]
     set name [string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set inner [odb::dbNet_create $block ${name}_buffered]
     $iterm disconnect
     $iterm connect $inner
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
+    if {[$bterm getIoType] ne "INPUT"} {
+        strip_cell ${name}_buffer $column $y $inner $net
+        continue
     }
-
-    # the row nearest the pin that still has room, searched outward from it
-    set rows [lsort -real -index 0 [lmap row [dict get $strip_rows $column] {
-        set box [$row getBBox]
-        list [expr {abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}] $row
-    }]]
-    set placed 0
-    foreach candidate $rows {
-        set row [lindex $candidate 1]
-        set x [free_site $row $buffer_width [expr {$column eq "west"}]]
-        if {$x eq ""} continue
-        $buffer setOrient [$row getOrient]
-        $buffer setLocation $x [[$row getBBox] yMin]
-        $buffer setPlacementStatus FIRM
-        $buffer setDoNotTouch 1
-        set placed 1
-        break
+    set stages 0
+    foreach pattern $strip_delay_ports {
+        if {[string match $pattern [$bterm getName]]} {
+            set stages $strip_delay_stages
+        }
     }
-    if {!$placed} {
-        error "no room in the $column strip for the buffer of [$bterm getName]"
+    set from $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set to [odb::dbNet_create $block ${name}_delayed_$stage]
+        strip_cell [expr {$stage ? "${name}_delay_$stage" : "${name}_buffer"}] $column $y $from $to
+        set from $to
     }
+    strip_cell [expr {$stages ? "${name}_delay_$stages" : "${name}_buffer"}] $column $y $from $inner
+    incr delay_cells $stages
 }
-puts "die PHY buffers: [llength $strip_terms]"
+puts "die PHY buffers: [llength $strip_terms], delay cells: $delay_cells"
 
 save_stage

@@ -18,8 +18,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # the free areas between the partitions, from the placed partitions
-set die [$block getDieArea]
-set die_width [microns [$die xMax]]
 set partition_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -27,10 +25,6 @@ foreach inst [$block getInsts] {
         lappend partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
     }
 }
-set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 0 }]]
-set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes { lindex $box 2 }]]
-set spine_centre [expr {$die_width / 2.0}]
-set south_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes { lindex $box 1 }]]
 set bottoms [lsort -real -unique [lmap box $partition_boxes { lindex $box 1 }]]
 set tops [lsort -real -unique [lmap box $partition_boxes { lindex $box 3 }]]
 set pair_pitch [expr {[lindex $bottoms 1] - [lindex $bottoms 0]}]
@@ -41,16 +35,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The M5 pitch divides the distance from the west strip to the spine, so that a pair of straps lies in both
-# strips and in the spine channel. The M6 pitch divides the pair pitch, so that a pair lies in every stacked channel.
-set m5_width 0.12
-set m5_spacing 0.072
-set strip_centre [expr {$west_edge / 2.0}]
-set steps [expr {round(($spine_centre - $strip_centre) / 5.4)}]
-set m5_pitch [format %.3f [expr {($spine_centre - $strip_centre) / $steps}]]
-set m5_offset [format %.3f [expr {$strip_centre - $m5_width - $m5_spacing / 2.0}]]
-add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+source flow/fbc_core/straps.tcl
+set straps [grid_straps]
+dict with straps M5 {
+    add_pdn_stripe -grid top -layer M5 -width $width -spacing $spacing -pitch $pitch -offset [lindex $offsets 0]
+}
 
+# The M6 pitch divides the pair pitch, so that a pair lies in every stacked channel.
 set m6_width 0.288
 set m6_spacing 0.096
 set channel_centre [expr {([lindex $tops 0] + [lindex $bottoms 1]) / 2.0}]
@@ -60,18 +51,12 @@ set m6_first [expr {$channel_centre - $m6_width - $m6_spacing / 2.0}]
 set m6_offset [format %.3f [expr {$m6_first - floor($m6_first / $m6_pitch) * $m6_pitch}]]
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
-set m7_width 0.544
-set m7_pitch 10.8
-set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
-set band_west [expr {$spine_centre - $spine_band / 2.0}]
-set band_east [expr {$spine_centre + $spine_band / 2.0}]
-set m7_offset 2.0
-set m7_count [expr {int(($band_west - $m7_offset - $m7_pitch / 2 - $m7_width) / $m7_pitch) + 1}]
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
-    -number_of_straps $m7_count
-set m7_east_offset [expr {$die_width - $m7_offset - ($m7_count - 1) * $m7_pitch - $m7_pitch / 2 - $m7_width}]
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_east_offset \
-    -number_of_straps $m7_count
+dict with straps M7 {
+    foreach offset $offsets {
+        add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+            -number_of_straps $count
+    }
+}
 
 # M8 and M9 at half the feed pitch, so that every feed point lies on a strap
 set strap_pitch [expr {$feed_pitch / 2.0}]
@@ -91,6 +76,36 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fbc_port -o
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# south pins must stand clear of the straps that run up from the edge on their layer
+set edge_straps {}
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box yMin] < 2 * $dbu} {
+                lappend edge_straps [list [[$box getTechLayer] getName] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set shorts {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach pin_box [$pin getBoxes] {
+            if {[$pin_box yMin] != 0} continue
+            set layer [[$pin_box getTechLayer] getName]
+            foreach strap $edge_straps {
+                lassign $strap strap_layer low high
+                if {$strap_layer eq $layer && $low < [$pin_box xMax] && [$pin_box xMin] < $high} {
+                    lappend shorts [$bterm getName]
+                }
+            }
+        }
+    }
+}
+if {[llength $shorts]} {
+    error "[llength $shorts] pins lie on a strap: [lrange $shorts 0 4]"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

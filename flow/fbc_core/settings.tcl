@@ -22,6 +22,13 @@ set partition_halo {0.54 0.27}
 set port_buffer BUFx2_ASAP7_75t_R
 set strip_buffer_ports dp_*
 
+# The partition's view asks for about 100 ps (FF) to 145 ps (SS) of hold at its sample pins, because its own
+# clock insertion is in it. Each sample input gets this many more buffers behind its port buffer, which give
+# about 100 ps at FF and 220 ps at SS against more than 1 ns of setup slack on these inputs.
+set strip_delay_ports {dp_dq_samples* dp_dqs_samples*}
+set strip_delay_stages 8
+set strip_row_fill 0.7
+
 # taps
 set tap_distance 25
 
@@ -30,7 +37,8 @@ set south_pins_west {apb_clk apb_rst_n apb_* zq_* scan_en scan_in* scan_out*}
 set south_pins_centre {core_clk core_rst_n}
 set south_pins_east {host_*}
 set south_pin_layers {M5 M7}
-set south_pin_pitch 0.576
+set south_pin_pitch 0.192
+set south_pin_clearance 0.1
 
 # fences: each station in the middle of its pair's spine channel, the rest of the top in the south region
 set station_pattern {g_station\[([0-9]+)\]\.u_station\.}

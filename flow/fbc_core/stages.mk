@@ -1,5 +1,6 @@
 .PHONY: core-views core-floorplan core-pdn core-scan-swap core-global-place core-scan-stitch core-place \
-        core-picture core-early core-cts core-grt core-route core-final core-final-picture core-clock-slew core-slack
+        core-picture core-early core-cts core-grt core-route core-final core-final-picture core-clock-slew core-slack \
+        core-handoff-views
 
 # partition views: the routed partition's where they exist, else views written from its placed database
 PLACED_VIEW_DIR = build/fbc_port_views
@@ -31,6 +32,7 @@ $(PLACED_VIEW_DIR)/fbc_port.lef: $(PLACED_VIEW_DIR)/fbc_port_slow.lib
 
 # top: layout stages on the synthesized netlist, with the partitions placed from their views
 CORE_FLOW_COMMON = flow/setup.tcl flow/fbc_core/timing_report.tcl flow/fbc_core/settings.tcl flow/fbc_core/regions.tcl \
+                   flow/fbc_core/straps.tcl \
                    flow/fbc_core/corners.tcl flow/fbc_core/clock_groups.tcl \
                    constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc $(VIEW_DIR)/views.key
 CORE_FLOW_SDC = $(CORE_DIR)/fbc_core_flow.sdc
@@ -90,3 +92,20 @@ core-clock-slew: $(CORE_DIR)/11_final.odb
 
 core-slack: $(CORE_FINAL_FILES)
 	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --only slack,clocks,electrical --out build/signoff/core_slack
+
+# hand-off views of the top: abstract and one Liberty file a corner, each corner in a session of its own
+CORE_VIEW_FILES = $(CORE_FINAL_DIR)/fbc_core.lef $(foreach corner,$(VIEW_CORNERS),$(CORE_FINAL_DIR)/fbc_core_$(corner).lib)
+core-handoff-views: $(CORE_VIEW_FILES)
+$(CORE_FINAL_DIR)/views.key: $(CORE_DIR)/11_final.key flow/views.tcl constraints/fbc_core_func.sdc FORCE
+	$(update_key)
+$(CORE_FINAL_DIR)/fbc_core_views.sdc: $(CORE_FINAL_DIR)/views.key
+	grep -v '^set_driving_cell' constraints/fbc_core_func.sdc > $@
+
+define core_view_corner
+$(CORE_FINAL_DIR)/fbc_core_$(1).lib: $(CORE_FINAL_DIR)/views.key $(CORE_FINAL_DIR)/fbc_core_views.sdc $(CORE_DIR)/11_final.odb
+	LEVEL=fbc_core BUILD_DIR=$(CORE_DIR) STAGE=views_$(1) CORNER=$(1) \
+	  CORNER_LIBS="$(call corner_libs,$(1)) $(VIEW_DIR)/fbc_port_$(1).lib" VIEW_SDC=$(CORE_FINAL_DIR)/fbc_core_views.sdc \
+	  $$(PNR) flow/views.tcl 2>&1 | tee $(CORE_DIR)/logs/views_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call core_view_corner,$(corner))))
+$(CORE_FINAL_DIR)/fbc_core.lef: $(CORE_FINAL_DIR)/fbc_core_typical.lib

@@ -3,11 +3,6 @@
 # ports here, and the top's own bound on them still applies. Sign-off does not read this file.
 set_input_delay 0 -clock [get_clocks core_clk] [get_ports {core_rst_n dp_rst_n* dp_rb_n*}]
 
-# The die clocks have no register at the top, so their port budgets count from the clock at the partition pin,
-# while the view puts the partition's own insertion delay into its hold times. Hold on these inputs is met
-# inside the partition, and the strip buffer only adds delay, so the layout flow repairs no hold on them.
-set_false_path -hold -from [get_ports -filter "direction == input" {dp_* scan_in*}] -to [get_clocks dp_clk*]
-
 # scan_en moves only in shift, where every clock runs at 10 ns, but the bounds on crossings into apb_clk and the
 # die clocks would hold its buffer tree to one core cycle in the layout flow.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]

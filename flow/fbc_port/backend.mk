@@ -24,7 +24,7 @@ port_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)
 
 port-views: $(PORT_FINAL_DIR)/fbc_port.lef $(PORT_FINAL_DIR)/fbc_port.sdc \
             $(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_FINAL_DIR)/fbc_port_$(corner).lib)
-$(PORT_FINAL_DIR)/views.key: $(PORT_DIR)/11_final.key flow/fbc_port/views.tcl $(PORT_FLOW_COMMON) FORCE
+$(PORT_FINAL_DIR)/views.key: $(PORT_DIR)/11_final.key flow/views.tcl $(PORT_FLOW_COMMON) FORCE
 	$(update_key)
 $(PORT_FINAL_DIR)/fbc_port.sdc: $(PORT_FINAL_DIR)/views.key
 	cp constraints/fbc_port_func.sdc $@
@@ -35,7 +35,7 @@ define port_view_corner
 $(PORT_FINAL_DIR)/fbc_port_$(1).lib: $(PORT_FINAL_DIR)/views.key $(PORT_FINAL_DIR)/fbc_port_views.sdc $(PORT_DIR)/11_final.odb
 	@mkdir -p $(PORT_DIR)/logs
 	$(PORT_ENV) STAGE=views_$(1) CORNER=$(1) CORNER_LIBS="$(call port_corner_libs,$(1))" \
-	  VIEW_SDC=$(PORT_FINAL_DIR)/fbc_port_views.sdc $$(PNR) flow/fbc_port/views.tcl 2>&1 | \
+	  VIEW_SDC=$(PORT_FINAL_DIR)/fbc_port_views.sdc $$(PNR) flow/views.tcl 2>&1 | \
 	  tee $(PORT_DIR)/logs/views_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(foreach corner,$(PORT_VIEW_CORNERS),$(eval $(call port_view_corner,$(corner))))

@@ -1,6 +1,8 @@
 # outline
+# The growth is the routed cell area over the synthesized one (scan, clock tree, hold buffers, repair), as measured
+# on the first full pass.
 set utilization 0.52
-set cell_growth 1.15
+set cell_growth 1.25
 set depth_over_width 2.0
 set core_margin {2.16 2.16 1.08 1.08}
 
@@ -26,7 +28,7 @@ set scan_chain_clocks {dp_clk dp_clk core_clk core_clk}
 
 # clock tree
 set clock_slew_limit 60
-set clock_slew_aim 48
+set clock_slew_aim 40
 set clock_skew_limit 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
