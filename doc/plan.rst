@@ -383,18 +383,43 @@ The partition is a rectangle twice as deep (spine edge to outer edge) as it
 is wide, at 52% utilization. Utilization counts standard cells, taps and
 macros over the core area, without fill or decap. Scan, the clock tree, hold
 buffers and repair add 10 to 25% to the synthesized cell area, so the
-outline is sized from the synthesized area with a growth factor::
+outline is sized from the synthesized area with a growth factor g::
 
-    core area = (synthesized cell area x 1.15 + macro area) / 0.52
+    core area = (synthesized cell area x g + macro area) / 0.52
     width     = sqrt(core area / 2)
     depth     = 2 x width
 
 The planned estimate is 3,200 um2 of cells and 1,726 um2 of macros (two
 256x64 banks of 702 um2, the 64x64 FIFO of 234 um2 and the 64x28 histogram
 of 88 um2). Without growth it gives about 69 x 138 um, and with the growth
-factor about 72 x 144 um. The trial floorplan computes the outline from the
-synthesized area and the taps it needs, and the outline is fixed at RTL
-freeze from the routed cell area of the first full pass.
+factor of 1.15 about 72 x 144 um. The trial floorplan took g = 1.15 and
+ended at 55.5% after routing, because the routed cell area came to 1.253
+times the synthesized one (runs 03 and 04). The outline is fixed at RTL
+freeze with g = 1.25, which put the final layout at 51.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline at RTL freeze
+     - width (um)
+     - depth (um)
+     - area (um2)
+   * - partition core
+     - 64.80
+     - 129.60
+     - 8,398.1
+   * - partition die
+     - 69.12
+     - 131.76
+     - 9,107.3
+   * - top die
+     - 310.770 (height)
+     - 281.502 (width)
+     - 87,482.4
+
+The partition's synthesized cell area at freeze is 2,064 um2, and the
+SRAMs take 1,726 um2. The floorplan check holds a placed partition to 47 to
+53% and a final one to 50 to 54%.
 
 The layout is drawn for the east-side instance, with the spine edge on the
 left. West-side instances are the same layout mirrored about the y axis.
@@ -440,7 +465,15 @@ is nearest the south region. Channels between stacked partitions are
 lie 4 um inside the die's west and east edges. That strip holds one buffer
 for each ``dp_`` data port, because a top port must drive or be driven by a
 buffer and not only by a block pin, and each top ``dp_`` pin sits level with
-the partition pin it feeds. A south region about 20 um deep below pair 0
+the partition pin it feeds. Each of the 1,152 sample inputs also passes a
+chain of eight buffers in the strip. The top is signed off through the
+partition's timing view, and there the die-PHY budget counts from the clock
+at the top's pin, since the top has no register of its own on a port clock,
+while the view's hold requirement includes the partition's own clock
+insertion of about 180 ps. The chain supplies that hold at the top (the
+``dp_dq_samples`` hold went from -118.7 to +19.7 ps at FF, run 06); timed
+flat, these inputs have that much hold to spare and keep +772 ps of
+setup. A south region about 20 um deep below pair 0
 holds the host front end, the E3 and E4 registers, ZQ and the register
 block.
 
@@ -449,7 +482,7 @@ block.
 
    * - dimension
      - derivation
-     - at 69 x 138 um partitions
+     - at the planned 69 x 138 um partitions
    * - width
      - 4 + depth + 10 + depth + 4
      - 294 um
@@ -458,7 +491,9 @@ block.
      - 310 um
 
 The ``host_``, ``apb_``, ``zq_`` and scan pins and ``core_clk`` lie on the
-south edge around the spine, on M5 and M7. The ``dp_`` pins lie on the west
+south edge around the spine, on M5 and M7 at a 0.192 um pitch, between
+124.7 and 181.6 um, clear of the power straps. At the frozen outline the
+top die is 281.5 x 310.8 um. The ``dp_`` pins lie on the west
 and east edges on M4 and M6. The stations sit in the spine channel beside
 their pairs. Top signals use M1 to M7, and the long spine wires run on M7
 over the partitions' spine zones inside a 30 um band that the top's M7 power
