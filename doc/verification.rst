@@ -13,12 +13,19 @@ Reference model
 
 Every die port has a die model that answers the sequencer at the pins. It
 checks each command and address cycle against the entries that the host
-issued, in order, with the chip enable and the ``t_ce``, ``t_ca``,
-``t_ca_data`` and ``t_data_ca`` spacings, and each write byte after DBI
-decode against the bytes of the bank that the burst takes. It returns read
-bytes ``SEQ_TIMING1.rd_return`` port clocks after their RE cycle, with each
-lane moved earlier by whole UIs and later by quarter UIs, and DQS samples
-whose duty error depends on the driven trim codes. It keeps its own
+issued, in order, with the chip enable and the ``t_ca``, ``t_ca_data`` and
+``t_data_ca`` spacings, and each write byte after DBI decode against the
+bytes of the bank that the burst takes. The chip enable of a command or
+address cycle must be low for exactly ``t_ce`` port clocks before the cycle,
+and both chip enables must be high in the port clock after the last cycle or
+byte of every entry. The model returns read bytes ``SEQ_TIMING1.rd_return``
+port clocks after their RE cycle, with each lane moved earlier by whole UIs
+and later by quarter UIs, and DQS samples whose duty error depends on the
+driven trim codes. With jitter on, a lane's edge moves a quarter UI earlier
+in one UI of eight and later in two of eight, never across the phase that
+training must pick, so that every phase boundary gets a count of its own.
+Bytes of RE cycles sent before a core reset are still returned after it, as
+a die would. It keeps its own
 histogram, adding the duty error of the samples of port clock t to the bin
 of the code that the trim output drives in port clock t + 2.
 
@@ -95,11 +102,21 @@ Testbench runs
        (``DATA_SHORT``), and words past the 256th discarded
    * - ``odd_bursts``
      - bursts of 2, 4, 6 and 4,100 bytes, each followed by a normal burst,
-       checked word by word with their byte masks
+       checked word by word with their byte masks; four batches of short
+       bursts of 2 to 24 bytes issued back to back, so that about 40 words
+       of mixed masks wait in the FIFO before they are popped, each batch
+       ending on a word of another mask; a
+       ``DSK_SLIP`` write during a 4 KB read, which must be answered only
+       after the last byte and within the bound after the port is idle
    * - ``deskew``
      - phase and slip training against lanes with skew, one lane beyond the
        slip range (``DSK_STATUS.fail``), PRBS-7 error counters read while
-       they move, and ordinary data on the trained lanes
+       they move, and ordinary data on the trained lanes; then port 0
+       trained three times as its skew changes, with an odd slip on every
+       lane, slips 6 and 7 on lane 2, the busiest boundary of each lane
+       moved between trainings, slip bursts of 512, 516 and 522 bytes, the
+       second training run while 60 words wait in the FIFO and with jitter
+       in the last two, and 2 KB of ordinary data after each
    * - ``duty_loop``
      - trims that saturate at 63 and at 0, the codes driven window by window,
        a live loop settling at the duty centre, every histogram bin exactly
@@ -111,7 +128,10 @@ Testbench runs
    * - ``reset_core``
      - core reset alone in mid-read, mid-program and mid-register-access, an
        entry, pop, write word and APB access in the first cycle after the
-       release, and the APB reset alone in mid-access with a read running
+       release, a core reset of minimum length in a read with ``rd_return``
+       31 (RE stopped at the die, and no byte returned for the old burst in
+       the next read), and the APB reset alone in mid-access with a read
+       running
    * - ``reset_port``
      - port reset alone in mid-read beside a streaming port, in a write turn
        (the rest of the turn discarded and ``host_wr_ready`` held until its
@@ -131,12 +151,11 @@ Testbench runs
 Results
 -------
 
-The runs were made on commit ``a82e5e6`` with the testbench of this
-chapter, in Verilator from one build and in the four-state simulator with
-seed 1. The reset runs were repeated in the four-state simulator from
-random start states of ``fbc_core`` (seeds 1 to 3). Times are wall-clock
-seconds of each run alone. The eleven Verilator runs take 11.4 s together,
-within the 40 s allowed.
+The runs were made on the RTL of commit ``80be336`` with the testbench of
+this chapter, in Verilator from one build and in the four-state simulator
+with seed 1. Times are wall-clock seconds of each run alone. The eleven
+Verilator runs take 15.6 s together, within the 40 s allowed. The runs from
+a random start state were not repeated with this testbench.
 
 .. list-table::
    :header-rows: 1
@@ -145,107 +164,106 @@ within the 40 s allowed.
      - checks made
      - Verilator
      - four-state
-     - random start
    * - ``workload``
-     - 38,045
-     - pass, 0.8 s
-     - pass, 1.4 s
-     -
+     - 38,075
+     - pass, 0.9 s
+     - pass, 1.5 s
    * - ``read_paths``
-     - 65,723
-     - pass, 1.3 s
-     - pass, 1.5 s
-     -
-   * - ``write_pages``
-     - 26,860
-     - pass, 0.4 s
-     - pass, 1.0 s
-     -
-   * - ``odd_bursts``
-     - 23,371
-     - pass, 0.8 s
-     - pass, 1.2 s
-     -
-   * - ``deskew``
-     - 22,572
-     - pass, 0.7 s
-     - pass, 1.5 s
-     -
-   * - ``duty_loop``
-     - 81,446
-     - fail, 2.2 s
-     - fail, 2.7 s
-     -
-   * - ``registers``
-     - 84,054
-     - pass, 2.2 s
-     - pass, 2.8 s
-     -
-   * - ``reset_core``
-     - 17,135
-     - pass, 0.4 s
+     - 65,918
      - pass, 1.8 s
-     - pass (3 of 3)
+     - pass, 2.2 s
+   * - ``write_pages``
+     - 26,965
+     - pass, 0.5 s
+     - pass, 1.4 s
+   * - ``odd_bursts``
+     - 34,595
+     - pass, 1.1 s
+     - pass, 1.7 s
+   * - ``deskew``
+     - 42,749
+     - pass, 1.4 s
+     - pass, 2.2 s
+   * - ``duty_loop``
+     - 81,491
+     - pass, 2.6 s
+     - pass, 3.0 s
+   * - ``registers``
+     - 84,118
+     - pass, 2.8 s
+     - pass, 3.1 s
+   * - ``reset_core``
+     - 20,204
+     - pass, 0.6 s
+     - pass, 2.5 s
    * - ``reset_port``
-     - 14,617
-     - pass, 0.3 s
-     - pass, 0.7 s
-     - pass (3 of 3)
+     - 14,676
+     - pass, 0.4 s
+     - pass, 1.2 s
    * - ``reset_sweep``
-     - 91,689
-     - fail, 2.1 s
-     - fail, 2.2 s
-     - fail (3 of 3)
+     - 106,049
+     - pass, 3.1 s
+     - pass, 2.5 s
    * - ``zq``
-     - 9,206
-     - pass, 0.2 s
-     - pass, 0.8 s
-     -
+     - 9,270
+     - pass, 0.4 s
+     - pass, 0.7 s
 
 ``workload`` prints ``FIGURE host_word_cycles 1.6672`` in both simulators,
-within the limit of 1.67.
+within the limit of 1.67, over a window of 7,592 words.
 
-``duty_loop`` fails because the design adds the duty error of the samples
-of port clock t to the bin of the code driven in port clock t + 2, one port
-clock later than specified. Every bin that a trim step borders is off by
-one clock's error, and the totals agree.
+In ``reset_sweep`` a port reset ends the access with ``apb_pslverr`` up to
+32 core cycles after PSEL and lets it complete from 33 on, against a plain
+access of 65 ns. In ``reset_port`` the port whose write turn is aborted
+shows ``host_ca_ready`` again 116.0 ns after the release of its reset,
+within the bound of 117.7 ns, while the aborted turn's last word comes
+141.0 ns after the release. ``host_wr_ready`` stays 0 up to that word.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check was run with this testbench at both levels. The
+partition's draw places each mutant in the partition module, so it is seen
+by all eight ports. The top's draw places each mutant in one instance,
+which is caught only by runs that exercise that port's function.
 
 .. list-table::
    :header-rows: 1
 
-   * - bin
-     - die model
-     - design
-   * - port 5, bin 32
-     - -320
-     - -304
-   * - port 5, bin 63
-     - -2000
-     - -2016
-   * - port 2, bin 4
-     - 192
-     - 208
-   * - port 2, bin 32
-     - 320
-     - 304
-   * - port 6, bin 32
-     - -80
-     - -76
+   * - level, draw
+     - caught before
+     - caught now
+     - bar
+   * - partition, all modules
+     - 21 of 30
+     - 29 of 30
+     - 26
+   * - partition, control logic
+     - 17 of 20
+     - 19 of 20
+     - 14
+   * - top, all modules
+     - not run
+     - 15 of 30 (fail)
+     - 26
+   * - top, control logic
+     - not run
+     - 15 of 20
+     - 14
 
-``reset_sweep`` fails because a core reset that takes hold in the port
-clock edge in which the partition's register bridge accepts a request
-leaves the bridge busy with no access in the port register file. The next
-read of that port (port 6, after a core reset 25 core cycles into a read)
-gets no ``apb_pready`` in 200 ``apb_clk`` cycles, and every later access to
-the port waits until a port reset. The sweep stops at that point. The port
-reset part of the sweep passes: accesses end with ``apb_pslverr`` up to 33
-core cycles after PSEL and complete from 34 on, against a plain access of
-65 ns.
+The two partition survivors change no output. One moves the reset of one
+command FIFO place to its neighbour. The place is always written before it
+is read, so its reset value is never seen. The other lets lane 7 count edges
+during the slip burst. The counts are restarted by the first frame of every
+phase burst and are used only at its end, so they are never seen.
 
-In ``reset_port`` the port whose write turn is aborted shows
-``host_ca_ready`` again 116.0 ns after the release of its reset, within
-the bound of 117.7 ns, while the aborted turn's last word comes 141.0 ns
-after the release. ``host_wr_ready`` stays 0 up to that word.
+The top's survivors lie in ports whose function no run reaches on that
+port: deskew edge counting, PRBS reference and error counter reset (ports
+3, 5, 6 and 2), the loop target change and duty-loop window (ports 7, 2 and
+1), write staging and DBI output (ports 3, 4 and 5), read FIFO byte masks
+(ports 0 and 2), sequencer spacing and write states (ports 0, 1 and 6) and a
+command FIFO reset (port 4). Each needs the runs to exercise every function
+on every port.
 
 Own scripts
 -----------

@@ -42,6 +42,7 @@ module fbc_die_model
   longint last_data_cycle;
   longint first_data_cycle;
   bit in_data;
+  bit release_due;
   bit bank_released;
   int zq_step;
   int bursts_read;
@@ -79,6 +80,14 @@ module fbc_die_model
                $sformatf("%b", expected), $sformatf("%b", dp_ce_n));
   endfunction
 
+  // CE low for exactly t_ce clocks ahead of a command cycle, and in the cycle itself
+  function automatic void check_lead(int ce);
+    checks++;
+    if (ce_low_clocks[ce] != timing0[PORT][27:24] + 1 && !tolerated())
+      mismatch($sformatf("%s: clocks of CE low up to a command cycle (t_ce + 1)", where_()),
+               $sformatf("%0d", timing0[PORT][27:24] + 1), $sformatf("%0d", ce_low_clocks[ce]));
+  endfunction
+
   // ZQ short calibration sent by the injector: D9 then 00 on CE 0, then on CE 1
   function automatic bit zq_cycle();
     logic [7:0] data;
@@ -92,6 +101,8 @@ module fbc_die_model
     if (dp_ca_data !== data || dp_ca_cle !== cle || dp_ca_ale !== !cle)
       return 0;
     check_ce(ce, "ZQ injection");
+    check_lead(ce);
+    release_due = 1;
     zq_step++;
     if (zq_step == 4) begin
       zq_step = 0;
@@ -126,9 +137,8 @@ module fbc_die_model
                $sformatf("%s 0x%02h", item.kind == K_CMD ? "cmd" : "addr", item.data[7:0]),
                $sformatf("cle %b ale %b 0x%02h", dp_ca_cle, dp_ca_ale, dp_ca_data));
     check_ce(item.ce, "command cycle");
-    if (ce_low_clocks[item.ce] < timing0[PORT][27:24] && !tolerated())
-      mismatch($sformatf("%s: CE low before a command cycle (t_ce)", where_()),
-               $sformatf(">= %0d clocks", timing0[PORT][27:24]), $sformatf("%0d", ce_low_clocks[item.ce]));
+    check_lead(item.ce);
+    release_due = 1;
     if (last_ca_cycle != 0 && cycle - last_ca_cycle < t_ca && !tolerated())
       mismatch($sformatf("%s: clocks between command cycles (t_ca)", where_()),
                $sformatf(">= %0d", t_ca), $sformatf("%0d", cycle - last_ca_cycle));
@@ -195,6 +205,7 @@ module fbc_die_model
       die_taken_ns[PORT] = $realtime;
       read_index = 0;
       in_data = 0;
+      release_due = 1;
       bursts_read++;
     end
   endfunction
@@ -245,6 +256,7 @@ module fbc_die_model
       die_taken_ns[PORT] = $realtime;
       write_index = 0;
       in_data = 0;
+      release_due = 1;
       bursts_written++;
       if (!bank_released)
         bank_may_free(PORT);
@@ -252,6 +264,22 @@ module fbc_die_model
       // words of the bank past a short burst still drain, two port clocks each at most
       bank_done(PORT, $realtime + 40.0 + 2.0 * DP_PERIOD_NS * (item.words - (item.len + 7) / 8));
     end
+  endfunction
+
+  // with jitter a lane's edge moves a quarter UI in some UIs, never across the
+  // phase that training is expected to pick, so every boundary gets its own count
+  function automatic int ui_quarter(int lane, longint slot);
+    int q;
+    int unsigned h;
+    q = skew_quarter[PORT][lane];
+    if (!skew_jitter[PORT])
+      return q;
+    h = mix(PORT + 201, lane, int'(slot)) % 8;
+    if (h == 0 && q >= 1)
+      return q - 1;
+    if (h >= 6 && q <= 2)
+      return q + 1;
+    return q;
   endfunction
 
   // duty error grows with the trim codes, zero near the centre
@@ -272,11 +300,20 @@ module fbc_die_model
     int base;
     int h;
     int code;
+    int quarter;
 
     // outputs of this port clock
     ce_low = ~dp_ce_n;
     for (int c = 0; c < 2; c++)
       ce_low_clocks[c] = ce_low[c] ? ce_low_clocks[c] + 1 : 0;
+
+    // both chip enables high in the clock after an entry's last cycle or byte
+    if (release_due && !tolerated()) begin
+      checks++;
+      if (dp_ce_n !== 2'b11)
+        mismatch($sformatf("%s: dp_ce_n after the end of an entry", where_()), "11", $sformatf("%b", dp_ce_n));
+    end
+    release_due = 0;
     if (tolerated()) begin
       read_index = 0;
       write_index = 0;
@@ -299,11 +336,13 @@ module fbc_die_model
     // samples of this port clock
     base = int'((4 * cycle) % SLOTS);
     for (int l = 0; l < LANES; l++)
-      for (int ui = 0; ui < 4; ui++)
+      for (int ui = 0; ui < 4; ui++) begin
+        quarter = ui_quarter(l, 4 * cycle + ui);
         for (int ph = 0; ph < 4; ph++)
           dp_dq_samples[16 * l + 4 * ui + ph] =
-            ph >= skew_quarter[PORT][l] ? lane_bits[l][(base + ui) % SLOTS]
-                                        : lane_bits[l][(base + ui + SLOTS - 1) % SLOTS];
+            ph >= quarter ? lane_bits[l][(base + ui) % SLOTS]
+                          : lane_bits[l][(base + ui + SLOTS - 1) % SLOTS];
+      end
     for (int l = 0; l < LANES; l++)
       for (int ui = -1; ui < 3; ui++)
         lane_bits[l][(base + ui + SLOTS) % SLOTS] = 0;

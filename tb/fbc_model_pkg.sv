@@ -73,6 +73,7 @@ package fbc_model_pkg;
   // port registers and deskew
   int skew_early[NUM_PORTS][LANES];
   int skew_quarter[NUM_PORTS][LANES];
+  bit skew_jitter[NUM_PORTS];
   int train_left[NUM_PORTS];
   bit trained[NUM_PORTS];
   logic [7:0] dsk_fail[NUM_PORTS];

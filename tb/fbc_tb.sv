@@ -1025,6 +1025,7 @@ module fbc_tb;
 
   task automatic run_odd_bursts();
     int lengths[4] = '{2, 4, 6, 4100};
+    int last_bytes[4] = '{1, 4, 2, 3};
 
     watchdog_ns = 80000.0;
     for (int p = 4; p < 6; p++)
@@ -1037,16 +1038,66 @@ module fbc_tb;
       wait_port_idle(p);
       check_eq($sformatf("words read from port %0d", p), 1 + 1 + 1 + 513 + 4 * 64, pop_words[p]);
     end
+
+    // short bursts back to back at tight spacing, so that words of every mask
+    // wait together in the FIFO; four batches pass every FIFO place twice, each
+    // ending on a word of another mask
+    port_write(4, R_SEQ_TIMING0, 32'h0102_0202);
+    for (int batch = 0; batch < 4; batch++) begin
+      int words;
+      int bytes;
+      words = 0;
+      for (int i = 0; words < 40; i++) begin
+        bytes = words >= 38 ? 2 * last_bytes[batch] : 2 * (1 + mix(batch, i, 9) % 12);
+        ca_entry(4, i % 2, K_READ, bytes);
+        words += (bytes + 7) / 8;
+      end
+      drain(4);
+    end
+    wait_port_idle(4);
+    port_write(4, R_SEQ_TIMING0, 32'h041E_1E0F);
+
+    // a slip write while a burst runs is held until the port is idle
+    held_write_during_read(5, R_DSK_SLIP, 32'h00FA_C688);
+    port_write(5, R_DSK_SLIP, 0);
+    page_read(5, 1, 512, 21);
+    drain(5);
+    wait_port_idle(5);
   endtask
 
-  task automatic train_port(int p);
+  // the write must complete once the last byte is in, and not before
+  task automatic held_write_during_read(int p, int index, logic [31:0] value);
+    real limit;
+    first_re_ns[p] = -1.0;
+    burst_end_ns[p] = 1.0e9;
+    page_read(p, 1, 4096, 20);
+    while (first_re_ns[p] < 0.0)
+      @(negedge core_clk);
+    fork
+      drain(p);
+      begin
+        repeat (50)
+          @(negedge core_clk);
+        port_write(p, index, value);
+        limit = burst_end_ns[p] + (16 + 64) * DP_PERIOD_NS + 8 * core_period + ANSWER_RETURN_NS;
+        check_true($sformatf("held write to port %0d register %0d answered after the last byte", p, index),
+                   apb_ready_ns >= burst_end_ns[p],
+                   $sformatf("PREADY at %0.1f ns, last byte at %0.1f ns", apb_ready_ns, burst_end_ns[p]));
+        check_true($sformatf("held write to port %0d register %0d answered once the port is idle", p, index),
+                   apb_ready_ns <= limit, $sformatf("PREADY at %0.1f ns, bound %0.1f ns", apb_ready_ns, limit));
+      end
+    join
+    expect_port(p, index);
+  endtask
+
+  task automatic train_port(int p, int phase_bytes = 512, int slip_bytes = 512);
     logic [31:0] v;
     real start;
     mode[p] = MODE_PRBS;
     density[p] = 0;
     port_write(p, R_DSK_CTRL, 1);
-    page_read(p, 0, 512, 1);
-    page_read(p, 0, 512, 2);
+    page_read(p, 0, phase_bytes, 1);
+    page_read(p, 0, slip_bytes, 2);
     start = $realtime;
     do begin
       read_ok(port_addr(p, R_DSK_STATUS), v);
@@ -1118,6 +1169,31 @@ module fbc_tb;
     page_read(3, 0, 2048, 4);
     drain(3);
     wait_port_idle(3);
+
+    // port 0 trained three times as its skew drifts: every lane gets an odd slip,
+    // slips 6 and 7 appear on lane 2, and each lane's busiest boundary moves.
+    // the slip bursts differ in length so that their last frames differ
+    retrain(0, '{1, 3, 7, 2, 5, 8, 0, 6}, '{0, 0, 1, 2, 1, 3, 2, 3}, 0, 512, 512);
+    // the second training runs while 60 words wait in the FIFO, so its RE cycles pause
+    page_read(0, 1, 480, 19);
+    while (words_delivered(0, delivered_bytes[0]) < rd_words[0].size())
+      @(negedge core_clk);
+    retrain(0, '{4, 5, 7, 1, 0, 2, 3, 6}, '{3, 2, 3, 1, 0, 2, 1, 0}, 1, 1024, 516);
+    retrain(0, '{6, 2, 3, 5, 7, 1, 4, 0}, '{1, 0, 2, 3, 2, 0, 3, 1}, 1, 512, 522);
+  endtask
+
+  // new skew at the die, training, then ordinary data through the trained lanes
+  task automatic retrain(int p, int early[LANES], int quarter[LANES], bit jitter, int phase_bytes, int slip_bytes);
+    for (int l = 0; l < LANES; l++) begin
+      skew_early[p][l] = early[l];
+      skew_quarter[p][l] = quarter[l];
+    end
+    skew_jitter[p] = jitter;
+    train_port(p, phase_bytes, slip_bytes);
+    mode[p] = MODE_DATA;
+    page_read(p, 1, 2048, 20 + phase_bytes);
+    drain(p);
+    wait_port_idle(p);
   endtask
 
   // every bin against the die's own record, exactly
@@ -1422,6 +1498,23 @@ module fbc_tb;
     write_turn(3, 128, 5);
     page_program(3, 1, 1024, 5);
     wait_port_idle(3);
+
+    // mid-read with the longest return time: bytes of RE cycles sent before the
+    // reset come back after it ends and must not reach the next read
+    port_write(2, R_SEQ_TIMING1, 31);
+    first_re_ns[2] = -1.0;
+    page_read(2, 1, 4096, 7);
+    while (first_re_ns[2] < 0.0)
+      @(negedge core_clk);
+    repeat (30)
+      @(negedge core_clk);
+    core_reset_pulse(CORE_RESET_NS);
+    wait_all_up();
+    page_read(2, 1, 1024, 8);
+    drain(2);
+    wait_port_idle(2);
+    check_eq("die entries left on port 2 after the core reset", 0, die_q[2].size());
+    port_write(2, R_SEQ_TIMING1, 8);
 
     // mid-register-access: a held transfer ends with PSLVERR
     fork
