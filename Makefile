@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 
 # sign-off groups of every landing, and the cores for sign-off and the layout checks
-CI_GROUPS ?= lock,design,bench
+CI_GROUPS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS ?= 4
 CHECK_THREADS ?= 4
 

@@ -89,3 +89,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 4,355
+   * - `partition signed off <08_partition_signoff_pass.rst>`__
+     - 8a62f5b
+     - ``fbc_port``
+     - SIGNOFF PASS
+     - +188 (sign-off)
+     - 0
+     - +16 (sign-off)
+     - 0
+     - 0
+     - 4,306
