@@ -1,5 +1,5 @@
 .PHONY: own-checks own-check-cases scan-shift scan-shift-case reset-x reset-x-case read-latency read-latency-case \
-        layout-targets layout-targets-case flat-timing flat-timing-placed
+        layout-targets layout-targets-case flat-timing flat-timing-case flat-timing-placed
 
 CHECK_DIR = build/own_checks
 OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
@@ -7,7 +7,7 @@ OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
 SIM_ENV = SIM_BENCH="$(SIM_BENCH)"
 
 own-checks: scan-shift reset-x read-latency layout-targets flat-timing
-own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case
+own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case
 
 # the final layout of each level once it exists, else the placed one
 PORT_CHECK_DEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.def) $(PORT_DIR)/7_detail_place.def)
@@ -113,12 +113,16 @@ flat_session = VIEW=$(1) MODE=$(2) MODE_SDC=constraints/fbc_core_$(2).sdc RESULT
 
 define run_flat_timing
 	@mkdir -p $(FLAT_DIR)
-	$(foreach mode,$(FLAT_MODES),$(call flat_session,abstract,$(mode)); $(call flat_session,flat,$(mode));)
+	$(foreach mode,$(FLAT_MODES),$(call flat_session,flat,$(mode)); $(call flat_session,abstract,$(mode));)
 	python3 scripts/timing_compare.py $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/flat_$(mode).txt $(FLAT_DIR)/abstract_$(mode).txt)
 endef
 
 flat-timing:
 	$(run_flat_timing)
+
+flat-timing-case:
+	$(call expect_failure,flat_port_spef_missing,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func \
+	  FLAT_DIR=$(CHECK_DIR)/cases/flat_port_spef_missing FLAT_PORT_SPEF=tests/cases/flat_port_spef_missing/only_reset_net.spef)
 
 # a trial before routing: the placed netlists with estimated parasitics and ideal clocks
 $(CHECK_DIR)/fbc_port_estimated.spef: $(PORT_CHECK_DEF)
