@@ -99,3 +99,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 4,306
+   * - `layout closure <09_layout_closure.rst>`__
+     - 92cadba
+     - both
+     - GDS, sign-off timing
+     - +74 (top, sign-off)
+     - 0
+     - +17 (top, sign-off)
+     - 0
+     - 0
+     - 
