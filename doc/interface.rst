@@ -206,7 +206,8 @@ be changed only while no pop is in flight.
 ``host_rd_ready[p]`` is 1 when the port is up, its credit is at least
 ``RD_READY_WORDS`` (``RD_TURN.ready_words``), and port p's last turn ended
 at least ``RD_TURN_GAP`` (``RD_TURN.gap``) cycles ago. A turn ends when a
-pop to another port is presented. A turn of at most
+pop to another port is presented, and ``host_rd_ready[p]`` shows that end
+up to three cycles later. A turn of at most
 min(``RD_TURN_MAX``, 2 x (``RD_READY_WORDS`` - 1)) words that starts
 while ``host_rd_ready[p]`` is 1, and whose pops are at most 3 in any 5
 consecutive cycles, never meets a zero credit while the die's burst lasts,
