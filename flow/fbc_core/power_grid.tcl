@@ -58,10 +58,16 @@ dict with straps M7 {
     }
 }
 
-# M8 and M9 at half the feed pitch, so that every feed point lies on a strap
-set strap_pitch [expr {$feed_pitch / 2.0}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset 2.0
+# M8 carries the partitions' current sideways to the fed M9 straps, so it is kept dense. A gap of 1.1 um
+# clears the wide-metal spacing of 1 um.
+set m8_width 1.9
+set m8_pitch 6.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 2.0
+
+# M9 at half the feed pitch, so that every feed point lies on a strap. The straps are centred on the feed points.
+set m9_width 3.6
+set m9_pitch [expr {$feed_pitch / 2.0}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 2.0
 
 # Cuts between M6 and M7 and between M8 and M9 are spread out, because the default arrays break the via spacing rules.
 add_pdn_connect -grid top -layers {M1 M2}

@@ -23,7 +23,7 @@ proc grid_straps {} {
 
     # M7: pairs outside the spine band, from both die edges
     set m7_width 0.544
-    set m7_pitch 10.8
+    set m7_pitch 5.4
     set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
     set m7_offset 2.0
     set band_west [expr {$spine_centre - $::spine_band / 2.0}]
