@@ -492,7 +492,7 @@ block.
 
 The ``host_``, ``apb_``, ``zq_`` and scan pins and ``core_clk`` lie on the
 south edge around the spine, on M5 and M7 at a 0.192 um pitch, between
-124.7 and 181.6 um, clear of the power straps. At the frozen outline the
+124.7 and 182.5 um, clear of the power straps. At the frozen outline the
 top die is 281.5 x 310.8 um. The ``dp_`` pins lie on the west
 and east edges on M4 and M6. The stations sit in the spine channel beside
 their pairs. Top signals use M1 to M7, and the long spine wires run on M7
@@ -584,10 +584,12 @@ Power and IR drop
 
 The partition grid has M1 and M2 rails on every row pair, M3 straps every
 10.8 um, M5 and M6 straps every 5.4 um, and its supply pins on M6. The top
-adds M7 straps outside a 30 um band along the spine, and M8 and M9 straps
-over the whole die joined to the partitions' M6 pins by via stacks. The top
-is fed at points on its M9 straps at a 40 um pitch in both axes, standing
-for the die grid's connections.
+adds M7 straps every 5.4 um outside a 30 um band along the spine, M8
+straps 1.9 um wide every 6 um and M9 straps 3.6 um wide every 20 um, over
+the whole die, joined to the partitions' M6 pins by via stacks. The top is
+fed through 16 um bumps 40 um apart in both axes on its M9 straps, standing
+for the die grid's connections; sign-off takes each bump as nine points
+along the 16 um of strap under it.
 
 The static drop limit of 3% per rail is shared, since the drops of the two
 levels add. The partition gets 1.5% and the top 1.5%, 10.5 mV each at the
@@ -622,8 +624,13 @@ the top. The partition's worst point is over the banks next to the spine,
 where the density is about three times the logic's and the M6 straps are
 fed from one side only because of the spine band. The top's mesh carries
 about 4 mA to each feed point. Both figures rest on assumed sheet
-resistances and via counts, and are confirmed only by the sign-off drop
-analysis with the workload's activity.
+resistances and via counts. The sign-off drop analysis with the workload's
+activity read 1.25% in the partition (8.8 mV, at 28 mW a partition, of it
+22.8 mW charged to the SRAMs) and, at the top, first 3.9% with M8 straps
+1.6 um wide every 20 um: most of it was taken in M8 carrying current
+sideways between fed M9 columns and in the partitions' M6 pins. With the
+grid above, the top reads 1.25% on VDD and 1.42% on VSS at 229 mW. The
+SRAM powers are the stated figures, so these drops are estimates.
 
 Clock trees
 -----------

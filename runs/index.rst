@@ -109,3 +109,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 
+   * - `top power grid <10_top_power_grid.rst>`__
+     - ba02f0c
+     - ``fbc_core``
+     - GDS, sign-off drop
+     - +98 (flow)
+     - 0
+     - +15 (flow)
+     - 0
+     - 0
+     - 
