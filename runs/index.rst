@@ -119,3 +119,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 
+   * - `top sign-off <11_top_signoff.rst>`__
+     - ba02f0c
+     - ``fbc_core``
+     - full sign-off, mutants open
+     - +122 (sign-off)
+     - 0
+     - +17 (sign-off)
+     - 0
+     - 0
+     - 2,521 of cells

@@ -1,18 +1,18 @@
 name,figure,value
 fbc_core,bench_host_word_cycles,1.6672
-fbc_core,cell_area_um2,2534.81
+fbc_core,cell_area_um2,2521.2
 fbc_core,core_area_um2,87482.4
 fbc_core,die_area_um2,87482.4
 fbc_core,excepted_endpoints,476
 fbc_core,exceptions,14
-fbc_core,hold_slack_ns,0.016579
+fbc_core,hold_slack_ns,0.017433
 fbc_core,max_delays_ns,16.5
 fbc_core,period_ns,1
-fbc_core,power_mw,229.4
-fbc_core,setup_slack_ns,0.074381
+fbc_core,power_mw,229.384
+fbc_core,setup_slack_ns,0.122243
 fbc_core,synth_cells,6656
 fbc_core,timed_endpoints,14644
-fbc_core,wire_length_um,156611
+fbc_core,wire_length_um,157796
 fbc_port,bench_host_word_cycles,1.6672
 fbc_port,cell_area_um2,2579.29
 fbc_port,core_area_um2,8398.08
