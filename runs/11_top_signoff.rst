@@ -36,7 +36,7 @@ ran in the landing checks of the same testbench.
      - not reached
      - 98.5% / 96.8%
    * - mutants, all / control
-     - 15 of 30 / 15 of 20
+     - 15 of 30 / 15 of 20 (testbench of 8a62f5b)
      - 23 of 30 / 19 of 20
    * - DRC markers judged
      - 0
