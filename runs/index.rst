@@ -129,3 +129,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,521 of cells
+   * - `clean-checkout sign-off <12_clean_signoff.rst>`__
+     - 84cf409
+     - both
+     - ``make signoff`` from a clean checkout: ``fbc_port`` PASS, ``fbc_core`` OPEN (mutants)
+     - +188 / +122 (sign-off)
+     - 0
+     - +16 / +17 (sign-off)
+     - 0
+     - 0
+     - 2,579 / 2,521 of cells
