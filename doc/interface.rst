@@ -453,6 +453,29 @@ cycles there are at least ``SEQ_TIMING0.t_ca`` port clocks, between a cycle
 and the first byte of a burst at least ``t_ca_data``, and between a burst's
 last byte and the next cycle at least ``t_data_ca``.
 
+The sequencer adds no port clock to these spacings and the chip enable
+lead when the next entry is already waiting. An entry counts as waiting
+when the host port took it at least 40 ns before the last cycle or byte of
+the entry ahead of it on the same port. The port clocks between the two
+are then exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - port clocks between
+   * - a command or address cycle
+     - the next cycle
+     - the larger of ``t_ca`` and ``t_ce`` + 2
+   * - the last RE cycle of a read burst
+     - the next cycle
+     - the larger of ``t_data_ca`` and ``t_ce`` + 2
+
+A port clock between counts when neither of the two is driven in it. The
+first byte of a burst can wait longer, for FIFO room or bank words, so only
+its lower bounds are fixed.
+
 A read burst of B bytes sends B/2 RE cycles, two per port clock, pausing
 while the FIFO has no room for the words the burst still owes. A write burst
 sends its bytes at four a port clock, pausing while the bank's words have

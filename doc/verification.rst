@@ -15,7 +15,10 @@ Every die port has a die model that answers the sequencer at the pins. It
 checks each command and address cycle against the entries that the host
 issued, in order, with the chip enable and the ``t_ca``, ``t_ca_data`` and
 ``t_data_ca`` spacings, and each write byte after DBI decode against the
-bytes of the bank that the burst takes. The chip enable of a command or
+bytes of the bank that the burst takes. For an entry that the host port
+took at least 40 ns before the end of the entry ahead of it, the spacing
+must be exactly the one that the Interface chapter gives for a waiting
+entry. The chip enable of a command or
 address cycle must be low for exactly ``t_ce`` port clocks before the cycle,
 and both chip enables must be high in the port clock after the last cycle or
 byte of every entry. The model returns read bytes ``SEQ_TIMING1.rd_return``
@@ -24,6 +27,8 @@ and later by quarter UIs, and DQS samples whose duty error depends on the
 driven trim codes. With jitter on, a lane's edge moves a quarter UI earlier
 in one UI of eight and later in two of eight, never across the phase that
 training must pick, so that every phase boundary gets a count of its own.
+The expected ``DSK_PHASE`` comes from the edge counts of the samples that
+the die sent in the phase burst, by the rule of the Interface chapter.
 Bytes of RE cycles sent before a core reset are still returned after it, as
 a die would. It keeps its own
 histogram, adding the duty error of the samples of port clock t to the bin
@@ -124,9 +129,13 @@ Testbench runs
        timing of each port's own on every port (``t_ca`` 7 to 56,
        ``t_ca_data`` 63 to 28, ``t_data_ca`` 33 to 61, ``t_ce`` 2 to 9 and
        ``rd_return`` 10 to 31) with a program, reads and status commands
-       right after a burst; a ``DSK_SLIP`` write during a 4 KB read, which
-       must be answered only after the last byte and within the bound after
-       the port is idle
+       right after a burst, then the same with even ``t_ca`` (8 to 50) and
+       ``t_data_ca`` (10 to 38) above ``t_ce`` + 2 (``t_ce`` 1 to 8,
+       ``rd_return`` 31 to 17); the die model checks the exact spacing
+       after every waiting entry, and each port must show at least eight
+       such spacings after a cycle and two after a read burst in each round;
+       a ``DSK_SLIP`` write during a 4 KB read, which must be answered only
+       after the last byte and within the bound after the port is idle
    * - ``deskew``
      - all eight ports trained at once against lane skews of their own, two
        of them with jitter, one lane beyond the slip range
@@ -137,7 +146,11 @@ Testbench runs
        lane, slips 6 and 7 on lane 2, the busiest boundary of each lane
        moved between trainings, slip bursts of 512, 516 and 522 bytes, the
        second training run while 60 words wait in the FIFO and with jitter
-       in the last two, and 2 KB of ordinary data after each
+       in the last two, and 2 KB of ordinary data after each; then every
+       port trained three more times with each quarter skew one further, so
+       that every lane trains to every phase, from phase bursts of isolated
+       ones on mostly zero lanes, with ``DSK_PHASE`` expected from the edge
+       counts of the samples that the die sent, and ordinary data after each
    * - ``duty_loop``
      - all eight ports at once, each with its own start code, target,
        shift and window: trims that saturate at 63 and at 0 or step by one
@@ -145,7 +158,9 @@ Testbench runs
        settling at a duty centre of each port's own, with ``TRIM`` and
        ``HIST_DATA`` read on every port while the bursts run; every bin that
        the die saw driven, and its neighbours, exactly against the die
-       model, and the trims returned to their fields
+       model, and the trims returned to their fields; on every port a
+       ``LOOP_CTRL`` write that keeps the target answered during a burst,
+       and one that changes it held until the port is idle
    * - ``registers``
      - every register at both levels (reset values, writable fields with
        random, all-ones and all-zeros patterns, holes, absent ports),
@@ -177,12 +192,12 @@ Testbench runs
 Results
 -------
 
-The runs were made on the RTL of commit ``8a62f5b`` with the testbench of
-this chapter, in Verilator from one build and in the four-state simulator
-with seed 1. Times are wall-clock seconds of each run alone, on a loaded
-machine. The eleven Verilator runs take 26.1 s together, within the 40 s
-allowed. The runs from a random start state were not repeated with this
-testbench.
+The runs were made on the frozen RTL (commit ``86c473d``) with the
+testbench of this chapter. The Verilator figures come from the sign-off
+command's bench group, whose runs go side by side; they take 17.5 s
+together, within the 40 s allowed. Run one at a time on a loaded machine,
+the eleven take 26.1 s. Every run also passes in the four-state simulator
+with seed 1, and the runs from a random start state pass for seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -192,49 +207,49 @@ testbench.
      - Verilator
      - four-state
    * - ``workload``
-     - 38,075
-     - pass, 1.1 s
-     - pass, 1.3 s
+     - 38,085
+     - pass, 1.0 s
+     - pass
    * - ``read_paths``
-     - 65,918
-     - pass, 1.6 s
-     - pass, 1.4 s
+     - 65,984
+     - pass, 1.3 s
+     - pass
    * - ``write_pages``
-     - 86,631
-     - pass, 1.5 s
-     - pass, 1.5 s
+     - 86,793
+     - pass, 1.0 s
+     - pass
    * - ``odd_bursts``
-     - 57,497
-     - pass, 2.0 s
-     - pass, 1.8 s
-   * - ``deskew``
-     - 91,966
-     - pass, 3.6 s
-     - pass, 1.9 s
-   * - ``duty_loop``
-     - 178,309
-     - pass, 7.5 s
-     - pass, 2.8 s
-   * - ``registers``
-     - 95,714
-     - pass, 3.9 s
-     - pass, 2.6 s
-   * - ``reset_core``
-     - 20,204
-     - pass, 0.5 s
+     - 73,753
      - pass, 1.5 s
-   * - ``reset_port``
-     - 14,498
+     - pass
+   * - ``deskew``
+     - 128,278
+     - pass, 2.9 s
+     - pass
+   * - ``duty_loop``
+     - 195,309
+     - pass, 4.4 s
+     - pass
+   * - ``registers``
+     - 95,739
+     - pass, 2.1 s
+     - pass
+   * - ``reset_core``
+     - 20,241
      - pass, 0.5 s
-     - pass, 0.6 s
+     - pass
+   * - ``reset_port``
+     - 14,517
+     - pass, 0.4 s
+     - pass
    * - ``reset_sweep``
-     - 106,049
-     - pass, 3.6 s
+     - 106,189
      - pass, 2.2 s
+     - pass
    * - ``zq``
      - 9,270
-     - pass, 0.3 s
-     - pass, 0.5 s
+     - pass, 0.2 s
+     - pass
 
 ``workload`` prints ``FIGURE host_word_cycles 1.6672`` in both simulators,
 within the limit of 1.67, over a window of 7,592 words.
@@ -251,16 +266,16 @@ Mutants
 
 The partition's draw places each mutant in the partition module, so it is
 seen by all eight ports. The top's draw places each mutant in one instance,
-which is caught only by runs that exercise that port's function. The top's
-figures below were taken with this testbench before the short write turn of
-``write_pages`` had gaps on every port, which is the only change since.
+which is caught only by runs that exercise that port's function. The
+figures are from sign-off runs of the bench and mutant groups with the
+testbench of this chapter (run records "Sign-off from a clean checkout" and "Top mutants against exact spacing and every phase").
 
 .. list-table::
    :header-rows: 1
 
    * - level, draw
-     - before
-     - now
+     - earlier testbench
+     - this testbench
      - bar
    * - partition, all modules
      - 29 of 30
@@ -271,36 +286,29 @@ figures below were taken with this testbench before the short write turn of
      - 19 of 20
      - 14
    * - top, all modules
-     - 15 of 30
-     - 22 of 30 (fail)
+     - 23 of 30
+     - 27 of 30
      - 26
    * - top, control logic
-     - 15 of 20
      - 19 of 20
+     - 20 of 20
      - 14
 
-Five of the top's eight survivors cannot be told apart at the pins. Three
-change the reset of a FIFO place (the command FIFO's storage of port 4, and
-the mask store of ports 2 and 0), and every place is written before it is
-read. One lets ``samples[14]`` of one lane add edges to two phase
-boundaries, which never outnumber the edges at the boundary that training
-picks. One adds a port clock to a spacing that is even, which the
-Interface chapter allows, because it gives only minimum spacings. Their
-equivalence proofs did not finish on the top, so they stay survivors.
+Four of the top's survivors of the earlier testbench are now caught. An
+edge counted twice at one phase boundary shows with phase bursts of
+isolated ones, where true edges are few. A phase pick that drops bit 1 shows
+once every lane trains to every phase. An inverted ``target_change``
+toggles every port clock, so a write that keeps the target was held only
+one clock longer, and it shows when a write that changes the target is
+answered before the burst ends. A port clock added to an even spacing shows
+against the exact spacing of a waiting entry.
 
-Three survivors need a better test. A mid-burst ``LOOP_CTRL`` write that
-keeps the target, added for the target-change mutant of port 7, catches
-that mutant when it is placed in every port but not in port 7 alone. The
-fill counter of port 4 changes only in a cycle without a word inside a
-turn, so the short turn now has gaps on every port. The phase pick of port
-2 lane 6 fails only for phases 2 and 3, and that lane trains to phase 1. A
-second training of every port with each lane half a UI later was tried and
-dropped, because ports 1 and 5 then read one lane wrong with the
-registers as the model predicts. The cause is not known.
-
-The control draw leaves one survivor, the reset of an edge-count restart
-flag, which differs only in the first port clock after a reset that meets
-a restart.
+The three survivors left cannot be told apart at the pins. They change the
+reset of a FIFO place (the command FIFO's storage of port 4, and the mask
+store of ports 2 and 0), and every place is written before it is read. A
+signature of every top output in every clock, valid or not, was the same
+as the design's in all eleven runs for all three. Their equivalence proofs
+did not finish on the top, so they stay survivors.
 
 Own scripts
 -----------

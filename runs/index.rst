@@ -139,3 +139,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,579 / 2,521 of cells
+   * - `top mutants <13_top_mutants.rst>`__
+     - (this testbench)
+     - both
+     - bench and mutants, 27 of 30 at the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

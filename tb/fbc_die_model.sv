@@ -28,11 +28,20 @@ module fbc_die_model
   localparam int SLOTS = 1024;
   localparam int CLOCKS = 256;
 
+  // how the entry ahead of the next cycle ended
+  localparam int END_NONE = 0;
+  localparam int END_CYCLE = 1;
+  localparam int END_READ = 2;
+  localparam int END_WRITE = 3;
+
   // lane bits by arrival slot (one UI each), and clocks that carry returned data
   bit lane_bits[LANES][SLOTS];
   bit returned[CLOCKS];
   int returned_epoch[CLOCKS];
   int returned_bytes[CLOCKS];
+  logic [1:0] phase_frame[CLOCKS];
+  bit phase_frame_last[CLOCKS];
+  bit last_sample[LANES];
 
   longint cycle;
   int read_index;
@@ -41,6 +50,9 @@ module fbc_die_model
   longint last_ca_cycle;
   longint last_data_cycle;
   longint first_data_cycle;
+  longint end_cycle;
+  real end_ns;
+  int end_kind;
   bit in_data;
   bit release_due;
   bit bank_released;
@@ -56,6 +68,7 @@ module fbc_die_model
     cycle = 100;
     last_ca_cycle = 0;
     last_data_cycle = 0;
+    end_kind = END_NONE;
     read_index = 0;
     write_index = 0;
     zq_step = 0;
@@ -103,6 +116,7 @@ module fbc_die_model
     check_ce(ce, "ZQ injection");
     check_lead(ce);
     release_due = 1;
+    end_kind = END_NONE;
     zq_step++;
     if (zq_step == 4) begin
       zq_step = 0;
@@ -145,7 +159,42 @@ module fbc_die_model
     if (last_data_cycle > last_ca_cycle && cycle - last_data_cycle < t_data_ca && !tolerated())
       mismatch($sformatf("%s: clocks from data to command cycle (t_data_ca)", where_()),
                $sformatf(">= %0d", t_data_ca), $sformatf("%0d", cycle - last_data_cycle));
+    if (!tolerated() && item.taken_ns <= end_ns - 40.0)
+      check_exact_spacing();
     last_ca_cycle = cycle;
+    entry_end(END_CYCLE);
+  endfunction
+
+  function automatic void entry_end(int kind);
+    end_cycle = cycle;
+    end_ns = $realtime;
+    end_kind = kind;
+  endfunction
+
+  // an entry that was waiting follows the one ahead with no port clock added
+  function automatic void check_exact_spacing();
+    int t_ce;
+    int spacing;
+    int expected;
+    string what;
+    t_ce = timing0[PORT][27:24];
+    if (end_kind == END_CYCLE) begin
+      spacing = timing0[PORT][5:0];
+      what = "command cycle to the next cycle, t_ca";
+      exact_after_cycle[PORT]++;
+    end else if (end_kind == END_READ) begin
+      spacing = timing0[PORT][21:16];
+      what = "last RE cycle to the next cycle, t_data_ca";
+      exact_after_read[PORT]++;
+    end else begin
+      return;
+    end
+    expected = spacing > t_ce + 2 ? spacing : t_ce + 2;
+    checks++;
+    if (cycle - end_cycle - 1 != expected)
+      mismatch($sformatf("%s: port clocks between a waiting entry's cycle and the %s %0d, t_ce %0d", where_(),
+                         what, spacing, t_ce),
+               $sformatf("%0d", expected), $sformatf("%0d", cycle - end_cycle - 1));
   endfunction
 
   function automatic void data_start(int ce);
@@ -196,6 +245,10 @@ module fbc_die_model
       returned_epoch[target % CLOCKS] = item.epoch;
       if (!item.train)
         returned_bytes[target % CLOCKS] += 2;
+      if (item.train_step == 1) begin
+        phase_frame[target % CLOCKS][half] = 1;
+        phase_frame_last[target % CLOCKS] = read_index >= item.len;
+      end
     end
     if (dp_re_toggle[1] && !dp_re_toggle[0])
       mismatch($sformatf("%s: RE toggle", where_()), "UI pair 0 before pair 1", "2'b10");
@@ -207,6 +260,7 @@ module fbc_die_model
       in_data = 0;
       release_due = 1;
       bursts_read++;
+      entry_end(END_READ);
     end
   endfunction
 
@@ -258,6 +312,7 @@ module fbc_die_model
       in_data = 0;
       release_due = 1;
       bursts_written++;
+      entry_end(END_WRITE);
       if (!bank_released)
         bank_may_free(PORT);
       bank_released = 0;
@@ -280,6 +335,28 @@ module fbc_die_model
     if (h >= 6 && q <= 2)
       return q + 1;
     return q;
+  endfunction
+
+  // boundary b lies between phase b and b + 1 of a UI, boundary 3 before phase 0 of the next
+  function automatic void count_edges(logic [1:0] halves);
+    bit earlier;
+    bit later;
+    for (int l = 0; l < LANES; l++)
+      for (int ui = 0; ui < 4; ui++) begin
+        if (!halves[ui / 2])
+          continue;
+        for (int b = 0; b < 4; b++) begin
+          if (b < 3) begin
+            earlier = dp_dq_samples[16 * l + 4 * ui + b];
+            later = dp_dq_samples[16 * l + 4 * ui + b + 1];
+          end else begin
+            earlier = ui == 0 ? last_sample[l] : dp_dq_samples[16 * l + 4 * ui - 1];
+            later = dp_dq_samples[16 * l + 4 * ui];
+          end
+          if (earlier != later && edge_count[PORT][l][b] < 4095)
+            edge_count[PORT][l][b]++;
+        end
+      end
   endfunction
 
   // duty error grows with the trim codes, zero near the centre
@@ -322,6 +399,7 @@ module fbc_die_model
       bank_released = 0;
       duty_pending = 0;
       duty_pending_2 = 0;
+      end_kind = END_NONE;
     end
     if (dp_ca_valid === 1'b1)
       command_cycle();
@@ -346,6 +424,18 @@ module fbc_die_model
     for (int l = 0; l < LANES; l++)
       for (int ui = -1; ui < 3; ui++)
         lane_bits[l][(base + ui + SLOTS) % SLOTS] = 0;
+
+    // edges of the phase-training burst at each boundary, from the samples as sent
+    if (phase_frame[cycle % CLOCKS] != 2'b00) begin
+      if (returned_epoch[cycle % CLOCKS] == epoch[PORT])
+        count_edges(phase_frame[cycle % CLOCKS]);
+      if (returned_epoch[cycle % CLOCKS] == epoch[PORT] && phase_frame_last[cycle % CLOCKS])
+        predict_training(PORT);
+      phase_frame[cycle % CLOCKS] = 2'b00;
+      phase_frame_last[cycle % CLOCKS] = 0;
+    end
+    for (int l = 0; l < LANES; l++)
+      last_sample[l] = dp_dq_samples[16 * l + 15];
 
     // the error of the samples two clocks back goes to the code driven in this one
     if (duty_pending_2) begin

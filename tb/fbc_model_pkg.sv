@@ -78,6 +78,7 @@ package fbc_model_pkg;
   bit trained[NUM_PORTS];
   logic [7:0] dsk_fail[NUM_PORTS];
   int phase[NUM_PORTS][LANES];
+  int edge_count[NUM_PORTS][LANES][4];
   int slip[NUM_PORTS][LANES];
   bit prbs_check[NUM_PORTS];
   int err_count[NUM_PORTS][LANES];
@@ -88,6 +89,10 @@ package fbc_model_pkg;
   int rd_return[NUM_PORTS];
   logic [31:0] timing0[NUM_PORTS];
   bit dbi[NUM_PORTS];
+
+  // exact spacings judged by the die, cycle to cycle and read burst to cycle
+  int exact_after_cycle[NUM_PORTS];
+  int exact_after_read[NUM_PORTS];
 
   // duty loop as the die saw it
   int duty_centre[NUM_PORTS];
@@ -200,15 +205,20 @@ package fbc_model_pkg;
     item.mode = mode[p];
     item.density = density[p];
     item.train = 0;
+    item.train_step = 0;
     item.epoch = epoch[p];
+    item.taken_ns = $realtime;
     if (kind == K_READ) begin
       serial[p]++;
       item.serial = serial[p];
       if (train_left[p] > 0) begin
         item.train = 1;
+        item.train_step = 3 - train_left[p];
         train_left[p]--;
-        if (train_left[p] == 0)
-          predict_training(p);
+        if (item.train_step == 1)
+          for (int l = 0; l < LANES; l++)
+            for (int b = 0; b < 4; b++)
+              edge_count[p][l][b] = 0;
       end else begin
         push_read_words(p, item);
       end
@@ -250,13 +260,19 @@ package fbc_model_pkg;
     end
   endfunction
 
-  // phase pick and slip that training must find for the injected skew
+  // phase away from the busiest boundary of the edges that the die sent, then the
+  // slip that reads the injected skew through that phase
   function automatic void predict_training(int p);
     int s;
     int k;
+    int busiest;
     for (int l = 0; l < LANES; l++) begin
+      busiest = 0;
+      for (int b = 1; b < 4; b++)
+        if (edge_count[p][l][b] > edge_count[p][l][busiest])
+          busiest = b;
+      phase[p][l] = (busiest + 2) % 4;
       s = -4 * skew_early[p][l] + skew_quarter[p][l];
-      phase[p][l] = (skew_quarter[p][l] + 1) % 4;
       k = (phase[p][l] - s) >>> 2;
       if (k >= 0 && k <= 7)
         slip[p][l] = k;

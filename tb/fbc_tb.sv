@@ -1125,32 +1125,49 @@ module fbc_tb;
     join_jobs();
 
     // command timing of its own on every port: cycles, program and read bursts, and a
-    // status command straight after a burst
-    for (int p = 0; p < P; p++) begin
-      wait_port_idle(p);
-      port_write(p, R_SEQ_TIMING0, {4'd0, 4'(2 + p), 2'd0, 6'(33 + 4 * p), 2'd0, 6'(63 - 5 * p), 2'd0, 6'(7 + 7 * p)});
-      port_write(p, R_SEQ_TIMING1, 10 + 3 * p);
-      expect_port(p, R_SEQ_TIMING0);
-      expect_port(p, R_SEQ_TIMING1);
+    // status command straight after a burst. the second round has even t_ca and t_data_ca
+    // above t_ce + 2, where a port clock added to a spacing shows
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < P; p++) begin
+        wait_port_idle(p);
+        if (round == 0)
+          port_write(p, R_SEQ_TIMING0,
+                     {4'd0, 4'(2 + p), 2'd0, 6'(33 + 4 * p), 2'd0, 6'(63 - 5 * p), 2'd0, 6'(7 + 7 * p)});
+        else
+          port_write(p, R_SEQ_TIMING0,
+                     {4'd0, 4'(1 + p), 2'd0, 6'(10 + 4 * p), 2'd0, 6'(21 + 2 * p), 2'd0, 6'(8 + 6 * p)});
+        port_write(p, R_SEQ_TIMING1, round == 0 ? 10 + 3 * p : 31 - 2 * p);
+        expect_port(p, R_SEQ_TIMING0);
+        expect_port(p, R_SEQ_TIMING1);
+        exact_after_cycle[p] = 0;
+        exact_after_read[p] = 0;
+      end
+      for (int p = 0; p < P; p++) begin
+        automatic int q = p;
+        automatic int r = round;
+        jobs_open++;
+        fork
+          begin
+            write_turn(q, 32, 400 + 10 * r + q);
+            page_program(q, q % 2, 256, 60 + q);
+            page_read(q, 1 - q % 2, 512, 61 + q);
+            ca_entry(q, 1 - q % 2, K_CMD, 8'h70);
+            page_read(q, q % 2, 64 + 16 * q, 62 + q);
+            ca_entry(q, q % 2, K_CMD, 8'h70);
+            drain(q);
+            wait_port_idle(q);
+            jobs_open--;
+          end
+        join_none
+      end
+      join_jobs();
+      for (int p = 0; p < P; p++) begin
+        check_true($sformatf("exact cycle spacings judged on port %0d, timing round %0d", p, round),
+                   exact_after_cycle[p] >= 8, $sformatf("%0d", exact_after_cycle[p]));
+        check_true($sformatf("exact read to cycle spacings judged on port %0d, timing round %0d", p, round),
+                   exact_after_read[p] >= 2, $sformatf("%0d", exact_after_read[p]));
+      end
     end
-    for (int p = 0; p < P; p++) begin
-      automatic int q = p;
-      jobs_open++;
-      fork
-        begin
-          write_turn(q, 32, 400 + q);
-          page_program(q, q % 2, 256, 60 + q);
-          page_read(q, 1 - q % 2, 512, 61 + q);
-          ca_entry(q, 1 - q % 2, K_CMD, 8'h70);
-          page_read(q, q % 2, 64 + 16 * q, 62 + q);
-          ca_entry(q, q % 2, K_CMD, 8'h70);
-          drain(q);
-          wait_port_idle(q);
-          jobs_open--;
-        end
-      join_none
-    end
-    join_jobs();
     for (int p = 0; p < P; p++) begin
       port_write(p, R_SEQ_TIMING0, 32'h041E_1E0F);
       port_write(p, R_SEQ_TIMING1, 8);
@@ -1165,11 +1182,11 @@ module fbc_tb;
   endtask
 
   // the write must complete once the last byte is in, and not before
-  task automatic held_write_during_read(int p, int index, logic [31:0] value);
+  task automatic held_write_during_read(int p, int index, logic [31:0] value, int bytes = 4096);
     real limit;
     first_re_ns[p] = -1.0;
     burst_end_ns[p] = 1.0e9;
-    page_read(p, 1, 4096, 20);
+    page_read(p, 1, bytes, 20);
     while (first_re_ns[p] < 0.0)
       @(negedge core_clk);
     fork
@@ -1189,13 +1206,14 @@ module fbc_tb;
     expect_port(p, index);
   endtask
 
-  task automatic train_port(int p, int phase_bytes = 512, int slip_bytes = 512);
+  task automatic train_port(int p, int phase_bytes = 512, int slip_bytes = 512, int phase_mode = MODE_PRBS);
     logic [31:0] v;
     real start;
-    mode[p] = MODE_PRBS;
+    mode[p] = phase_mode;
     density[p] = 0;
     port_write(p, R_DSK_CTRL, 1);
     page_read(p, 0, phase_bytes, 1);
+    mode[p] = MODE_PRBS;
     page_read(p, 0, slip_bytes, 2);
     start = $realtime;
     do begin
@@ -1213,6 +1231,7 @@ module fbc_tb;
     logic [31:0] v;
     int last_count[LANES];
     int reads;
+    int first_quarter[P][LANES];
 
     watchdog_ns = 120000.0;
 
@@ -1232,6 +1251,7 @@ module fbc_tb;
     skew_quarter[4][5] = 1;
     skew_jitter[6] = 1;
     skew_jitter[2] = 1;
+    first_quarter = skew_quarter;
 
     // every port trains at once
     for (int p = 0; p < P; p++) begin
@@ -1336,6 +1356,42 @@ module fbc_tb;
       @(negedge core_clk);
     retrain(0, '{4, 5, 7, 1, 0, 2, 3, 6}, '{3, 2, 3, 1, 0, 2, 1, 0}, 1, 1024, 516);
     retrain(0, '{6, 2, 3, 5, 7, 1, 4, 0}, '{1, 0, 2, 3, 2, 0, 3, 1}, 1, 512, 522);
+
+    // three more trainings of every port, each quarter skew one further, so that every
+    // lane is trained to every phase. the phase bursts carry sparse ones, which leave each
+    // boundary few edges, and ordinary data follows each training
+    for (int round = 1; round < 4; round++) begin
+      for (int p = 0; p < P; p++) begin
+        skew_jitter[p] = 0;
+        for (int l = 0; l < LANES; l++) begin
+          skew_early[p][l] = early[(3 * l + p + round) % LANES];
+          skew_quarter[p][l] = (first_quarter[p][l] + round) % 4;
+        end
+      end
+
+      // a lane three quarters late with no whole UI early is beyond the slip range. keep
+      // every lane within it, so that no fail bit carries over from one training to the next
+      for (int p = 0; p < P; p++)
+        for (int l = 0; l < LANES; l++)
+          if (skew_early[p][l] == 0 && skew_quarter[p][l] == 3)
+            skew_early[p][l] = 7;
+      for (int p = 0; p < P; p++) begin
+        automatic int q = p;
+        jobs_open++;
+        fork
+          begin
+            train_port(q, 512, 512, MODE_SPARSE);
+            mode[q] = MODE_DATA;
+            page_read(q, q % 2, 512, 30 + q);
+            drain(q);
+            jobs_open--;
+          end
+        join_none
+      end
+      join_jobs();
+    end
+    for (int p = 0; p < P; p++)
+      wait_port_idle(p);
   endtask
 
   // new skew at the die, training, then ordinary data through the trained lanes
@@ -1533,6 +1589,12 @@ module fbc_tb;
                  $sformatf("0x%04h, centre %0d", v, settle[p]));
       expect_hist(p);
       port_write(p, R_LOOP_CTRL, loop_ctrl[p] & 32'hFFFF_FFFE);
+      expect_port(p, R_TRIM);
+    end
+
+    // a LOOP_CTRL write that changes the target during a burst is held until the port is idle
+    for (int p = 0; p < P; p++) begin
+      held_write_during_read(p, R_LOOP_CTRL, loop_ctrl[p] ^ 32'h2, 1024);
       expect_port(p, R_TRIM);
     end
   endtask

@@ -60,6 +60,7 @@ package fbc_tb_pkg;
   // die data modes
   localparam int MODE_DATA = 0;
   localparam int MODE_PRBS = 1;
+  localparam int MODE_SPARSE = 2;
 
   typedef struct {
     int kind;
@@ -70,8 +71,10 @@ package fbc_tb_pkg;
     int mode;
     int density;
     bit train;
+    int train_step;
     int epoch;
     int words;
+    real taken_ns;
   } die_item_t;
 
   typedef struct {
@@ -119,9 +122,23 @@ package fbc_tb_pkg;
     return prbs_table[int'(index % 127)];
   endfunction
 
+  // sparse data: isolated ones on mostly zero lanes, none in the first and last 32 bytes
+  // of every 512, so that the edges of a phase-training burst never depend on its framing
+  function automatic logic [7:0] sparse_byte(int port, int serial, int index);
+    logic [7:0] b;
+    b = 0;
+    if (index % 512 < 32 || index % 512 >= 480)
+      return b;
+    for (int l = 0; l < 8; l++)
+      b[l] = mix(port + 301, serial, 8 * index + l) % 16 == 0;
+    return b;
+  endfunction
+
   function automatic logic [7:0] die_byte(int port, int serial, int index, int mode);
     if (mode == MODE_PRBS)
       return prbs_bit(index) ? 8'hFF : 8'h00;
+    if (mode == MODE_SPARSE)
+      return sparse_byte(port, serial, index);
     return 8'(mix(port + 1, serial, index));
   endfunction
 
