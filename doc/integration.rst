@@ -146,9 +146,12 @@ Hand-off
    * - SDC, ``func`` and ``shift``
      - yes
      - yes, with the partition port budgets
-   * - trim ECO database and its patch
-     - reassembled top
-     - yes
+   * - trim ECO views and its patches
+     - GDS, netlist and SPEF of the reassembled top
+     - GDS, LEF, Liberty, netlist, SPEF and both patches
 
-The Makefile is to build every view from a clean checkout. None of the
-hand-off views is built yet.
+``make handoff`` copies every view into ``build/handoff`` with a SHA-256
+manifest, and ``make signoff`` builds them from a clean checkout. The top's
+LEF and Liberty views are not written again for the trim ECO. Its cells,
+wires and pins are those of the frozen top, but its timing through the
+partitions is the patched partition's.

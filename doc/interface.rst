@@ -505,6 +505,29 @@ and to codes 0 to 63, and S clears. The other trim is the value of its
 register field. While the loop is disabled both trims are their register
 fields.
 
+Trims after the trim ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trim step that lands while read data returns shifts DQS under the locked
+deskew phase and corrupts the rest of the burst. The trim ECO therefore
+applies the loop's steps only while ``port_idle`` is 1, one code at a time.
+The window sums and the step at a window's end are computed as above, but
+the step becomes the loop's pending step, and a step not yet fully applied
+is replaced by the next one, so that a long burst cannot wind the loop up.
+In each port clock in which ``port_idle`` is 1 and the pending step is not
+0, the driven trim moves one code in the step's direction and the pending
+step one towards 0. A move that would leave codes 0 to 63 is not made, and
+the pending step is then cleared. While the loop is disabled or its target
+is being changed, the pending step is 0.
+
+The driven trim output then never changes while the port is busy, and
+changes by at most one code per port clock. With ``port_idle`` at 1 in port
+clock n, the code moves at the edge that ends n and reaches the trim pin one
+port clock later, so a change is settled 2 port clocks before the next RE or
+DQS edge at the latest. The first step after a burst comes within 16 port
+clocks of the burst's last returned byte. Everything else, the histogram
+included, is as in the frozen release.
+
 Spine interface (partition, ``core_clk``)
 -----------------------------------------
 

@@ -680,3 +680,28 @@ cells of the middle zone, and keeps the outline, pins and SRAM placement.
 The top is then reassembled from the new views. The frozen database, its
 RTL and its scripts are kept, so that both the frozen design and the ECO
 can be rebuilt and signed off.
+
+The RTL change is ``eco/trim_idle_rtl.patch`` and the testbench change
+``eco/trim_idle_tb.patch``. The ECO's build copies the frozen RTL,
+testbench and models, applies both patches and synthesizes the patched
+partition with the frozen synthesis script. No tool computes the functional
+patch, so ``scripts/eco_cones.py`` compares the fan-in cone of every
+register in the frozen and the patched netlist by its function on random
+and skewed values, because synthesis rebuilds many cones that do not
+change. Only ``loop_code[5:0]`` and ``step[3:0]`` differ. Their new cones are
+copied into the frozen routed database, from the register outputs and ports
+that both netlists share, and the old cone cells that nothing else reads
+are removed, with ``step_valid``, which the patched RTL no longer has. The
+copy takes 67 cells, 11 of them spares of the middle zone, and 56 new cells
+are legalized with every frozen cell locked. Only the changed nets are
+routed again. The scan chains keep their order, with the removed flop's
+link bridged.
+
+The top keeps its frozen database, because the partition keeps its outline,
+pins and SRAM placement. It is timed with the patched partition's views,
+and its GDS is merged again with the patched partition's GDS. Both levels
+have their own sign-off configuration (``signoff/fbc_port_eco.toml`` and
+``signoff/fbc_core_eco.toml``) with the same limits and a ``[frozen]``
+table: the partition keeps its ports, pins, pin order, outline, placement
+and clock tree, with the removed cells listed, and the top keeps every
+cell, wire and pin.

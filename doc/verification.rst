@@ -310,6 +310,60 @@ signature of every top output in every clock, valid or not, was the same
 as the design's in all eleven runs for all three. Their equivalence proofs
 did not finish on the top, so they stay survivors.
 
+Trim ECO
+--------
+
+The trim ECO's testbench is this testbench with the patch
+``eco/trim_idle_tb.patch``, which the ECO's build applies to a copy. Its
+die model gains the fault that validation found: a trim step that lands
+while read data returns shifts DQS under the locked deskew phase. The runs
+``duty_loop`` and ``trim_mid_burst`` model it by setting the testbench
+variable ``trim_idle_rule``, which every other run leaves off. The die
+model then inverts every bit that it returns after a trim change in the
+same burst, counted from the burst's first RE cycle to its last returned
+byte. It fails a trim change in that span or while a chip enable is low,
+and one less than two port clocks ahead of a burst's first RE cycle. It
+records every trim change and the duty error of every returned port clock,
+and the loop is checked against that record. Each burst must run at one
+code. After it, the step of the last window that ended in the burst must be
+applied one code a port clock, stopping at 0 or 63, with the first step
+within 16 port clocks of the burst's last returned byte. No other trim
+change may come before the next burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``duty_loop``
+     - all eight ports at once, each with its own start code, target,
+       shift and window: six bursts of 8 to 112 port clocks on each port,
+       holding no window end, one or several, with trims that saturate at 63
+       and at 0 or step by one or two codes between the bursts, then a live
+       loop settling in four bursts at a duty centre of each port's own,
+       with ``TRIM`` and ``HIST_DATA`` read on every port while the bursts
+       run; the code of every burst and the steps after it exactly against
+       the die's record, every bin that the die saw driven, and its
+       neighbours, exactly against the die model, and the trims returned to
+       their fields; on every port a ``LOOP_CTRL`` write that keeps the
+       target answered during a burst, and one that changes it held until
+       the port is idle
+   * - ``trim_mid_burst``
+     - the directed test of a mid-burst trim request: a read burst of 256
+       port clocks, 8 or 16 windows long, on every port at once, that
+       pauses for FIFO room halfway with a step pending, and whose duty
+       error asks for a step in every window, of one size in the first part
+       and of another in the rest, then a burst of 16 port clocks; every word
+       of data, no trim change during a burst or its pause, and after each
+       burst exactly the last window's step, with one port stopping at 63 and
+       one at 0
+
+The other ten runs are as in the frozen release. With the frozen RTL,
+``duty_loop`` and ``trim_mid_burst`` fail, the first check being a trim
+change while read data returns on port 0, followed by corrupted words. On
+the ECO's RTL all twelve runs pass, in 15.9 s together in Verilator, one at a
+time. The four-state simulator was not run on the ECO's testbench.
+
 Own scripts
 -----------
 
