@@ -178,40 +178,55 @@ include flow/fbc_core/stages.mk
 # partition: clock trees, routing, final layout and views
 include flow/fbc_port/backend.mk
 
+# trim ECO on the frozen partition database, and the top reassembled from it
+include flow/eco/eco.mk
+
 # own sign-off scripts
 include signoff/checks.mk
 
-# hand-off views of both levels: GDS, abstract, Liberty a corner, netlist, parasitics and constraints by mode
+# hand-off views of both levels: GDS, abstract, Liberty a corner, netlist, parasitics and constraints by mode,
+# and those of the trim ECO with its patches
 HANDOFF_DIR = build/handoff
 PORT_HANDOFF = $(addprefix $(PORT_FINAL_DIR)/fbc_port,.gds .lef .v .spef $(foreach corner,$(PORT_VIEW_CORNERS),_$(corner).lib)) \
                constraints/fbc_port_func.sdc constraints/fbc_port_shift.sdc
 CORE_HANDOFF = $(addprefix $(CORE_FINAL_DIR)/fbc_core,.gds .v .spef) $(CORE_VIEW_FILES) \
                constraints/fbc_core_func.sdc constraints/fbc_core_shift.sdc
+ECO_PORT_HANDOFF = $(addprefix $(ECO_PORT_FINAL_DIR)/fbc_port,.gds .lef .v .spef $(foreach corner,$(PORT_VIEW_CORNERS),_$(corner).lib)) \
+                   $(ECO_PATCHES)
+ECO_CORE_HANDOFF = $(addprefix $(ECO_CORE_FINAL_DIR)/fbc_core,.gds .v .spef)
 .PHONY: handoff signoff clean-levels
-handoff: $(PORT_HANDOFF) $(CORE_HANDOFF)
+handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/fbc_port $(HANDOFF_DIR)/fbc_core
+	mkdir -p $(HANDOFF_DIR)/fbc_port $(HANDOFF_DIR)/fbc_core $(HANDOFF_DIR)/fbc_port_eco $(HANDOFF_DIR)/fbc_core_eco
 	cp $(PORT_HANDOFF) $(HANDOFF_DIR)/fbc_port/
 	cp $(CORE_HANDOFF) $(HANDOFF_DIR)/fbc_core/
-	cd $(HANDOFF_DIR) && sha256sum fbc_port/* fbc_core/* > manifest.sha256
+	cp $(ECO_PORT_HANDOFF) $(HANDOFF_DIR)/fbc_port_eco/
+	cp $(ECO_CORE_HANDOFF) $(HANDOFF_DIR)/fbc_core_eco/
+	cd $(HANDOFF_DIR) && sha256sum fbc_port/* fbc_core/* fbc_port_eco/* fbc_core_eco/* > manifest.sha256
 
 # Every folder that the levels' builds, sign-off runs and own checks write, all inside build/. The build/ link
 # itself and the folders of other targets stay.
-LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) build/signoff/fbc_port build/signoff/fbc_core
+LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(ECO_DIR) \
+                build/signoff/fbc_port build/signoff/fbc_core build/signoff/fbc_port-eco build/signoff/fbc_core-eco
 clean-levels:
 	rm -rf $(LEVEL_FOLDERS)
 
 # Sign-off from nothing: both levels rebuilt to GDS, the partition first, since the top reads its views. The
 # sign-off command then runs in full on the partition and on the top, whose levels check reads the partition's
-# run in build/signoff/fbc_port. The own checks, the clock slew at every tree pin and the hand-off views follow.
+# run in build/signoff/fbc_port. The trim ECO is then made on the new partition database and signed off at both
+# levels in the same way. The own checks, the clock slew at every tree pin and the hand-off views follow.
 # A failed build stops at once. A failed check does not stop the others, but the target fails at the end.
 signoff: clean-levels
 	$(MAKE) port-views
 	$(MAKE) PORT_VIEWS=routed core-final
+	$(MAKE) PORT_VIEWS=routed eco
 	@status=0; \
 	signoff run signoff/fbc_port.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_port || status=1; \
 	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_core || status=1; \
+	signoff run signoff/fbc_port_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_port-eco || status=1; \
+	signoff run signoff/fbc_core_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_core-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) port-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed core-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed handoff || status=1; \
