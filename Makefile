@@ -120,13 +120,18 @@ $(PORT_DIR)/7_detail_place.v: $(PORT_DIR)/7_detail_place.odb flow/checks/write_n
 	DATABASE=$< NETLIST=$@ $(PNR) flow/checks/write_netlist.tcl 2>&1 | tee $(PORT_DIR)/logs/7_netlist.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# a partition netlist ($<) against RTL files (1), in a folder of its own (2)
+define port_equiv_proof
+	rm -rf $(2)
+	mkdir -p $(2)/inputs
+	$(call equiv_reference,fbc_port,$(2)/inputs/reference.v,scan_out,$(1))
+	$(call without_output,scan_out) $< > $(2)/inputs/netlist.v
+	$(call equiv_job,fbc_port,core_clk dp_clk,$(2)/job.yaml)
+	$(call equiv_run,$(2))
+endef
+
 port-equiv: $(PORT_DIR)/7_detail_place.v
-	rm -rf $(PORT_EQUIV_DIR)
-	mkdir -p $(PORT_EQUIV_DIR)/inputs
-	$(call equiv_reference,fbc_port,$(PORT_EQUIV_DIR)/inputs/reference.v,scan_out,$(PORT_RTL))
-	$(call without_output,scan_out) $< > $(PORT_EQUIV_DIR)/inputs/netlist.v
-	$(call equiv_job,fbc_port,core_clk dp_clk,$(PORT_EQUIV_DIR)/job.yaml)
-	$(call equiv_run,$(PORT_EQUIV_DIR))
+	$(call port_equiv_proof,$(PORT_RTL),$(PORT_EQUIV_DIR))
 
 # top: synthesis with the partition as a black box
 core-synth: $(CORE_DIR)/1_synth.v
@@ -206,7 +211,7 @@ handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF)
 
 # Every folder that the levels' builds, sign-off runs and own checks write, all inside build/. The build/ link
 # itself and the folders of other targets stay.
-LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(ECO_DIR) \
+LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(ECO_DIR) build/own_checks_eco \
                 build/signoff/fbc_port build/signoff/fbc_core build/signoff/fbc_port-eco build/signoff/fbc_core-eco
 clean-levels:
 	rm -rf $(LEVEL_FOLDERS)
@@ -227,6 +232,7 @@ signoff: clean-levels
 	signoff run signoff/fbc_core_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_core-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) PORT_VIEWS=routed eco-own-checks || status=1; \
 	$(MAKE) port-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed core-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed handoff || status=1; \

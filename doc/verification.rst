@@ -368,7 +368,9 @@ Own scripts
 -----------
 
 These checks are outside the sign-off run. They are run from the
-``own-checks`` target and were not run with the testbench results above.
+``own-checks`` target, and ``make signoff`` runs them after the sign-off
+runs. Each one fails on a bad case of its own in ``tests/cases``
+(``own-check-cases``, ``eco-top-unchanged-case``).
 
 .. list-table::
    :header-rows: 1
@@ -391,4 +393,11 @@ These checks are outside the sign-off run. They are run from the
        parasitics
    * - clock slew
      - slew at every pin of every clock tree, at each corner and mode, after
-       clock tree synthesis and on the final layout (not built yet)
+       clock tree synthesis and on the final layout
+
+For the trim ECO, ``eco-own-checks`` runs scan shift, layout targets and
+flat timing on the patched partition and the reassembled top, and compares
+the reassembled top's DEF with the frozen top's byte for byte. The
+sign-off command does not take a DEF identical to the final one as the
+start of its frozen check, so the top's configuration freezes its netlist
+and this comparison stands in for placement, pins and outline.

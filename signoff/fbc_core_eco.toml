@@ -13,11 +13,11 @@ def = "build/eco/fbc_core/final/fbc_core.def"
 gds = "build/eco/fbc_core/final/fbc_core.gds"
 
 # The top keeps its frozen database, since the partition keeps its outline and pins. Only the merged GDS and
-# the partition's views are new.
+# the partition's views are new. Its DEF is the frozen one byte for byte, which the command refuses as a start,
+# so the frozen netlist is the start here and make eco-top-unchanged compares the two DEFs.
 [frozen]
-start = "build/fbc_core/final/fbc_core.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+start = "build/fbc_core/final/fbc_core.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
 
 [[mode]]
 name = "func"

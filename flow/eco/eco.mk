@@ -76,22 +76,8 @@ $(ECO_PORT_FINAL_FILES): $(ECO_PORT_DIR)/11_final.odb
 
 eco-views: $(ECO_PORT_FINAL_DIR)/fbc_port.lef $(ECO_PORT_FINAL_DIR)/fbc_port.sdc \
            $(foreach corner,$(PORT_VIEW_CORNERS),$(ECO_PORT_FINAL_DIR)/fbc_port_$(corner).lib)
-$(ECO_PORT_FINAL_DIR)/views.key: $(ECO_PORT_DIR)/11_final.key flow/views.tcl $(PORT_FLOW_COMMON) FORCE
-	$(update_key)
-$(ECO_PORT_FINAL_DIR)/fbc_port.sdc: $(ECO_PORT_FINAL_DIR)/views.key
-	cp constraints/fbc_port_func.sdc $@
-$(ECO_PORT_FINAL_DIR)/fbc_port_views.sdc: $(ECO_PORT_FINAL_DIR)/views.key
-	grep -v '^set_driving_cell' constraints/fbc_port_func.sdc > $@
-
-define eco_view_corner
-$(ECO_PORT_FINAL_DIR)/fbc_port_$(1).lib: $(ECO_PORT_FINAL_DIR)/views.key $(ECO_PORT_FINAL_DIR)/fbc_port_views.sdc \
-                                        $(ECO_PORT_DIR)/11_final.odb
-	$(ECO_PORT_ENV) STAGE=views_$(1) CORNER=$(1) CORNER_LIBS="$(call port_corner_libs,$(1))" \
-	  VIEW_SDC=$(ECO_PORT_FINAL_DIR)/fbc_port_views.sdc $$(PNR) flow/views.tcl 2>&1 | \
-	  tee $(ECO_PORT_DIR)/logs/views_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
-endef
-$(foreach corner,$(PORT_VIEW_CORNERS),$(eval $(call eco_view_corner,$(corner))))
-$(ECO_PORT_FINAL_DIR)/fbc_port.lef: $(ECO_PORT_FINAL_DIR)/fbc_port_typical.lib
+$(eval $(call partition_views,$(ECO_PORT_DIR),$(ECO_PORT_ENV)))
+$(foreach corner,$(PORT_VIEW_CORNERS),$(eval $(call partition_view_corner,$(ECO_PORT_DIR),$(ECO_PORT_ENV),$(corner))))
 
 # the patched partition's final netlist, scan chains included, proved equal to the patched RTL with scan_en held at 0
 ECO_EQUIV_DIR = $(ECO_PORT_DIR)/equiv
@@ -100,12 +86,7 @@ $(ECO_PORT_DIR)/11_final.v: $(ECO_PORT_DIR)/11_final.odb flow/checks/write_netli
 	  test $${PIPESTATUS[0]} -eq 0
 
 eco-equiv: $(ECO_PORT_DIR)/11_final.v
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/inputs
-	$(call equiv_reference,fbc_port,$(ECO_EQUIV_DIR)/inputs/reference.v,scan_out,$(ECO_PORT_RTL))
-	$(call without_output,scan_out) $< > $(ECO_EQUIV_DIR)/inputs/netlist.v
-	$(call equiv_job,fbc_port,core_clk dp_clk,$(ECO_EQUIV_DIR)/job.yaml)
-	$(call equiv_run,$(ECO_EQUIV_DIR))
+	$(call port_equiv_proof,$(ECO_PORT_RTL),$(ECO_EQUIV_DIR))
 
 # The top keeps its frozen database, since the partition keeps its outline and pins. It is timed with the patched
 # partition's views, and its GDS is merged anew with the patched partition's GDS.
@@ -145,4 +126,22 @@ ECO_CHECKS = CHECK_DIR=build/own_checks_eco PORT_CHECK_DEF=$(ECO_PORT_FINAL_DIR)
              FLAT_PORT_LIBS="$(ECO_PORT_FINAL_DIR)/fbc_port_slow.lib $(ECO_PORT_FINAL_DIR)/fbc_port_fast.lib"
 .PHONY: eco-own-checks
 eco-own-checks:
-	$(MAKE) -k $(ECO_CHECKS) scan-shift layout-targets flat-timing
+	@status=0; \
+	$(MAKE) -k $(ECO_CHECKS) scan-shift layout-targets flat-timing || status=1; \
+	$(MAKE) eco-top-unchanged || status=1; \
+	exit $$status
+
+# The reassembled top must keep the frozen top's layout exactly: its DEF, written from the same database, is
+# compared byte for byte, since the sign-off command does not take an identical DEF as a frozen start.
+ECO_TOP_COMPARE = cmp $(CORE_FINAL_DIR)/fbc_core.def
+.PHONY: eco-top-unchanged eco-top-unchanged-case
+eco-top-unchanged: $(ECO_CORE_FINAL_DIR)/fbc_core.def
+	$(ECO_TOP_COMPARE) $< && echo "reassembled top: DEF equal to the frozen top's: PASS"
+
+ECO_CASE_DEF = build/own_checks_eco/cases/eco_top_moved_cell.def
+$(ECO_CASE_DEF): $(CORE_FINAL_DIR)/fbc_core.def tests/cases/eco_top_moved_cell/move_cell.sed
+	@mkdir -p $(dir $@)
+	sed -f tests/cases/eco_top_moved_cell/move_cell.sed $< > $@
+
+eco-top-unchanged-case: $(ECO_CASE_DEF)
+	$(call expect_failure,eco_top_moved_cell,$(ECO_TOP_COMPARE) $<)

@@ -24,22 +24,28 @@ port_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)
 
 port-views: $(PORT_FINAL_DIR)/fbc_port.lef $(PORT_FINAL_DIR)/fbc_port.sdc \
             $(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_FINAL_DIR)/fbc_port_$(corner).lib)
-$(PORT_FINAL_DIR)/views.key: $(PORT_DIR)/11_final.key flow/views.tcl $(PORT_FLOW_COMMON) FORCE
-	$(update_key)
-$(PORT_FINAL_DIR)/fbc_port.sdc: $(PORT_FINAL_DIR)/views.key
-	cp constraints/fbc_port_func.sdc $@
-$(PORT_FINAL_DIR)/fbc_port_views.sdc: $(PORT_FINAL_DIR)/views.key
-	grep -v '^set_driving_cell' constraints/fbc_port_func.sdc > $@
 
-define port_view_corner
-$(PORT_FINAL_DIR)/fbc_port_$(1).lib: $(PORT_FINAL_DIR)/views.key $(PORT_FINAL_DIR)/fbc_port_views.sdc $(PORT_DIR)/11_final.odb
-	@mkdir -p $(PORT_DIR)/logs
-	$(PORT_ENV) STAGE=views_$(1) CORNER=$(1) CORNER_LIBS="$(call port_corner_libs,$(1))" \
-	  VIEW_SDC=$(PORT_FINAL_DIR)/fbc_port_views.sdc $$(PNR) flow/views.tcl 2>&1 | \
-	  tee $(PORT_DIR)/logs/views_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+# the views of a routed partition build folder (1) with its flow environment (2)
+define partition_views
+$(1)/final/views.key: $(1)/11_final.key flow/views.tcl $(PORT_FLOW_COMMON) FORCE
+	$$(update_key)
+$(1)/final/fbc_port.sdc: $(1)/final/views.key
+	cp constraints/fbc_port_func.sdc $$@
+$(1)/final/fbc_port_views.sdc: $(1)/final/views.key
+	grep -v '^set_driving_cell' constraints/fbc_port_func.sdc > $$@
+$(1)/final/fbc_port.lef: $(1)/final/fbc_port_typical.lib
 endef
-$(foreach corner,$(PORT_VIEW_CORNERS),$(eval $(call port_view_corner,$(corner))))
-$(PORT_FINAL_DIR)/fbc_port.lef: $(PORT_FINAL_DIR)/fbc_port_typical.lib
+
+define partition_view_corner
+$(1)/final/fbc_port_$(3).lib: $(1)/final/views.key $(1)/final/fbc_port_views.sdc $(1)/11_final.odb
+	@mkdir -p $(1)/logs
+	$(2) STAGE=views_$(3) CORNER=$(3) CORNER_LIBS="$(call port_corner_libs,$(3))" \
+	  VIEW_SDC=$(1)/final/fbc_port_views.sdc $$(PNR) flow/views.tcl 2>&1 | \
+	  tee $(1)/logs/views_$(3).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(eval $(call partition_views,$(PORT_DIR),$(PORT_ENV)))
+$(foreach corner,$(PORT_VIEW_CORNERS),$(eval $(call partition_view_corner,$(PORT_DIR),$(PORT_ENV),$(corner))))
 
 # slew at every pin of the clock trees, at each corner and mode, after the tree and on the final layout
 CLOCK_SLEW_ENV = LEVEL=fbc_port SETTINGS=flow/fbc_port/settings.tcl MODE_SDCS="func constraints/fbc_port_func.sdc shift constraints/fbc_port_shift.sdc"
