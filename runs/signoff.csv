@@ -13,6 +13,20 @@ fbc_core,setup_slack_ns,0.122243
 fbc_core,synth_cells,6656
 fbc_core,timed_endpoints,14644
 fbc_core,wire_length_um,157796
+fbc_core-eco,bench_host_word_cycles,1.6672
+fbc_core-eco,cell_area_um2,2521.2
+fbc_core-eco,core_area_um2,87482.4
+fbc_core-eco,die_area_um2,87482.4
+fbc_core-eco,excepted_endpoints,476
+fbc_core-eco,exceptions,14
+fbc_core-eco,hold_slack_ns,0.017433
+fbc_core-eco,max_delays_ns,16.5
+fbc_core-eco,period_ns,1
+fbc_core-eco,power_mw,229.38
+fbc_core-eco,setup_slack_ns,0.122243
+fbc_core-eco,synth_cells,6656
+fbc_core-eco,timed_endpoints,14644
+fbc_core-eco,wire_length_um,157796
 fbc_port,bench_host_word_cycles,1.6672
 fbc_port,cell_area_um2,2579.29
 fbc_port,core_area_um2,8398.08
@@ -27,3 +41,17 @@ fbc_port,setup_slack_ns,0.188263
 fbc_port,synth_cells,14681
 fbc_port,timed_endpoints,14556
 fbc_port,wire_length_um,86108
+fbc_port-eco,bench_host_word_cycles,1.6672
+fbc_port-eco,cell_area_um2,2580.95
+fbc_port-eco,core_area_um2,8398.08
+fbc_port-eco,die_area_um2,9107.25
+fbc_port-eco,excepted_endpoints,700
+fbc_port-eco,exceptions,14
+fbc_port-eco,hold_slack_ns,0.015509
+fbc_port-eco,max_delays_ns,16.5
+fbc_port-eco,period_ns,1
+fbc_port-eco,power_mw,28.1776
+fbc_port-eco,setup_slack_ns,0.188263
+fbc_port-eco,synth_cells,14713
+fbc_port-eco,timed_endpoints,14552
+fbc_port-eco,wire_length_um,87004.6
