@@ -140,7 +140,7 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 2,579 / 2,521 of cells
    * - `top mutants <13_top_mutants.rst>`__
-     - (this testbench)
+     - f604966
      - both
      - bench and mutants, 27 of 30 at the top
      - 
@@ -149,3 +149,13 @@ Area is the placed standard-cell and macro area of the level.
      - 
      - 
      - 
+   * - `trim ECO <14_trim_eco.rst>`__
+     - 7f97419
+     - both
+     - ECO to GDS, ``fbc_port-eco`` and ``fbc_core-eco`` PASS
+     - +188 / +122 (sign-off)
+     - 0
+     - +16 / +17 (sign-off)
+     - 0
+     - 0
+     - 2,581 / 2,521 of cells
