@@ -1,10 +1,10 @@
 Trim ECO
 ========
 
-The trim ECO of commit 7f97419 (its top configuration as of b2f9f45) made on the frozen routed partition of run
-12, with the top reassembled, then ``signoff run --record`` on
-``signoff/fbc_port_eco.toml`` and ``signoff/fbc_core_eco.toml`` at 12
-threads (16 and 23 minutes).
+The trim ECO of commit 7f97419 (its top configuration as of b2f9f45) made on
+the frozen routed partition of run 12, with the top reassembled, then
+``signoff run --record`` on ``signoff/fbc_port_eco.toml`` and
+``signoff/fbc_core_eco.toml`` at 12 threads (16 and 23 minutes).
 
 The cone comparison of the frozen and the patched netlist found ten changed
 end points, the D pins of ``loop_code[5:0]`` and ``step[3:0]``. Of 2,380 end
@@ -79,5 +79,6 @@ the top's configuration stopped on its frozen check: its DEF is the frozen
 top's byte for byte, and the command does not take that as a start. The
 top's configuration now freezes its netlist, and ``make
 eco-top-unchanged`` compares the two DEFs. The ECO's own scan shift passed
-on 4 chains of 3,409 flops and on the top's 34 chains of 29,462, and its
-layout targets passed.
+on 4 chains of 3,409 flops and on the top's 34 chains of 29,462, its
+layout targets passed, and flat timing gave the frozen design's figures
+(setup +30.7 ps on ``core_clk`` at SS, hold +15.5 ps at FF).
