@@ -58,8 +58,14 @@ views, most on the far ports: at SS, +31 ps against +184 ps for
 Flat hold at FF is +15.5 ps. Every pair stays positive. The worst flat
 path of ``core_clk`` runs from ``core_rst_n`` into the reset synchronizer of
 port 6, which is timed by a maximum delay alone. This is the gap of about
-150 ps that run 11 left unexplained, and it is still not known whether the
-views are optimistic there or the flat session pessimistic.
+150 ps that run 11 left unexplained. The partition's slow view gives
+``core_rst_n`` a setup arc of about -53 ps against ``core_clk``: the path
+inside (two buffers, 56 ps, and the flop's 32 ps recovery) less the
+partition's clock insertion of about 140 ps. A maximum delay that ignores
+clock latency measures the path at the flop in flat timing, where the
+insertion does not count, so the view is optimistic on these paths by
+about the partition's insertion, and the flat figure (+31 ps) is the one to
+trust. The worst paths of the far ports' clocks were not read.
 
 The top's mutants were the only open item. The testbench that followed this
 run catches 27 of 30 (run 13).
