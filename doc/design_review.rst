@@ -181,5 +181,5 @@ Second review
        every corner and mode right after clock tree synthesis and on the
        final layout.
      - clock slew check
-     - passes: 39.8 ps in the partition and 47.8 ps at the top at SS on
+     - passes: 39.8 ps in the partition and 48.9 ps at the top at SS on
        the final layouts

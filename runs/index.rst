@@ -159,3 +159,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,581 / 2,521 of cells
+   * - `clean-checkout sign-off with the ECO <15_clean_signoff_eco.rst>`__
+     - b384d8f
+     - both and ECO
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at all four configurations
+     - +188 / +122 (sign-off)
+     - 0
+     - +16 / +17 (sign-off)
+     - 0
+     - 0
+     - 2,579 / 2,521 of cells
