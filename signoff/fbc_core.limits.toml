@@ -39,7 +39,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.05]
 
-# die PHY, abutted
+# die PHY, abutted: it launches and captures at the dp_clk edge at the pin
 [[timing.port]]
 name = ["dp_*"]
 modes = ["func"]
@@ -47,6 +47,7 @@ input_pct = [0.0, 35.0]
 output_pct = [0.0, 35.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
+against = "pin"
 
 # host PHY
 [[timing.port]]
