@@ -52,7 +52,8 @@ $(PORT_DIR)/1_synth.v: $(PORT_DIR)/1_synth.key
 	  $(SYNTH) 2>&1 | tee $(PORT_DIR)/logs/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # partition: layout stages, each reading the database of the one before
-PORT_FLOW_COMMON = flow/setup.tcl flow/timing_report.tcl flow/fbc_port/settings.tcl constraints/fbc_port_func.sdc
+PORT_FLOW_COMMON = flow/setup.tcl flow/timing_report.tcl flow/fbc_port/settings.tcl flow/fbc_port/corners.tcl \
+                   constraints/fbc_port_func.sdc
 PORT_ENV = LEVEL=fbc_port BUILD_DIR=$(PORT_DIR) SDC_FILE=constraints/fbc_port_func.sdc
 
 define port_stage

@@ -1,11 +1,7 @@
 source flow/setup.tcl
-
-# slow and fast corners, the SRAMs' own view in both
-foreach lib $::env(FAST_LIBS) {
-    read_liberty $lib
+foreach script $final_scripts {
+    source $script
 }
-define_scene slow -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-define_scene fast -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
 set ::clock_tree_built 1
 read_constraints
 
@@ -22,25 +18,31 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final_dir/$level.spef
 read_spef $final_dir/$level.spef
 
+foreach step $final_level_steps {
+    $step
+}
 report_stage_timing
 foreach scene {slow fast} {
-    puts [format "timing %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $::env(STAGE) $scene \
-        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-    report_clock_skew -scenes $scene
+    report_scene_slack $scene
+    if {$final_scene_skew} {
+        report_clock_skew -scenes $scene
+    }
 }
 report_design_area
 
-# GDS: the DEF streamed with the platform's layer map, each standard cell kept as an instance of its own
-# layout. The technology file names its LEF relative to the DEF's folder, so the LEFs are given here
-# with full paths, or the stream would lose its vias. The SRAMs have no layout and stay empty cells.
-# Pin shapes are copied onto the drawn metal, so that the top's wires meet metal wherever they end on a pin.
+# GDS: the DEF streamed with the platform's layer map, each standard cell kept as an instance of its own layout,
+# and the GDS of each partition merged into its instances. The partition's standard cells are the same cells as
+# the top's, so those that the top has are emptied before the merge. Its other cells (its vias) take the
+# partition's name as a prefix, because the top's vias of the same name need not have the same shapes.
+# The SRAMs have no layout and stay empty cells. Pin shapes are copied onto the drawn metal, so that the top's
+# wires meet metal wherever they end on a pin.
 set stream {
+import os
 import re
 import sys
 import klayout.db as db
 
-technology_file, def_file, gds_file, top_name, lef_files, cell_gds_files, empty_allowed = sys.argv[1:8]
+technology_file, def_file, gds_file, top_name, lef_files, cell_gds_files, partition_gds_files, empty_allowed = sys.argv[1:9]
 technology = db.Technology()
 technology.load(technology_file)
 options = technology.load_layout_options
@@ -53,13 +55,37 @@ top = layout.cell(top_name)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+standard_cells = set()
 for cell_gds in cell_gds_files.split():
+    library = db.Layout()
+    library.read(cell_gds)
+    standard_cells.update(cell.name for cell in library.each_cell())
     layout.read(cell_gds)
 
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top_name).copy_tree(top)
 result_top = result.cell(top_name)
+
+for partition_gds in partition_gds_files.split():
+    partition = db.Layout()
+    partition.read(partition_gds)
+    partition_top = partition.top_cell()
+    if result.cell(partition_top.name) is None:
+        sys.exit("the top has no instance of " + partition_top.name)
+    for cell in list(partition.each_cell()):
+        if cell.cell_index() == partition_top.cell_index():
+            continue
+        if cell.name in standard_cells:
+            if result.cell(cell.name) is not None:
+                cell.clear()
+        elif not re.fullmatch(empty_allowed, cell.name):
+            cell.name = partition_top.name + "_" + cell.name
+    merged_gds = gds_file + "." + partition_top.name + ".gds"
+    partition.write(merged_gds)
+    result.read(merged_gds)
+    os.remove(merged_gds)
+    print("merged " + partition_gds + " into " + partition_top.name)
 
 empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name != top_name]
 missing = [name for name in empty if not re.fullmatch(empty_allowed, name)]
@@ -75,7 +101,12 @@ for metal_layer in (19, 20, 30, 40, 50, 60, 70, 80, 90):
 result.write(gds_file)
 print("wrote " + gds_file)
 }
-set lef_files [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)]
+# The technology file and the DEF reader take a relative LEF path from the DEF's folder, so every LEF is given
+# with an absolute path, or the stream would lose its vias.
+set lef_files [lmap file [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $partition_lefs] {
+    file normalize $file
+}]
 set cell_gds_files [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_*.gds $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds]
+set partition_gds_files [lmap file $partition_gds { file normalize $file }]
 puts [exec $::env(PYTHON_EXE) - $::env(PLATFORM_DIR)/KLayout/asap7.lyt $final_dir/$level.def $final_dir/$level.gds \
-    $level $lef_files $cell_gds_files {fake(ram|regfile).*} << $stream 2>@1]
+    $level $lef_files $cell_gds_files $partition_gds_files {fake(ram|regfile).*} << $stream 2>@1]

@@ -1,11 +1,7 @@
 source flow/setup.tcl
-
-# slow and fast corners, the SRAMs' own view in both
-foreach lib $::env(FAST_LIBS) {
-    read_liberty $lib
+foreach script $route_scripts {
+    source $script
 }
-define_scene slow -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-define_scene fast -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
 set ::clock_tree_built 1
 read_constraints
 
@@ -17,13 +13,24 @@ foreach {layer adjustment} $routing_layer_adjustments {
 
 if {$::env(STAGE) eq "9_grt"} {
     global_route -congestion_report_file $build_dir/reports/9_grt_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    if {$grt_timing_before_repair} {
+        foreach scene {slow fast} {
+            report_scene_slack $scene " before repair"
+        }
+    }
 
     # repair on the global routes
-    estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    if {$grt_repair_design} {
+        repair_design
+    }
     repair_timing -setup -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $grt_hold_margin
+    set block [ord::get_db_block]
+    foreach step $legalize_steps {
+        $step
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/9_grt_congestion_repaired.rpt
     check_placement
@@ -51,9 +58,10 @@ save_stage
 if {$::env(STAGE) ne "9_grt"} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+foreach step $route_level_steps {
+    $step
+}
 report_stage_timing
 foreach scene {slow fast} {
-    puts [format "timing %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $::env(STAGE) $scene \
-        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    report_scene_slack $scene
 }

@@ -52,16 +52,28 @@ proc report_stage_timing {} {
     puts $out [text_of report_checks -path_delay max -group_path_count 10 -format end]
     puts $out [text_of report_checks -path_delay max -fields {slew cap fanout} -digits 1]
 
-    # read FIFO macro to the spine read-data registers
-    set read_macros [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]
-    set read_registers [get_fanin -to [get_ports sp_rd_data*] -startpoints_only -only_cells]
-    puts $out "read FIFO macro to sp_rd_data registers"
-    puts $out [text_of report_checks -path_delay max -from $read_macros -to $read_registers -digits 1]
+    report_level_paths $out
 
-    # die PHY pins
+    # die PHY ports, through the strip buffers at the top
     puts $out "die PHY inputs"
     puts $out [text_of report_checks -path_delay max -from [get_ports -filter "direction == input" dp_*] -digits 1]
     puts $out "die PHY outputs"
     puts $out [text_of report_checks -path_delay max -to [get_ports -filter "direction == output" dp_*] -digits 1]
     close $out
+}
+
+# setup and hold slack of one scene, a line in the log
+proc report_scene_slack {scene {label ""}} {
+    puts [format "timing %s %s%s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $::env(STAGE) $scene $label \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+
+# the partition's own paths, which the top's timing report replaces with its own
+proc report_level_paths {out} {
+    # read FIFO macro to the spine read-data registers
+    set read_macros [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]
+    set read_registers [get_fanin -to [get_ports sp_rd_data*] -startpoints_only -only_cells]
+    puts $out "read FIFO macro to sp_rd_data registers"
+    puts $out [text_of report_checks -path_delay max -from $read_macros -to $read_registers -digits 1]
 }

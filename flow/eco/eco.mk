@@ -101,7 +101,7 @@ $(ECO_CORE_FLOW_SDC): constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.
 
 eco-top: $(ECO_CORE_DIR)/11_final.odb
 $(ECO_CORE_DIR)/11_final.key: $(CORE_DIR)/11_final.key $(ECO_PORT_FINAL_DIR)/views.key $(ECO_PORT_DIR)/11_final.key \
-                              flow/fbc_core/final.tcl $(filter-out $(VIEW_DIR)/views.key,$(CORE_FLOW_COMMON)) FORCE
+                              flow/final.tcl $(filter-out $(VIEW_DIR)/views.key,$(CORE_FLOW_COMMON)) FORCE
 	$(update_key)
 $(ECO_CORE_DIR)/11_final.odb: $(ECO_CORE_DIR)/11_final.key $(CORE_DIR)/11_final.odb $(ECO_CORE_FLOW_SDC) \
                               $(ECO_PORT_FINAL_DIR)/fbc_port.lef $(ECO_PORT_FINAL_DIR)/fbc_port_slow.lib \
@@ -109,7 +109,7 @@ $(ECO_CORE_DIR)/11_final.odb: $(ECO_CORE_DIR)/11_final.key $(CORE_DIR)/11_final.
 	@mkdir -p $(ECO_CORE_DIR)/logs
 	ln -sfn ../../fbc_core/11_final.odb $(ECO_CORE_DIR)/frozen.odb
 	ln -sfn ../../fbc_core/1_synth.v $(ECO_CORE_DIR)/1_synth.v
-	$(ECO_CORE_ENV) STAGE=11_final PREVIOUS=frozen $(PNR) flow/fbc_core/final.tcl 2>&1 | \
+	$(ECO_CORE_ENV) STAGE=11_final PREVIOUS=frozen $(PNR) flow/final.tcl 2>&1 | \
 	  tee $(ECO_CORE_DIR)/logs/11_final.log; test $${PIPESTATUS[0]} -eq 0
 ECO_CORE_FINAL_FILES = $(addprefix $(ECO_CORE_FINAL_DIR)/fbc_core,.odb .def .gds .v .spef)
 $(ECO_CORE_FINAL_FILES): $(ECO_CORE_DIR)/11_final.odb

@@ -59,8 +59,32 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # global router keeps its full track count on every layer.
 set routing_layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 
+# routing stages
+# Repair on the global routes keeps to setup and hold. Hold buffers in the spine channel take the tracks that
+# the spine needs, so hold is repaired here without the margin that the clock tree stage kept.
+set route_scripts {flow/fbc_core/timing_report.tcl flow/fbc_core/regions.tcl flow/fbc_core/corners.tcl}
+set grt_timing_before_repair 1
+set grt_repair_design 0
+set grt_hold_margin 0
+set route_level_steps {check_timed_endpoints}
+
+# final: the skew goes to the clock group report, and the partition's GDS is merged into its instances
+set final_scripts {flow/fbc_core/timing_report.tcl flow/fbc_core/corners.tcl flow/fbc_core/clock_groups.tcl}
+set final_level_steps {check_timed_endpoints find_clock_groups report_clock_groups}
+set final_scene_skew 0
+if {[info exists ::env(PORT_GDS)]} {
+    set partition_lefs $::env(PORT_LEF)
+    set partition_gds $::env(PORT_GDS)
+}
+
 # placement
 set place_density 0.55
+
+# detailed placement: repair buffers take the group of the fence they stand in before each legalization
+set place_scripts {flow/fbc_core/timing_report.tcl flow/fbc_core/regions.tcl}
+set place_routing_layers 0
+set legalize_steps {settle_groups}
+set place_level_steps {}
 
 # scan: the top's own chains, chain 0 on core_clk and chain 1 on apb_clk
 set scan_chain_clocks {core_clk apb_clk}

@@ -31,8 +31,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 $(PLACED_VIEW_DIR)/fbc_port.lef: $(PLACED_VIEW_DIR)/fbc_port_slow.lib
 
 # top: layout stages on the synthesized netlist, with the partitions placed from their views
-CORE_FLOW_COMMON = flow/setup.tcl flow/fbc_core/timing_report.tcl flow/fbc_core/settings.tcl flow/fbc_core/regions.tcl \
-                   flow/fbc_core/straps.tcl \
+CORE_FLOW_COMMON = flow/setup.tcl flow/timing_report.tcl flow/fbc_core/timing_report.tcl flow/fbc_core/settings.tcl \
+                   flow/fbc_core/regions.tcl flow/fbc_core/straps.tcl \
                    flow/fbc_core/corners.tcl flow/fbc_core/clock_groups.tcl \
                    constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc $(VIEW_DIR)/views.key
 CORE_FLOW_SDC = $(CORE_DIR)/fbc_core_flow.sdc
@@ -60,11 +60,11 @@ $(eval $(call core_stage,pdn,3_power_grid,2_floorplan,flow/fbc_core/power_grid.t
 $(eval $(call core_stage,scan-swap,4_scan_swap,3_power_grid,flow/scan_swap.tcl))
 $(eval $(call core_stage,global-place,5_global_place,4_scan_swap,flow/fbc_core/global_place.tcl))
 $(eval $(call core_stage,scan-stitch,6_scan_stitch,5_global_place,flow/scan_stitch.tcl))
-$(eval $(call core_stage,place,7_detail_place,6_scan_stitch,flow/fbc_core/detail_place.tcl))
+$(eval $(call core_stage,place,7_detail_place,6_scan_stitch,flow/detail_place.tcl))
 $(eval $(call core_stage,cts,8_cts,7_detail_place,flow/fbc_core/cts.tcl))
-$(eval $(call core_stage,grt,9_grt,8_cts,flow/fbc_core/route.tcl))
-$(eval $(call core_stage,route,10_route,9_grt,flow/fbc_core/route.tcl))
-$(eval $(call core_stage,final,11_final,10_route,flow/fbc_core/final.tcl))
+$(eval $(call core_stage,grt,9_grt,8_cts,flow/route.tcl))
+$(eval $(call core_stage,route,10_route,9_grt,flow/route.tcl))
+$(eval $(call core_stage,final,11_final,10_route,flow/final.tcl))
 
 # picture and early constraint check of the placed top
 CORE_PLACED_DEF = $(CORE_DIR)/7_detail_place.def

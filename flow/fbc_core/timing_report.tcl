@@ -9,24 +9,8 @@ proc cells_named {pattern} {
     get_cells $names
 }
 
-proc report_stage_timing {} {
-    set file $::build_dir/reports/$::env(STAGE)_timing.txt
-    file mkdir [file dirname $file]
-    set out [open $file w]
-
-    puts $out "clock        WNS (ps)   TNS (ps)   failing endpoints"
-    foreach clock [all_clocks] {
-        lassign [clock_slack [get_name $clock]] worst total count
-        set line [format "%-12s %9s %10.1f %6d" [get_name $clock] $worst $total $count]
-        puts $out $line
-        puts "timing $::env(STAGE): $line"
-    }
-    puts $out ""
-    puts $out [text_of report_design_area]
-    puts "timing $::env(STAGE): [text_of report_design_area]"
-    puts $out [text_of report_checks -path_delay max -group_path_count 10 -format end]
-    puts $out [text_of report_checks -path_delay max -fields {slew cap fanout} -digits 1]
-
+# the top's own paths in the stage's timing report
+proc report_level_paths {out} {
     # read return: pair pick of each station (E2) to the south capture register (E3), the far station first
     set capture [cells_named {^u_host_fe\.e3_}]
     foreach station {3 2 1 0} {
@@ -49,13 +33,6 @@ proc report_stage_timing {} {
     puts $out [text_of report_checks -path_delay max -from [cells_named {^u_host_fe\.}] -to $stations -digits 1]
     puts $out "stations to the partitions"
     puts $out [text_of report_checks -path_delay max -from $stations -to $partitions -digits 1]
-
-    # die PHY ports through the strip buffers
-    puts $out "die PHY inputs"
-    puts $out [text_of report_checks -path_delay max -from [get_ports -filter "direction == input" dp_*] -digits 1]
-    puts $out "die PHY outputs"
-    puts $out [text_of report_checks -path_delay max -to [get_ports -filter "direction == output" dp_*] -digits 1]
-    close $out
 }
 
 # Once the input delays take a reference pin, input ports without a load (apb_paddr[1:0]) count as

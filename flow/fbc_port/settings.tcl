@@ -26,6 +26,12 @@ set outer_edge right
 # scan
 set scan_chain_clocks {dp_clk dp_clk core_clk core_clk}
 
+# detailed placement
+set place_scripts {}
+set place_routing_layers 1
+set legalize_steps {}
+set place_level_steps {global_connect check_supplies check_endpoints}
+
 # clock tree
 set clock_slew_limit 60
 set clock_slew_aim 40
@@ -44,3 +50,17 @@ set hold_margin 20
 # routing
 set routing_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# routing stages: repair on the global routes keeps the hold margin of the clock tree stage
+set route_scripts {flow/fbc_port/corners.tcl}
+set grt_timing_before_repair 0
+set grt_repair_design 1
+set grt_hold_margin $hold_margin
+set route_level_steps {}
+
+# final
+set final_scripts {flow/fbc_port/corners.tcl}
+set final_level_steps {}
+set final_scene_skew 1
+set partition_lefs {}
+set partition_gds {}
