@@ -83,14 +83,14 @@ foreach direction {input output} {
         dict lappend by_port($direction) $owner $port
     }
 }
+# The PHY forwards dp_clk with the data, so these budgets count from the clock edge at the pin.
 for {set p 0} {$p < $port_count} {incr p} {
-    set outside [at_mean_arrival dp_clk$p]
     set inputs [dict get $by_port(input) $p]
     set outputs [dict get $by_port(output) $p]
-    set_input_delay {*}$outside -max $die_budget $inputs
-    set_input_delay {*}$outside -min 0 $inputs
-    set_output_delay {*}$outside -max $die_budget $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_input_delay -clock dp_clk$p -max $die_budget $inputs
+    set_input_delay -clock dp_clk$p -min 0 $inputs
+    set_output_delay -clock dp_clk$p -max $die_budget $outputs
+    set_output_delay -clock dp_clk$p -min 0 $outputs
 }
 
 # scan: chain 0 on core_clk, chain 1 on apb_clk, then 4p+2 and 4p+3 on dp_clk p and 4p+4 and 4p+5 on core_clk,

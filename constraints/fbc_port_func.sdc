@@ -35,15 +35,15 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# die PHY: registered at the pins, 35% of the port clock outside
+# die PHY: 35% of the port clock outside
+# The PHY forwards dp_clk with the data, so its budgets count from the clock edge at the pin.
 set die_inputs [get_ports -filter "direction == input" {dp_dq_samples* dp_dqs_samples*}]
 set die_outputs [get_ports -filter "direction == output" dp_*]
 set die_budget [expr {0.35 * 1667}]
-set outside [at_mean_arrival dp_clk]
-set_input_delay {*}$outside -max $die_budget $die_inputs
-set_input_delay {*}$outside -min 0 $die_inputs
-set_output_delay {*}$outside -max $die_budget $die_outputs
-set_output_delay {*}$outside -min 0 $die_outputs
+set_input_delay -clock dp_clk -max $die_budget $die_inputs
+set_input_delay -clock dp_clk -min 0 $die_inputs
+set_output_delay -clock dp_clk -max $die_budget $die_outputs
+set_output_delay -clock dp_clk -min 0 $die_outputs
 
 # Spine ports are registered on both sides. The station's side takes 600 ps for its wire and setup, the partition 400 ps.
 set spine_inputs [get_ports -filter "direction == input" sp_*]

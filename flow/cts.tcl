@@ -107,6 +107,50 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# hold delay at the sample pins
+# The die PHY launches the samples at the dp_clk edge at the pin, and the sample registers are clocked a whole
+# insertion delay later. Delay cells behind each sample port's buffer, placed beside it, make up that hold time.
+# Each round puts one more cell behind every port that is still short of the margin at some corner. A net must
+# not share its driver's name, or a parasitics reader takes the net's nodes for pins of the cell.
+set delay_master [[ord::get_db] findMaster $pin_hold_cell]
+set delay_cells {}
+for {set round 1} {$round <= $pin_hold_stages} {incr round} {
+    set short [lmap port [get_ports $pin_hold_ports] {
+        expr {[get_property $port slack_min] < $pin_hold_margin ? [get_full_name $port] : [continue]}
+    }]
+    if {![llength $short]} break
+    foreach name $short {
+        set port_terms [[[$block findBTerm $name] getNet] getITerms]
+        if {[llength $port_terms] != 1} {
+            error "sample port $name drives [llength $port_terms] pins, not one port buffer"
+        }
+        set port_buffer [[lindex $port_terms 0] getInst]
+        set buffered [[$port_buffer findITerm Y] getNet]
+        set label [string map {[ _ ] {}} $name]_hold_$round
+        set cell [odb::dbInst_create $block $delay_master $label]
+        set net [odb::dbNet_create $block ${label}_net]
+        foreach term [$buffered getITerms] {
+            if {[$term isInputSignal]} {
+                $term disconnect
+                $term connect $net
+            }
+        }
+        [$cell findITerm A] connect $buffered
+        [$cell findITerm Y] connect $net
+        set box [$port_buffer getBBox]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        lappend delay_cells $cell
+    }
+    estimate_parasitics -placement
+}
+foreach cell $delay_cells {
+    $cell setDoNotTouch 1
+}
+set pin_slacks [lmap port [get_ports $pin_hold_ports] { get_property $port slack_min }]
+puts [format "sample pin hold: %d delay cells in %d rounds, worst hold slack %.1f ps" [llength $delay_cells] [expr {$round - 1}] \
+    [tcl::mathfunc::min {*}$pin_slacks]]
+
 repair_design
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin

@@ -185,7 +185,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A row takes no more cells once this share of it is used, so that chains spread to the rows beside their pins.
+# A row takes no more cells once this share of it is used, so that buffers spread to the rows beside their pins.
 proc free_site {row width from_right} {
     set box [$row getBBox]
     set spans [expr {[dict exists $::occupied [$box yMin]] ? [dict get $::occupied [$box yMin]] : {}}]
@@ -258,9 +258,6 @@ proc strip_cell {name column y input output} {
     place_in_strip $inst $column $y
 }
 
-# The die PHY launches the samples at the bare clock edge, while the partition's view asks for its own clock
-# insertion delay as hold time at the sample pins. A chain of buffers after the port buffer supplies that delay.
-set delay_cells 0
 foreach entry $strip_terms {
     lassign $entry bterm iterm column y
     set net [$bterm getNet]
@@ -268,25 +265,12 @@ foreach entry $strip_terms {
     set inner [odb::dbNet_create $block ${name}_buffered]
     $iterm disconnect
     $iterm connect $inner
-    if {[$bterm getIoType] ne "INPUT"} {
+    if {[$bterm getIoType] eq "INPUT"} {
+        strip_cell ${name}_buffer $column $y $net $inner
+    } else {
         strip_cell ${name}_buffer $column $y $inner $net
-        continue
     }
-    set stages 0
-    foreach pattern $strip_delay_ports {
-        if {[string match $pattern [$bterm getName]]} {
-            set stages $strip_delay_stages
-        }
-    }
-    set from $net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set to [odb::dbNet_create $block ${name}_delayed_$stage]
-        strip_cell [expr {$stage ? "${name}_delay_$stage" : "${name}_buffer"}] $column $y $from $to
-        set from $to
-    }
-    strip_cell [expr {$stages ? "${name}_delay_$stages" : "${name}_buffer"}] $column $y $from $inner
-    incr delay_cells $stages
 }
-puts "die PHY buffers: [llength $strip_terms], delay cells: $delay_cells"
+puts "die PHY buffers: [llength $strip_terms]"
 
 save_stage

@@ -22,11 +22,6 @@ set partition_halo {0.54 0.27}
 set port_buffer BUFx2_ASAP7_75t_R
 set strip_buffer_ports dp_*
 
-# The partition's view asks for about 100 ps (FF) to 145 ps (SS) of hold at its sample pins, because its own
-# clock insertion is in it. Each sample input gets this many more buffers behind its port buffer, which give
-# about 100 ps at FF and 220 ps at SS against more than 1 ns of setup slack on these inputs.
-set strip_delay_ports {dp_dq_samples* dp_dqs_samples*}
-set strip_delay_stages 8
 set strip_row_fill 0.7
 
 # taps

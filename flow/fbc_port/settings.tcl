@@ -47,6 +47,13 @@ set port_register_spread 30
 # timing repair after the tree
 set hold_margin 20
 
+# Hold delay at the die PHY's sample pins, counted from the clock edge at the pin. The margin covers the top's
+# own clock and data paths to these pins, which are alike but not equal.
+set pin_hold_ports {dp_dq_samples* dp_dqs_samples*}
+set pin_hold_cell HB4xp67_ASAP7_75t_R
+set pin_hold_margin 30
+set pin_hold_stages 8
+
 # routing
 set routing_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
