@@ -46,13 +46,14 @@ set_output_delay -clock dp_clk -max $die_budget $die_outputs
 set_output_delay -clock dp_clk -min 0 $die_outputs
 
 # Spine ports are registered on both sides. The station's side takes 600 ps for its wire and setup, the partition 400 ps.
+# The stations are clocked up to 21 ps after the mean at FF, so an output must hold 25 ps past the mean edge.
 set spine_inputs [get_ports -filter "direction == input" sp_*]
 set spine_outputs [get_ports -filter "direction == output" sp_*]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min -25 $spine_outputs
 
 # scan: chains 0 and 1 on dp_clk, 2 and 3 on core_clk, 300 ps outside on either clock
 set outside [at_mean_arrival dp_clk]

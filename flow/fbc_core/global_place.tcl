@@ -92,27 +92,43 @@ dict for {station registers} $stations {
 }
 
 # A gate whose inputs all come from one station's cells joins that station, as the inverters that give the
-# partitions the true output of a station register do.
+# partitions the true output of a station register do. So does a gate whose loads all lie in one station: synthesis
+# merges a partition's sp_reg_ack with the station's reset into one gate, which would otherwise stand in the
+# south region beside the reset synchronizer, and the acknowledge would run down the spine and back.
+proc group_name {inst} {
+    set group [$inst getGroup]
+    expr {$group eq "NULL" ? "none" : [$group getName]}
+}
 set joined 1
 while {$joined} {
     set joined 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || ![is_gate $inst]} continue
-        set groups {}
+        set sources {}
+        set loads {}
         foreach term [$inst getITerms] {
-            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-            set group NULL
+            if {[$term getNet] eq "NULL"} continue
+            set source none
             foreach other [[$term getNet] getITerms] {
-                if {[$other isOutputSignal]} {
-                    set group [[$other getInst] getGroup]
+                if {[$term isInputSignal] && [$other isOutputSignal]} {
+                    set source [group_name [$other getInst]]
+                } elseif {[$term isOutputSignal] && [$other isInputSignal]} {
+                    lappend loads [group_name [$other getInst]]
                 }
             }
-            lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+            if {[$term isInputSignal]} {
+                lappend sources $source
+            } elseif {[$term isOutputSignal] && [llength [[$term getNet] getBTerms]]} {
+                lappend loads none
+            }
         }
-        set groups [lsort -unique $groups]
-        if {[llength $groups] == 1 && [string match station_* $groups]} {
-            [$block findGroup $groups] addInst $inst
-            incr joined
+        foreach groups [list $sources $loads] {
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1 && [string match station_* $groups]} {
+                [$block findGroup $groups] addInst $inst
+                incr joined
+                break
+            }
         }
     }
 }
