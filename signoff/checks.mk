@@ -6,8 +6,8 @@ OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
 
 SIM_ENV = SIM_BENCH="$(SIM_BENCH)"
 
-own-checks: scan-shift reset-x read-latency layout-targets flat-timing
-own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case
+own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing
+own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case phy-timing-case
 
 # the final layout of each level once it exists, else the placed one
 PORT_CHECK_DEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.def) $(PORT_DIR)/7_detail_place.def)
@@ -123,6 +123,36 @@ flat-timing:
 flat-timing-case:
 	$(call expect_failure,flat_port_spef_missing,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func \
 	  FLAT_DIR=$(CHECK_DIR)/cases/flat_port_spef_missing FLAT_PORT_SPEF=tests/cases/flat_port_spef_missing/only_reset_net.spef)
+
+# The routed top with its eight die PHYs and the host PHY attached, timed from the PHYs' clocks with the
+# partition's views, a session per corner. The top's other ports are left out.
+.PHONY: phy-timing phy-timing-case
+PHY_TIMING_DIR ?= $(CHECK_DIR)/phy_timing
+PHY_CORE_NETLIST ?= $(CORE_DIR)/final/fbc_core.v
+PHY_CORE_SPEF ?= $(CORE_DIR)/final/fbc_core.spef
+PHY_PORT_VIEWS ?= $(PORT_DIR)/final
+PHY_CORNERS ?= SS FF
+DIE_PHY_LIB ?= views/phy/die_phy.lib
+
+phy_session = CORNER=$(1) CELL_LIBS="$(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
+  PORT_LIB=$(PHY_PORT_VIEWS)/fbc_port_$(if $(filter SS,$(1)),slow,fast).lib DIE_PHY_LIB=$(DIE_PHY_LIB) \
+  HOST_PHY_LIB=views/phy/host_phy.lib DIE_PHY_VERILOG=views/phy/die_phy.v HOST_PHY_VERILOG=views/phy/host_phy.v \
+  CORE_NETLIST=$(PHY_CORE_NETLIST) CORE_SPEF=$(PHY_CORE_SPEF) WORK_DIR=$(PHY_TIMING_DIR) RESULT=$(PHY_TIMING_DIR)/$(1).txt \
+  sta -no_init -no_splash -threads 4 -exit scripts/phy_timing.tcl > $(PHY_TIMING_DIR)/$(1).log 2>&1
+phy_result = grep -E '^(SS |FF |parasitics|core_clk|FAIL|phy timing)' $(PHY_TIMING_DIR)/$(1).log || tail -5 $(PHY_TIMING_DIR)/$(1).log
+
+phy-timing:
+	@mkdir -p $(PHY_TIMING_DIR)
+	@status=0; \
+	$(foreach corner,$(PHY_CORNERS),$(call phy_session,$(corner)) || status=1; $(call phy_result,$(corner));) \
+	exit $$status
+
+phy-timing-case:
+	@mkdir -p $(CHECK_DIR)/cases/phy_timing_late_clock
+	sed -f tests/cases/phy_timing_late_clock/late_clock.sed views/phy/die_phy.lib \
+	  > $(CHECK_DIR)/cases/phy_timing_late_clock/die_phy.lib
+	$(call expect_failure,phy_timing_late_clock,$(MAKE) --no-print-directory phy-timing PHY_CORNERS=SS \
+	  PHY_TIMING_DIR=$(CHECK_DIR)/cases/phy_timing_late_clock DIE_PHY_LIB=$(CHECK_DIR)/cases/phy_timing_late_clock/die_phy.lib)
 
 # a trial before routing: the placed netlists with estimated parasitics and ideal clocks
 $(CHECK_DIR)/fbc_port_estimated.spef: $(PORT_CHECK_DEF)
