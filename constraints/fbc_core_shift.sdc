@@ -14,9 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -62,6 +59,16 @@ for {set p 0} {$p < $port_count} {incr p} {
     set_output_delay {*}$outside -min 0 [get_ports $chains]
 }
 
+# scan_en is left free, so that the capture cycle after shift is timed too. The tester moves it within the same
+# 30% of the test cycle, and it must settle at every scan flop and clock gate before the next edge of their clock.
+# The top's own are on core_clk and apb_clk, and each partition times scan_en at its own.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set outside [at_mean_arrival apb_clk]
+set_input_delay {*}$outside -max 3000 [get_ports scan_en] -add_delay
+set_input_delay {*}$outside -min 0 [get_ports scan_en] -add_delay
+
 # functional ports keep the tester's 30% so that no endpoint is left open
 set outside [at_mean_arrival core_clk]
 set host_inputs [get_ports -filter "direction == input" {host_* }]
@@ -98,7 +105,8 @@ for {set p 0} {$p < $port_count} {incr p} {
     }
 }
 
-# The clocks stay asynchronous in shift, since no chain mixes them. Functional crossings keep a bound.
+# The clocks stay asynchronous in shift, since no chain mixes them. Functional crossings keep a bound, and so
+# does scan_en between core_clk and apb_clk, since each flop's own clock times it with hold.
 foreach clock [concat [get_clocks apb_clk] $die_clocks] {
     set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to $clock
     set_max_delay -ignore_clock_latency 10000 -from $clock -to [get_clocks core_clk]

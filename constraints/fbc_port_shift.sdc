@@ -9,9 +9,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -39,6 +36,15 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[2] scan_out[3]}]
 
+# scan_en is left free, so that the capture cycle after shift is timed too. The tester moves it within the same
+# 30% of the test cycle, and it must settle at every scan flop and clock gate before the next edge of their clock.
+set outside [at_mean_arrival dp_clk]
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 3000 [get_ports scan_en] -add_delay
+set_input_delay {*}$outside -min 0 [get_ports scan_en] -add_delay
+
 # functional ports keep the tester's 30% so that no endpoint is left open
 set die_inputs [get_ports -filter "direction == input" {dp_dq_samples* dp_dqs_samples*}]
 set die_outputs [get_ports -filter "direction == output" dp_*]
@@ -55,7 +61,8 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 3000 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# The two clocks stay asynchronous in shift, since no chain mixes them. Functional crossings keep a bound.
+# The two clocks stay asynchronous in shift, since no chain mixes them. Functional crossings keep a bound, and so
+# does scan_en from one clock to the other, since each flop's own clock times it with hold.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks dp_clk]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks dp_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dp_clk]

@@ -6,8 +6,8 @@ OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
 
 SIM_ENV = SIM_BENCH="$(SIM_BENCH)"
 
-own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing
-own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case phy-timing-case
+own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing scan-enable-timing
+own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case phy-timing-case scan-enable-timing-case
 
 # the final layout of each level once it exists, else the placed one
 PORT_CHECK_DEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.def) $(PORT_DIR)/7_detail_place.def)
@@ -94,6 +94,31 @@ layout-targets-case:
 	  SETTINGS=flow/fbc_core/settings.tcl MACRO_LEFS="$(MACRO_LEFS) $(PORT_CHECK_LEF)" $(LAYOUT_TARGETS))
 	$(call expect_failure,layout_slvt_share,env LAYOUT_DEF=tests/cases/layout_slvt_share/layout.def \
 	  SETTINGS=flow/fbc_port/settings.tcl $(LAYOUT_TARGETS))
+
+# scan_en in shift from its port to every scan flop's and clock gate's SE pin, slow corner, routed parasitics.
+# The partition's timing view has no check on scan_en, so the top's figure ends at the partitions' pins.
+.PHONY: scan-enable-timing scan-enable-timing-case
+SCAN_ENABLE_TIMING = sta -no_init -no_splash -threads 4 -exit scripts/scan_enable_timing.tcl
+PORT_SCAN_ENABLE = LEVEL=fbc_port NETLIST=$(PORT_DIR)/final/fbc_port.v SPEF=$(PORT_DIR)/final/fbc_port.spef \
+  LIBS="$(SLOW_LIBS) $(MACRO_LIBS)"
+CORE_SCAN_ENABLE = LEVEL=fbc_core NETLIST=$(CORE_DIR)/final/fbc_core.v SPEF=$(CORE_DIR)/final/fbc_core.spef \
+  LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(PORT_DIR)/final/fbc_port_slow.lib"
+scan_enable_result = grep -E '^(fbc_|worst|setup|hold|partition|FAIL|PASS|Error)' $(1)
+
+scan-enable-timing:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(PORT_SCAN_ENABLE) MODE_SDC=constraints/fbc_port_shift.sdc $(SCAN_ENABLE_TIMING) \
+	  > $(CHECK_DIR)/scan_enable_fbc_port.log 2>&1 || status=1; \
+	$(call scan_enable_result,$(CHECK_DIR)/scan_enable_fbc_port.log) || status=1; \
+	$(CORE_SCAN_ENABLE) MODE_SDC=constraints/fbc_core_shift.sdc $(SCAN_ENABLE_TIMING) \
+	  > $(CHECK_DIR)/scan_enable_fbc_core.log 2>&1 || status=1; \
+	$(call scan_enable_result,$(CHECK_DIR)/scan_enable_fbc_core.log) || status=1; \
+	exit $$status
+
+scan-enable-timing-case:
+	$(call expect_failure,scan_enable_held,env $(PORT_SCAN_ENABLE) \
+	  MODE_SDC=tests/cases/scan_enable_held/constraints.sdc $(SCAN_ENABLE_TIMING))
 
 # Flat timing of both levels, each partition instance with its own parasitics, beside the top timed with the
 # partition's views. The defaults are the sign-off run's exports of the routed levels, corners SS and FF.

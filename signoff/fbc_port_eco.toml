@@ -69,6 +69,14 @@ to = ["u_core_reset_sync.stage*", "u_core_reset_dp_sync.stage*", "u_dp_reset_syn
 modes = ["func"]
 reason = "each raw reset is released through a two-flop synchronizer in every domain that must see it"
 
+# Shift leaves scan_en free, so its capture cycle sees the same synchronizers, with the resets held high by the tester.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dp_rst_n"]
+to = ["u_core_reset_sync.stage*", "u_core_reset_dp_sync.stage*", "u_dp_reset_sync.stage*", "u_dp_reset_core_sync.stage*"]
+modes = ["shift"]
+reason = "in the capture cycle after shift each raw reset still reaches only its two-flop synchronizers"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["dp_rb_n"]
