@@ -183,3 +183,111 @@ Second review
      - clock slew check
      - passes: 39.8 ps in the partition and 48.9 ps at the top at SS on
        the final layouts
+
+Third review
+------------
+
+The third review read the signed-off plan, constraints, flow scripts, run
+records and layout pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R16
+     - The die PHY launches the samples at the ``dp_clk`` edge at the pin,
+       but the partition counted the ``dp_`` budgets from the mean clock
+       arrival at its registers, 145 to 190 ps later at SS. Its own
+       sign-off was optimistic by that insertion for hold on all 144 sample
+       inputs, and the top made the hold up with eight buffers behind each
+       of its 1,152 sample inputs, 9,216 cells at the wrong level.
+     - high
+     - Both levels count the functional ``dp_`` budgets from the pin.
+       Four HB4xp67 delay cells behind each sample port's buffer, placed
+       beside it in the partition, supply the hold (576 per partition).
+       The top's strip keeps one buffer per ``dp_`` port.
+     - partition and top sign-off, runs 16 and 17
+     - pass
+   * - R17
+     - Flat timing used the top's die-port budgets, which counted from the
+       mean arrival of ``dp_clk[p]`` at the partition's registers, so it
+       agreed with the optimistic partition instead of the PHY.
+     - medium
+     - The top's die-port loop gives the budgets plain ``-clock
+       dp_clk$p``, so flat timing also counts from the pin.
+     - flat timing, run 16 and ``make signoff``
+     - pass
+   * - R18
+     - An early branch of the port clock tree for the interface rank was
+       proposed in place of the delay cells.
+     - low
+     - Not taken. The sample registers sit behind the sample clock gate,
+       and the 40 or so registers that they feed would need the same hold
+       again.
+     - reasoning only
+     - not taken
+   * - R19
+     - The integration notes asked the die PHY to compensate the
+       partition's clock insertion, which the PHY cannot know before the
+       partition is hardened.
+     - medium
+     - The notes state the pin reference for the die PHY and the mean
+       reference for the host PHY and APB. Black-box views of both PHYs are
+       written, and the top is timed with them attached.
+     - ``make phy-timing``, runs 16 and 17
+     - pass
+   * - R20
+     - The plan gave the spine ports 500 ps outside with a 30 ps minimum,
+       the constraints 600 ps and 0 ps. Measured on the routed top,
+       ``sp_reg_ack`` needed 701 ps, because its gate with the core reset
+       stood in the south region, and the stations needed 22.8 ps of hold
+       past the mean on the partition outputs.
+     - medium
+     - The gate joins the station that it serves. The constraints keep
+       600 ps outside and ask outputs to hold 25 ps past the mean, and
+       plan, constraints and integration notes agree on the split and the
+       measured need (252 ps and -20.7 ps at worst).
+     - ``scripts/spine_budget.tcl`` on run 16
+     - pass
+   * - R21
+     - ``scan_en`` was held by case analysis in both modes, so no mode
+       timed its arrival at the 29,500 scan flops' SE pins in the capture
+       cycle after shift.
+     - medium
+     - The shift constraints leave ``scan_en`` free with the tester's
+       3 ns budget, so sign-off's shift mode times it with setup and hold.
+     - sign-off shift mode, ``make scan-enable-timing``
+     - pass
+   * - R22
+     - The plan's Sizing section still stated the specification's
+       estimate of 204,000 cells, against 165,191 placed.
+     - medium
+     - The Sizing section gives each unit's registers and cells and the
+       measured total, and the README states the miss against the estimate.
+     - sign-off size check
+     - the design stays 21% below the estimate
+   * - R23
+     - The sign-off command refuses the frozen top's DEF as the start of
+       the top's ECO configuration, because the reassembled top's DEF
+       equals it.
+     - low
+     - Listed as a fault of the command in ``signoff/pending``. The ECO
+       configuration freezes the netlist, and ``make eco-top-unchanged``
+       compares the DEFs.
+     - ``make eco-top-unchanged``
+     - open (tool)
+   * - R24
+     - The final stage and the routing stages were written twice, once for
+       each level.
+     - low
+     - One script for each stage, with each level's differences in its
+       settings. On the frozen databases the merged scripts wrote the same
+       DEF, netlist and SPEF.
+     - rebuild of both levels, run 16
+     - pass

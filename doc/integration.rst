@@ -11,41 +11,125 @@ Interface chapter.
 PHY timing
 ----------
 
-Every port budget counts from the mean clock arrival at the block's own
-registers. The PHYs must therefore launch data to the block and capture
-data from it on the clock as it reaches the block's registers, not on the
-clock at the block's pins. A PHY that takes its clock from the same source
-as the block must compensate the block's clock insertion delay, which the
-hand-off timing views give for each clock.
+The die PHY forwards ``dp_clk[p]`` with the data. It launches the block's
+``dp_`` inputs and captures its ``dp_`` outputs on the ``dp_clk`` edge as
+that edge leaves the PHY, so the die-PHY budgets count from the clock at
+the block's pin. The block's own clock insertion lies inside its share, and
+the partition supplies the hold time that this insertion asks for at its
+sample pins. The host PHY, APB and ZQ take their clocks from the chip's
+balanced network, so their budgets count from the mean clock arrival at the
+block's registers, which is where that network delivers the clock.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - clock
+     - reference
      - outside share, in and out
      - notes
    * - die PHY (``dp_``)
      - ``dp_clk[p]``
+     - the ``dp_clk[p]`` pin
      - 35% of the port period (583 ps)
-     - Abutted on the west and east edges. Each data port passes one top
-       buffer in the 4 um strip, inside the PHY's share.
+     - Abutted on the west and east edges. Each data port and each
+       ``dp_clk[p]`` passes one top buffer in the 4 um strip.
    * - host PHY (``host_``)
      - ``core_clk``
+     - mean register arrival
      - 400 ps
      - South edge. Every input and output is registered at the pins.
    * - APB (``apb_``)
      - ``apb_clk``
+     - mean register arrival
      - 5 ns
      - South edge.
    * - ZQ (``zq_``)
      - ``core_clk``
-     - not timed
+     - mean register arrival
+     - 500 ps on the codes
      - ``zq_comp`` is asynchronous and synchronized inside. The codes are
        held for the settle time of each step.
 
 The minimum delays outside are zero, so the block meets hold against a PHY
-that launches and captures on the same clock edge as its registers.
+that launches and captures on the edge of its reference.
+
+PHY views
+~~~~~~~~~
+
+The black-box views of both PHYs are in ``views/phy``, for the block's own
+timing until integration replaces them with the real PHYs. ``die_phy.v``
+and ``host_phy.v`` hold each PHY's ports toward the block and no body. The
+Liberty views ``die_phy.lib`` and ``host_phy.lib`` (ps and fF, scalar
+tables, one view for every corner) are generated from the Verilog views by
+``views/phy/liberty.tcl``. A die PHY serves one port and takes bits
+``p*W`` to ``p*W+W-1`` of each ``dp_`` bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - clock
+     - PHY outputs (block inputs)
+     - PHY inputs (block outputs)
+   * - ``die_phy``
+     - ``port_clk``, forwarded on ``dp_clk`` by a 0 ps combinational arc
+     - 0 ps (early) and 583.45 ps (late) after the forwarded edge
+     - setup 583.45 ps, hold 0 ps, against the forwarded edge
+   * - ``host_phy``
+     - ``core_clk``
+     - 0 ps and 400 ps
+     - setup 400 ps, hold 0 ps
+
+``dp_rst_n`` and ``dp_rb_n`` are asynchronous and have no arc. Every PHY
+output has a 25 ps transition and every PHY input a 5 fF load.
+
+``make phy-timing`` times the routed top with the eight die PHYs and the
+host PHY attached, in one session per corner (SS and FF), with the
+partition's Liberty view of the corner and the uncertainties, derates and
+bounds of the top's functional constraints. Each die PHY's clock starts at
+its ``port_clk``. The host PHY's ``core_clk`` pin sees the clock at the
+mean arrival of the top's ``core_clk`` registers. The top's APB, ZQ, scan
+and reset ports are left out. The check fails on a negative slack, an
+untimed PHY pin, a clock pin without its clock, views that disagree or a
+file that could not be read, and ``make phy-timing-case`` shows it failing
+on a die PHY whose forwarded clock leaves 300 ps late.
+
+On the levels of run 16 ``make phy-timing`` gives these worst slacks (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHY pins
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - die PHY outputs (block's ``dp_`` inputs)
+     - 611.0
+     - 162.3
+     - 863.8
+     - 60.0
+   * - die PHY inputs (block's ``dp_`` outputs)
+     - 561.6
+     - 336.0
+     - 789.1
+     - 175.4
+   * - die PHY ``dp_rst_n``, ``dp_rb_n`` (500 ps bound)
+     - 337.5
+     - no check
+     - 432.8
+     - no check
+   * - host PHY outputs
+     - 338.4
+     - 93.5
+     - 446.9
+     - 45.2
+   * - host PHY inputs
+     - 321.0
+     - 95.7
+     - 461.2
+     - 34.3
 
 Clocks and latency
 ------------------
@@ -110,14 +194,62 @@ Each chain's ``scan_in`` and ``scan_out`` bit has the chain's number. No
 chain ends on the first stage of a synchronizer, so every ``scan_out`` comes
 from a flop that captures a settled value.
 
-PHY views
----------
+The shift constraints leave ``scan_en`` free, so that the capture cycle
+after the last shift is timed as well as the shift itself. The tester must
+move ``scan_en`` within 3 ns of the clock edge, the same 30% of the 10 ns
+test cycle as ``scan_in``, and hold it until the next edge. Setup and hold
+of ``scan_en`` are then timed at every scan flop's and clock gate's SE pin
+against that flop's own clock, in the sign-off's shift mode at every corner.
 
-The project writes a black-box view of the die PHY and of the host PHY for
-its own top-level timing and simulation. Each is a Verilog module with the
-PHY's ports toward the block and no body, and a Liberty view whose arcs
-carry the outside shares above. Integration replaces them with the real
-PHYs. Neither view is in the repository yet.
+The worst figures at the slow corner with routed parasitics are given
+below, as ``make scan-enable-timing`` prints them. Arrivals count from the
+clock edge at the block's clock pin. They include the tester's 3 ns and the
+mean clock insertion that the budget counts from, 0.19 ns in the partition
+and 0.37 ns at the top. The partition's timing view has no check on
+``scan_en``, so the top's figure ends at the partition pins. Added to the
+partition's own 0.25 ns, ``scan_en`` reaches the farthest SE pin about
+1.4 ns after the top's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SE pins
+     - worst arrival
+     - after the pin
+     - setup slack
+     - hold slack
+   * - ``fbc_port``
+     - 3,412
+     - 3.44 ns
+     - 0.25 ns
+     - 6.50 ns
+     - 0.035 ns
+   * - ``fbc_core``, own flops
+     - 2,194
+     - 4.59 ns
+     - 1.22 ns
+     - 5.60 ns
+     - 0.066 ns
+   * - ``fbc_core``, partition pins
+     - 8
+     - 4.55 ns
+     - 1.18 ns
+     - no check
+     - no check
+
+Partition spine budgets
+-----------------------
+
+The partition's constraints give each spine port (``sp_``) 600 ps outside
+and 400 ps inside, counted from the mean ``core_clk`` arrival at the
+partition's registers, since ``core_clk`` reaches the stations and the
+partitions from the top's balanced tree. The minimum outside is 0 ps on
+inputs and -25 ps on outputs, so every output holds 25 ps past the mean
+edge. On the routed top of run 16 the stations need at most 252 ps on an
+input and 250 ps on an output, and capture the outputs up to 20.7 ps
+after the mean (Plan, section Partition port budgets). A top that places
+its stations differently must keep within this split.
 
 Hand-off
 --------

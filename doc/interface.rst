@@ -340,6 +340,13 @@ At the top each ``dp_`` port below is a vector of P times its width, port p
 in bits ``p*W`` up to ``p*W+W-1``. Every ``dp_`` input is registered at the
 partition pins, and every ``dp_`` output comes straight from a register.
 
+The die PHY forwards ``dp_clk`` with the data. It launches the inputs below
+and captures the outputs on the ``dp_clk`` edge as it leaves the PHY, so
+the budgets of these ports count from the clock at the pin, not from the
+clock at the registers. The PHY takes 35% of the port period (583 ps)
+outside in each direction, with a minimum of 0 ps, and the block meets
+setup and hold with the rest.
+
 .. list-table::
    :header-rows: 1
 

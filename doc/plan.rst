@@ -53,9 +53,11 @@ request and acknowledge handshake. Such paths are bounded by a maximum
 delay of the shorter of the two periods, with no hold check, so that the
 bits of a pointer or of held data arrive within one cycle of each other.
 The asynchronous inputs (reset pins, ``dp_rb_n``, ``zq_comp``) reach only
-synchronizers and are bounded in the same way. No clock is divided or multiplexed. In ``shift`` every clock pin is driven
-by the tester at 100 MHz with ``scan_en`` at 1. Hold uncertainty is 10 ps
-on every clock in both modes.
+synchronizers and are bounded in the same way. No clock is divided or
+multiplexed. In ``shift`` every clock pin is driven by the tester at
+100 MHz, and ``scan_en`` is left free with 3 ns of the test cycle outside,
+so that both the shift and the capture cycle after it are timed. Hold
+uncertainty is 10 ps on every clock in both modes.
 
 Setup and hold are signed off in both modes at the slow corner (SS, 0.63 V,
 100 C) and the fast corner (FF, 0.77 V, 0 C), with extracted parasitics and a 5% on-chip
@@ -465,15 +467,9 @@ is nearest the south region. Channels between stacked partitions are
 lie 4 um inside the die's west and east edges. That strip holds one buffer
 for each ``dp_`` data port, because a top port must drive or be driven by a
 buffer and not only by a block pin, and each top ``dp_`` pin sits level with
-the partition pin it feeds. Each of the 1,152 sample inputs also passes a
-chain of eight buffers in the strip. The top is signed off through the
-partition's timing view, and there the die-PHY budget counts from the clock
-at the top's pin, since the top has no register of its own on a port clock,
-while the view's hold requirement includes the partition's own clock
-insertion of about 180 ps. The chain supplies that hold at the top (the
-``dp_dq_samples`` hold went from -118.7 to +19.7 ps at FF, run 06); timed
-flat, these inputs have that much hold to spare and keep +772 ps of
-setup. A south region about 20 um deep below pair 0
+the partition pin it feeds. The ``dp_clk[p]`` pin passes one strip buffer
+as well, so clock and data reach the partition pins alike, and both levels
+count the die-PHY budgets from the pin. A south region about 20 um deep below pair 0
 holds the host front end, the E3 and E4 registers, ZQ and the register
 block.
 
@@ -542,15 +538,45 @@ and a 2:1 pick), and is covered by the spine port budget below.
 Partition port budgets
 ----------------------
 
-Port budgets count from the mean clock arrival at the partition's
-registers. Every ``dp_`` port is given 35% of the port period (583 ps)
-outside, as the die PHY is abutted. The top's buffer in the 4 um strip is
-part of that share, and the partition registers each ``dp_`` port at its
-pins, so its inside share (1,083 ps less uncertainty) is mostly slack.
+Every ``dp_`` port is given 35% of the port period (583 ps) outside, with
+a minimum of 0 ps, as the die PHY is abutted. The PHY forwards ``dp_clk``
+with the data and launches and captures on the edge at the pin, so these
+budgets count from the ``dp_clk`` pin. The top's buffer in the 4 um strip
+is part of the outside share. The ``sp_``, scan and shift budgets count
+from the mean clock arrival at the partition's registers, since their
+clocks come from the balanced core clock network.
+
+Counted from the pin, a sample input must still be stable when its
+register is clocked, one whole ``dp_clk`` insertion (about 190 ps at SS,
+110 ps at FF) after the edge. Delay cells (HB4xp67) behind each sample
+port's buffer, placed beside it, supply that hold time in the partition
+itself. The clock tree stage adds them one stage at a time until every
+sample pin keeps 30 ps of hold margin at both corners, which takes four
+per input (576 per partition). The margin covers the top's own paths from
+its pin to the partition's, a strip buffer and a short wire on both the
+clock and the data. The inside share of each ``dp_`` input is more than
+1 ns, so the delay costs no setup that matters. The registers stay on the
+balanced tree. An early branch of the tree for the sample registers would
+gain little, because they sit behind the sample clock gate and the logic
+that they feed would then need the same hold.
 
 Both sides register every ``sp_`` port, so each spine crossing is one
-register, a pin wire, the channel and one register. The split gives each
-side half the cycle.
+register, a pin wire, the channel and one register. The station side is
+given 600 ps outside and the partition 400 ps, because the station side
+also carries the channel wire, the pair's read pick and the top's repair
+buffers. The inside share is the period less the outside share and the
+30 ps setup uncertainty. The minimum outside is 0 ps on inputs and -25 ps
+on outputs, so each output holds 25 ps past the mean edge, since the
+stations are clocked slightly after the mean at the fast corner.
+
+The station side's need was measured on the routed top of run 16, at the
+slow corner for the maximum and at the fast corner for the minimum, from
+the mean ``core_clk`` arrival at the top's registers. For an input it is
+the arrival at the partition pin from the station register's clock edge.
+For an output it is the path from the pin to the station register with its
+setup, or less its hold, and the capture clock's offset from the mean.
+``scripts/spine_budget.tcl`` prints these figures for every ``sp_`` pin,
+one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -559,25 +585,30 @@ side half the cycle.
      - outside, max
      - outside, min
      - inside
-     - reason
+     - measured need, max
+     - measured need, min
    * - input
-     - 500 ps
-     - 30 ps
-     - 470 ps
-     - The station's clock-to-output and up to 40 um of channel wire take
-       about 160 ps at the slow corner. The minimum is the station's
-       clock-to-output at the fast corner.
-   * - output
-     - 500 ps
+     - 600 ps
      - 0 ps
-     - 470 ps
-     - The channel wire, the 2:1 pick and the station's setup take about
-       110 ps. Inside there is only the pin register's clock-to-output and
-       its wire.
+     - 370 ps
+     - 252 ps (``sp_ca_data`` of port 6)
+     - 33.2 ps (``sp_wr_valid`` of port 1)
+   * - output
+     - 600 ps
+     - -25 ps
+     - 370 ps
+     - 250 ps (``sp_reg_ack`` of port 1)
+     - -20.7 ps (``sp_rd_mask`` of port 7)
 
-The inside share is the period less the outside share and the 30 ps setup
-uncertainty. The generous split lets the partition place its boundary
-registers near the macros without retiming the budgets.
+Every measured need fits the split, with at least 348 ps to spare on a
+maximum and 4 ps on a minimum.
+
+``sp_reg_ack`` selects the read-back data of a pair in its station, and
+synthesis merges it with the core reset into one gate. The top's placement
+first put that gate in the south region beside the reset synchronizer, and
+the acknowledge ran down the spine and back, needing 701 ps outside on port
+7. The flow now gives a gate whose loads all lie in one station to that
+station, as it already did for a gate whose inputs all come from one.
 
 Power and IR drop
 -----------------
@@ -605,19 +636,19 @@ typical 0.7 V. The SRAM macros are charged 4, 2 and 1 mW for each 256x64,
    * - SRAMs of one partition (2 x 4 + 2 + 1 mW)
      - 11 mW
      - 16 mA
-   * - logic and clock tree of one partition (24,000 cells, about
+   * - logic and clock tree of one partition (18,100 cells, about
        0.35 uW each)
-     - 8 mW
-     - 11 mA
+     - 6 mW
+     - 9 mA
    * - one partition
-     - 19 mW
-     - 27 mA
-   * - top's own logic (12,000 cells)
-     - 4 mW
+     - 17 mW
+     - 25 mA
+   * - top's own logic (12,900 cells)
+     - 5 mW
      - 6 mA
    * - whole core at ``NUM_PORTS`` = 8
-     - 156 mW
-     - 223 mA
+     - 141 mW
+     - 201 mA
 
 The first estimate of drop gives about 4 mV in the partition and 3 mV at
 the top. The partition's worst point is over the banks next to the spine,
@@ -665,10 +696,192 @@ every clock, and ``scan_en`` gets its own buffer tree.
 Sizing
 ------
 
-The plan is 24,000 cells per partition and 12,000 at the top, 204,000 cells
-and 32 SRAM macros at ``NUM_PORTS`` = 8. The port count moves the size most
-and may be 4, 6 or 8, always in pairs. It stays at 8 unless the first
-synthesis shows that 6 or 4 comes nearer the planned total.
+The design is sized at ``NUM_PORTS`` = 8, the largest port count accepted,
+with 32 SRAM macros. The port count moves the size most and may be 4, 6 or
+8, always in pairs. It stays at 8, since 6 or 4 ports would move the size
+further from the specification's estimate.
+
+The counts below come from the frozen RTL, synthesized with the project's
+synthesis script and the same inputs as the layout's netlist, but with the
+hierarchy kept. Every cell is counted in the unit whose module holds it.
+Cells that synthesis places on the border between units, mostly the
+inverter that follows each register's inverted output, are counted with the
+unit that drives them. The units add up to the flat netlist that the layout
+starts from, with the same cells of every type. Registers are flip-flops,
+and the SRAM macros are not counted as cells.
+
+.. list-table:: Partition ``fbc_port``, synthesized
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - cells
+     - holds
+   * - lane deskew
+     - 953
+     - 5,456
+     - for each of the 8 lanes, four 12-bit edge counters, the phase pick,
+       PRBS-7 check and 16-bit error counter, and the bit slip with the
+       32-bit beat output
+   * - duty-correction loop
+     - 156
+     - 889
+     - the current bin's 28-bit sum and the batch held aside, the loop
+       filter window and both 6-bit trims, beside the 64x28 histogram SRAM
+   * - read FIFO
+     - 290
+     - 1,124
+     - the 32-to-64 packer, a byte-valid code for each of the 64 words,
+       Gray pointers with their synchronizers and the credit count, beside
+       the 64x64 two-clock SRAM
+   * - write staging
+     - 738
+     - 2,790
+     - bank state and addresses for the two 256x64 SRAMs, the 8-entry
+       65-bit drain FIFO to the port clock, the 64-to-32 split and DBI
+       encode
+   * - die sequencer
+     - 549
+     - 2,100
+     - the 16-entry command FIFO from the core clock, command and address
+       cycles with their timing counters, FIFO space tracking and the
+       read-return delay line
+   * - die PHY pin registers
+     - 210
+     - 661
+     - the 144 sample inputs and 66 die PHY outputs registered at the pins,
+       and the sample clock gate
+   * - spine interface
+     - 245
+     - 697
+     - a register for every ``sp_`` port in both directions, and the
+       ready/busy and idle synchronizers
+   * - register bridge
+     - 267
+     - 923
+     - the core-side register target, the request and acknowledge
+       handshake and the dp-side register file with its counter snapshots
+   * - reset synchronizers
+     - 10
+     - 41
+     - five synchronizers, the gating that joins both sides' resets, and
+       tie cells
+   * - partition
+     - 3,418
+     - 14,681
+     -
+
+.. list-table:: Top ``fbc_core``, synthesized, partitions apart
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - cells
+     - holds
+   * - host command front end
+     - 804
+     - 3,107
+     - the host pin registers, command and write decode, per-port credits
+       and ready flags, read and write turns, the pop delay, and the south
+       end of the spine (broadcast register, E3 capture and E4 host
+       register)
+   * - spine stations, 8:1 read select and write broadcast
+     - 1,032
+     - 2,136
+     - four stations of 258 registers and 534 cells, each with the pair's
+       command, write and register broadcast, its 2:1 read pick and OR
+       chain stage, and the pair's status and register read-back
+   * - ZQ calibration
+     - 67
+     - 346
+     - the successive-approximation search of both 6-bit codes, the settle
+       and period counters and the comparator synchronizer
+   * - APB3 register block
+     - 287
+     - 1,046
+     - the 32-bit APB3 target, the handshake to the core clock, the top's
+       registers and interrupt enables, and the register bus to the
+       partitions
+   * - reset synchronizers
+     - 8
+     - 21
+     - four synchronizers, their gating and tie cells
+   * - top
+     - 2,198
+     - 6,656
+     -
+
+Layout adds cells at both levels. Scan flops replace flops one for one and
+add nothing. Taps (1,486 in the partition, 7,133 at the top) and fill
+cells are placed but not counted, and no decap cells are used. The counts
+are those of the final layouts, as the sign-off figure ``placed_cells``
+counts them (standard cells without fill, decap and taps, macros and
+partitions apart).
+
+.. list-table:: Cells added in layout
+   :header-rows: 1
+
+   * - cells
+     - partition
+     - top
+   * - synthesized
+     - 14,681
+     - 6,656
+   * - clock tree buffers
+     - 206
+     - 168
+   * - hold delay cells at the sample pins (HB4xp67)
+     - 576
+     -
+   * - hold buffers
+     - 1,530
+     - 1,149
+   * - timing and slew repair
+     - 527
+     - 2,609
+   * - port buffers
+     - 451
+     - 373
+   * - die PHY strip, one buffer for each ``dp_`` port
+     -
+     - 1,712
+   * - OR chain rebuilt as two-input gates in the stations
+     -
+     - 286
+   * - spare cells
+     - 78
+     -
+   * - tie cells of SRAM and synchronizer pins
+     - 70
+     - 5
+   * - scan port buffers
+     - 8
+     - 4
+   * - synthesized cells removed
+     - -19
+     - -77
+   * - placed
+     - 18,108
+     - 12,885
+
+At eight ports the design has 124,104 synthesized cells (8 x 14,681 +
+6,656) and 157,749 placed cells (8 x 18,108 + 12,885), the placed figures
+being those of run 16. Before the die-PHY budgets counted from the pin,
+the top carried 9,216 delay buffers in its edge strips in place of the
+576 delay cells that each partition now holds, and the placed total was
+165,191.
+
+The design misses the specification's estimate of 24,000 cells a partition,
+12,000 at the top and 204,000 in all. Synthesized, the partition is 9,319
+cells (39%) and the top 5,344 cells (45%) below it, and the placed total is
+46,251 cells (23%) below 204,000. Every unit holds what the specification's
+function names, at the widths it states, so the gap lies in the estimate,
+whose basis the specification does not give. Storage does not account for
+it. The four SRAMs of a partition hold 38,656 bits, more than the estimate
+counts cells, so the estimate must already have taken them as macros. The
+logic maps compactly, with AND-OR and OR-AND gates (AO32, OA332 and the
+like) making up 32% of the partition's cells and taking a whole select term
+each. No logic is added to reach the estimate.
 
 Trim ECO
 --------

@@ -394,10 +394,23 @@ runs. Each one fails on a bad case of its own in ``tests/cases``
    * - clock slew
      - slew at every pin of every clock tree, at each corner and mode, after
        clock tree synthesis and on the final layout
+   * - PHY timing
+     - the routed top with the black-box views of the eight die PHYs and
+       the host PHY attached, setup and hold at SS and FF from the PHYs'
+       clocks
+   * - scan enable timing
+     - arrival, setup and hold of ``scan_en`` at every SE pin in
+       ``shift`` at SS, at each level
 
 For the trim ECO, ``eco-own-checks`` runs scan shift, layout targets and
 flat timing on the patched partition and the reassembled top, and compares
 the reassembled top's DEF with the frozen top's byte for byte. The
 sign-off command does not take a DEF identical to the final one as the
 start of its frozen check, so the top's configuration freezes its netlist
-and this comparison stands in for placement, pins and outline.
+and this comparison stands in for placement, pins and outline. That refusal
+is listed in ``signoff/pending`` as a fault of the command.
+
+``scripts/spine_budget.tcl`` is a measurement, not a check. It prints the
+stations' need at every ``sp_`` pin of the routed top, and it stops with
+an error when a pin has no timing arc, as it did on a partition view
+stripped of its arcs.

@@ -169,3 +169,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,579 / 2,521 of cells
+   * - `die-PHY budgets from the pin <16_die_pin_timing.rst>`__
+     - 5c8ee76
+     - both
+     - GDS, ``fbc_port`` and ``fbc_core`` PASS
+     - +188 / +126 (sign-off)
+     - 0
+     - +15 / +16 (sign-off)
+     - 0
+     - 0
+     - 2,628 / 1,760 of cells

@@ -1,57 +1,57 @@
 name,figure,value
 fbc_core,bench_host_word_cycles,1.6672
-fbc_core,cell_area_um2,2521.2
+fbc_core,cell_area_um2,1760.35
 fbc_core,core_area_um2,87482.4
 fbc_core,die_area_um2,87482.4
-fbc_core,excepted_endpoints,476
-fbc_core,exceptions,14
-fbc_core,hold_slack_ns,0.017433
+fbc_core,excepted_endpoints,4864
+fbc_core,exceptions,13
+fbc_core,hold_slack_ns,0.015644
 fbc_core,max_delays_ns,16.5
 fbc_core,period_ns,1
-fbc_core,power_mw,229.384
-fbc_core,setup_slack_ns,0.122243
+fbc_core,power_mw,229.248
+fbc_core,setup_slack_ns,0.125969
 fbc_core,synth_cells,6656
-fbc_core,timed_endpoints,14644
-fbc_core,wire_length_um,157796
+fbc_core,timed_endpoints,16838
+fbc_core,wire_length_um,144711
 fbc_core-eco,bench_host_word_cycles,1.6672
-fbc_core-eco,cell_area_um2,2521.2
+fbc_core-eco,cell_area_um2,1760.35
 fbc_core-eco,core_area_um2,87482.4
 fbc_core-eco,die_area_um2,87482.4
-fbc_core-eco,excepted_endpoints,476
-fbc_core-eco,exceptions,14
-fbc_core-eco,hold_slack_ns,0.017433
+fbc_core-eco,excepted_endpoints,4864
+fbc_core-eco,exceptions,13
+fbc_core-eco,hold_slack_ns,0.015644
 fbc_core-eco,max_delays_ns,16.5
 fbc_core-eco,period_ns,1
 fbc_core-eco,power_mw,229.38
-fbc_core-eco,setup_slack_ns,0.122243
+fbc_core-eco,setup_slack_ns,0.125969
 fbc_core-eco,synth_cells,6656
-fbc_core-eco,timed_endpoints,14644
-fbc_core-eco,wire_length_um,157796
+fbc_core-eco,timed_endpoints,16838
+fbc_core-eco,wire_length_um,144711
 fbc_port,bench_host_word_cycles,1.6672
-fbc_port,cell_area_um2,2579.29
+fbc_port,cell_area_um2,2627.75
 fbc_port,core_area_um2,8398.08
 fbc_port,die_area_um2,9107.25
-fbc_port,excepted_endpoints,700
-fbc_port,exceptions,14
-fbc_port,hold_slack_ns,0.015509
+fbc_port,excepted_endpoints,7524
+fbc_port,exceptions,13
+fbc_port,hold_slack_ns,0.01514
 fbc_port,max_delays_ns,16.5
 fbc_port,period_ns,1
-fbc_port,power_mw,28.1781
-fbc_port,setup_slack_ns,0.188263
+fbc_port,power_mw,28.2179
+fbc_port,setup_slack_ns,0.187653
 fbc_port,synth_cells,14681
-fbc_port,timed_endpoints,14556
-fbc_port,wire_length_um,86108
+fbc_port,timed_endpoints,17968
+fbc_port,wire_length_um,86482.8
 fbc_port-eco,bench_host_word_cycles,1.6672
-fbc_port-eco,cell_area_um2,2580.95
+fbc_port-eco,cell_area_um2,2629.42
 fbc_port-eco,core_area_um2,8398.08
 fbc_port-eco,die_area_um2,9107.25
-fbc_port-eco,excepted_endpoints,700
-fbc_port-eco,exceptions,14
-fbc_port-eco,hold_slack_ns,0.015509
+fbc_port-eco,excepted_endpoints,7522
+fbc_port-eco,exceptions,13
+fbc_port-eco,hold_slack_ns,0.01514
 fbc_port-eco,max_delays_ns,16.5
 fbc_port-eco,period_ns,1
-fbc_port-eco,power_mw,28.1776
-fbc_port-eco,setup_slack_ns,0.188263
+fbc_port-eco,power_mw,28.2174
+fbc_port-eco,setup_slack_ns,0.187653
 fbc_port-eco,synth_cells,14713
-fbc_port-eco,timed_endpoints,14552
+fbc_port-eco,timed_endpoints,17963
 fbc_port-eco,wire_length_um,87004.6
