@@ -221,7 +221,7 @@ records and layout pictures.
      - medium
      - The top's die-port loop gives the budgets plain ``-clock
        dp_clk$p``, so flat timing also counts from the pin.
-     - flat timing, run 16 and ``make signoff``
+     - flat timing, runs 16 and 17
      - pass
    * - R18
      - An early branch of the port clock tree for the interface rank was
@@ -262,7 +262,7 @@ records and layout pictures.
      - medium
      - The shift constraints leave ``scan_en`` free with the tester's
        3 ns budget, so sign-off's shift mode times it with setup and hold.
-     - sign-off shift mode, ``make scan-enable-timing``
+     - sign-off shift mode, ``make scan-enable-timing``, run 17
      - pass
    * - R22
      - The plan's Sizing section still stated the specification's

@@ -95,7 +95,7 @@ untimed PHY pin, a clock pin without its clock, views that disagree or a
 file that could not be read, and ``make phy-timing-case`` shows it failing
 on a die PHY whose forwarded clock leaves 300 ps late.
 
-On the levels of run 16 ``make phy-timing`` gives these worst slacks (ps):
+On the levels of runs 16 and 17 ``make phy-timing`` gives these worst slacks (ps):
 
 .. list-table::
    :header-rows: 1
@@ -201,14 +201,13 @@ test cycle as ``scan_in``, and hold it until the next edge. Setup and hold
 of ``scan_en`` are then timed at every scan flop's and clock gate's SE pin
 against that flop's own clock, in the sign-off's shift mode at every corner.
 
-The worst figures at the slow corner with routed parasitics are given
-below, as ``make scan-enable-timing`` prints them. Arrivals count from the
-clock edge at the block's clock pin. They include the tester's 3 ns and the
-mean clock insertion that the budget counts from, 0.19 ns in the partition
-and 0.37 ns at the top. The partition's timing view has no check on
-``scan_en``, so the top's figure ends at the partition pins. Added to the
-partition's own 0.25 ns, ``scan_en`` reaches the farthest SE pin about
-1.4 ns after the top's pin.
+The worst figures of run 17 at the slow corner with routed parasitics are
+given below, as ``make scan-enable-timing`` prints them. Arrivals count
+from the clock edge at the block's clock pin and include the tester's 3 ns
+and the mean clock insertion that the budget counts from. The partition's
+timing view has no check on ``scan_en``, so the top's figure ends at the
+partition pins. Added to the partition's own 0.26 ns, ``scan_en`` reaches
+the farthest SE pin about 0.94 ns after the top's pin.
 
 .. list-table::
    :header-rows: 1
@@ -221,20 +220,20 @@ partition's own 0.25 ns, ``scan_en`` reaches the farthest SE pin about
      - hold slack
    * - ``fbc_port``
      - 3,412
-     - 3.44 ns
-     - 0.25 ns
-     - 6.50 ns
+     - 3.45 ns
+     - 0.26 ns
+     - 6.52 ns
      - 0.035 ns
    * - ``fbc_core``, own flops
      - 2,194
-     - 4.59 ns
-     - 1.22 ns
-     - 5.60 ns
-     - 0.066 ns
+     - 4.14 ns
+     - 0.77 ns
+     - 6.09 ns
+     - 0.086 ns
    * - ``fbc_core``, partition pins
      - 8
-     - 4.55 ns
-     - 1.18 ns
+     - 4.05 ns
+     - 0.68 ns
      - no check
      - no check
 

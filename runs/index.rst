@@ -179,3 +179,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,628 / 1,760 of cells
+   * - `clean-checkout sign-off, die-PHY budgets from the pin <17_clean_signoff_pin_timing.rst>`__
+     - 14d2612
+     - both and ECO
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at all four configurations
+     - +188 / +126 (sign-off)
+     - 0
+     - +15 / +16 (sign-off)
+     - 0
+     - 0
+     - 2,628 / 1,760 of cells

@@ -76,7 +76,7 @@ if {$unannotated} {
     exit 1
 }
 
-# The port budgets count from the mean clock arrival, which the constraints compute as they are read, and
+# Budgets that count from the mean clock arrival are computed as the constraints are read, and
 # loads set there are timed wrongly until the parasitics are read again.
 set clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 read_sdc $::env(MODE_SDC)

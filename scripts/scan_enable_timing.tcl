@@ -5,7 +5,7 @@ foreach lib $::env(LIBS) {
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 
-# The port budgets count from the mean clock arrival, which the constraints compute as they are read, and
+# Budgets that count from the mean clock arrival are computed as the constraints are read, and
 # loads set there are timed wrongly until the parasitics are read again.
 read_spef $::env(SPEF)
 set clock_tree_built 1
