@@ -190,29 +190,15 @@ include flow/eco/eco.mk
 # own sign-off scripts
 include signoff/checks.mk
 
-# hand-off views of both levels: GDS, abstract, Liberty a corner, netlist, parasitics and constraints by mode,
-# and those of the trim ECO with its patches
-HANDOFF_DIR = build/handoff
-PORT_HANDOFF = $(addprefix $(PORT_FINAL_DIR)/fbc_port,.gds .lef .v .spef $(foreach corner,$(PORT_VIEW_CORNERS),_$(corner).lib)) \
-               constraints/fbc_port_func.sdc constraints/fbc_port_shift.sdc
-CORE_HANDOFF = $(addprefix $(CORE_FINAL_DIR)/fbc_core,.gds .v .spef) $(CORE_VIEW_FILES) \
-               constraints/fbc_core_func.sdc constraints/fbc_core_shift.sdc
-ECO_PORT_HANDOFF = $(addprefix $(ECO_PORT_FINAL_DIR)/fbc_port,.gds .lef .v .spef $(foreach corner,$(PORT_VIEW_CORNERS),_$(corner).lib)) \
-                   $(ECO_PATCHES)
-ECO_CORE_HANDOFF = $(addprefix $(ECO_CORE_FINAL_DIR)/fbc_core,.gds .v .spef)
-.PHONY: handoff signoff clean-levels
-handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/fbc_port $(HANDOFF_DIR)/fbc_core $(HANDOFF_DIR)/fbc_port_eco $(HANDOFF_DIR)/fbc_core_eco
-	cp $(PORT_HANDOFF) $(HANDOFF_DIR)/fbc_port/
-	cp $(CORE_HANDOFF) $(HANDOFF_DIR)/fbc_core/
-	cp $(ECO_PORT_HANDOFF) $(HANDOFF_DIR)/fbc_port_eco/
-	cp $(ECO_CORE_HANDOFF) $(HANDOFF_DIR)/fbc_core_eco/
-	cd $(HANDOFF_DIR) && sha256sum fbc_port/* fbc_core/* fbc_port_eco/* fbc_core_eco/* > manifest.sha256
+# hand-off views of both levels, frozen and after the trim ECO
+include flow/handoff.mk
+
+.PHONY: signoff clean-levels
 
 # Every folder that the levels' builds, sign-off runs and own checks write, all inside build/. The build/ link
 # itself and the folders of other targets stay.
-LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(ECO_DIR) build/own_checks_eco \
+LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(HANDOFF_LOG_DIR) $(HANDOFF_CHECK_DIR) \
+                $(ECO_DIR) build/own_checks_eco \
                 build/signoff/fbc_port build/signoff/fbc_core build/signoff/fbc_port-eco build/signoff/fbc_core-eco
 clean-levels:
 	rm -rf $(LEVEL_FOLDERS)
@@ -222,20 +208,23 @@ clean-levels:
 # run in build/signoff/fbc_port. The trim ECO is then made on the new partition database and signed off at both
 # levels in the same way. The own checks, the clock slew at every tree pin and the hand-off views follow.
 # A failed build stops at once. A failed check does not stop the others, but the target fails at the end.
+# RELEASE=1 applies the release bars to all four runs.
+SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release)
 signoff: clean-levels
 	$(MAKE) port-views
 	$(MAKE) PORT_VIEWS=routed core-final
 	$(MAKE) PORT_VIEWS=routed eco
 	@status=0; \
-	signoff run signoff/fbc_port.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_port || status=1; \
-	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_core || status=1; \
-	signoff run signoff/fbc_port_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_port-eco || status=1; \
-	signoff run signoff/fbc_core_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/fbc_core-eco || status=1; \
+	signoff run signoff/fbc_port.toml $(SIGNOFF_FLAGS) --out build/signoff/fbc_port || status=1; \
+	signoff run signoff/fbc_core.toml $(SIGNOFF_FLAGS) --out build/signoff/fbc_core || status=1; \
+	signoff run signoff/fbc_port_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fbc_port-eco || status=1; \
+	signoff run signoff/fbc_core_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fbc_core-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) PORT_VIEWS=routed eco-own-checks || status=1; \
 	$(MAKE) port-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed core-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed handoff || status=1; \
+	$(MAKE) handoff-check-case || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or check failed, see above"; fi; \
 	exit $$status

@@ -1,4 +1,4 @@
-.PHONY: eco-src eco-synth eco-cones eco-route eco-final eco-views eco-top eco-equiv eco
+.PHONY: eco-src eco-synth eco-cones eco-route eco-final eco-views eco-top eco-top-views eco-equiv eco
 
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
@@ -7,7 +7,7 @@ ECO_CORE_DIR = $(ECO_DIR)/fbc_core
 ECO_PORT_FINAL_DIR = $(ECO_PORT_DIR)/final
 ECO_CORE_FINAL_DIR = $(ECO_CORE_DIR)/final
 
-eco: eco-views eco-top
+eco: eco-views eco-top eco-top-views
 
 # sources: a copy of the frozen RTL, testbench and models, with every patch of eco/ applied
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
@@ -113,6 +113,12 @@ $(ECO_CORE_DIR)/11_final.odb: $(ECO_CORE_DIR)/11_final.key $(CORE_DIR)/11_final.
 	  tee $(ECO_CORE_DIR)/logs/11_final.log; test $${PIPESTATUS[0]} -eq 0
 ECO_CORE_FINAL_FILES = $(addprefix $(ECO_CORE_FINAL_DIR)/fbc_core,.odb .def .gds .v .spef)
 $(ECO_CORE_FINAL_FILES): $(ECO_CORE_DIR)/11_final.odb
+
+# the reassembled top's own views, written as the frozen top's are but through the patched partition's views
+ECO_CORE_VIEW_FILES = $(ECO_CORE_FINAL_DIR)/fbc_core.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_CORE_FINAL_DIR)/fbc_core_$(corner).lib)
+eco-top-views: $(ECO_CORE_VIEW_FILES)
+$(eval $(call top_views,$(ECO_CORE_DIR)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_corner,$(ECO_CORE_DIR),$(ECO_PORT_FINAL_DIR),$(corner))))
 
 # the own checks of the layouts on the patched partition and the reassembled top: scan shift, layout targets and
 # flat timing, each level's netlist and parasitics as the ECO's sign-off runs export them

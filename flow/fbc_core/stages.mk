@@ -93,19 +93,25 @@ core-clock-slew: $(CORE_DIR)/11_final.odb
 core-slack: $(CORE_FINAL_FILES)
 	signoff run signoff/fbc_core.toml -j $(SIGNOFF_THREADS) --only slack,clocks,electrical --out build/signoff/core_slack
 
-# hand-off views of the top: abstract and one Liberty file a corner, each corner in a session of its own
+# hand-off views of the top: abstract and one Liberty file a corner, each corner in a session of its own, for the top
+# build folder (1) timed through the partition views in (2)
+define top_views
+$(1)/final/views.key: $(1)/11_final.key flow/views.tcl constraints/fbc_core_func.sdc FORCE
+	$$(update_key)
+$(1)/final/fbc_core_views.sdc: $(1)/final/views.key
+	grep -v '^set_driving_cell' constraints/fbc_core_func.sdc > $$@
+$(1)/final/fbc_core.lef: $(1)/final/fbc_core_typical.lib
+endef
+
+define top_view_corner
+$(1)/final/fbc_core_$(3).lib: $(1)/final/views.key $(1)/final/fbc_core_views.sdc $(1)/11_final.odb $(2)/fbc_port_$(3).lib
+	@mkdir -p $(1)/logs
+	LEVEL=fbc_core BUILD_DIR=$(1) STAGE=views_$(3) CORNER=$(3) \
+	  CORNER_LIBS="$$(call corner_libs,$(3)) $(2)/fbc_port_$(3).lib" VIEW_SDC=$(1)/final/fbc_core_views.sdc \
+	  $$(PNR) flow/views.tcl 2>&1 | tee $(1)/logs/views_$(3).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
 CORE_VIEW_FILES = $(CORE_FINAL_DIR)/fbc_core.lef $(foreach corner,$(VIEW_CORNERS),$(CORE_FINAL_DIR)/fbc_core_$(corner).lib)
 core-handoff-views: $(CORE_VIEW_FILES)
-$(CORE_FINAL_DIR)/views.key: $(CORE_DIR)/11_final.key flow/views.tcl constraints/fbc_core_func.sdc FORCE
-	$(update_key)
-$(CORE_FINAL_DIR)/fbc_core_views.sdc: $(CORE_FINAL_DIR)/views.key
-	grep -v '^set_driving_cell' constraints/fbc_core_func.sdc > $@
-
-define core_view_corner
-$(CORE_FINAL_DIR)/fbc_core_$(1).lib: $(CORE_FINAL_DIR)/views.key $(CORE_FINAL_DIR)/fbc_core_views.sdc $(CORE_DIR)/11_final.odb
-	LEVEL=fbc_core BUILD_DIR=$(CORE_DIR) STAGE=views_$(1) CORNER=$(1) \
-	  CORNER_LIBS="$(call corner_libs,$(1)) $(VIEW_DIR)/fbc_port_$(1).lib" VIEW_SDC=$(CORE_FINAL_DIR)/fbc_core_views.sdc \
-	  $$(PNR) flow/views.tcl 2>&1 | tee $(CORE_DIR)/logs/views_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call core_view_corner,$(corner))))
-$(CORE_FINAL_DIR)/fbc_core.lef: $(CORE_FINAL_DIR)/fbc_core_typical.lib
+$(eval $(call top_views,$(CORE_DIR)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_corner,$(CORE_DIR),$(VIEW_DIR),$(corner))))
