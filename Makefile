@@ -225,6 +225,6 @@ signoff: clean-levels
 	$(MAKE) port-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed core-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed handoff || status=1; \
-	$(MAKE) handoff-check-case || status=1; \
+	$(MAKE) handoff-check-case eco-change-list-case || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or check failed, see above"; fi; \
 	exit $$status

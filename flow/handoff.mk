@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-check handoff-check-case
+.PHONY: handoff handoff-check handoff-check-case eco-change-list-case
 
 # Hand-off views of both levels, frozen and after the trim ECO: GDS, abstract, database and DEF, Liberty and
 # parasitics a corner, netlist, and the constraints of each mode with their mean-arrival references named. The
@@ -37,13 +37,20 @@ endef
 
 HANDOFF_LOG_DIR = build/handoff_logs
 handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF) $(HANDOFF_REPORTS) \
-         scripts/handoff_sdc.tcl scripts/handoff_manifest.py
+         scripts/handoff_sdc.tcl scripts/handoff_manifest.py scripts/eco_change_list.py
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
 	$(call handoff_level,fbc_port,fbc_port,$(PORT_FINAL_DIR),,)
 	$(call handoff_level,fbc_core,fbc_core,$(CORE_FINAL_DIR),,$(PORT_FINAL_DIR))
 	$(call handoff_level,fbc_port_eco,fbc_port,$(ECO_PORT_FINAL_DIR),$(ECO_PATCHES) $(ECO_CONES) $(ECO_PORT_DIR)/reports/eco_cones.txt,)
 	$(call handoff_level,fbc_core_eco,fbc_core,$(ECO_CORE_FINAL_DIR),,$(ECO_PORT_FINAL_DIR))
+	python3 scripts/eco_change_list.py \
+	  --frozen-def $(PORT_FINAL_DIR)/fbc_port.def --eco-def $(ECO_PORT_FINAL_DIR)/fbc_port.def \
+	  --frozen-netlist $(PORT_FINAL_DIR)/fbc_port.v --eco-netlist $(ECO_PORT_FINAL_DIR)/fbc_port.v \
+	  --frozen-chains $(PORT_DIR)/reports/scan_chains.txt --eco-chains $(ECO_PORT_DIR)/reports/scan_chains.txt \
+	  --cones $(ECO_PORT_DIR)/reports/eco_cones.txt --route-log $(ECO_PORT_DIR)/logs/10_route.log \
+	  --signoff-report build/signoff/fbc_port-eco/report.json \
+	  --output $(HANDOFF_DIR)/fbc_port_eco/eco_change_list.txt
 	$(MAKE) handoff-check
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/manifest.tsv \
 	  $(foreach folder,$(HANDOFF_FOLDERS),--config $(folder)=$(call handoff_run,$(folder)):build/signoff/$(call handoff_run,$(folder))/report.json)
@@ -83,3 +90,9 @@ handoff-check-case:
 	python3 tests/cases/handoff_spef_missing_net/drop_net.py $(HANDOFF_DIR)/fbc_port/fbc_port_slow.spef \
 	  $(HANDOFF_CASE_DIR)/fbc_port_slow.spef
 	$(call expect_failure,handoff_spef_missing_net,( $(call handoff_check,$(HANDOFF_CASE_DIR),fbc_port,slow,func,,$(HANDOFF_CASE_DIR)/check.log) ))
+
+# an ECO layout with a component line cut short must stop the change list
+eco-change-list-case:
+	$(call expect_failure,eco_change_list_cut_line,python3 scripts/eco_change_list.py \
+	  --frozen-def tests/cases/eco_change_list_cut_line/frozen.def --eco-def tests/cases/eco_change_list_cut_line/eco.def \
+	  --output $(CHECK_DIR)/cases/eco_change_list_cut_line.txt)
