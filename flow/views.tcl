@@ -19,3 +19,6 @@ report_clock_latency
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $final_dir/$::env(LEVEL).lef
 }
+
+source flow/latency_free_arcs.tcl
+write_latency_free_arcs $final_dir/$::env(LEVEL)_$corner.lib $::env(LEVEL)_$corner $::env(LEVEL)

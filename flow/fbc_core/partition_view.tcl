@@ -19,3 +19,7 @@ write_timing_model -library_name fbc_port_$corner -cell_name fbc_port $view_dir/
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/fbc_port.lef
 }
+
+# With the clocks still ideal before the tree, no arc needs this.
+source flow/latency_free_arcs.tcl
+write_latency_free_arcs $view_dir/fbc_port_$corner.lib fbc_port_$corner fbc_port

@@ -15,6 +15,7 @@ corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(F
 # partition views from its placed database, one corner per session
 core-views: $(PLACED_VIEW_DIR)/fbc_port.lef $(foreach corner,$(VIEW_CORNERS),$(PLACED_VIEW_DIR)/fbc_port_$(corner).lib)
 $(PLACED_VIEW_DIR)/views.key: $(PORT_DIR)/7_detail_place.key flow/fbc_core/partition_view.tcl flow/fbc_core/partition_view.sdc \
+                       flow/latency_free_arcs.tcl \
                        constraints/fbc_port_func.sdc FORCE
 	$(update_key)
 $(PLACED_VIEW_DIR)/fbc_port_views.sdc: $(PLACED_VIEW_DIR)/views.key
@@ -96,7 +97,7 @@ core-slack: $(CORE_FINAL_FILES)
 # hand-off views of the top: abstract and one Liberty file a corner, each corner in a session of its own, for the top
 # build folder (1) timed through the partition views in (2)
 define top_views
-$(1)/final/views.key: $(1)/11_final.key flow/views.tcl constraints/fbc_core_func.sdc FORCE
+$(1)/final/views.key: $(1)/11_final.key flow/views.tcl flow/latency_free_arcs.tcl constraints/fbc_core_func.sdc FORCE
 	$$(update_key)
 $(1)/final/fbc_core_views.sdc: $(1)/final/views.key
 	grep -v '^set_driving_cell' constraints/fbc_core_func.sdc > $$@

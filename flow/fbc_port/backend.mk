@@ -27,7 +27,7 @@ port-views: $(PORT_FINAL_DIR)/fbc_port.lef $(PORT_FINAL_DIR)/fbc_port.sdc \
 
 # the views of a routed partition build folder (1) with its flow environment (2)
 define partition_views
-$(1)/final/views.key: $(1)/11_final.key flow/views.tcl $(PORT_FLOW_COMMON) FORCE
+$(1)/final/views.key: $(1)/11_final.key flow/views.tcl flow/latency_free_arcs.tcl $(PORT_FLOW_COMMON) FORCE
 	$$(update_key)
 $(1)/final/fbc_port.sdc: $(1)/final/views.key
 	cp constraints/fbc_port_func.sdc $$@
