@@ -220,11 +220,12 @@ signoff: clean-levels
 	signoff run signoff/fbc_port_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fbc_port-eco || status=1; \
 	signoff run signoff/fbc_core_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fbc_core-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) clock-insertion || status=1; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) PORT_VIEWS=routed eco-own-checks || status=1; \
 	$(MAKE) port-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed core-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed handoff || status=1; \
-	$(MAKE) handoff-check-case eco-change-list-case || status=1; \
+	$(MAKE) handoff-check-case eco-change-list-case pin-map-case || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or check failed, see above"; fi; \
 	exit $$status

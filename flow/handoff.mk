@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-check handoff-check-case eco-change-list-case
+.PHONY: handoff handoff-check handoff-check-case eco-change-list-case pin-map-case
 
 # Hand-off views of both levels, frozen and after the trim ECO: GDS, abstract, database and DEF, Liberty and
 # parasitics a corner, netlist, and the constraints of each mode with their mean-arrival references named. The
@@ -35,15 +35,28 @@ define handoff_level
 	done
 endef
 
+# the partition's budgets with the mean arrivals of each corner written as numbers, from final folder (1) into (2)
+define partition_budget
+	for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SLOW_LIBS)";; TT) libs="$(TYPICAL_LIBS)";; FF) libs="$(FAST_LIBS)";; esac; \
+	  CORNER=$$corner LIBS="$$libs $(MACRO_LIBS)" NETLIST=$(1)/fbc_port.v SPEF=$(1)/fbc_port.spef \
+	    BUDGET_SDC=$(2)/fbc_port_budget.sdc sta -no_init -no_splash -threads 4 -exit scripts/partition_budget.tcl \
+	    > $(HANDOFF_LOG_DIR)/$(notdir $(2))_budget_$$corner.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOG_DIR)/$(notdir $(2))_budget_$$corner.log; exit 1; }; \
+	done
+endef
+
 HANDOFF_LOG_DIR = build/handoff_logs
 handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF) $(HANDOFF_REPORTS) \
-         scripts/handoff_sdc.tcl scripts/handoff_manifest.py scripts/eco_change_list.py
+         scripts/handoff_sdc.tcl scripts/handoff_manifest.py scripts/eco_change_list.py scripts/partition_budget.tcl
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
 	$(call handoff_level,fbc_port,fbc_port,$(PORT_FINAL_DIR),,)
 	$(call handoff_level,fbc_core,fbc_core,$(CORE_FINAL_DIR),,$(PORT_FINAL_DIR))
 	$(call handoff_level,fbc_port_eco,fbc_port,$(ECO_PORT_FINAL_DIR),$(ECO_PATCHES) $(ECO_CONES) $(ECO_PORT_DIR)/reports/eco_cones.txt,)
 	$(call handoff_level,fbc_core_eco,fbc_core,$(ECO_CORE_FINAL_DIR),,$(ECO_PORT_FINAL_DIR))
+	$(call partition_budget,$(PORT_FINAL_DIR),$(HANDOFF_DIR)/fbc_port)
+	$(call partition_budget,$(ECO_PORT_FINAL_DIR),$(HANDOFF_DIR)/fbc_port_eco)
 	python3 scripts/eco_change_list.py \
 	  --frozen-def $(PORT_FINAL_DIR)/fbc_port.def --eco-def $(ECO_PORT_FINAL_DIR)/fbc_port.def \
 	  --frozen-netlist $(PORT_FINAL_DIR)/fbc_port.v --eco-netlist $(ECO_PORT_FINAL_DIR)/fbc_port.v \
@@ -96,3 +109,8 @@ eco-change-list-case:
 	$(call expect_failure,eco_change_list_cut_line,python3 scripts/eco_change_list.py \
 	  --frozen-def tests/cases/eco_change_list_cut_line/frozen.def --eco-def tests/cases/eco_change_list_cut_line/eco.def \
 	  --output $(CHECK_DIR)/cases/eco_change_list_cut_line.txt)
+
+# a pin on no edge, and a LEF line that can't be read, must stop the pin map
+pin-map-case:
+	$(call expect_failure,pin_map_off_edge,python3 scripts/pin_map.py tests/cases/pin_map_off_edge/block.lef)
+	$(call expect_failure,pin_map_bad_line,python3 scripts/pin_map.py tests/cases/pin_map_bad_line/block.lef)

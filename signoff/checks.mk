@@ -187,6 +187,20 @@ $(CHECK_DIR)/fbc_core_estimated.spef: $(CORE_CHECK_DEF)
 	LAYOUT_DEF=$< SPEF=$@ MACRO_LEFS="$(MACRO_LEFS) $(PORT_CHECK_LEF)" MACRO_LIBS="$(MACRO_LIBS) $(VIEW_DIR)/fbc_port_slow.lib" \
 	  $(OPENROAD_BATCH) scripts/estimate_parasitics.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
+# clock insertion at every register of the routed core, timed flat a corner a session, for the integration notes
+CLOCK_INSERTION_DIR = $(CHECK_DIR)/clock_insertion
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(CLOCK_INSERTION_DIR)
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SLOW_LIBS)";; TT) libs="$(TYPICAL_LIBS)";; FF) libs="$(FAST_LIBS)";; esac; \
+	  CORNER=$$corner LIBS="$$libs $(MACRO_LIBS)" CORE_NETLIST=$(FLAT_CORE_NETLIST) PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+	    CORE_SPEF=$(FLAT_CORE_SPEF) PORT_SPEF=$(FLAT_PORT_SPEF) \
+	    sta -no_init -no_splash -threads 4 -exit scripts/clock_insertion.tcl > $(CLOCK_INSERTION_DIR)/$$corner.log 2>&1 || \
+	    { tail -5 $(CLOCK_INSERTION_DIR)/$$corner.log; exit 1; }; \
+	  grep -E '^(SS|TT|FF) ' $(CLOCK_INSERTION_DIR)/$$corner.log | grep -v 'partition [0-9] registers'; \
+	done
+
 flat-timing-placed: FLAT_CLOCKS = ideal
 flat-timing-placed: FLAT_DIR = $(CHECK_DIR)/flat_timing_placed
 flat-timing-placed: FLAT_CORE_NETLIST = $(CHECK_DIR)/fbc_core.v
