@@ -221,6 +221,7 @@ signoff: clean-levels
 	signoff run signoff/fbc_core_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fbc_core-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) clock-insertion || status=1; \
+	$(MAKE) PORT_VIEWS=routed spine-budget || status=1; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) PORT_VIEWS=routed eco-own-checks || status=1; \
 	$(MAKE) port-clock-slew || status=1; \

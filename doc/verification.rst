@@ -410,7 +410,35 @@ start of its frozen check, so the top's configuration freezes its netlist
 and this comparison stands in for placement, pins and outline. That refusal
 is listed in ``signoff/pending`` as a fault of the command.
 
-``scripts/spine_budget.tcl`` is a measurement, not a check. It prints the
-stations' need at every ``sp_`` pin of the routed top, and it stops with
-an error when a pin has no timing arc, as it did on a partition view
-stripped of its arcs.
+The hand-off has checks of its own, which ``make signoff`` runs after
+``make handoff`` together with their bad cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - checks
+     - bad case
+   * - hand-off read-back (``make handoff-check``)
+     - each hand-off folder's netlist, Liberty, SPEF and SDC read together
+       at SS, TT and FF in ``func`` and at SS in ``shift``: links, every
+       driver with loads annotated, no unconstrained endpoint, no negative
+       slack
+     - a partition SPEF with one net taken out (``handoff-check-case``)
+   * - ECO change list (``scripts/eco_change_list.py``)
+     - every line of both DEFs read, and its counts cross-checked against
+       the netlists, the chain reports and the cone report
+     - an ECO DEF with a component line cut short
+       (``eco-change-list-case``)
+   * - pin map (``scripts/pin_map.py``)
+     - every signal pin of a LEF abstract on exactly one edge
+     - a pin inside the outline, and a LEF line that can't be read
+       (``pin-map-case``)
+
+``scripts/spine_budget.tcl`` (``make spine-budget``) and
+``scripts/clock_insertion.tcl`` (``make clock-insertion``) are
+measurements, not checks. The first prints the stations' need at every
+``sp_`` pin of the routed top, and it stops with an error when a pin has
+no timing arc, as it did on a partition view stripped of its arcs. The
+second prints each clock's insertion at SS, TT and FF, timed flat, and
+stops when a driver with loads has no parasitics.

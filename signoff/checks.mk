@@ -201,6 +201,19 @@ clock-insertion:
 	  grep -E '^(SS|TT|FF) ' $(CLOCK_INSERTION_DIR)/$$corner.log | grep -v 'partition [0-9] registers'; \
 	done
 
+# the station side's need on every spine pin of the routed top, slow corner for max and fast for min
+SPINE_BUDGET_DIR = $(CHECK_DIR)/spine_budget
+.PHONY: spine-budget
+spine-budget:
+	@mkdir -p $(SPINE_BUDGET_DIR)
+	@for corner in slow fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  CORNER=$$corner LIBS="$$libs $(MACRO_LIBS)" CORE_FINAL=$(CORE_DIR)/final PORT_VIEWS=$(VIEW_DIR) \
+	    sta -no_init -no_splash -threads 4 -exit scripts/spine_budget.tcl > $(SPINE_BUDGET_DIR)/$$corner.log 2>&1 || \
+	    { tail -5 $(SPINE_BUDGET_DIR)/$$corner.log; exit 1; }; \
+	  grep -E '^worst ' $(SPINE_BUDGET_DIR)/$$corner.log; \
+	done
+
 flat-timing-placed: FLAT_CLOCKS = ideal
 flat-timing-placed: FLAT_DIR = $(CHECK_DIR)/flat_timing_placed
 flat-timing-placed: FLAT_CORE_NETLIST = $(CHECK_DIR)/fbc_core.v
