@@ -291,3 +291,62 @@ records and layout pictures.
        DEF, netlist and SPEF.
      - rebuild of both levels, run 16
      - pass
+
+Release review
+--------------
+
+The release review read the hand-off views as an integrator reads them,
+each level's Liberty view against flat timing, and the ECO's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R25
+     - The timing views took the level's own clock insertion off the
+       setup arcs of paths bounded with ``-ignore_clock_latency``, which
+       the level above bounds the same way. The top read the partition's
+       ``core_rst_n``, ``dp_rst_n`` and ``dp_rb_n`` 65 to 154 ps
+       optimistic, and the top's own view read its asynchronous inputs up
+       to 297 ps optimistic. The worst core_clk path hid the error.
+     - high
+     - Those arcs are written again from ideal clocks at the capture
+       registers' clock slew. They now agree with flat timing within 3 ps.
+       The top, placed with the corrected view, was built again.
+     - views against flat timing on run 17's layout; flat timing and
+       sign-off of the rebuilt top
+     - pass
+   * - R26
+     - The hand-off constraints sourced the sign-off command's helper to
+       find the registers at the mean clock arrival, which an integrator
+       does not have.
+     - medium
+     - Each hand-off SDC names the reference register clock pin, and the
+       partition's budget SDC gives the arrivals as numbers a corner.
+     - ``make handoff-check``, budget slacks against the functional
+       constraints
+     - pass
+   * - R27
+     - The reassembled top's LEF and Liberty were not written again for the
+       ECO, so an integrator would time the ECO through the frozen top's
+       arcs.
+     - medium
+     - The ECO writes the top's views again through the patched
+       partition's views.
+     - ``make handoff-check`` on ``fbc_core_eco``
+     - pass
+   * - R28
+     - The ECO's records gave 150 nets rerouted. That is the count of nets
+       whose wires the edit cleared; the sign-off's frozen check counts
+       192 nets whose wiring changed.
+     - low
+     - The change list gives both counts and explains the difference, and
+       its cell, spare and net counts equal the sign-off's figures.
+     - ``scripts/eco_change_list.py``
+     - pass
