@@ -569,7 +569,7 @@ buffers. The inside share is the period less the outside share and the
 on outputs, so each output holds 25 ps past the mean edge, since the
 stations are clocked slightly after the mean at the fast corner.
 
-The station side's need was measured on the routed top of run 16, at the
+The station side's need was measured on the routed top of run 18, at the
 slow corner for the maximum and at the fast corner for the minimum, from
 the mean ``core_clk`` arrival at the top's registers. For an input it is
 the arrival at the partition pin from the station register's clock edge.
@@ -591,17 +591,17 @@ one corner a session.
      - 600 ps
      - 0 ps
      - 370 ps
-     - 252 ps (``sp_ca_data`` of port 6)
-     - 33.2 ps (``sp_wr_valid`` of port 1)
+     - 235 ps (``sp_ca_data`` of port 6)
+     - 34.5 ps (``sp_wr_data`` of port 1)
    * - output
      - 600 ps
      - -25 ps
      - 370 ps
-     - 250 ps (``sp_reg_ack`` of port 1)
-     - -20.7 ps (``sp_rd_mask`` of port 7)
+     - 301 ps (``sp_reg_ack`` of port 7)
+     - -17.2 ps (``sp_rd_data`` of port 7)
 
-Every measured need fits the split, with at least 348 ps to spare on a
-maximum and 4 ps on a minimum.
+Every measured need fits the split, with at least 298 ps to spare on a
+maximum and 7.8 ps on a minimum (``make spine-budget``).
 
 ``sp_reg_ack`` selects the read-back data of a pair in its station, and
 synthesis merges it with the core reset into one gate. The top's placement
@@ -864,9 +864,11 @@ partitions apart).
      - 18,108
      - 12,885
 
-At eight ports the design has 124,104 synthesized cells (8 x 14,681 +
-6,656) and 157,749 placed cells (8 x 18,108 + 12,885), the placed figures
-being those of run 16. Before the die-PHY budgets counted from the pin,
+The table's placed figures are those of run 16. In run 18 the top was
+placed again through the partition's corrected timing views and has 13,137
+placed cells, with the same synthesized netlist. At eight ports the design
+has 124,104 synthesized cells (8 x 14,681 + 6,656) and 158,001 placed cells
+(8 x 18,108 + 13,137). Before the die-PHY budgets counted from the pin,
 the top carried 9,216 delay buffers in its edge strips in place of the
 576 delay cells that each partition now holds, and the placed total was
 165,191.
@@ -874,7 +876,7 @@ the top carried 9,216 delay buffers in its edge strips in place of the
 The design misses the specification's estimate of 24,000 cells a partition,
 12,000 at the top and 204,000 in all. Synthesized, the partition is 9,319
 cells (39%) and the top 5,344 cells (45%) below it, and the placed total is
-46,251 cells (23%) below 204,000. Every unit holds what the specification's
+45,999 cells (22.5%) below 204,000. Every unit holds what the specification's
 function names, at the widths it states, so the gap lies in the estimate,
 whose basis the specification does not give. Storage does not account for
 it. The four SRAMs of a partition hold 38,656 bits, more than the estimate

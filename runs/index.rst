@@ -189,3 +189,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,628 / 1,760 of cells
+   * - `view accuracy and the hand-off <18_view_accuracy.rst>`__
+     - 17a8fd5
+     - top and top ECO
+     - GDS, ``fbc_core`` and ``fbc_core-eco`` PASS
+     - +188 / +79 (sign-off)
+     - 0
+     - +15 / +18 (sign-off)
+     - 0
+     - 0
+     - 2,628 / 1,723 of cells

@@ -1,32 +1,32 @@
 name,figure,value
 fbc_core,bench_host_word_cycles,1.6672
-fbc_core,cell_area_um2,1760.35
+fbc_core,cell_area_um2,1723.09
 fbc_core,core_area_um2,87482.4
 fbc_core,die_area_um2,87482.4
 fbc_core,excepted_endpoints,4864
 fbc_core,exceptions,13
-fbc_core,hold_slack_ns,0.015644
+fbc_core,hold_slack_ns,0.018371
 fbc_core,max_delays_ns,16.5
 fbc_core,period_ns,1
-fbc_core,power_mw,229.248
-fbc_core,setup_slack_ns,0.125969
+fbc_core,power_mw,229.247
+fbc_core,setup_slack_ns,0.07929
 fbc_core,synth_cells,6656
 fbc_core,timed_endpoints,16838
-fbc_core,wire_length_um,144711
+fbc_core,wire_length_um,143093
 fbc_core-eco,bench_host_word_cycles,1.6672
-fbc_core-eco,cell_area_um2,1760.35
+fbc_core-eco,cell_area_um2,1723.09
 fbc_core-eco,core_area_um2,87482.4
 fbc_core-eco,die_area_um2,87482.4
 fbc_core-eco,excepted_endpoints,4864
 fbc_core-eco,exceptions,13
-fbc_core-eco,hold_slack_ns,0.015644
+fbc_core-eco,hold_slack_ns,0.018371
 fbc_core-eco,max_delays_ns,16.5
 fbc_core-eco,period_ns,1
-fbc_core-eco,power_mw,229.38
-fbc_core-eco,setup_slack_ns,0.125969
+fbc_core-eco,power_mw,229.244
+fbc_core-eco,setup_slack_ns,0.07929
 fbc_core-eco,synth_cells,6656
 fbc_core-eco,timed_endpoints,16838
-fbc_core-eco,wire_length_um,144711
+fbc_core-eco,wire_length_um,143093
 fbc_port,bench_host_word_cycles,1.6672
 fbc_port,cell_area_um2,2627.75
 fbc_port,core_area_um2,8398.08
