@@ -569,7 +569,7 @@ buffers. The inside share is the period less the outside share and the
 on outputs, so each output holds 25 ps past the mean edge, since the
 stations are clocked slightly after the mean at the fast corner.
 
-The station side's need was measured on the routed top of run 18, at the
+The station side's need was measured on the routed top of run 19, at the
 slow corner for the maximum and at the fast corner for the minimum, from
 the mean ``core_clk`` arrival at the top's registers. For an input it is
 the arrival at the partition pin from the station register's clock edge.

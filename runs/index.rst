@@ -199,3 +199,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,628 / 1,723 of cells
+   * - `release 1.0 <19_release_1_0.rst>`__
+     - feffbc4
+     - both and ECO
+     - ``make signoff RELEASE=1`` and ``make handoff`` from a clean checkout: SIGNOFF PASS at all four configurations with the release bars
+     - +188 / +79 (sign-off)
+     - 0
+     - +15 / +18 (sign-off)
+     - 0
+     - 0
+     - 2,628 / 1,723 of cells
