@@ -128,5 +128,9 @@ Open
   eco-top-unchanged`` passed.
 - The top's ``scan_en`` tree reaches its farthest flop 1.81 ns after the
   pin (5.03 ns of setup left in the 10 ns test cycle).
-- Not run: the four-state simulator on the ECO testbench, ``.ci/run`` in
-  this clone (it ran on the final commit, see the README).
+- Not run: the four-state simulator on the ECO testbench.
+
+The landing checks (``.ci/run``) ran on a clean clone of 6a3a92d, the
+commit that records this run, with only ``PATH`` in the environment, an
+empty ``HOME`` and ``build/`` linked to an empty folder: 8 passed, 0
+failed, exit 0 in 919 s.
