@@ -362,7 +362,10 @@ The other ten runs are as in the frozen release. With the frozen RTL,
 ``duty_loop`` and ``trim_mid_burst`` fail, the first check being a trim
 change while read data returns on port 0, followed by corrupted words. On
 the ECO's RTL all twelve runs pass, in 15.9 s together in Verilator, one at a
-time. The four-state simulator was not run on the ECO's testbench.
+time. ``make eco-bench-four-state`` runs the same twelve in the four-state
+simulator with seed 1 on the ECO's RTL, and all pass; with the frozen RTL,
+``trim_mid_burst`` fails there too, with the same first check
+(``make eco-bench-four-state-case``). The twelve take 12 s together.
 
 Own scripts
 -----------

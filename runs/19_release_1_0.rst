@@ -128,7 +128,10 @@ Open
   eco-top-unchanged`` passed.
 - The top's ``scan_en`` tree reaches its farthest flop 1.81 ns after the
   pin (5.03 ns of setup left in the 10 ns test cycle).
-- Not run: the four-state simulator on the ECO testbench.
+- Not run in this run: the four-state simulator on the ECO testbench. It
+  was run afterwards on this build's patched sources (``make
+  eco-bench-four-state``, all twelve runs pass; Verification, section on
+  the ECO).
 
 The landing checks (``.ci/run``) ran on a clean clone of 6a3a92d, the
 commit that records this run, with only ``PATH`` in the environment, an

@@ -151,3 +151,25 @@ $(ECO_CASE_DEF): $(CORE_FINAL_DIR)/fbc_core.def tests/cases/eco_top_moved_cell/m
 
 eco-top-unchanged-case: $(ECO_CASE_DEF)
 	$(call expect_failure,eco_top_moved_cell,$(ECO_TOP_COMPARE) $<)
+
+# the ECO's testbench in the four-state simulator, every run of the top's bench on the patched RTL, and one run on
+# the frozen RTL, which must fail
+ECO_BENCH_DIR = $(ECO_DIR)/four_state
+ECO_DESIGN = designs/fbc_core_eco.json
+CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+eco_bench_files = python3 -c "import json; d = json.load(open('$(ECO_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))"
+eco_bench_runs = python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))"
+
+.PHONY: eco-bench-four-state eco-bench-four-state-case
+eco-bench-four-state: $(ECO_DIR)/src.done
+	@mkdir -p $(ECO_BENCH_DIR); failed=0; files=$$($(eco_bench_files)); \
+	for run in $$($(eco_bench_runs)); do \
+	  name=$${run#+test=}; log=$(ECO_BENCH_DIR)/$$name.log; \
+	  if $(SIM_BENCH) fbc_tb $(CLOCK_GATE_MODEL) $(ECO_SRC)/models/*.sv $$files $$run +seed=1 > $$log 2>&1 && \
+	     grep -q '^BENCH PASS' $$log; then echo "$$name: PASS"; else echo "$$name: FAIL, see $$log"; failed=1; fi; \
+	done; exit $$failed
+
+eco-bench-four-state-case: $(ECO_DIR)/src.done
+	@mkdir -p $(ECO_BENCH_DIR)
+	$(call expect_failure,eco_bench_frozen_rtl,$(SIM_BENCH) fbc_tb $(CLOCK_GATE_MODEL) models/*.sv \
+	  $$($(eco_bench_files) | sed 's|$(ECO_SRC)/rtl/|rtl/|g') +test=trim_mid_burst +seed=1)
