@@ -31,6 +31,12 @@ if {[info exists ::env(BLACKBOXES)]} {
         lappend options -blackbox $box
     }
 }
+# a derivative's port count and other macros of the RTL
+if {[info exists ::env(DEFINES)]} {
+    foreach define $::env(DEFINES) {
+        lappend options -define $define
+    }
+}
 read_rtl -top $top {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 

@@ -7,7 +7,7 @@ EQUIV_THREADS ?= 4
 # commands that the flow needs on the machine
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 
-# synthesis: the script reads DESIGN_TOP, RTL_FILES, SDC_FILE, BLACKBOXES and OUT_DIR from the environment
+# synthesis: the script reads DESIGN_TOP, RTL_FILES, SDC_FILE, BLACKBOXES, DEFINES and OUT_DIR from the environment
 SYNTH = THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
 # one layout session per stage script, OpenROAD's Tcl
