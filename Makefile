@@ -187,6 +187,9 @@ include flow/fbc_port/backend.mk
 # trim ECO on the frozen partition database, and the top reassembled from it
 include flow/eco/eco.mk
 
+# four-port derivative of the top on the partition after the trim ECO
+include flow/fbc_core/p4.mk
+
 # own sign-off scripts
 include signoff/checks.mk
 

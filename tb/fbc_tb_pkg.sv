@@ -1,9 +1,13 @@
+`ifndef FBC_NUM_PORTS
+`define FBC_NUM_PORTS 8
+`endif
+
 package fbc_tb_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
   // figures of the interface specification
-  localparam int NUM_PORTS = 8;
+  localparam int NUM_PORTS = `FBC_NUM_PORTS;
   localparam int LANES = 8;
   localparam int RD_TURN_MAX = 96;
   localparam int RD_READY_WORDS = 49;

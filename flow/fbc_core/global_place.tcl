@@ -46,18 +46,20 @@ foreach inst [$block getInsts] {
 set chain_master [[ord::get_db] findMaster $chain_gate]
 set chain_gates [dict create]
 set rebuilt 0
+set station_count [dict size $stations]
 foreach inst [$block getInsts] {
-    if {![string match AND4x* [[$inst getMaster] getName]]} continue
+    if {![string match AND${station_count}x* [[$inst getMaster] getName]]} continue
     set inputs [dict create]
-    foreach pin {A B C D} {
-        set net [[$inst findITerm $pin] getNet]
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set net [$input getNet]
         foreach term [$net getITerms] {
             if {[$term isOutputSignal] && [regexp "^$station_pattern" [plain_name [$term getInst]] whole station]} {
                 dict set inputs $station $net
             }
         }
     }
-    if {[dict size $inputs] != 4} continue
+    if {[dict size $inputs] != $station_count} continue
     set output [[$inst findITerm Y] getNet]
     set name [plain_name $inst]
     odb::dbInst_destroy $inst

@@ -32,10 +32,11 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 $(PLACED_VIEW_DIR)/fbc_port.lef: $(PLACED_VIEW_DIR)/fbc_port_slow.lib
 
 # top: layout stages on the synthesized netlist, with the partitions placed from their views
-CORE_FLOW_COMMON = flow/setup.tcl flow/timing_report.tcl flow/fbc_core/timing_report.tcl flow/fbc_core/settings.tcl \
+TOP_FLOW_SCRIPTS = flow/setup.tcl flow/timing_report.tcl flow/fbc_core/timing_report.tcl flow/fbc_core/settings.tcl \
                    flow/fbc_core/regions.tcl flow/fbc_core/straps.tcl \
                    flow/fbc_core/corners.tcl flow/fbc_core/clock_groups.tcl \
-                   constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc $(VIEW_DIR)/views.key
+                   constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc
+CORE_FLOW_COMMON = $(TOP_FLOW_SCRIPTS) $(VIEW_DIR)/views.key
 CORE_FLOW_SDC = $(CORE_DIR)/fbc_core_flow.sdc
 CORE_ENV = LEVEL=fbc_core BUILD_DIR=$(CORE_DIR) SDC_FILE=$(CORE_FLOW_SDC) \
            PORT_LEF=$(VIEW_DIR)/fbc_port.lef PORT_LIB=$(VIEW_DIR)/fbc_port_slow.lib PORT_VIEW_DIR=$(VIEW_DIR) \
@@ -46,26 +47,33 @@ $(CORE_FLOW_SDC): constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc
 	@mkdir -p $(dir $@)
 	cat $^ > $@
 
-define core_stage
-core-$(1): $(CORE_DIR)/$(2).odb
-$(CORE_DIR)/$(2).key: $(CORE_DIR)/$(3).key $(4) $(CORE_FLOW_COMMON) FORCE
+# a top stage for targets named (1), in build folder (2), with the environment in variable (3) and the partition
+# views in folder (4): stage (6) from (7) by script (8), as target (1)(5)
+define top_stage
+$(1)$(5): $(2)/$(6).odb
+$(2)/$(6).key: $(2)/$(7).key $(8) $(TOP_FLOW_SCRIPTS) $(4)/views.key FORCE
 	$$(update_key)
-$(CORE_DIR)/$(2).odb: $(CORE_DIR)/$(2).key $(CORE_DIR)/$(3).$(if $(filter 1_synth,$(3)),v,odb) \
-                      $(VIEW_DIR)/fbc_port.lef $(VIEW_DIR)/fbc_port_slow.lib $(CORE_FLOW_SDC)
-	@mkdir -p $(CORE_DIR)/logs
-	$(CORE_ENV) STAGE=$(2) PREVIOUS=$(3) $$(PNR) $(4) 2>&1 | tee $(CORE_DIR)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+$(2)/$(6).odb: $(2)/$(6).key $(2)/$(7).$(if $(filter 1_synth,$(7)),v,odb) \
+                      $(4)/fbc_port.lef $(4)/fbc_port_slow.lib $(2)/fbc_core_flow.sdc
+	@mkdir -p $(2)/logs
+	$$($(3)) STAGE=$(6) PREVIOUS=$(7) $$(PNR) $(8) 2>&1 | tee $(2)/logs/$(6).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-$(eval $(call core_stage,floorplan,2_floorplan,1_synth,flow/fbc_core/floorplan.tcl))
-$(eval $(call core_stage,pdn,3_power_grid,2_floorplan,flow/fbc_core/power_grid.tcl))
-$(eval $(call core_stage,scan-swap,4_scan_swap,3_power_grid,flow/scan_swap.tcl))
-$(eval $(call core_stage,global-place,5_global_place,4_scan_swap,flow/fbc_core/global_place.tcl))
-$(eval $(call core_stage,scan-stitch,6_scan_stitch,5_global_place,flow/scan_stitch.tcl))
-$(eval $(call core_stage,place,7_detail_place,6_scan_stitch,flow/detail_place.tcl))
-$(eval $(call core_stage,cts,8_cts,7_detail_place,flow/fbc_core/cts.tcl))
-$(eval $(call core_stage,grt,9_grt,8_cts,flow/route.tcl))
-$(eval $(call core_stage,route,10_route,9_grt,flow/route.tcl))
-$(eval $(call core_stage,final,11_final,10_route,flow/final.tcl))
+# the top's stages in build folder (2), as the frozen top's targets core-NAME take them
+define top_stages
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),floorplan,2_floorplan,1_synth,flow/fbc_core/floorplan.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),pdn,3_power_grid,2_floorplan,flow/fbc_core/power_grid.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),scan-swap,4_scan_swap,3_power_grid,flow/scan_swap.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),global-place,5_global_place,4_scan_swap,flow/fbc_core/global_place.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),scan-stitch,6_scan_stitch,5_global_place,flow/scan_stitch.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),place,7_detail_place,6_scan_stitch,flow/detail_place.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),cts,8_cts,7_detail_place,flow/fbc_core/cts.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),grt,9_grt,8_cts,flow/route.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),route,10_route,9_grt,flow/route.tcl))
+$(eval $(call top_stage,$(1),$(2),$(3),$(4),final,11_final,10_route,flow/final.tcl))
+endef
+
+$(eval $(call top_stages,core-,$(CORE_DIR),CORE_ENV,$(VIEW_DIR)))
 
 # picture and early constraint check of the placed top
 CORE_PLACED_DEF = $(CORE_DIR)/7_detail_place.def

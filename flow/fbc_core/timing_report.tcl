@@ -13,7 +13,13 @@ proc cells_named {pattern} {
 proc report_level_paths {out} {
     # read return: pair pick of each station (E2) to the south capture register (E3), the far station first
     set capture [cells_named {^u_host_fe\.e3_}]
-    foreach station {3 2 1 0} {
+    set stations {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^g_station\[([0-9]+)\]\.} [string map {\\ {}} [$inst getName]] whole station]} {
+            lappend stations $station
+        }
+    }
+    foreach station [lsort -integer -decreasing -unique $stations] {
         set picks [cells_named "^g_station\\\[$station\\\]\\.u_station\\.pick_q"]
         if {![llength $picks]} continue
         puts $out "station $station pair pick (E2) to south capture (E3)"

@@ -1,5 +1,10 @@
+// port count of a derivative, set at synthesis and simulation
+`ifndef FBC_NUM_PORTS
+`define FBC_NUM_PORTS 8
+`endif
+
 module fbc_core #(
-  parameter int NUM_PORTS = 8
+  parameter int NUM_PORTS = `FBC_NUM_PORTS
 ) (
   input  logic                     core_clk,
   input  logic [NUM_PORTS-1:0]     dp_clk,
