@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-check handoff-check-case eco-change-list-case pin-map-case
+.PHONY: handoff handoff-check handoff-check-case handoff-dates-case eco-change-list-case pin-map-case
 
 # Hand-off views of both levels, frozen and after the trim ECO: GDS, abstract, database and DEF, Liberty and
 # parasitics a corner, netlist, and the constraints of each mode with their mean-arrival references named. The
@@ -7,8 +7,13 @@ HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_FOLDERS = fbc_port fbc_core fbc_port_eco fbc_core_eco
-HANDOFF_RUNS = fbc_port=fbc_port fbc_core=fbc_core fbc_port_eco=fbc_port-eco fbc_core_eco=fbc_core-eco
+HANDOFF_RUNS = fbc_port=fbc_port fbc_core=fbc_core fbc_port_eco=fbc_port-eco fbc_core_eco=fbc_core-eco fbc_core_p4=fbc_core-p4
 handoff_run = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS)))
+
+# The layout tool and the extraction stamp GDS and SPEF with the time they were written, so the hand-off copies
+# take the date of the commit instead, and a rebuild of the same layout gives the same files. A checkout without
+# git history must give HANDOFF_DATE in seconds since the epoch.
+HANDOFF_DATE ?= $(shell test -e .git && git log -1 --format=%ct 2>/dev/null)
 
 level_files = $(addprefix $(1)/$(2),.gds .lef .odb .def .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 PORT_HANDOFF = $(call level_files,$(PORT_FINAL_DIR),fbc_port) $(PORT_FINAL_DIR)/fbc_port.spef
@@ -26,6 +31,7 @@ define handoff_level
 	  case $$corner in slow) run=SS;; typical) run=TT;; fast) run=FF;; esac; \
 	  cp build/signoff/$(call handoff_run,$(1))/parasitics/$$run.spef $(HANDOFF_DIR)/$(1)/$(2)_$$corner.spef || exit 1; \
 	done
+	python3 scripts/fixed_dates.py --date "$(HANDOFF_DATE)" $(HANDOFF_DIR)/$(1)/*.gds $(HANDOFF_DIR)/$(1)/*.spef
 	for mode in $(HANDOFF_MODES); do \
 	  LEVEL=$(2) MODE_SDC=constraints/$(2)_$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(2)_$$mode.sdc \
 	    DATABASE=$(3)/$(2).odb SPEF=$(3)/$(2).spef \
@@ -48,7 +54,11 @@ endef
 
 HANDOFF_LOG_DIR = build/handoff_logs
 handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF) $(HANDOFF_REPORTS) \
-         scripts/handoff_sdc.tcl scripts/handoff_manifest.py scripts/eco_change_list.py scripts/partition_budget.tcl
+         scripts/handoff_sdc.tcl scripts/handoff_manifest.py scripts/fixed_dates.py scripts/eco_change_list.py \
+         scripts/partition_budget.tcl
+	@test -n "$(HANDOFF_DATE)" || \
+	  { echo "make handoff: no date for the GDS and SPEF files, since this checkout has no git history;" \
+	         "give HANDOFF_DATE in seconds since the epoch"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
 	$(call handoff_level,fbc_port,fbc_port,$(PORT_FINAL_DIR),,)
@@ -65,7 +75,7 @@ handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF)
 	  --signoff-report build/signoff/fbc_port-eco/report.json \
 	  --output $(HANDOFF_DIR)/fbc_port_eco/eco_change_list.txt
 	$(MAKE) handoff-check
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/manifest.tsv \
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/manifest.tsv --date "$(HANDOFF_DATE)" \
 	  $(foreach folder,$(HANDOFF_FOLDERS),--config $(folder)=$(call handoff_run,$(folder)):build/signoff/$(call handoff_run,$(folder))/report.json)
 	cd $(HANDOFF_DIR) && sha256sum */* > manifest.sha256
 
@@ -103,6 +113,14 @@ handoff-check-case:
 	python3 tests/cases/handoff_spef_missing_net/drop_net.py $(HANDOFF_DIR)/fbc_port/fbc_port_slow.spef \
 	  $(HANDOFF_CASE_DIR)/fbc_port_slow.spef
 	$(call expect_failure,handoff_spef_missing_net,( $(call handoff_check,$(HANDOFF_CASE_DIR),fbc_port,slow,func,,$(HANDOFF_CASE_DIR)/check.log) ))
+
+# a partition GDS cut short must stop the date rewrite
+HANDOFF_DATES_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases/handoff_dates_truncated_gds
+handoff-dates-case:
+	rm -rf $(HANDOFF_DATES_CASE_DIR) && mkdir -p $(HANDOFF_DATES_CASE_DIR)
+	head -c 1000000 $(HANDOFF_DIR)/fbc_port/fbc_port.gds > $(HANDOFF_DATES_CASE_DIR)/fbc_port.gds
+	$(call expect_failure,handoff_dates_truncated_gds,python3 scripts/fixed_dates.py --date 0 \
+	  $(HANDOFF_DATES_CASE_DIR)/fbc_port.gds)
 
 # an ECO layout with a component line cut short must stop the change list
 eco-change-list-case:
