@@ -202,7 +202,8 @@ include flow/handoff.mk
 # itself and the folders of other targets stay.
 LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(HANDOFF_LOG_DIR) $(HANDOFF_CHECK_DIR) \
                 $(ECO_DIR) build/own_checks_eco \
-                build/signoff/fbc_port build/signoff/fbc_core build/signoff/fbc_port-eco build/signoff/fbc_core-eco
+                build/signoff/fbc_port build/signoff/fbc_core build/signoff/fbc_port-eco build/signoff/fbc_core-eco \
+                $(P4_DIR) $(P4_CHECK_DIR) build/signoff/fbc_core-p4
 clean-levels:
 	rm -rf $(LEVEL_FOLDERS)
 
@@ -230,6 +231,6 @@ signoff: clean-levels
 	$(MAKE) port-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed core-clock-slew || status=1; \
 	$(MAKE) PORT_VIEWS=routed handoff || status=1; \
-	$(MAKE) handoff-check-case eco-change-list-case pin-map-case || status=1; \
+	$(MAKE) handoff-check-case handoff-dates-case eco-change-list-case pin-map-case || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or check failed, see above"; fi; \
 	exit $$status

@@ -96,7 +96,9 @@ foreach partition $partitions {
         }
     }
 }
-result "partitions" [expr {[llength $partitions] == 8}] "[llength $partitions] placed (target 8)"
+set port_count [llength [lmap bterm [$block getBTerms] { expr {[string match {dp_clk\[*\]} [$bterm getName]] ? 1 : [continue]} }]]
+result "partitions" [expr {$port_count > 0 && [llength $partitions] == $port_count}] \
+    "[llength $partitions] placed (target $port_count, one a die port clock)"
 if {[llength $partitions]} {
     result "channel between partitions" [expr {$widest_between <= $channel_limit}] \
         [format "widest %.2f um at %s (limit %.0f um)" $widest_between $widest_between_at $channel_limit]

@@ -87,13 +87,25 @@ dict for {name port} $die_ports {
         }
     }
 }
+# The host PHY has the ready and ready/busy inputs of eight ports. Below eight ports the top drives their low
+# bits, and the inputs of the missing ports stay open, as the die ties them off.
+set open_bits {}
 dict for {name port} $host_ports {
     lassign $port direction width
-    if {![dict exists $core_ports $name] || [dict get $core_ports $name] ne [list [dict get $opposite $direction] $width]} {
+    set faced_width $width
+    if {$direction eq "input" && [dict exists $core_ports $name]} {
+        lassign [dict get $core_ports $name] core_direction core_width
+        if {$core_direction eq "output" && $core_width > 1 && $core_width < $width} {
+            set faced_width $core_width
+            dict set open_bits $name [expr {$width - $core_width}]
+            puts "host PHY pin $name: $core_width of $width bits face the top, the rest stay open"
+        }
+    }
+    if {![dict exists $core_ports $name] || [dict get $core_ports $name] ne [list [dict get $opposite $direction] $faced_width]} {
         fail "host PHY pin $name ($direction, $width bits) faces no top port"
         continue
     }
-    foreach bit [bits $name $width] {
+    foreach bit [bits $name $faced_width] {
         dict set facing $bit [list u_host_phy $bit $direction]
     }
 }
@@ -145,7 +157,10 @@ for {set p 0} {$p < $port_count} {incr p} {
 }
 set connections [list ".$host_clock\(host_clk\)"]
 dict for {name port} $host_ports {
-    if {[dict exists $faced $name]} {
+    if {[dict exists $open_bits $name]} {
+        append declarations "  wire \[[expr {[dict get $open_bits $name] - 1}]:0\] ${name}_open;\n"
+        lappend connections ".$name\(\{${name}_open, $name\}\)"
+    } elseif {[dict exists $faced $name]} {
         lappend connections ".$name\($name\)"
     }
 }
@@ -334,6 +349,8 @@ foreach kind {die_phy host_phy} {
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $kind" *]] {
         set name [get_property $pin lib_pin_name]
         if {$name in $clocks} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [regexp {_open(\[[0-9]+\])?$} [get_full_name $net]]} continue
         set group [expr {[get_property $pin direction] eq "output" ? "launch" : "capture"}]
         if {[regsub {\[\d+\]$} $name {}] in {dp_rst_n dp_rb_n}} {
             set group asynchronous

@@ -65,6 +65,7 @@ def main():
     lines.append(str(Path("tests/scan_shift_tb.sv").resolve()))
     if args.level == "fbc_core":
         lines.insert(0, "+define+TOP_LEVEL")
+        lines.insert(1, f"+define+SCAN_PORTS={args.ports}")
     file_list.write_text("\n".join(lines) + "\n")
 
     # the pattern enters after a flush of zeros longer than the longest chain

@@ -36,14 +36,15 @@ $(CHECK_DIR)/fbc_core.v: $(CORE_CHECK_DEF)
 	LAYOUT_DEF=$< NETLIST=$@ MACRO_LEFS="$(MACRO_LEFS) $(PORT_CHECK_LEF)" \
 	  $(OPENROAD_BATCH) scripts/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
-# scan shift through the partition's four chains and the top's 34
+# scan shift through the partition's four chains and the top's 4P + 2
 PORT_CHAINS = $(PORT_DIR)/reports/scan_chains.txt
 CORE_CHAINS = $(CORE_DIR)/reports/scan_chains.txt
+SCAN_PORTS = 8
 
 scan-shift: $(CHECK_DIR)/fbc_port.v $(CHECK_DIR)/fbc_core.v
 	$(SIM_ENV) python3 scripts/scan_shift.py --level fbc_port --netlist $(CHECK_DIR)/fbc_port.v \
 	  --report $(PORT_CHAINS) --work $(CHECK_DIR)/scan_fbc_port
-	$(SIM_ENV) python3 scripts/scan_shift.py --level fbc_core --netlist $(CHECK_DIR)/fbc_core.v \
+	$(SIM_ENV) python3 scripts/scan_shift.py --level fbc_core --netlist $(CHECK_DIR)/fbc_core.v --ports $(SCAN_PORTS) \
 	  --netlist $(CHECK_DIR)/fbc_port.v --report $(CORE_CHAINS) --report $(PORT_CHAINS) --work $(CHECK_DIR)/scan_fbc_core
 
 $(CHECK_DIR)/cases/scan_swapped_links.v: $(PORT_CHECK_DEF) tests/cases/scan_swapped_links/swap_links.tcl

@@ -3,7 +3,11 @@
 module scan_shift_tb;
 
 `ifdef TOP_LEVEL
-  localparam int CHAINS = 34;
+`ifndef SCAN_PORTS
+`define SCAN_PORTS 8
+`endif
+  localparam int PORTS = `SCAN_PORTS;
+  localparam int CHAINS = 4 * PORTS + 2;
 `else
   localparam int CHAINS = 4;
 `endif
@@ -20,10 +24,10 @@ module scan_shift_tb;
 `ifdef TOP_LEVEL
   fbc_core dut (
     .core_clk  (clk),
-    .dp_clk    ({8{clk}}),
+    .dp_clk    ({PORTS{clk}}),
     .apb_clk   (clk),
     .core_rst_n(1'b1),
-    .dp_rst_n  (8'hff),
+    .dp_rst_n  ('1),
     .apb_rst_n (1'b1),
     .scan_en   (scan_en),
     .scan_in   (scan_in),

@@ -97,7 +97,8 @@ ECO_CORE_ENV = LEVEL=fbc_core BUILD_DIR=$(ECO_CORE_DIR) SDC_FILE=$(ECO_CORE_FLOW
 
 $(ECO_CORE_FLOW_SDC): constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc
 	@mkdir -p $(dir $@)
-	cat $^ > $@
+	cat $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco-top: $(ECO_CORE_DIR)/11_final.odb
 $(ECO_CORE_DIR)/11_final.key: $(CORE_DIR)/11_final.key $(ECO_PORT_FINAL_DIR)/views.key $(ECO_PORT_DIR)/11_final.key \

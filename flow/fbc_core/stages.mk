@@ -42,10 +42,12 @@ CORE_ENV = LEVEL=fbc_core BUILD_DIR=$(CORE_DIR) SDC_FILE=$(CORE_FLOW_SDC) \
            PORT_LEF=$(VIEW_DIR)/fbc_port.lef PORT_LIB=$(VIEW_DIR)/fbc_port_slow.lib PORT_VIEW_DIR=$(VIEW_DIR) \
            PORT_GDS=$(ROUTED_VIEW_DIR)/fbc_port.gds
 
-# the functional constraints, and the boundary of the partitions' views while the top is timed by them
+# the functional constraints, and the boundary of the partitions' views while the top is timed by them, rewritten
+# only when their content changes, so that a fresh checkout does not lay out the top again
 $(CORE_FLOW_SDC): constraints/fbc_core_func.sdc flow/fbc_core/view_boundary.sdc
 	@mkdir -p $(dir $@)
-	cat $^ > $@
+	cat $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # a top stage for targets named (1), in build folder (2), with the environment in variable (3) and the partition
 # views in folder (4): stage (6) from (7) by script (8), as target (1)(5)
