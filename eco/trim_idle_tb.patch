@@ -136,7 +136,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
 diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 --- a/tb/fbc_tb.sv
 +++ b/tb/fbc_tb.sv
-@@ -1427,30 +1427,178 @@
+@@ -1462,30 +1462,190 @@
      check_eq($sformatf("histogram total of port %0d", p), duty_total[p], total);
    endtask
  
@@ -275,13 +275,19 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +  // every window, of one size in the first windows and of another in the later ones, and
 +  // only the last window's step may be applied, after the burst. one port ends on each rail
 +  task automatic run_trim_mid_burst();
-+    int target[P] = '{0, 1, 0, 1, 0, 1, 0, 1};
-+    int window[P] = '{1, 1, 2, 2, 1, 1, 2, 2};
-+    int shift[P] = '{4, 3, 6, 5, 2, 5, 7, 6};
-+    int start_code[P] = '{30, 12, 61, 40, 2, 50, 33, 20};
++    int target_of[8] = '{0, 1, 0, 1, 0, 1, 0, 1};
++    int window_of[8] = '{1, 1, 2, 2, 1, 1, 2, 2};
++    int shift_of[8] = '{4, 3, 6, 5, 2, 5, 7, 6};
++    int start_of[8] = '{30, 12, 61, 40, 2, 50, 33, 20};
 +    // trim codes summed less the duty centre, in the first windows and in the later ones
-+    int first_offset[P] = '{40, -6, -40, 20, 100, 8, -60, 5};
-+    int last_offset[P] = '{-6, 10, -40, -13, 100, -13, 30, -5};
++    int first_of[8] = '{40, -6, -40, 20, 100, 8, -60, 5};
++    int last_of[8] = '{-6, 10, -40, -13, 100, -13, 30, -5};
++    int target[P];
++    int window[P];
++    int shift[P];
++    int start_code[P];
++    int first_offset[P];
++    int last_offset[P];
 +    int other[P];
 +    int code;
 +    logic [31:0] v;
@@ -289,6 +295,12 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +    watchdog_ns = 40000.0;
 +    trim_idle_rule = 1;
 +    for (int p = 0; p < P; p++) begin
++      target[p] = target_of[settings_of(p)];
++      window[p] = window_of[settings_of(p)];
++      shift[p] = shift_of[settings_of(p)];
++      start_code[p] = start_of[settings_of(p)];
++      first_offset[p] = first_of[settings_of(p)];
++      last_offset[p] = last_of[settings_of(p)];
 +      other[p] = 24 + p;
 +      duty_centre[p] = start_code[p] + other[p] - first_offset[p];
 +      if (target[p])
@@ -333,7 +345,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    endtask
  
    // register reads of the loop on every port while bursts run
-@@ -1474,14 +1622,21 @@
+@@ -1509,14 +1669,21 @@
    endtask
  
    task automatic run_duty_loop();
@@ -356,13 +368,13 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int target;
        int shift;
-@@ -1489,14 +1644,14 @@
-       target = (p / 2) % 2;
-       window = 1 + p % 3;
-       shift = p < 4 ? 6 + window : p;
--      start_code[p] = 16 + 4 * p;
-+      start_code[p] = p < 4 ? 16 + 4 * p : rail_code[p - 4];
-       duty_centre[p] = p % 2 ? 1000 : -1000;
+@@ -1526,14 +1693,14 @@
+       target = (source / 2) % 2;
+       window = 1 + source % 3;
+       shift = source < 4 ? 6 + window : source;
+-      start_code[p] = 16 + 4 * source;
++      start_code[p] = source < 4 ? 16 + 4 * source : rail_code[source - 4];
+       duty_centre[p] = source % 2 ? 1000 : -1000;
        if (target)
          port_write(p, R_TRIM, {18'd0, 6'(63 - start_code[p]), 2'd0, 6'(start_code[p])});
        else
@@ -373,7 +385,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      end
      duty_reads_on = 1;
      jobs_open++;
-@@ -1511,20 +1666,24 @@
+@@ -1548,20 +1715,24 @@
        jobs_open++;
        fork
          begin
@@ -397,14 +409,14 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      join_jobs();
      for (int p = 0; p < P; p++) begin
        check_eq($sformatf("die clocks of returned data on port %0d", p), 256, duty_clocks[p]);
--      expect_trajectory(p, p % 2 ? -16 : 16, start_code[p]);
+-      expect_trajectory(p, settings_of(p) % 2 ? -16 : 16, start_code[p]);
 +      expect_idle_steps(p, start_code[p], code);
-+      if (p >= 4)
-+        check_eq($sformatf("trim of port %0d at the end of its range", p), p % 2 ? 63 : 0, code);
++      if (settings_of(p) >= 4)
++        check_eq($sformatf("trim of port %0d at the end of its range", p), settings_of(p) % 2 ? 63 : 0, code);
        read_ok(port_addr(p, R_TRIM), v);
        check_eq($sformatf("trim of port %0d that the loop does not drive", p), 63 - start_code[p],
                 loop_ctrl[p][1] ? v[13:8] : v[5:0]);
-@@ -1535,7 +1694,8 @@
+@@ -1572,7 +1743,8 @@
        expect_port(p, R_TRIM);
      end
  
@@ -414,7 +426,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int fixed;
        fixed = 24 + 3 * p;
-@@ -1546,6 +1706,7 @@
+@@ -1583,6 +1755,7 @@
        else
          port_write(p, R_TRIM, {18'd0, 6'(20 + 5 * p), 2'd0, 6'(fixed)});
        port_write(p, R_LOOP_CTRL, {16'd0, 8'd1, 4'd2, 2'd0, 1'(p % 2), 1'b1});
@@ -422,7 +434,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        first_re_ns[p] = -1.0;
        burst_end_ns[p] = 1.0e9;
        page_read(p, 1 - p % 2, 4096, 2);
-@@ -1573,20 +1734,23 @@
+@@ -1610,20 +1783,23 @@
          begin
            drain(q);
            wait_port_idle(q);
@@ -452,7 +464,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        expect_hist(p);
        port_write(p, R_LOOP_CTRL, loop_ctrl[p] & 32'hFFFF_FFFE);
        expect_port(p, R_TRIM);
-@@ -2264,6 +2428,7 @@
+@@ -2401,6 +2577,7 @@
        "odd_bursts": run_odd_bursts();
        "deskew": run_deskew();
        "duty_loop": run_duty_loop();
@@ -463,7 +475,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
 --- a/tb/fbc_tb_pkg.sv
 +++ b/tb/fbc_tb_pkg.sv
-@@ -83,6 +83,25 @@
+@@ -87,6 +87,25 @@
      longint end_byte;
    } rd_word_t;
  

@@ -14,8 +14,12 @@ if [ -n "$patch" ]; then
     rtl=$work/rtl
 fi
 
-# the clock gate wrapper instantiates the kit's cell, so its model is read from the platform
+# the clock gate wrapper instantiates the kit's cell, so its model is read from the platform.
+# CHECK_DEFINES holds NAME=VALUE words, for example FBC_NUM_PORTS=4 for a derivative
 {
+    for define in ${CHECK_DEFINES:-}; do
+        echo "+define+$define"
+    done
     echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
     ls models/*.sv "$rtl"/lib/*.sv "$rtl"/port/*.sv "$rtl"/core/*.sv
     echo "+incdir+tests"

@@ -58,18 +58,20 @@ scan-shift-case: $(CHECK_DIR)/cases/scan_swapped_links.v
 
 # four-state simulation of the RTL from unknown registers and SRAM words through each reset
 reset-x:
-	$(SIM_ENV) scripts/rtl_check.sh reset_x_tb $(CHECK_DIR)/reset_x
+	$(SIM_ENV) CHECK_DEFINES="$(CHECK_DEFINES)" scripts/rtl_check.sh reset_x_tb $(CHECK_DIR)/reset_x
 
 reset-x-case:
-	$(call expect_failure,reset_x_missing_reset,$(SIM_ENV) scripts/rtl_check.sh reset_x_tb \
+	$(call expect_failure,reset_x_missing_reset,$(SIM_ENV) CHECK_DEFINES="$(CHECK_DEFINES)" \
+	  scripts/rtl_check.sh reset_x_tb \
 	  $(CHECK_DIR)/cases/reset_x_missing_reset tests/cases/reset_x_missing_reset/no_pd_code_reset.patch)
 
 # FIFO read to the host PHY pins, for every port
 read-latency:
-	$(SIM_ENV) scripts/rtl_check.sh read_latency_tb $(CHECK_DIR)/read_latency
+	$(SIM_ENV) CHECK_DEFINES="$(CHECK_DEFINES)" scripts/rtl_check.sh read_latency_tb $(CHECK_DIR)/read_latency
 
 read-latency-case:
-	$(call expect_failure,read_latency_extra_stages,$(SIM_ENV) scripts/rtl_check.sh read_latency_tb \
+	$(call expect_failure,read_latency_extra_stages,$(SIM_ENV) CHECK_DEFINES="$(CHECK_DEFINES)" \
+	  scripts/rtl_check.sh read_latency_tb \
 	  $(CHECK_DIR)/cases/read_latency_extra_stages tests/cases/read_latency_extra_stages/three_read_stages.patch)
 
 # the partition's floorplan check on the layout judged here, then the targets that it and the sign-off run leave out

@@ -332,10 +332,22 @@ module fbc_tb;
   int ca_refused_count[P];
   int ca_taken_count[P];
 
+  // accesses to the ports of an eight-port top that this derivative does not have
+  int absent_pops;
+  int absent_entries;
+  int absent_words;
+
   function automatic void pop_result(pop_t pop);
     rd_word_t word;
     string name;
     name = $sformatf("host read of port %0d popped in cycle %0d", pop.port, pop.cycle);
+    if (pop.port >= P) begin
+      absent_pops++;
+      status[pop.port] = 1;
+      check_eq({name, ": host_rd_err of a port that does not exist"}, 1, snap_rd_err);
+      check_eq({name, ": data and mask of a port that does not exist"}, 0, {snap_rd_data, snap_rd_mask});
+      return;
+    end
     outstanding[pop.port]--;
     if (snap_rd_err) begin
       pop_errors[pop.port]++;
@@ -394,17 +406,20 @@ module fbc_tb;
       end
     end else begin
       if (host_rd_pop) begin
-        if (turn_port >= 0 && turn_port != host_rd_port)
+        if (turn_port >= 0 && turn_port < P && turn_port != host_rd_port)
           turn_end_cyc[turn_port] = cyc;
         turn_port = host_rd_port;
-        last_pop_cyc[host_rd_port] = cyc;
         pop.cycle = cyc;
         pop.port = host_rd_port;
         pop.strict = pop_strict;
         pop.flushed = 0;
-        pop.delivered = delivered_bytes[host_rd_port];
+        pop.delivered = 0;
+        if (host_rd_port < P) begin
+          last_pop_cyc[host_rd_port] = cyc;
+          pop.delivered = delivered_bytes[host_rd_port];
+          outstanding[host_rd_port]++;
+        end
         pops.push_back(pop);
-        outstanding[host_rd_port]++;
       end
       // a pop without credit returns host_rd_err in place of host_rd_valid
       checks++;
@@ -421,7 +436,8 @@ module fbc_tb;
       end else if (pops.size() > 0 && pops[0].cycle + rd_latency <= cyc) begin
         mismatch("host_rd_valid", $sformatf("1 in cycle %0d for the pop of cycle %0d",
                  pops[0].cycle + rd_latency, pops[0].cycle), $sformatf("%b", snap_rd_valid));
-        outstanding[pops[0].port]--;
+        if (pops[0].port < P)
+          outstanding[pops[0].port]--;
         void'(pops.pop_front());
       end
     end
@@ -446,17 +462,23 @@ module fbc_tb;
           ca_taken_count[p]++;
         end else begin
           ca_err_due.push_back(cyc + 2);
-          ca_refused_count[p]++;
+          status[8 + p] = 1;
           if (p < P)
-            status[8 + p] = 1;
+            ca_refused_count[p]++;
+          else
+            absent_entries++;
         end
       end
     end else begin
       ca_err_due.delete();
     end
 
-    // write words; an aborted turn keeps its port busy up to its last word
-    if (host_wr_valid && !core_quiet()) begin
+    // write words; an aborted turn keeps its port busy up to its last word. every word
+    // to a port that does not exist is discarded
+    if (host_wr_valid && !core_quiet() && host_wr_port >= P) begin
+      absent_words++;
+      status[16 + host_wr_port] = 1;
+    end else if (host_wr_valid && !core_quiet()) begin
       if (aborted[host_wr_port] && cyc - port_assert_cyc[host_wr_port] >= 8)
         check_eq($sformatf("host_wr_ready[%0d] within an aborted turn", host_wr_port), 0,
                  snap_wr_ready[host_wr_port]);
@@ -874,6 +896,12 @@ module fbc_tb;
     check_eq("words read from port 1", BYTES / 8, pop_words[1]);
   endtask
 
+  // with fewer than eight ports, ports 0 and 1 take the loop settings of ports P and P + 1,
+  // so that the loop runs still reach both ends of the trim range
+  function automatic int settings_of(int p);
+    return p < 2 && P < 8 ? p + P : p;
+  endfunction
+
   // PORT_STATE.idle stays low until the last returned byte has passed
   task automatic check_idle_after_read(int p);
     logic [31:0] v;
@@ -907,6 +935,8 @@ module fbc_tb;
   endtask
 
   task automatic run_read_paths();
+    localparam int FAR_EVEN = P - 2;
+    localparam int FAR_ODD = P - 1;
     int start_count;
 
     watchdog_ns = 120000.0;
@@ -914,13 +944,13 @@ module fbc_tb;
     // nearest and farthest pairs, both orientations, a turn at the limit each
     page_read(0, 0, 4096, 10);
     page_read(1, 1, 4096, 11);
-    page_read(6, 0, 4096, 12);
-    page_read(7, 1, 4096, 13);
+    page_read(FAR_EVEN, 0, 4096, 12);
+    page_read(FAR_ODD, 1, 4096, 13);
     foreach (pop_words[i])
       pop_words[i] = 0;
     for (int i = 0; i < 4; i++) begin
       int p;
-      p = i < 2 ? i : i + 4;
+      p = i < 2 ? i : i + P - 4;
       @(negedge core_clk);
       while (!host_rd_ready[p])
         @(negedge core_clk);
@@ -929,17 +959,17 @@ module fbc_tb;
       check_eq($sformatf("words of the limit turn on port %0d", p), turn_limit(ready_words), pop_words[p]);
     end
     for (int i = 0; i < 4; i++)
-      drain(i < 2 ? i : i + 4);
+      drain(i < 2 ? i : i + P - 4);
 
     // one port at host rate: reads
-    page_read(7, 1, 16384, 14);
-    while (words_left(7) >= turn_limit(ready_words)) begin
+    page_read(FAR_ODD, 1, 16384, 14);
+    while (words_left(FAR_ODD) >= turn_limit(ready_words)) begin
       @(negedge core_clk);
-      while (!host_rd_ready[7])
+      while (!host_rd_ready[FAR_ODD])
         @(negedge core_clk);
-      pop_turn(7, turn_limit(ready_words), 1);
+      pop_turn(FAR_ODD, turn_limit(ready_words), 1);
     end
-    drain(7);
+    drain(FAR_ODD);
 
     // one port at host rate: writes
     for (int t = 0; t < 4; t++) begin
@@ -963,19 +993,20 @@ module fbc_tb;
     expect_top(A_STATUS);
 
     // a full FIFO waits through a long write turn elsewhere, then a turn at the limit
-    page_read(6, 0, 4096, 16);
+    page_read(FAR_EVEN, 0, 4096, 16);
     repeat (600)
       @(negedge core_clk);
-    write_turn(7, BANK_WORDS, 200);
+    write_turn(FAR_ODD, BANK_WORDS, 200);
     @(negedge core_clk);
-    check_eq("host_rd_ready of the full port 6 after the write turn", 1, host_rd_ready[6]);
-    pop_turn(6, turn_limit(ready_words), 1);
-    drain(6);
-    page_program(7, 0, 8 * BANK_WORDS, 3);
+    check_eq($sformatf("host_rd_ready of the full port %0d after the write turn", FAR_EVEN), 1,
+             host_rd_ready[FAR_EVEN]);
+    pop_turn(FAR_EVEN, turn_limit(ready_words), 1);
+    drain(FAR_EVEN);
+    page_program(FAR_ODD, 0, 8 * BANK_WORDS, 3);
 
     check_idle_after_read(1);
     wait_port_idle(1);
-    wait_port_idle(7);
+    wait_port_idle(FAR_ODD);
     for (int p = 0; p < P; p++)
       check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
   endtask
@@ -1082,17 +1113,18 @@ module fbc_tb;
   endtask
 
   task automatic run_odd_bursts();
+    localparam int MIDDLE = P / 2;
     int lengths[4] = '{2, 4, 6, 4100};
     int last_bytes[4] = '{1, 4, 2, 3};
 
     watchdog_ns = 80000.0;
-    for (int p = 4; p < 6; p++)
+    for (int p = MIDDLE; p < MIDDLE + 2; p++)
       foreach (lengths[i]) begin
         page_read(p, p % 2, lengths[i], i);
         page_read(p, p % 2, 512, 10 + i);
         drain(p);
       end
-    for (int p = 4; p < 6; p++) begin
+    for (int p = MIDDLE; p < MIDDLE + 2; p++) begin
       wait_port_idle(p);
       check_eq($sformatf("words read from port %0d", p), 1 + 1 + 1 + 513 + 4 * 64, pop_words[p]);
     end
@@ -1174,11 +1206,11 @@ module fbc_tb;
     end
 
     // a slip write while a burst runs is held until the port is idle
-    held_write_during_read(5, R_DSK_SLIP, 32'h00FA_C688);
-    port_write(5, R_DSK_SLIP, 0);
-    page_read(5, 1, 512, 21);
-    drain(5);
-    wait_port_idle(5);
+    held_write_during_read(MIDDLE + 1, R_DSK_SLIP, 32'h00FA_C688);
+    port_write(MIDDLE + 1, R_DSK_SLIP, 0);
+    page_read(MIDDLE + 1, 1, 512, 21);
+    drain(MIDDLE + 1);
+    wait_port_idle(MIDDLE + 1);
   endtask
 
   // the write must complete once the last byte is in, and not before
@@ -1226,6 +1258,9 @@ module fbc_tb;
   endtask
 
   task automatic run_deskew();
+    // ports 4 and 6 of the eight-port top, folded onto the ports that exist
+    localparam int BEYOND = 4 % P;
+    localparam int JITTER = 6 % P;
     int early[LANES] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int quarter[LANES] = '{0, 1, 2, 3, 1, 3, 0, 2};
     logic [31:0] v;
@@ -1244,12 +1279,12 @@ module fbc_tb;
     for (int l = 0; l < LANES; l++) begin
       skew_early[3][l] = early[l];
       skew_quarter[3][l] = quarter[l];
-      skew_early[4][l] = early[LANES - 1 - l];
-      skew_quarter[4][l] = quarter[(l + 3) % LANES];
+      skew_early[BEYOND][l] = early[LANES - 1 - l];
+      skew_quarter[BEYOND][l] = quarter[(l + 3) % LANES];
     end
-    skew_early[4][5] = 9;
-    skew_quarter[4][5] = 1;
-    skew_jitter[6] = 1;
+    skew_early[BEYOND][5] = 9;
+    skew_quarter[BEYOND][5] = 1;
+    skew_jitter[JITTER] = 1;
     skew_jitter[2] = 1;
     first_quarter = skew_quarter;
 
@@ -1267,7 +1302,7 @@ module fbc_tb;
     join_jobs();
 
     // the lane beyond the slip range comes back into it, with the slip it kept
-    skew_early[4][5] = slip[4][5];
+    skew_early[BEYOND][5] = slip[BEYOND][5];
 
     // error counters against injected bit errors on every port, port 3's read while they move
     for (int p = 0; p < P; p++) begin
@@ -1486,11 +1521,13 @@ module fbc_tb;
       int target;
       int shift;
       int window;
-      target = (p / 2) % 2;
-      window = 1 + p % 3;
-      shift = p < 4 ? 6 + window : p;
-      start_code[p] = 16 + 4 * p;
-      duty_centre[p] = p % 2 ? 1000 : -1000;
+      int source;
+      source = settings_of(p);
+      target = (source / 2) % 2;
+      window = 1 + source % 3;
+      shift = source < 4 ? 6 + window : source;
+      start_code[p] = 16 + 4 * source;
+      duty_centre[p] = source % 2 ? 1000 : -1000;
       if (target)
         port_write(p, R_TRIM, {18'd0, 6'(63 - start_code[p]), 2'd0, 6'(start_code[p])});
       else
@@ -1524,7 +1561,7 @@ module fbc_tb;
     join_jobs();
     for (int p = 0; p < P; p++) begin
       check_eq($sformatf("die clocks of returned data on port %0d", p), 256, duty_clocks[p]);
-      expect_trajectory(p, p % 2 ? -16 : 16, start_code[p]);
+      expect_trajectory(p, settings_of(p) % 2 ? -16 : 16, start_code[p]);
       read_ok(port_addr(p, R_TRIM), v);
       check_eq($sformatf("trim of port %0d that the loop does not drive", p), 63 - start_code[p],
                loop_ctrl[p][1] ? v[13:8] : v[5:0]);
@@ -1599,7 +1636,18 @@ module fbc_tb;
     end
   endtask
 
+  // entries to both dies, a write turn and pops of each port that this derivative does not have
+  task automatic absent_port_accesses(int seed);
+    for (int p = P; p < 8; p++) begin
+      ca_entry(p, 0, K_CMD, 8'h70, 0);
+      ca_entry(p, 1, K_READ, 512, 0);
+      write_turn(p, 3 + p, seed + p, 0);
+      pop_turn(p, 3, 0);
+    end
+  endtask
+
   task automatic run_registers();
+    localparam int BUSY = P / 2;
     logic [31:0] v;
     int indices[18] = '{0, 1, 2, 3, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21};
     int rw[7] = '{2, 3, 16, 17, 18, 20, 22};
@@ -1616,7 +1664,7 @@ module fbc_tb;
     expect_top(A_ZQ_CTRL);
     expect_top(A_ZQ_STATUS);
     read_ok(A_PORT_STATE, v);
-    check_eq("PORT_STATE after reset", 16'hFFFF, v);
+    check_eq("PORT_STATE after reset", {2{8'((1 << P) - 1)}}, v);
     write_ok(A_CTRL, 3);
     expect_top(A_CTRL);
     write_ok(A_CTRL, 12);
@@ -1648,12 +1696,75 @@ module fbc_tb;
 
     // a full command FIFO refuses entries
     for (int i = 0; i < 24; i++)
-      ca_entry(4, i % 2, K_CMD, 8'h70, 0);
-    check_true("entries refused by a full command FIFO", ca_refused_count[4] > 0,
-               $sformatf("%0d", ca_refused_count[4]));
-    wait_port_idle(4);
+      ca_entry(BUSY, i % 2, K_CMD, 8'h70, 0);
+    check_true("entries refused by a full command FIFO", ca_refused_count[BUSY] > 0,
+               $sformatf("%0d", ca_refused_count[BUSY]));
+    wait_port_idle(BUSY);
     expect_top(A_STATUS);
     write_ok(A_STATUS, 32'h00FF_FFFF);
+
+    // host accesses to the ports that this derivative does not have are refused, and no
+    // other port's entries, banks, credits or data change
+    if (P < 8) begin
+      // words of a write turn to port 0 alternate with words to the missing ports
+      @(negedge core_clk);
+      while (!host_wr_ready[0])
+        @(negedge core_clk);
+      for (int w = 0; w < 2 * 64; w++) begin
+        host_wr_valid = 1;
+        host_wr_port = 3'(w % 2 ? P + (w / 2) % (8 - P) : 0);
+        host_wr_data = {mix(8, w, 1), mix(8, w, 2)};
+        host_wr_last = w >= 2 * 64 - 2;
+        @(negedge core_clk);
+      end
+      host_wr_valid = 0;
+      host_wr_last = 0;
+      page_program(0, 1, 8 * 64, 90);
+
+      // entries, turns and pops to the missing ports between those of every port
+      for (int p = 0; p < P; p++) begin
+        automatic int q = p;
+        jobs_open++;
+        fork
+          begin
+            write_turn(q, 64, 500 + q);
+            page_program(q, q % 2, 512, 80 + q);
+            page_read(q, 1 - q % 2, 1024, 81 + q);
+            drain(q);
+            wait_port_idle(q);
+            jobs_open--;
+          end
+        join_none
+      end
+      jobs_open++;
+      fork
+        begin
+          for (int round = 0; round < 4; round++) begin
+            absent_port_accesses(700 + 10 * round);
+            repeat (100)
+              @(negedge core_clk);
+          end
+          jobs_open--;
+        end
+      join_none
+      join_jobs();
+      wait_results();
+      wait_port_idle(0);
+      check_eq("entries refused to the missing ports", 4 * 2 * (8 - P), absent_entries);
+      check_eq("pops answered with host_rd_err on the missing ports", 4 * 3 * (8 - P), absent_pops);
+      check_eq("write words discarded on the missing ports", 64 + 4 * (3 * (8 - P) + (8 - P) * (P + 7) / 2),
+               absent_words);
+      for (int p = 0; p < P; p++) begin
+        check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
+        check_eq($sformatf("write bytes left for port %0d", p), 0, wr_bytes[p].size());
+        check_eq($sformatf("read words left on port %0d", p), 0, words_left(p));
+      end
+      read_ok(A_PORT_STATE, v);
+      check_eq("PORT_STATE with the missing ports", {2{8'((1 << P) - 1)}}, v);
+      expect_top(A_STATUS);
+      write_ok(A_STATUS, 32'h00FF_FFFF);
+      expect_top(A_STATUS);
+    end
 
     // every partition: reset values, writable fields, holes
     for (int p = 0; p < P; p++) begin
@@ -1696,38 +1807,84 @@ module fbc_tb;
     expect_error(0, 12'hFFC);
 
     // counters moving under a fast error stream
-    mode[4] = MODE_PRBS;
-    density[4] = 3;
-    port_write(4, R_DSK_CTRL, 2);
-    first_re_ns[4] = -1.0;
-    burst_end_ns[4] = 1.0e9;
-    page_read(4, 0, 8192, 2);
+    mode[BUSY] = MODE_PRBS;
+    density[BUSY] = 3;
+    port_write(BUSY, R_DSK_CTRL, 2);
+    first_re_ns[BUSY] = -1.0;
+    burst_end_ns[BUSY] = 1.0e9;
+    page_read(BUSY, 0, 8192, 2);
     fork
-      drain(4);
+      drain(BUSY);
       begin
         int last;
         last = 0;
-        while (first_re_ns[4] < 0.0 || $realtime < burst_end_ns[4]) begin
-          read_ok(port_addr(4, R_DSK_ERR0 + 2), v);
-          check_true("DSK_ERR2 of port 4 never falls", v >= last, $sformatf("0x%0h after 0x%0h", v, last));
-          check_true("DSK_ERR2 of port 4 within the injected errors", v <= err_count[4][2],
-                     $sformatf("0x%0h over 0x%0h", v, err_count[4][2]));
+        while (first_re_ns[BUSY] < 0.0 || $realtime < burst_end_ns[BUSY]) begin
+          read_ok(port_addr(BUSY, R_DSK_ERR0 + 2), v);
+          check_true($sformatf("DSK_ERR2 of port %0d never falls", BUSY), v >= last,
+                     $sformatf("0x%0h after 0x%0h", v, last));
+          check_true($sformatf("DSK_ERR2 of port %0d within the injected errors", BUSY), v <= err_count[BUSY][2],
+                     $sformatf("0x%0h over 0x%0h", v, err_count[BUSY][2]));
           last = v;
         end
       end
     join
-    wait_port_idle(4);
+    wait_port_idle(BUSY);
     for (int l = 0; l < LANES; l++)
-      expect_port(4, R_DSK_ERR0 + l);
+      expect_port(BUSY, R_DSK_ERR0 + l);
+
+    // TRIM written while read data returns, with the loop off: each write moves the current
+    // bin in mid-burst, and every bin must still hold exactly the errors of its own code
+    for (int p = 0; p < P; p++) begin
+      first_re_ns[p] = -1.0;
+      burst_end_ns[p] = 1.0e9;
+      page_read(p, p % 2, 2048, 95);
+      while (first_re_ns[p] < 0.0)
+        @(negedge core_clk);
+      fork
+        drain(p);
+        for (int i = 0; i < 3; i++) begin
+          repeat (30)
+            @(negedge core_clk);
+          port_write(p, R_TRIM, {18'd0, 6'(20 + 9 * i + p), 2'd0, 6'd32});
+          check_true($sformatf("TRIM write %0d to port %0d answered while its read returns", i, p),
+                     apb_ready_ns < burst_end_ns[p],
+                     $sformatf("PREADY at %0.1f ns, last byte at %0.1f ns", apb_ready_ns, burst_end_ns[p]));
+        end
+      join
+      wait_port_idle(p);
+      expect_hist(p);
+      port_write(p, R_TRIM, 32'h2020);
+    end
+
+    // register pages of the ports that this derivative does not have: every access fails,
+    // a read returns zero, and no port's registers change, its error counters included
+    if (P < 8) begin
+      for (int p = P; p < 8; p++) begin
+        foreach (indices[i])
+          expect_error(0, port_addr(p, indices[i]));
+        foreach (rw[i])
+          expect_error(1, port_addr(p, rw[i]));
+        expect_error(1, port_addr(p, R_DSK_CTRL));
+        expect_error(1, port_addr(p, R_DSK_ERR_CLEAR));
+        expect_error(1, port_addr(p, R_SEQ_TIMING1));
+      end
+      for (int p = 0; p < P; p++) begin
+        foreach (indices[i])
+          expect_port(p, indices[i]);
+        expect_port(p, R_SEQ_TIMING0);
+        expect_port(p, R_SEQ_TIMING1);
+      end
+      expect_top(A_STATUS);
+    end
 
     // ready/busy reaches the host
-    rb_n[5][1] = 0;
+    rb_n[BUSY + 1][1] = 0;
     rb_n[2][0] = 0;
     repeat (20)
       @(negedge core_clk);
     for (int d = 0; d < 2 * P; d++)
       check_eq($sformatf("host_rb_n[%0d]", d), rb_n[d / 2][d % 2], host_rb_n[d]);
-    rb_n[5][1] = 1;
+    rb_n[BUSY + 1][1] = 1;
     rb_n[2][0] = 1;
     repeat (20)
       @(negedge core_clk);
@@ -1755,7 +1912,10 @@ module fbc_tb;
 
     watchdog_ns = 120000.0;
 
-    // mid-read
+    // mid-read, with words of a short burst waiting in every other port's FIFO
+    for (int p = 0; p < P; p++)
+      if (p != 1)
+        page_read(p, 0, 256, 9);
     port_write(1, R_TRIM, 32'h1A25);
     page_read(1, 0, 8192, 1);
     @(negedge core_clk);
@@ -1795,6 +1955,13 @@ module fbc_tb;
     expect_port(1, R_TRIM);
     page_read(1, 0, 1024, 2);
     drain(1);
+
+    // the core reset emptied every FIFO, so the next burst's words come first
+    for (int p = 0; p < P; p++)
+      if (p != 1) begin
+        page_read(p, 1, 256, 10);
+        drain(p);
+      end
     write_turn(2, 64, 3);
     page_program(2, 0, 512, 3);
     wait_port_idle(2);
@@ -1831,7 +1998,7 @@ module fbc_tb;
 
     // mid-register-access: a held transfer ends with PSLVERR
     fork
-      apb_read_background(port_addr(6, R_HIST_DATA));
+      apb_read_background(port_addr(P - 2, R_HIST_DATA));
       begin
         #25.0;
         core_reset_pulse(CORE_RESET_NS);
@@ -1885,6 +2052,8 @@ module fbc_tb;
   endtask
 
   task automatic run_reset_port();
+    localparam int WRITER = P / 2;
+    localparam int TARGET = P / 2 + 1;
     logic [31:0] v;
     bit err;
     bit busy_seen;
@@ -1925,45 +2094,47 @@ module fbc_tb;
 
     // mid-write turn: the rest of the turn is discarded, the port busy until its last word
     fork
-      write_turn(4, 200, 3);
+      write_turn(WRITER, 200, 3);
       begin
         repeat (50)
           @(negedge core_clk);
-        port_reset_pulse(4, PORT_RESET_NS);
+        port_reset_pulse(WRITER, PORT_RESET_NS);
         busy_seen = 0;
         while (host_wr_valid) begin
           @(negedge core_clk);
-          if (host_wr_ready[4] !== 1'b0 && host_wr_valid)
+          if (host_wr_ready[WRITER] !== 1'b0 && host_wr_valid)
             busy_seen = 1;
         end
-        check_eq("host_wr_ready[4] before the aborted turn's last word", 0, busy_seen);
-        $display("%0.3f ns port 4: aborted turn's last word %0.1f ns after the release, host_ca_ready up %0.1f ns after",
-                 $realtime, $realtime - port_release_ns[4], up_ns[4] - port_release_ns[4]);
+        check_eq($sformatf("host_wr_ready[%0d] before the aborted turn's last word", WRITER), 0, busy_seen);
+        $display("%0.3f ns port %0d: aborted turn's last word %0.1f ns after the release, host_ca_ready up %0.1f ns after",
+                 $realtime, WRITER, $realtime - port_release_ns[WRITER], up_ns[WRITER] - port_release_ns[WRITER]);
       end
     join
-    wait_up(4, port_release_ns[4]);
+    wait_up(WRITER, port_release_ns[WRITER]);
     expect_top(A_STATUS);
     write_ok(A_STATUS, 32'h00FF_FFFF);
-    write_turn(4, 64, 4);
-    page_program(4, 0, 512, 4);
-    wait_port_idle(4);
+    write_turn(WRITER, 64, 4);
+    page_program(WRITER, 0, 512, 4);
+    wait_port_idle(WRITER);
 
     // mid-register-access
     fork
-      apb_read_background(port_addr(5, R_HIST_DATA));
+      apb_read_background(port_addr(TARGET, R_HIST_DATA));
       begin
         @(posedge apb_penable);
         #5.0;
-        port_reset_pulse(5, PORT_RESET_NS);
+        port_reset_pulse(TARGET, PORT_RESET_NS);
       end
     join
     check_eq("PSLVERR of a port register access across its port reset", 1, apb_err);
-    wait_up(5, port_release_ns[5]);
-    expect_port(5, R_TRIM);
+    wait_up(TARGET, port_release_ns[TARGET]);
+    expect_port(TARGET, R_TRIM);
     wait_port_idle(0);
   endtask
 
   task automatic run_reset_sweep();
+    localparam int FAR_EVEN = P - 2;
+    localparam int FAR_ODD = P - 1;
     logic [31:0] v;
     bit err;
     real assert_ns;
@@ -1972,12 +2143,12 @@ module fbc_tb;
     int last_error;
 
     watchdog_ns = 200000.0;
-    port_write(6, R_TRIM, 32'h1122);
+    port_write(FAR_EVEN, R_TRIM, 32'h1122);
 
     // longest answer of a plain access, for the port reset sweep
     latency_max = 0.0;
     repeat (4) begin
-      apb_read_background(port_addr(6, R_TRIM));
+      apb_read_background(port_addr(FAR_EVEN, R_TRIM));
       if (apb_ready_ns - apb_psel_ns > latency_max)
         latency_max = apb_ready_ns - apb_psel_ns;
     end
@@ -1985,7 +2156,7 @@ module fbc_tb;
     // core reset at its minimum length across a register crossing
     for (int offset = 0; offset < 90; offset++) begin
       fork
-        apb_read_background(port_addr(6, R_TRIM));
+        apb_read_background(port_addr(FAR_EVEN, R_TRIM));
         begin
           @(posedge apb_psel);
           repeat (offset)
@@ -2002,7 +2173,7 @@ module fbc_tb;
       else if (!apb_err)
         check_eq($sformatf("TRIM read before a core reset %0d cycles in", offset), 32'h1122, apb_data);
       wait_all_up();
-      apb_access(0, port_addr(6, R_TRIM), 0, v, err, 200);
+      apb_access(0, port_addr(FAR_EVEN, R_TRIM), 0, v, err, 200);
       check_eq($sformatf("TRIM read after a core reset %0d cycles into the last access", offset), 32'h1122,
                err ? 32'hFFFF_FFFF : v);
 
@@ -2016,15 +2187,15 @@ module fbc_tb;
     last_error = -1;
     for (int offset = 0; offset < 120; offset++) begin
       logic [31:0] trim_value;
-      trim_value = port_reg_value(6, R_TRIM);
+      trim_value = port_reg_value(FAR_EVEN, R_TRIM);
       fork
-        apb_read_background(port_addr(6, R_TRIM));
+        apb_read_background(port_addr(FAR_EVEN, R_TRIM));
         begin
           @(posedge apb_psel);
           repeat (offset)
             @(posedge core_clk);
           assert_ns = $realtime;
-          port_reset_pulse(6, PORT_RESET_NS);
+          port_reset_pulse(FAR_EVEN, PORT_RESET_NS);
         end
       join
       // an answer that has left the port completes, a request still there fails
@@ -2042,19 +2213,19 @@ module fbc_tb;
                    assert_ns >= apb_ready_ns - ANSWER_RETURN_NS,
                    $sformatf("reset %0.1f ns before PREADY", apb_ready_ns - assert_ns));
       end
-      wait_up(6, port_release_ns[6]);
+      wait_up(FAR_EVEN, port_release_ns[FAR_EVEN]);
     end
     $display("port reset sweep: PSLVERR up to %0d cycles after PSEL, completed from %0d, answer within %0.1f ns",
              last_error, first_complete, latency_max);
     check_true("port reset sweep reaches both outcomes", last_error >= 0 && first_complete >= 0);
-    expect_port(6, R_TRIM);
+    expect_port(FAR_EVEN, R_TRIM);
 
     // APB reset at its minimum length in each cycle of an access
     for (int offset = 0; offset < 8; offset++) begin
       @(negedge apb_clk);
       apb_psel = 1;
       apb_pwrite = 0;
-      apb_paddr = port_addr(6, R_TRIM);
+      apb_paddr = port_addr(FAR_EVEN, R_TRIM);
       for (int c = 0; c < offset; c++) begin
         @(negedge apb_clk);
         apb_penable = 1;
@@ -2067,22 +2238,22 @@ module fbc_tb;
       apb_penable = 0;
       #(APB_RESET_NS);
       apb_rst_n = 1;
-      apb_access(0, port_addr(6, R_TRIM), 0, v, err, 2000);
-      check_eq($sformatf("TRIM read after an APB reset %0d cycles in", offset), port_reg_value(6, R_TRIM), v);
+      apb_access(0, port_addr(FAR_EVEN, R_TRIM), 0, v, err, 2000);
+      check_eq($sformatf("TRIM read after an APB reset %0d cycles in", offset), port_reg_value(FAR_EVEN, R_TRIM), v);
     end
 
     // core reset in each cycle of a read crossing
     for (int offset = 0; offset < 10; offset++) begin
-      first_re_ns[7] = -1.0;
-      page_read(7, 1, 512, offset);
-      while (first_re_ns[7] < 0.0)
+      first_re_ns[FAR_ODD] = -1.0;
+      page_read(FAR_ODD, 1, 512, offset);
+      while (first_re_ns[FAR_ODD] < 0.0)
         @(posedge core_clk);
       repeat (20 + offset)
         @(posedge core_clk);
       core_reset_pulse(CORE_RESET_NS);
       wait_all_up();
-      page_read(7, 1, 256, 100 + offset);
-      drain(7);
+      page_read(FAR_ODD, 1, 256, 100 + offset);
+      drain(FAR_ODD);
     end
 
     // every reset at once, each at its minimum
@@ -2108,7 +2279,7 @@ module fbc_tb;
       wait_up(p, $realtime);
     check_no_x("after every reset");
     expect_top(A_CTRL);
-    expect_port(6, R_TRIM);
+    expect_port(FAR_EVEN, R_TRIM);
     for (int p = 0; p < P; p++)
       page_read(p, p % 2, 64, 200 + p);
     for (int p = 0; p < P; p++)

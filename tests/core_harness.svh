@@ -1,4 +1,8 @@
-  localparam int P = 8;
+`ifndef FBC_NUM_PORTS
+`define FBC_NUM_PORTS 8
+`endif
+
+  localparam int P = `FBC_NUM_PORTS;
 
   // core clock at 1.0 GHz, port clocks at 600 MHz with phases of their own, APB clock at 100 MHz
   logic         core_clk = 1'b0;

@@ -93,7 +93,8 @@ module reset_x_tb;
     apb_read(12'h000);
     #500;
 
-    $display("reset X check: %0d unknown samples on control outputs: %s", failures, failures ? "FAIL" : "PASS");
+    $display("reset X check, %0d ports: %0d unknown samples on control outputs: %s", P, failures,
+             failures ? "FAIL" : "PASS");
     if (failures) begin
       $error("control outputs unknown after reset");
     end
