@@ -187,14 +187,14 @@ include flow/fbc_port/backend.mk
 # trim ECO on the frozen partition database, and the top reassembled from it
 include flow/eco/eco.mk
 
-# four-port derivative of the top on the partition after the trim ECO
-include flow/fbc_core/p4.mk
-
 # own sign-off scripts
 include signoff/checks.mk
 
 # hand-off views of both levels, frozen and after the trim ECO
 include flow/handoff.mk
+
+# four-port derivative of the top on the partition after the trim ECO
+include flow/fbc_core/p4.mk
 
 .PHONY: signoff clean-levels
 

@@ -27,6 +27,20 @@ fbc_core-eco,setup_slack_ns,0.07929
 fbc_core-eco,synth_cells,6656
 fbc_core-eco,timed_endpoints,16838
 fbc_core-eco,wire_length_um,143093
+fbc_core-p4,bench_host_word_cycles,1.6672
+fbc_core-p4,cell_area_um2,1070.49
+fbc_core-p4,core_area_um2,46363.4
+fbc_core-p4,die_area_um2,46363.4
+fbc_core-p4,excepted_endpoints,3348
+fbc_core-p4,exceptions,13
+fbc_core-p4,hold_slack_ns,0.01077
+fbc_core-p4,max_delays_ns,16.5
+fbc_core-p4,period_ns,1
+fbc_core-p4,power_mw,115.335
+fbc_core-p4,setup_slack_ns,0.207105
+fbc_core-p4,synth_cells,4540
+fbc_core-p4,timed_endpoints,10412
+fbc_core-p4,wire_length_um,71619
 fbc_port,bench_host_word_cycles,1.6672
 fbc_port,cell_area_um2,2627.75
 fbc_port,core_area_um2,8398.08
