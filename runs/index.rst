@@ -209,3 +209,23 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,628 / 1,723 of cells
+   * - `four-port derivative <20_four_port_derivative.rst>`__
+     - 0805f16
+     - four-port top
+     - GDS, ``fbc_core-p4`` PASS
+     - +207 (sign-off)
+     - 0
+     - +11 (sign-off)
+     - 0
+     - 0
+     - 1,070 of cells
+   * - `release 1.0 rebuilt after the four-port changes <21_release_1_0_rebuilt.rst>`__
+     - ff0cd6c
+     - both and ECO
+     - GDS and views, equal to run 19 file for file
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,628 / 1,723 of cells

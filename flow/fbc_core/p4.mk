@@ -1,4 +1,4 @@
-.PHONY: p4-synth p4-views p4-picture p4-clock-slew p4-bumps p4-bumps-check p4-bumps-case
+.PHONY: p4-synth p4-views p4-picture p4-placed-picture p4-clock-slew p4-bumps p4-bumps-check p4-bumps-case
 
 # Four-port derivative: the top alone is built again, at NUM_PORTS = 4, with the released partition after the trim
 # ECO as its hard macro. The RTL, constraints and layout scripts are those of the eight-port top.
@@ -131,3 +131,9 @@ signoff-p4:
 .PHONY: ci-p4-function
 ci-p4-function: $(ECO_DIR)/src.done
 	signoff run signoff/fbc_core_p4.toml -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out build/signoff/ci_fbc_core_p4
+
+# picture of the placed derivative, to judge the floorplan before routing
+p4-placed-picture: $(P4_CORE_DIR)/7_detail_place.odb
+	DEF_FILE=$(P4_CORE_DIR)/7_detail_place.def IMAGE_FILE=$(abspath $(P4_CORE_DIR))/7_detail_place.png \
+	  QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS) $(ECO_PORT_FINAL_DIR)/fbc_port.lef" \
+	  openroad -exit -no_init -no_splash flow/picture.tcl
