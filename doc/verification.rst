@@ -75,10 +75,12 @@ wherever the Interface chapter fixes the outcome.
 The ready outputs cannot see a pop presented in the same cycle. The front
 end lowers ``host_rd_ready[p]`` three cycles after the pop to another port
 that ends port p's turn, two cycles later than that, and the testbench
-judges the turn gap from the third cycle on. The gap of 64 cycles has 11
-cycles of margin over the delay that it must cover (plan, section Turn
-gap), so the late fall is harmless, but the Interface chapter does not
-state it.
+judges the turn gap from the third cycle on. A turn that starts on port p
+within those three cycles is outside the read-turn guarantee, whichever
+port the ending pop addressed. The host driver therefore starts a turn on
+port p no earlier than three cycles after p's last turn ended, in every
+run, and the scoreboard fails any turn to an existing port that starts
+sooner.
 
 Several runs drive all eight ports at once, each port from a thread of its
 own. The threads share the host command, write and read buses and the APB
@@ -92,6 +94,14 @@ partition pins to the APB pins, and it must then return the register's
 value. It may end with ``apb_pslverr`` only if the reset came before the
 longest plain access of the same register would have ended, and it must
 then return zero.
+
+A W1C bit whose event comes close to the write that clears it may read
+either way, so the testbench judges such a clear with a margin of 40 core
+cycles after ``apb_pready``, more than the APB crossing of three
+``apb_clk`` cycles (30 core cycles) and the event's own path. An event
+presented before the clear's PSEL must leave the bit clear, and one
+presented more than the margin after its ``apb_pready`` must leave it set.
+Between the two, either value is accepted.
 
 Testbench runs
 --------------
@@ -110,9 +120,12 @@ Testbench runs
      - reads from the nearest and farthest pairs in both orientations, a turn
        at the limit on each, one port read and written at host rate, a turn
        of twice the limit (``host_rd_err`` seen, nothing lost or repeated), a
-       turn at the limit right after a long write turn on another port, and
-       ``PORT_STATE.idle`` held until the last byte of a read with
-       ``rd_return`` 31
+       turn at the limit right after a long write turn on another port, a
+       full-rate turn of ``RD_TURN_MAX`` words at ``CTRL.rd_latency`` 15 with
+       ``rd_return`` 7 from port P - 2 stopped on a full FIFO (64 words
+       credited, no byte from the die for 100 ns), with no ``host_rd_err`` and every
+       word at the pins 15 cycles after its pop, and ``PORT_STATE.idle``
+       held until the last byte of a read with ``rd_return`` 31
    * - ``write_pages``
      - both banks filled and a turn refused, the host held off a draining
        bank until 64 bytes or fewer are left, turns to two ports interleaved
@@ -165,7 +178,12 @@ Testbench runs
      - every register at both levels (reset values, writable fields with
        random, all-ones and all-zeros patterns, holes, absent ports),
        ``host_irq`` against ``IRQ_EN``, a full command FIFO,
-       counters read while they move, and ready/busy at the host pins
+       counters read while they move, and ready/busy at the host pins;
+       ``POP_NO_CREDIT[2]`` cleared 39 times, each time set by a pop without
+       credit before the clear and met by a second pop presented 4 ns before
+       to 19 ns after PSEL in 1 ns steps, and 30 to 170 ns after it in 10 ns
+       steps, with ``STATUS`` read about 200 ns after PSEL; after the pops stop
+       and one more clear the bit must read 0
    * - ``reset_core``
      - core reset alone in mid-read, mid-program and mid-register-access, an
        entry, pop, write word and APB access in the first cycle after the
@@ -199,6 +217,14 @@ particular ports, they are derived from P, as the table shows. The
 workload streams ports 0 and 1 at every count. In ``duty_loop`` and
 ``trim_mid_burst`` ports 0 and 1 take the loop settings that ports P and
 P + 1 have at eight ports, so that the trims still stop at 0 and at 63.
+
+The per-port queues of the model are held in arrays of eight at every P,
+because Verilator loses a queue update made through a variable index into
+an array whose size is not a power of two. With that, the eleven runs of
+the frozen release pass at six ports on the frozen RTL, run in Verilator
+outside the sign-off command. The trim ECO's patch keeps its three records
+in arrays of P, so its ``duty_loop`` and ``trim_mid_burst`` were not run at
+six ports.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +281,13 @@ port count. In ``registers`` each port in turn reads 2 KB with the loop off whil
 ``TRIM`` is written three times, so that the current bin moves while
 data returns, and every bin is then compared with the die model. In
 ``reset_core`` every other port holds the words of a 256-byte burst in its
-FIFO when the first core reset comes, and reads a new burst after it. At
-eight ports ``registers`` now makes 151,220 checks and ``reset_core``
-27,746, and every run passes on the frozen RTL and on the trim ECO's.
+FIFO when the first core reset comes, and reads a new burst after it.
+Every run passes on the frozen RTL and on the trim ECO's.
 
 The four-port figures below come from ``signoff run
 signoff/fbc_core_p4.toml --only design,bench,coverage,mutants`` on the trim
 ECO's sources (``make eco-src``), with the twelve runs of the ECO. The runs
-take 4.3 s of simulation together. ``workload`` prints ``FIGURE
+take 4.4 s of simulation together. ``workload`` prints ``FIGURE
 host_word_cycles 1.6672`` over a window of 7,592 words, as at eight ports.
 
 .. list-table::
@@ -275,7 +300,7 @@ host_word_cycles 1.6672`` over a window of 7,592 words, as at eight ports.
      - 37,509
      - pass
    * - ``read_paths``
-     - 65,444
+     - 71,123
      - pass
    * - ``write_pages``
      - 58,531
@@ -293,7 +318,7 @@ host_word_cycles 1.6672`` over a window of 7,592 words, as at eight ports.
      - 16,202
      - pass
    * - ``registers``
-     - 122,560
+     - 147,395
      - pass
    * - ``reset_core``
      - 22,857

@@ -406,6 +406,10 @@ module fbc_tb;
       end
     end else begin
       if (host_rd_pop) begin
+        if (host_rd_port < P && turn_port != host_rd_port && cyc - turn_end_cyc[host_rd_port] < TURN_END_SEEN)
+          mismatch($sformatf("read turn of port %0d", host_rd_port),
+                   $sformatf("a start at least %0d cycles after its last turn ended in cycle %0d", TURN_END_SEEN,
+                             turn_end_cyc[host_rd_port]), $sformatf("a start in cycle %0d", cyc));
         if (turn_port >= 0 && turn_port < P && turn_port != host_rd_port)
           turn_end_cyc[turn_port] = cyc;
         turn_port = host_rd_port;
@@ -592,6 +596,10 @@ module fbc_tb;
     while (rd_busy)
       @(negedge core_clk);
     rd_busy = 1;
+
+    // host_rd_ready shows a turn's end up to three cycles late, so a new turn waits that long
+    while (p < P && turn_port != p && cyc - turn_end_cyc[p] < TURN_END_SEEN)
+      @(negedge core_clk);
     while (done < words) begin
       if (cyc % 5 < 3) begin
         host_rd_pop = 1;
@@ -938,6 +946,7 @@ module fbc_tb;
     localparam int FAR_EVEN = P - 2;
     localparam int FAR_ODD = P - 1;
     int start_count;
+    longint stopped_bytes;
 
     watchdog_ns = 120000.0;
 
@@ -1003,6 +1012,35 @@ module fbc_tb;
     pop_turn(FAR_EVEN, turn_limit(ready_words), 1);
     drain(FAR_EVEN);
     page_program(FAR_ODD, 0, 8 * BANK_WORDS, 3);
+
+    // the longest read latency delays each FIFO read and so the restart, and its rd_return
+    // bound gives that back: a stopped port still serves a full-rate turn of RD_TURN_MAX
+    wait_results();
+    write_ok(A_CTRL, 15);
+    port_write(FAR_EVEN, R_SEQ_TIMING1, 7);
+    page_read(FAR_EVEN, 0, 4096, 17);
+    repeat (600)
+      @(negedge core_clk);
+    stopped_bytes = delivered_bytes[FAR_EVEN];
+    repeat (100)
+      @(negedge core_clk);
+    check_eq($sformatf("bytes sent to the full FIFO of port %0d with RE stopped", FAR_EVEN), stopped_bytes,
+             delivered_bytes[FAR_EVEN]);
+    check_eq($sformatf("words stored by the stopped port %0d", FAR_EVEN), 64,
+             words_delivered(FAR_EVEN, delivered_bytes[FAR_EVEN]));
+    check_eq($sformatf("host_rd_ready of the stopped port %0d", FAR_EVEN), 1, host_rd_ready[FAR_EVEN]);
+    check_eq("turn limit at the reset RD_TURN", RD_TURN_MAX, turn_limit(ready_words));
+    pop_words[FAR_EVEN] = 0;
+    start_count = pop_errors[FAR_EVEN];
+    pop_turn(FAR_EVEN, RD_TURN_MAX, 1);
+    wait_results();
+    check_eq($sformatf("words of the full turn on port %0d at rd_latency 15", FAR_EVEN), RD_TURN_MAX,
+             pop_words[FAR_EVEN]);
+    check_eq("host_rd_err in that turn", 0, pop_errors[FAR_EVEN] - start_count);
+    drain(FAR_EVEN);
+    wait_results();
+    write_ok(A_CTRL, 9);
+    port_write(FAR_EVEN, R_SEQ_TIMING1, 8);
 
     check_idle_after_read(1);
     wait_port_idle(1);
@@ -1646,6 +1684,97 @@ module fbc_tb;
     end
   endtask
 
+  // STATUS cleared while pops without credit set the same bit. a pop more than W1C_MARGIN
+  // core cycles after the clear's PREADY (the APB crossing and the pop's own path) must
+  // leave the bit set, and one before its PSEL must not. either is allowed in between
+  localparam int W1C_MARGIN = 40;
+
+  task automatic w1c_race(int p);
+    int offsets[$];
+    real event_ns;
+    real clear_start_ns;
+    real clear_done_ns;
+    real read_start_ns;
+    real start_ns;
+    int cleared;
+    int kept;
+    int free_set;
+    int free_clear;
+    int first_kept;
+    logic [31:0] v;
+
+    // offsets from PSEL in ns: every core cycle around the clear, then past PREADY
+    for (int o = -4; o < 20; o++)
+      offsets.push_back(o);
+    for (int o = 30; o <= 170; o += 10)
+      offsets.push_back(o);
+    cleared = 0;
+    kept = 0;
+    free_set = 0;
+    free_clear = 0;
+    first_kept = 1000;
+    @(negedge core_clk);
+    while (rd_busy)
+      @(negedge core_clk);
+    rd_busy = 1;
+    foreach (offsets[i]) begin
+      // an event well before the clear, then the clear with an event at the offset
+      host_rd_pop = 1;
+      host_rd_port = 3'(p);
+      pop_strict = 0;
+      @(negedge core_clk);
+      host_rd_pop = 0;
+      repeat (20)
+        @(negedge core_clk);
+      @(negedge apb_clk);
+      start_ns = $realtime;
+      fork
+        write_ok(A_STATUS, 32'(1) << p);
+        begin
+          #(APB_PERIOD_NS + offsets[i] - 0.25);
+          @(negedge core_clk);
+          host_rd_pop = 1;
+          event_ns = $realtime;
+          @(negedge core_clk);
+          host_rd_pop = 0;
+        end
+      join
+      clear_start_ns = apb_psel_ns;
+      clear_done_ns = apb_ready_ns;
+      while ($realtime < start_ns + APB_PERIOD_NS + 200.0)
+        @(negedge core_clk);
+      read_ok(A_STATUS, v);
+      read_start_ns = apb_psel_ns;
+      if (event_ns < clear_start_ns) begin
+        check_eq($sformatf("POP_NO_CREDIT[%0d] after a clear that began %0.1f ns after the last pop", p,
+                           clear_start_ns - event_ns), 0, v[p]);
+        cleared++;
+      end else if (event_ns >= clear_done_ns + W1C_MARGIN * core_period && event_ns < read_start_ns) begin
+        check_eq($sformatf("POP_NO_CREDIT[%0d] set by a pop %0.1f ns after the clear's PREADY", p,
+                           event_ns - clear_done_ns), 1, v[p]);
+        kept++;
+      end else if (v[p]) begin
+        free_set++;
+        if (offsets[i] < first_kept)
+          first_kept = offsets[i];
+      end else begin
+        free_clear++;
+      end
+    end
+    rd_busy = 0;
+    wait_results();
+    $display("%0.3f ns W1C race on POP_NO_CREDIT[%0d]: %0d cleared, %0d kept, %0d near the clear (%0d set, from %0d ns after PSEL)",
+             $realtime, p, cleared, kept, free_set + free_clear, free_set, first_kept);
+    check_true("W1C race cases before the clear and after the margin", cleared > 0 && kept > 0,
+               $sformatf("%0d and %0d", cleared, kept));
+
+    // events stopped, one more clear
+    write_ok(A_STATUS, 32'(1) << p);
+    read_ok(A_STATUS, v);
+    check_eq($sformatf("POP_NO_CREDIT[%0d] after the last clear", p), 0, v[p]);
+    expect_top(A_STATUS);
+  endtask
+
   task automatic run_registers();
     localparam int BUSY = P / 2;
     logic [31:0] v;
@@ -1693,6 +1822,9 @@ module fbc_tb;
       @(negedge core_clk);
     check_eq("host_irq after the W1C", 0, host_irq);
     write_ok(A_IRQ_EN, 0);
+
+    // clears that meet their own bit's events
+    w1c_race(2);
 
     // a full command FIFO refuses entries
     for (int i = 0; i < 24; i++)
