@@ -67,7 +67,8 @@ p4-bumps-case:
 
 # The own checks on the derivative: scan shift through its 18 chains, the layout targets, flat timing across both
 # levels with the sign-off runs' parasitics, the top with the PHY views attached, scan_en in shift, the clock slew
-# at every tree pin, the feed points, and the four-state RTL checks at four ports.
+# at every tree pin, the feed points, the four-state RTL checks at four ports, and the clock insertion for the
+# integration notes.
 P4_CHECK_DIR = build/own_checks_p4
 P4_CHECKS = CHECK_DIR=$(P4_CHECK_DIR) PORT_CHECK_DEF=$(ECO_PORT_FINAL_DIR)/fbc_port.def \
             CORE_CHECK_DEF=$(P4_FINAL_DIR)/fbc_core.def PORT_CHECK_LEF=$(ECO_PORT_FINAL_DIR)/fbc_port.lef \
@@ -86,7 +87,8 @@ P4_CHECKS = CHECK_DIR=$(P4_CHECK_DIR) PORT_CHECK_DEF=$(ECO_PORT_FINAL_DIR)/fbc_p
 .PHONY: p4-own-checks
 p4-own-checks:
 	@status=0; \
-	$(MAKE) -k $(P4_CHECKS) scan-shift layout-targets flat-timing phy-timing scan-enable-timing reset-x read-latency || status=1; \
+	$(MAKE) -k $(P4_CHECKS) scan-shift layout-targets flat-timing phy-timing scan-enable-timing reset-x read-latency \
+	  clock-insertion || status=1; \
 	$(MAKE) p4-clock-slew || status=1; \
 	$(MAKE) p4-bumps-check || status=1; \
 	exit $$status
