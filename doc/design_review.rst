@@ -350,3 +350,84 @@ each level's Liberty view against flat timing, and the ECO's records.
        its cell, spare and net counts equal the sign-off's figures.
      - ``scripts/eco_change_list.py``
      - pass
+
+Four-port review
+----------------
+
+The four-port derivative's sections of the plan and the interface were
+reviewed against the requirements by working cases through them, with the
+RTL, constraints and top flow scripts at hand. No flow or simulation was
+run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R29
+     - The testbench picked ports 4 to 7 as live ports in seven of its
+       twelve runs. At four ports ``read_paths`` waits on
+       ``host_ca_ready[6]``, which does not exist, sends its page to die
+       12, which the core refuses, and checks 96 words of port 6. The
+       ``registers`` run expects ``PORT_STATE`` = 0xFFFF where the core
+       returns 0x0F0F. No run sent a command, write word, pop or APB access
+       to a port that does not exist.
+     - high
+     - Every port choice of the bench comes from P (the far pair is P - 2
+       and P - 1). Below eight ports the ``registers`` run makes all four
+       kinds of access to ports 4 to 7 during traffic on every real port,
+       and expects the outcomes of the Interface chapter's section
+       Four-port derivative.
+     - testbench of ``fbc_core-p4``, 12 runs
+     - pass
+   * - R30
+     - ``CTRL.rd_latency`` above 9 holds the pop in the front end before
+       it reaches the partition, so the FIFO read, and with it the restart
+       delay of a stopped port, comes ``rd_latency`` - 9 cycles later. At
+       latency 15 and ``rd_return`` = 10 the restart delay is 59 cycles,
+       92 words are credited by the 93rd pop of a 96-word turn, and pops 93
+       to 96 return ``host_rd_err`` on a turn that the guarantee covered.
+       The plan placed the extra delay between E3 and E4.
+     - high
+     - The plan puts the delay where the RTL has it and adds it to the
+       restart delay. The ``rd_return`` bound is given for each latency
+       (10 at 9 and 10, 9 at 11, 8 at 12 and 13, 7 at 14 and 15).
+     - ``read_paths``: a 96-word turn from a stopped port at latency 15
+       and ``rd_return`` = 7
+     - pass
+   * - R31
+     - ``host_rd_ready`` shows a turn's end up to three cycles late. A pop
+       to another port, a missing one too, in the cycle after a turn's
+       tenth pop lets the host start a new 96-word turn on the same port
+       while ready still shows 1, and the port runs short by about five
+       words.
+     - medium
+     - The guarantee covers a turn that starts at least three cycles after
+       the port's previous turn ended. The RTL is unchanged.
+     - assertion in the testbench's host driver, every run
+     - pass
+   * - R32
+     - A ``STATUS`` bit set by an event in the core cycle in which a write
+       clears it stays set, and the interface did not say so.
+     - low
+     - The Registers section states that the event wins, and that an event
+       within a few core cycles of the clearing write may leave the bit
+       either way.
+     - ``registers``: events streamed while the bit is cleared
+     - pass
+   * - R33
+     - The four-port section described one OR gate joining the far
+       station's path, where synthesis folds the two stations' OR into the
+       capture registers' gates and both pick buses run to the south
+       region. Its power estimate (73 mW) was below what the sign-off
+       charges (28.2 mW for each partition).
+     - low
+     - The section gives the bus routing of the build and the sign-off
+       run's power and drop.
+     - run 20
+     - pass

@@ -7,6 +7,86 @@ Times are in cycles of the named clock. ``P`` stands for ``NUM_PORTS`` (4 to
 8, even, default 8), and ``p`` for a port number from 0 to P-1. Die ``d``
 (0 to 2P-1) is chip enable ``d mod 2`` of port ``d / 2``.
 
+Four-port derivative
+--------------------
+
+The four-port core is this design at P = 4. The port count is given to the
+RTL by the macro ``FBC_NUM_PORTS`` (default 8), which sets ``NUM_PORTS`` of
+``fbc_core``. The partition's ports are the same at every P. At the top,
+the ports that carry a field for each port, and the scan ports, take the
+widths below. Every other port keeps its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - width at four ports
+   * - ``dp_clk``, ``dp_rst_n``, ``host_ca_ready``, ``host_wr_ready``,
+       ``host_rd_ready``, ``dp_ca_valid``, ``dp_ca_cle``, ``dp_ca_ale``,
+       ``dp_dq_oe``
+     - P
+     - 4
+   * - ``host_rb_n``, ``dp_rb_n``, ``dp_ce_n``, ``dp_re_toggle``,
+       ``dp_dqs_toggle``
+     - 2P
+     - 8
+   * - ``dp_dbi_out``
+     - 4P
+     - 16
+   * - ``dp_dqs_trim``, ``dp_re_trim``
+     - 6P
+     - 24
+   * - ``dp_ca_data``
+     - 8P
+     - 32
+   * - ``dp_dqs_samples``
+     - 16P
+     - 64
+   * - ``dp_dq_out``
+     - 32P
+     - 128
+   * - ``dp_dq_samples``
+     - 128P
+     - 512
+   * - ``scan_in``, ``scan_out``
+     - 2 + 4P
+     - 18
+
+``host_ca_die`` (4 bits), ``host_wr_port`` and ``host_rd_port`` (3 bits
+each) keep their widths, so the host can address port numbers 4 to 7
+(dies 8 to 15), which do not exist at four ports. The register pages of
+those port numbers lie at 0x600 to 0x7FF. Each such access is answered by
+the rule of its section, and changes no state other than the one named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access to port number 4 to 7
+     - outcome
+   * - command entry (`Command entries`_)
+     - The entry is refused. ``host_ca_err`` pulses two cycles after the
+       entry was presented, the bit ``CA_REFUSED`` of the port is set in
+       ``STATUS``, and nothing reaches the port.
+   * - write word (`Write turns`_)
+     - The word is discarded and sets ``WR_REFUSED`` of its port number in
+       ``STATUS`` two cycles after it was presented. No error signal is
+       given at the pins, and the turns of the other ports go on.
+   * - pop (`Read turns`_)
+     - The pop returns ``host_rd_err`` at the same latency in place of
+       ``host_rd_valid``, with zero data and mask, sets ``POP_NO_CREDIT``
+       of the port in ``STATUS``, and takes no word from the FIFO. Like
+       every pop to another port, it ends the read turn of the port popped
+       before it.
+   * - APB read or write at 0x600 to 0x7FF (`APB interface (top,
+       apb_clk)`_)
+     - It counts as an access to a port that does not exist, so
+       ``apb_pslverr`` is 1 with ``apb_pready``. A read returns zero, no
+       register is written and no request reaches a partition.
+
+A ``STATUS`` bit set in this way raises ``host_irq`` when it is enabled in
+``IRQ_EN``, as every other bit does.
+
 Clocks and resets
 -----------------
 
@@ -173,10 +253,12 @@ A turn is refused whole when its first word finds no free bank or the port
 down, and is aborted when the port goes down during it. A refused or
 aborted turn's remaining words up to ``host_wr_last`` are discarded, and
 ``WR_REFUSED`` of the port is set in ``STATUS``. Words past the 256th of a
-turn are discarded and set ``WR_REFUSED`` too. The words of an aborted turn
-that had reached the bank are dropped with the bank. Words of turns to
-different ports may be interleaved cycle by cycle. A turn to port p started
-while an earlier turn to p is still open continues that turn.
+turn are discarded and set ``WR_REFUSED`` too. A word addressed to a port
+that does not exist is discarded and sets ``WR_REFUSED`` of its port
+number, and it has no effect on the turns of other ports. The words of an
+aborted turn that had reached the bank are dropped with the bank. Words of
+turns to different ports may be interleaved cycle by cycle. A turn to port p
+started while an earlier turn to p is still open continues that turn.
 
 A write burst entry takes the oldest filled bank. Its bytes are the first
 bytes of the bank's words, in order. If the burst is shorter than the words
@@ -209,10 +291,25 @@ at least ``RD_TURN_GAP`` (``RD_TURN.gap``) cycles ago. A turn ends when a
 pop to another port is presented, and ``host_rd_ready[p]`` shows that end
 up to three cycles later. A turn of at most
 min(``RD_TURN_MAX``, 2 x (``RD_READY_WORDS`` - 1)) words that starts
-while ``host_rd_ready[p]`` is 1, and whose pops are at most 3 in any 5
-consecutive cycles, never meets a zero credit while the die's burst lasts,
-for ``SEQ_TIMING1.rd_return`` up to 10. The derivation of the figures is in
-the plan, section Read turns.
+while ``host_rd_ready[p]`` is 1, at least three cycles after port p's
+previous turn ended, and whose pops are at most 3 in any 5 consecutive
+cycles, never meets a zero credit while the die's burst lasts, for
+``SEQ_TIMING1.rd_return`` up to the bound below. The derivation of the
+figures is in the plan, section Read turns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CTRL.rd_latency``
+     - 9, 10
+     - 11
+     - 12, 13
+     - 14, 15
+   * - ``rd_return`` bound (port clocks)
+     - 10
+     - 9
+     - 8
+     - 7
 
 .. list-table::
    :header-rows: 1
@@ -660,8 +757,12 @@ Registers
 ---------
 
 The top's registers lie at APB word addresses 0x000 to 0x0FF. Port p's
-registers lie at 0x400 + 0x80 p, word index 0 to 31. Fields not named read
-zero and ignore writes. W1C bits clear where a 1 is written.
+registers lie at 0x400 + 0x80 p, word index 0 to 31. The pages of port
+numbers P to 7 hold no registers. Fields not named read zero and ignore
+writes. W1C bits clear where a 1 is written. An event that sets a W1C bit
+in the core cycle in which a write clears it leaves the bit set. That cycle
+is not visible at the APB pins, so a bit whose event comes within a few
+core cycles of the clearing write may read either way afterwards.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -717,6 +818,12 @@ Top registers
        ``pd_code`` (21:16)
      - RO/W1C
      - 0, 0, 32, 32
+
+``STATUS`` and ``IRQ_EN`` have bits for port numbers 0 to 7 at every P.
+The bits of port numbers P to 7 are set by host entries, write words and
+pops addressed to those numbers. ``PORT_STATE`` reads 0 in the bits of port
+numbers P to 7. ``ID`` reads the same value at every P, and no register
+reports the port count.
 
 Port registers
 ~~~~~~~~~~~~~~

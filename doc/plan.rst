@@ -9,8 +9,10 @@ at a fixed latency, and it stages write data in ping-pong banks that drain
 to the die at the port's rate. It is built in ASAP7 at a 1.0 GHz core clock,
 in two levels. The die-port partition ``fbc_port`` is hardened once and
 placed ``NUM_PORTS`` times (8 as planned) in mirrored pairs along a central
-spine. The top ``fbc_core`` holds the host front end, the four spine
-stations, ZQ calibration and the APB3 register block.
+spine. The top ``fbc_core`` holds the host front end, a spine station for
+each pair, ZQ calibration and the APB3 register block. A four-port
+derivative for a smaller package reuses the partition and builds only the
+top again (section Four-port derivative).
 
 The behaviour at the ports and registers is given in the Interface chapter,
 and the modules in the Microarchitecture chapter. This chapter derives the
@@ -185,9 +187,11 @@ counts core clock edges from a pop presented in cycle 0.
 The word therefore reaches the host pins 4 core cycles after the FIFO read
 (E0 to E4) for every port and orientation, 2 cycles inside the
 specification's 6. The host sees ``RD_LATENCY`` = 9 cycles from pop to
-data. Larger values of ``CTRL.rd_latency`` add delay stages between E3 and
-E4 to match the controller's programmed read preamble. A pop without credit
-is answered from a delay line in the front end at the same latency.
+data. Larger values of ``CTRL.rd_latency`` match the controller's
+programmed read preamble by holding the pop in a delay line of the front
+end before it is sent along the spine, so E0 to E4 stays 4 cycles and the
+FIFO read comes ``CTRL.rd_latency`` - 9 cycles later. A pop without credit
+is answered from the same delay line at the same latency.
 
 The FIFO read (E0 to E1) is the one stage that rests on a typical-only SRAM
 view. Its clock-to-output of about 0.22 ns becomes 0.24 ns with the 10%
@@ -246,7 +250,8 @@ receiving clock (one of phase and two stages). The port figures assume
      - clock
      - periods
      - done at
-   * - pop to the FIFO read, read pointer advances (E0)
+   * - pop to the FIFO read, read pointer advances (E0), at
+       ``CTRL.rd_latency`` = 9
      - core
      - 5
      - 5.0 ns
@@ -296,9 +301,11 @@ receiving clock (one of phase and two stages). The port figures assume
      - 2
      - 53 ns
 
-The restart delay D is therefore 53 core cycles. Every register added on
-this loop lengthens it, and every port clock added lowers the
-``rd_return`` bound below by one.
+The restart delay D is therefore 53 core cycles at the minimum read
+latency. Every register added on this loop lengthens it, and every port
+clock added lowers the ``rd_return`` bound below by one. Each cycle of
+``CTRL.rd_latency`` above 9 delays the FIFO read, and so lengthens D, by
+one cycle.
 
 Stopped port
 ~~~~~~~~~~~~
@@ -310,6 +317,10 @@ new words counted by then. New words arrive one every 3.33 cycles, so the
 first must be counted by cycle 54. The table gives 53, which leaves one
 cycle. Each further port clock of ``rd_return`` costs 1.67 cycles, so the
 guarantee holds for ``rd_return`` up to 10 and ``RD_TURN_MAX`` is 96 words.
+A read latency of L cycles above 9 adds L - 9 cycles to D, which the
+``rd_return`` bound must give back: D = 53 + (L - 9) + 1.67 x
+(``rd_return`` - 10) <= 54 allows 10 port clocks at L = 9 and 10, 9 at 11,
+8 at 12 and 13, and 7 at 14 and 15.
 
 Streaming port
 ~~~~~~~~~~~~~~
@@ -335,7 +346,10 @@ A turn that ends shortly after a port restarted leaves part of the restart
 still ahead. With m words popped from a stopped port and g cycles between
 that turn's end and the next turn's start, the next turn is bounded by about
 96 - m + 0.6 g words while the restart is still ahead, which is below 96 for
-a short gap. Once the gap is at least D, every pop of the earlier turn has
+a short gap. ``host_rd_ready`` shows a turn's end up to three cycles late,
+so a turn that starts within three cycles of the previous turn's end on the
+same port is outside the guarantee, whichever port the pop that ended it
+addressed. Once the gap is at least D, every pop of the earlier turn has
 reached the sequencer and its restart has taken effect. The port is then
 either streaming or stopped full again, the two cases above. ``RD_TURN_GAP``
 is 64 cycles, 11 above D.
@@ -356,7 +370,7 @@ is 64 cycles, 11 above D.
      - 64 cycles
      - at least D = 53
    * - ``rd_return`` bound
-     - 10 port clocks
+     - 10 port clocks at ``CTRL.rd_latency`` 9 and 10, 7 at 15
      - first new credit by cycle 54
 
 Two-port throughput
@@ -920,3 +934,149 @@ have their own sign-off configuration (``signoff/fbc_port_eco.toml`` and
 table: the partition keeps its ports, pins, pin order, outline, placement
 and clock tree, with the removed cells listed, and the top keeps every
 cell, wire and pin.
+
+Four-port derivative
+--------------------
+
+The smaller package places eight dies behind four die ports, with the same
+host bus, clocks and budgets. Its core is ``fbc_core`` at ``NUM_PORTS`` =
+4, built from the same RTL, constraints and flow scripts as the eight-port
+top. The partition after the trim ECO is used unchanged as a hard macro,
+with the GDS, LEF, Liberty views and database of its ECO configuration
+``fbc_port-eco``, and only the top is synthesized and laid out again. The
+port count reaches the RTL as the macro ``FBC_NUM_PORTS`` (default 8), which
+sets ``NUM_PORTS`` of ``fbc_core``, and synthesis and simulation set it to 4.
+The top is signed off as ``fbc_core-p4`` (``signoff/fbc_core_p4.toml``),
+which includes the top's limits unchanged. The eight-port product keeps
+the sizing of section Sizing.
+
+Outline
+~~~~~~~
+
+The top places two mirrored pairs along a spine half as long. Ports 0 and 2
+lie in the west column, mirrored about the y axis (MY), and ports 1 and 3 in
+the east column (R0). The south region and its ``host_``, ``apb_``, ``zq_``,
+scan and ``core_clk`` pins at the spine's south end are those of eight
+ports. The flow computes the outline from the partition's abstract
+(131.76 x 69.12 um in the top's axes) with the same formulas at every port
+count. The strips and the spine channel are rounded to the placement site
+(0.054 um), the south region and the pair pitch up to the pin grid
+(0.192 um), and the die height up to a whole row (0.270 um)::
+
+    pair pitch = partition width + 4 um stacked channel
+    die width  = 2 x strip + 2 x partition depth + spine channel
+    die height = south region + (pairs - 1) x pair pitch
+                 + partition width + 2 um north margin
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (um)
+     - four ports
+     - eight ports
+   * - edge strip, spine channel, stacked channel
+     - 3.996, 9.990, 4.032
+     - 3.996, 9.990, 4.032
+   * - south region, pair pitch
+     - 20.160, 73.152
+     - 20.160, 73.152
+   * - pair origins (y)
+     - 20.160 and 93.312
+     - 20.160 to 239.616
+   * - die
+     - 281.502 x 164.700
+     - 281.502 x 310.770
+
+The width is unchanged. The height is 20.160 + 73.152 + 69.120 + 2 =
+164.432 um, rounded up to 610 rows. Every channel is at most 10 um wide,
+and the floorplan stops with an error when the spine or a stacked channel
+is wider. The strips hold 856 die PHY buffers, one for each ``dp_`` port
+(1,712 at eight ports). Top signals use M1 to M7 as at eight ports, with
+the long spine wires on M7 inside the 30 um band.
+
+Timing and clocks
+~~~~~~~~~~~~~~~~~
+
+The far station is now that of pair 1. Its E2 to E3 path is two pair
+pitches (146 um) shorter than station 3's at eight ports, about 105 um of
+spine. With two stations, synthesis folds the OR of the stations into the
+gate in front of each E3 register, so the layout flow has no chain of
+station gates to build, and each station's 72-bit pick bus runs on its own
+to the south region. The spine beside pair 0 therefore carries two copies
+of the bus where the eight-port spine carries one, which the 10 um channel
+routes without a violation. On the final layout of run 20 the path from
+station 1 has 556 ps of setup slack at SS in the flow's own timing, against
+about 525 ps planned for station 3 at eight ports, and the top's worst
+setup slack is +207.1 ps in sign-off and in flat timing.
+
+The read path keeps 4 core cycles from the FIFO read to the host pins
+(E0 to E4) from every port, and ``RD_LATENCY`` stays 9 cycles. The pipeline
+is the same register for register, the shorter spine only widens the margin
+of one stage, and the controller's read preamble is programmed as for eight
+ports, so there is no reason to change the host timing. Section Read turns
+counts registers and clock periods, not distance, so ``RD_TURN_MAX``,
+``RD_READY_WORDS``, ``RD_TURN_GAP`` and the restart delay of 53 cycles hold
+unchanged, and two streaming ports still fill the host bus.
+
+The ``core_clk`` trunk runs up the spine as at eight ports, with taps at two
+stations in place of four, and is balanced against the insertion read from
+the ECO partition's timing views. The port clocks ``dp_clk0`` to
+``dp_clk3`` have their trees inside the partitions. The 60 ps slew limit is
+checked at every pin of the trees on the final layout at each corner and
+mode.
+
+The port budgets are those of section Partition port budgets at both levels,
+because the partition is unchanged and the top's interfaces keep their
+clocks and references. The top has 2 + 4 x 4 = 18 scan chains, four in each
+partition and two of its own.
+
+Power and size
+~~~~~~~~~~~~~~
+
+The top keeps the straps of section Power and IR drop, with M7 every 5.4 um
+outside the 30 um spine band, M8 every 6 um and M9 every 20 um. It is fed
+through 16 um bumps 40 um apart in both axes, with VDD columns at
+x = 12 + 40 i, VSS columns at x = 22 + 40 i and rows centred at
+y = 20 + 40 j. Each bump is taken as nine points 2 um apart along the M9
+strap under it, for every bump whose pad lies inside the die. The die then
+holds 7 columns of each rail (x up to 252 and 262 um) and 4 rows (y up to
+140 um), 28 bumps a rail against 56 at eight ports. The list is generated
+from the final layout's M9 straps by ``scripts/bump_sources.py`` into
+``signoff/fbc_core_p4_bumps.toml``.
+
+The drop limit is split as at eight ports, with 1.5% per rail at the top
+and 1.5% in the partition. The SRAMs are charged 4, 2 and 1 mW for each
+256x64, 64x64 and 64x28 macro, as at eight ports, and there are half as
+many (16). The sign-off run of the derivative (run 20) counts each
+partition instance with the 28.22 mW of the partition's own sign-off run
+and takes 115.3 mW for the core, of which 2.5 mW are the top's own cells.
+That is 165 mA at 0.7 V, or 5.9 mA for each bump of a rail, the same as at
+eight ports (229.2 mW over 56 bumps). The north row of bumps lies at
+y = 140 um, 22 um below the top of pair 1, where at eight ports it lay
+9 um below the top of pair 3, so the north partitions are fed from
+farther. The drop is largest there, over port 2 at (69.9, 126.1) um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - four ports (run 20)
+     - eight ports (run 19)
+     - share
+   * - VDD
+     - 1.216% (8.51 mV)
+     - 1.256% (8.79 mV)
+     - 1.5%
+   * - VSS
+     - 1.426% (9.98 mV)
+     - 1.419% (9.94 mV)
+     - 1.5%
+
+The specification's estimate for four ports is 4 x 24,000 + 12,000 =
+108,000 cells. The derivative places 80,314 cells (4 x 18,127 in the
+partitions after the trim ECO and 7,806 at the top), 25.6% below the
+estimate, with 63,392 from synthesis (4 x 14,713 + 4,540). The top's own
+cells shrink with the port count (7,806 against 13,137 placed at eight
+ports), since the strips, spine stations and per-port front-end state
+halve. At eight ports the design has 124,104 synthesized and 158,001
+placed cells against 204,000.
