@@ -121,11 +121,12 @@ Testbench runs
        at the limit on each, one port read and written at host rate, a turn
        of twice the limit (``host_rd_err`` seen, nothing lost or repeated), a
        turn at the limit right after a long write turn on another port, a
-       full-rate turn of ``RD_TURN_MAX`` words at ``CTRL.rd_latency`` 15 with
-       ``rd_return`` 7 from port P - 2 stopped on a full FIFO (64 words
-       credited, no byte from the die for 100 ns), with no ``host_rd_err`` and every
-       word at the pins 15 cycles after its pop, and ``PORT_STATE.idle``
-       held until the last byte of a read with ``rd_return`` 31
+       full-rate turn of ``RD_TURN_MAX`` words at ``CTRL.rd_latency`` 15
+       with ``rd_return`` 7 from port P - 2 stopped on a full FIFO (64 words
+       credited, no byte from the die for 100 ns), with no ``host_rd_err``
+       and every word at the pins 15 cycles after its pop, and
+       ``PORT_STATE.idle`` held until the last byte of a read with
+       ``rd_return`` 31
    * - ``write_pages``
      - both banks filled and a turn refused, the host held off a draining
        bank until 64 bytes or fewer are left, turns to two ports interleaved
@@ -182,8 +183,8 @@ Testbench runs
        ``POP_NO_CREDIT[2]`` cleared 39 times, each time set by a pop without
        credit before the clear and met by a second pop presented 4 ns before
        to 19 ns after PSEL in 1 ns steps, and 30 to 170 ns after it in 10 ns
-       steps, with ``STATUS`` read about 200 ns after PSEL; after the pops stop
-       and one more clear the bit must read 0
+       steps, with ``STATUS`` read about 200 ns after PSEL; after the pops
+       stop and one more clear the bit must read 0
    * - ``reset_core``
      - core reset alone in mid-read, mid-program and mid-register-access, an
        entry, pop, write word and APB access in the first cycle after the
@@ -287,7 +288,7 @@ Every run passes on the frozen RTL and on the trim ECO's.
 The four-port figures below come from ``signoff run
 signoff/fbc_core_p4.toml --only design,bench,coverage,mutants`` on the trim
 ECO's sources (``make eco-src``), with the twelve runs of the ECO. The runs
-take 4.4 s of simulation together. ``workload`` prints ``FIGURE
+take 5.7 s of simulation together. ``workload`` prints ``FIGURE
 host_word_cycles 1.6672`` over a window of 7,592 words, as at eight ports.
 
 .. list-table::
@@ -372,11 +373,13 @@ Results
 -------
 
 The runs were made on the frozen RTL (commit ``86c473d``) with the
-testbench of this chapter. The Verilator figures come from the sign-off
-command's bench group, whose runs go side by side; they take 17.5 s
-together, within the 40 s allowed. Run one at a time on a loaded machine,
-the eleven take 26.1 s. Every run also passes in the four-state simulator
-with seed 1, and the runs from a random start state pass for seeds 1 to 3.
+testbench of this chapter. The check counts and Verilator times come from
+``signoff run signoff/fbc_core.toml -j 4 --only design,bench``, whose runs
+go side by side on a loaded machine and take 19.9 s of simulation
+together, within the 40 s allowed. The four-state results come from the
+testbench before the read-latency, turn-start and W1C checks were added,
+and were not repeated with them. There every run passed with seed 1, and
+the runs from a random start state passed for seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -390,40 +393,40 @@ with seed 1, and the runs from a random start state pass for seeds 1 to 3.
      - pass, 1.0 s
      - pass
    * - ``read_paths``
-     - 65,984
+     - 71,663
      - pass, 1.3 s
      - pass
    * - ``write_pages``
      - 86,793
-     - pass, 1.0 s
+     - pass, 0.9 s
      - pass
    * - ``odd_bursts``
      - 73,753
-     - pass, 1.5 s
+     - pass, 1.4 s
      - pass
    * - ``deskew``
      - 128,278
-     - pass, 2.9 s
+     - pass, 3.1 s
      - pass
    * - ``duty_loop``
      - 195,309
-     - pass, 4.4 s
+     - pass, 4.2 s
      - pass
    * - ``registers``
-     - 95,739
-     - pass, 2.1 s
+     - 176,118
+     - pass, 4.7 s
      - pass
    * - ``reset_core``
-     - 20,241
-     - pass, 0.5 s
+     - 27,746
+     - pass, 0.6 s
      - pass
    * - ``reset_port``
      - 14,517
-     - pass, 0.4 s
+     - pass, 0.3 s
      - pass
    * - ``reset_sweep``
      - 106,189
-     - pass, 2.2 s
+     - pass, 2.3 s
      - pass
    * - ``zq``
      - 9,270
@@ -439,6 +442,28 @@ access of 65 ns. In ``reset_port`` the port whose write turn is aborted
 shows ``host_ca_ready`` again 115.0 ns after the release of its reset,
 within the bound of 117.7 ns, while the aborted turn's last word comes
 141.0 ns after the release. ``host_wr_ready`` stays 0 up to that word.
+
+In ``registers`` the clear leaves ``POP_NO_CREDIT[2]`` set for a pop
+presented 17 ns or more after PSEL and clears it for an earlier one, at
+every port count. Of the 39 clears, 4 are judged clear and 9 set, and the
+other 26 lie inside the margin. With these two expectations and the last
+clear's inverted, a scratch copy of the run fails in all 14 judged reads.
+
+The turn at ``CTRL.rd_latency`` 15 passes with ``rd_return`` 7. A scratch
+copy of ``read_paths`` at four ports still passes with ``rd_return`` 10,
+beyond the bound, and gives ``host_rd_err`` only from ``rd_return`` 12,
+on the last pop of the turn (three pops at 16). At ``CTRL.rd_latency`` 9 the
+errors start at 15 against the bound of 10. At the port clock phases of
+the testbench the loop is therefore about four port clocks faster than the
+plan's count of the restart delay, and each latency cycle costs the same
+as the plan derives, so the case fails only well beyond the bound.
+
+The driver's wait before a turn moves no run's check count at four and
+eight ports. With the wait removed, the eleven runs of the frozen release
+still pass at four ports, so none of them had started a turn within three
+cycles of the port's previous turn end there. A scratch copy of
+``workload`` that starts a turn on port 0 two cycles after its previous
+turn ended fails on the new check.
 
 Mutants
 ~~~~~~~
@@ -488,6 +513,11 @@ store of ports 2 and 0), and every place is written before it is read. A
 signature of every top output in every clock, valid or not, was the same
 as the design's in all eleven runs for all three. Their equivalence proofs
 did not finish on the top, so they stay survivors.
+
+With the read-latency, turn-start and W1C checks, ``signoff run
+signoff/fbc_core.toml -j 8 --only design,bench,coverage,mutants`` gives the
+same top figures (27 of 30 and 20 of 20) with the same three survivors, and
+98.5% line and 96.8% branch coverage.
 
 Trim ECO
 --------
@@ -540,11 +570,14 @@ change may come before the next burst.
 The other ten runs are as in the frozen release. With the frozen RTL,
 ``duty_loop`` and ``trim_mid_burst`` fail, the first check being a trim
 change while read data returns on port 0, followed by corrupted words. On
-the ECO's RTL all twelve runs pass, in 15.9 s together in Verilator, one at a
-time. ``make eco-bench-four-state`` runs the same twelve in the four-state
-simulator with seed 1 on the ECO's RTL, and all pass; with the frozen RTL,
-``trim_mid_burst`` fails there too, with the same first check
-(``make eco-bench-four-state-case``). The twelve take 12 s together.
+the ECO's RTL all twelve runs pass, in 18.9 s of simulation together in the
+bench group of ``signoff run signoff/fbc_core_eco.toml -j 4 --only
+design,bench``. ``make eco-bench-four-state`` runs the same twelve in the
+four-state simulator with seed 1 on the ECO's RTL. With the testbench
+before the read-latency, turn-start and W1C checks all passed there, in 12 s
+together, and with the frozen RTL ``trim_mid_burst`` failed with the same
+first check (``make eco-bench-four-state-case``). It was not run again with
+those checks.
 
 Own scripts
 -----------

@@ -25,9 +25,9 @@ package fbc_model_pkg;
   endfunction
 
   // die-side expectations
-  die_item_t die_q[NUM_PORTS][$];
+  die_item_t die_q[QUEUE_PORTS][$];
   real die_taken_ns[NUM_PORTS];
-  logic [7:0] wr_bytes[NUM_PORTS][$];
+  logic [7:0] wr_bytes[QUEUE_PORTS][$];
   int serial[NUM_PORTS];
   int epoch[NUM_PORTS];
   int mode[NUM_PORTS];
@@ -38,8 +38,8 @@ package fbc_model_pkg;
   bit rb_n[NUM_PORTS][2];
 
   // read stream seen by the host
-  rd_word_t rd_words[NUM_PORTS][$];
-  rd_word_t rd_flushed[NUM_PORTS][$];
+  rd_word_t rd_words[QUEUE_PORTS][$];
+  rd_word_t rd_flushed[QUEUE_PORTS][$];
   longint stream_bytes[NUM_PORTS];
   longint delivered_bytes[NUM_PORTS];
   longint words_read[NUM_PORTS];
@@ -48,12 +48,12 @@ package fbc_model_pkg;
   int turn_state[NUM_PORTS];
   bit aborted[NUM_PORTS];
   int turn_words[NUM_PORTS];
-  logic [63:0] open_words[NUM_PORTS][$];
-  logic [63:0] filled_words[NUM_PORTS][$];
-  int filled_len[NUM_PORTS][$];
+  logic [63:0] open_words[QUEUE_PORTS][$];
+  logic [63:0] filled_words[QUEUE_PORTS][$];
+  int filled_len[QUEUE_PORTS][$];
   int claimed[NUM_PORTS];
   int unfreed[NUM_PORTS];
-  real free_due[NUM_PORTS][$];
+  real free_due[QUEUE_PORTS][$];
   bit data_short[NUM_PORTS];
   longint bytes_written[NUM_PORTS];
 
@@ -101,7 +101,7 @@ package fbc_model_pkg;
   longint duty_total[NUM_PORTS];
   int duty_code_min[NUM_PORTS];
   int duty_code_max[NUM_PORTS];
-  int duty_codes[NUM_PORTS][$];
+  int duty_codes[QUEUE_PORTS][$];
   real first_re_ns[NUM_PORTS];
   real burst_end_ns[NUM_PORTS];
 

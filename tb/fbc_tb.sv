@@ -197,7 +197,7 @@ module fbc_tb;
     longint bytes;
   } delivery_t;
 
-  delivery_t deliveries[P][$];
+  delivery_t deliveries[QUEUE_PORTS][$];
 
   // words queued in order of their last byte
   function automatic int words_delivered(int p, longint bytes);

@@ -8,6 +8,10 @@ package fbc_tb_pkg;
 
   // figures of the interface specification
   localparam int NUM_PORTS = `FBC_NUM_PORTS;
+
+  // per-port queues are held in arrays of eight, because the simulator loses queue
+  // updates through a variable index into an array whose size is not a power of two
+  localparam int QUEUE_PORTS = 8;
   localparam int LANES = 8;
   localparam int RD_TURN_MAX = 96;
   localparam int RD_READY_WORDS = 49;
