@@ -212,9 +212,10 @@ Four ports
 ~~~~~~~~~~
 
 The testbench takes its port count from the macro ``FBC_NUM_PORTS``, as
-the top does (default 8), and runs at every even count from 4 to 8. At
-eight ports every run drives the same ports as before. Where a run picks
-particular ports, they are derived from P, as the table shows. The
+the top does (default 8). It runs at four and eight ports, and its frozen
+runs also at six ports, as the next paragraph says. At eight ports every
+run drives the same ports as before. Where a run picks particular ports,
+they are derived from P, as the table shows. The
 workload streams ports 0 and 1 at every count. In ``duty_loop`` and
 ``trim_mid_burst`` ports 0 and 1 take the loop settings that ports P and
 P + 1 have at eight ports, so that the trims still stop at 0 and at 63.

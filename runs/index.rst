@@ -229,3 +229,13 @@ Area is the placed standard-cell and macro area of the level.
      - 
      - 
      - 2,628 / 1,723 of cells
+   * - `release 1.1 <22_release_1_1.rst>`__
+     - 614368f
+     - both, ECO and four-port top
+     - ``make signoff RELEASE=1`` and ``make signoff-p4 RELEASE=1`` from a clean checkout: SIGNOFF PASS at all five configurations with the release bars
+     - +188 / +79 / +207 (sign-off)
+     - 0
+     - +15 / +18 / +11 (sign-off)
+     - 0
+     - 0
+     - 2,628 / 1,723 / 1,070 of cells
