@@ -632,6 +632,63 @@ DQS edge at the latest. The first step after a burst comes within 16 port
 clocks of the burst's last returned byte. Everything else, the histogram
 included, is as in the frozen release.
 
+Error counters after the metal ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``train`` and ``prbs_check`` share ``DSK_CTRL``, so a controller that
+retrains with the check left on sets both bits in one write. Both training
+bursts are read before the lanes' phases and slips are set, and in the
+earlier releases their mismatches are counted as link errors. The metal ECO
+leaves training bursts out of the error counters.
+
+A read burst is a training burst when ``DSK_CTRL.train`` is 1 in the port
+clock after the one in which the burst's first samples reach the pins
+(port clock ``t + RD_RETURN + 1`` for the burst's first RE cycle in port
+clock ``t``), where the deskew takes them from the sample registers. The
+deskew holds that kind to the burst's last byte. A training burst adds
+nothing to any error counter. Every other burst read while
+``DSK_CTRL.prbs_check`` is 1 counts as given under Read data, and
+``DSK_ERR_CLEAR``, the saturation at 0xFFFF and the counter reads are
+unchanged.
+
+The counters follow the port clock exactly. A frame (the four UIs of a
+port clock) whose samples reach the pins in port clock ``p`` is compared in
+port clock ``p + 3``. It counts when ``prbs_check`` is 1 in ``p + 3`` and its
+burst is not a training burst, and its mismatches show in the counters
+from ``p + 5``. A ``DSK_ERR_CLEAR`` write that takes effect in port clock
+``c`` loses the mismatches of the frame compared in ``c - 1``, and those
+compared from ``c`` on count anew. A register write takes effect in a port
+clock after the APB setup phase of its access and before the access
+completes, so a testbench that sees only the pins can bound the first frame
+that follows a new value by those two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - error counters
+   * - ``train`` and ``prbs_check`` set in one write, then the phase and the
+       slip training bursts
+     - unchanged by both bursts
+   * - first burst after training ends
+     - every mismatch of the burst counts
+   * - training that fails (a bit of ``DSK_STATUS.fail`` set)
+     - the training bursts add nothing. Training ends as when it passes, and
+       later bursts count, the failed lane's mismatches included
+   * - ``train`` written during a burst
+     - the burst keeps the kind that it had at its first byte: a training
+       burst adds nothing, any other burst counts while ``prbs_check`` is 1.
+       The next burst takes the new value
+   * - ``prbs_check`` set or cleared during a burst that is not a training
+       burst
+     - the frames compared while it is 1 count, by the rule above
+   * - ``prbs_check`` set or cleared during a training burst
+     - nothing counts
+   * - ``DSK_ERR_CLEAR`` during a training burst
+     - the counters read 0 from the clear to the end of the burst
+
+Everything else is as after the trim ECO.
+
 Spine interface (partition, ``core_clk``)
 -----------------------------------------
 
