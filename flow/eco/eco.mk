@@ -9,24 +9,29 @@ ECO_CORE_FINAL_DIR = $(ECO_CORE_DIR)/final
 
 eco: eco-views eco-top eco-top-views
 
-# sources: a copy of the frozen RTL, testbench and models, with every patch of eco/ applied
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# sources: a copy of the frozen RTL, testbench and models, with the trim ECO's patches applied
+ECO_PATCHES ?= eco/trim_idle_rtl.patch eco/trim_idle_tb.patch
 ECO_COPIED = $(sort $(wildcard rtl/*/*.sv tb/* models/*))
 ECO_PORT_RTL = $(addprefix $(ECO_SRC)/,$(PORT_RTL))
 ECO_CORE_RTL = $(addprefix $(ECO_SRC)/,$(CORE_RTL))
+
+# copy of the frozen sources in folder (1), with the patches (2) applied in order
+define patched_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r --parents $(ECO_COPIED) $(1)/
+	for patch in $(2); do \
+	  test -f $$patch || { echo "no patch $$patch"; exit 1; }; \
+	  patch -p1 -d $(1) --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@if find $(1) -name '*.rej' | grep -q .; then echo "rejected hunks in $(1)"; exit 1; fi
+endef
 
 eco-src: $(ECO_DIR)/src.done
 $(ECO_DIR)/src.key: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 	$(update_key)
 $(ECO_DIR)/src.done: $(ECO_DIR)/src.key
-	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "rejected hunks in $(ECO_SRC)"; exit 1; fi
+	$(call patched_sources,$(ECO_SRC),$(ECO_PATCHES))
 	touch $@
 $(ECO_PORT_RTL) $(ECO_CORE_RTL): $(ECO_DIR)/src.done ;
 
