@@ -196,6 +196,9 @@ include flow/handoff.mk
 # four-port derivative of the top on the partition after the trim ECO
 include flow/fbc_core/p4.mk
 
+# metal-only ECO of the deskew error counters on the released partition, in both products
+include flow/metal/metal.mk
+
 .PHONY: signoff clean-levels
 
 # Every folder that the levels' builds, sign-off runs and own checks write, all inside build/. The build/ link
@@ -203,7 +206,9 @@ include flow/fbc_core/p4.mk
 LEVEL_FOLDERS = $(PORT_DIR) $(CORE_DIR) $(PLACED_VIEW_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(HANDOFF_LOG_DIR) $(HANDOFF_CHECK_DIR) \
                 $(ECO_DIR) build/own_checks_eco \
                 build/signoff/fbc_port build/signoff/fbc_core build/signoff/fbc_port-eco build/signoff/fbc_core-eco \
-                $(P4_DIR) $(P4_CHECK_DIR) build/signoff/fbc_core-p4
+                $(P4_DIR) $(P4_CHECK_DIR) build/signoff/fbc_core-p4 \
+                $(METAL_DIR) $(METAL_CHECK_DIR) $(METAL_P4_CHECK_DIR) \
+                build/signoff/fbc_port-metal build/signoff/fbc_core-metal build/signoff/fbc_core-p4-metal
 clean-levels:
 	rm -rf $(LEVEL_FOLDERS)
 

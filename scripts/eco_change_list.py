@@ -465,6 +465,10 @@ def main():
     parser.add_argument("--cones", help="cone comparison report of the ECO")
     parser.add_argument("--route-log", help="log of the ECO's edit and route")
     parser.add_argument("--signoff-report", help="report.json of the ECO's sign-off run")
+    parser.add_argument("--title", default="ECO", help="name of the change in the list's title")
+    parser.add_argument("--start-label", default="Frozen", help="what the start layout is called")
+    parser.add_argument("--serves", action="append", default=[], help="SPARE=TEXT, what a used spare stands for")
+    parser.add_argument("--masks", action="append", default=[], help="mask comparison report to append")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -522,6 +526,7 @@ def change_list(args):
     spares = sorted((name for name in frozen_cells if SPARE_NAME.fullmatch(name)), key=natural)
     used = [name for name in spares if name in eco_cells and frozen.pin_nets[name] != eco.pin_nets[name]]
     spares_removed = [name for name in spares if name not in eco_cells]
+    serves = dict(entry.split("=", 1) for entry in args.serves)
     cones = cones_report(args.cones) if args.cones else None
     if cones:
         if set(cones["serves"]) != set(used):
@@ -593,7 +598,7 @@ def change_list(args):
     rows = [("figure", "change list", "edit log", "sign-off frozen")]
     for name, value in figures:
         rows.append((name, value, log.get(name, "-"), signoff.get(name, "-")))
-    summary = ["%s: ECO change list, %s against %s" % (frozen.design, eco.path, frozen.path)] + table(rows)
+    summary = ["%s: %s change list, %s against %s" % (frozen.design, args.title, eco.path, frozen.path)] + table(rows)
     summary.append("  nets_rerouted: nets whose routed wiring differs, %d in both layouts, %d added and %d removed, "
                    "less %d added and %d removed without wiring"
                    % (len(rerouted), len(nets_added), len(nets_removed), len(unrouted_added), len(unrouted_removed)))
@@ -603,8 +608,11 @@ def change_list(args):
     summary.append("  sign-off: %s" % (args.signoff_report or "not given"))
 
     # the list
-    out = ["%s ECO change list" % frozen.design, "=" * (len(frozen.design) + 16), "",
-           "Frozen layout: %s" % frozen.path, "ECO layout:    %s" % eco.path,
+    title = "%s %s change list" % (frozen.design, args.title)
+    start_label = "%s layout:" % args.start_label
+    out = [title, "=" * len(title), "",
+           "%-*s %s" % (max(len(start_label), 11), start_label, frozen.path),
+           "%-*s %s" % (max(len(start_label), 11), "ECO layout:", eco.path),
            "Coordinates are in microns, lower left corner of the cell."]
     out += heading("Summary") + summary[1:]
 
@@ -625,7 +633,7 @@ def change_list(args):
             pins = " ".join("%s=%s" % (pin, net) for pin, net in sorted(eco.pin_nets[name].items()))
             place = at(eco, name)
             rows.append((name, eco.cells[name][0], place[0], place[1],
-                         cones["serves"][name] if cones else "", pins))
+                         cones["serves"][name] if cones else serves.get(name, ""), pins))
         out += table(rows)
     if spares_removed:
         out.append("  spares removed: " + " ".join(spares_removed))
@@ -635,10 +643,13 @@ def change_list(args):
         out.append("  resized %s %s -> %s" % (name, frozen.cells[name][0], eco.cells[name][0]))
     for name in sorted(set(moved) | set(status_changed)):
         out.append("  moved %s %s -> %s" % (name, " ".join(at(frozen, name)), " ".join(at(eco, name))))
-    out.append("Fill cells are laid again after routing and are not counted above: %d in the frozen layout, "
-               "%d in the ECO layout, %d removed, %d added, %d changed in master or place."
-               % (len(frozen_fill), len(eco_fill), len(frozen_fill - eco_fill), len(eco_fill - frozen_fill),
-                  fill_changed))
+    if frozen_fill == eco_fill and not fill_changed:
+        out.append("Fill cells: %d in both layouts, each with the same master and place." % len(eco_fill))
+    else:
+        out.append("Fill cells are laid again after routing and are not counted above: %d in the %s layout, "
+                   "%d in the ECO layout, %d removed, %d added, %d changed in master or place."
+                   % (len(frozen_fill), args.start_label.lower(), len(eco_fill), len(frozen_fill - eco_fill),
+                      len(eco_fill - frozen_fill), fill_changed))
 
     out += heading("Nets added: %d" % len(nets_added))
     for name in nets_added:
@@ -665,7 +676,7 @@ def change_list(args):
         out += table(rows)
 
     out += heading("Scan chains")
-    rows = [("chain", "domain", "frozen flops", "ECO flops")]
+    rows = [("chain", "domain", "%s flops" % args.start_label.lower(), "ECO flops")]
     for index in range(max(len(frozen_chains), len(eco_chains))):
         rows.append((index, domains.get(index, ""),
                      len(frozen_chains[index]) if index < len(frozen_chains) else "-",
@@ -676,13 +687,16 @@ def change_list(args):
         out.append("Neither layout has a scan_in pin, so no chains were compared.")
     elif chain_lines:
         out += ["  " + line for line in chain_lines]
-        out.append("Every other link is as in the frozen layout.")
+        out.append("Every other link is as in the %s layout." % args.start_label.lower())
     else:
         out.append("The %d chains are identical in both layouts (%s flops)."
                    % (len(eco_chains), ", ".join(str(len(chain)) for chain in eco_chains)))
 
     out += heading("Outside cells and nets")
     out += table([(label, state) for label, state in outside])
+    for report in args.masks:
+        out += heading("Masks: %s" % report)
+        out += ["  " + line for line in read_text(report, "mask report").splitlines()]
     return "\n".join(out) + "\n", summary
 
 
