@@ -534,6 +534,13 @@ keeps its slip and sets its bit in ``DSK_STATUS.fail``. Training then ends:
 ``DSK_CTRL.train`` clears and ``DSK_STATUS.trained`` is set. Bursts read
 in training put no words into the FIFO and give no credit.
 
+A write of ``DSK_CTRL`` with ``train`` set clears ``DSK_STATUS``. While
+training runs, such a write continues it where it is. A write with
+``train`` at 0 ends it, but a training burst in progress still completes
+its step and sets the phases, or the slips and ``DSK_STATUS``. A write that takes
+effect in the port clock in which training ends wins, and that training's
+results do not reach ``DSK_STATUS``, although the phases and slips are set.
+
 Error counters. While ``DSK_CTRL.prbs_check`` is set, every deskewed bit of
 every read burst is compared with the PRBS-7 pattern restarted at the
 burst's first byte, and each mismatch adds one to the lane's 16-bit
