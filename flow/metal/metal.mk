@@ -202,9 +202,10 @@ metal-own-checks:
 	$(MAKE) metal-masks || status=1; \
 	exit $$status
 
-# The directed test on the released design and every run of the bench on the edited partition's routed
-# netlist, in the four-state simulator at eight and at four ports. The released sources are the trim ECO's with
-# the new testbench patch alone.
+# The directed test in the four-state simulator at eight and at four ports: on the edited partition's routed
+# netlist it must pass, on the released RTL and the released routed netlist it must fail. The released sources
+# are the trim ECO's with the new testbench patch alone. The other runs of the bench go through the sign-off's
+# gate simulation, since from an unknown start the gate-level netlist gives them unknown data in four states.
 METAL_RELEASED_SRC = $(METAL_DIR)/released_src
 $(METAL_DIR)/released_src.key: $(ECO_COPIED) $(ECO_PATCHES) eco/prbs_training_tb.patch FORCE
 	$(update_key)
@@ -216,25 +217,25 @@ METAL_BENCH = $(SIM_ENV) scripts/bench_run.sh
 METAL_BENCH_DIR = $(METAL_DIR)/bench
 METAL_BENCH_PORTS = 8 $(P4_PORTS)
 METAL_TEST = prbs_count_training
-metal_bench_runs = python3 -c "import json; print(' '.join(run[len('+test='):] for run in json.load(open('designs/fbc_core_metal.json'))['bench']['plusargs']))"
 
 .PHONY: metal-bench-netlist metal-bench-released-case
 metal-bench-netlist: $(METAL_DIR)/src.done $(METAL_PORT_FINAL_DIR)/fbc_port.v scripts/bench_run.sh
 	@failed=0; \
 	for ports in $(METAL_BENCH_PORTS); do \
-	  for test in $$($(metal_bench_runs)); do \
-	    $(METAL_BENCH) $(METAL_SRC) $(METAL_PORT_FINAL_DIR)/fbc_port.v $$test $$ports $(METAL_BENCH_DIR)/netlist_$$ports \
-	      | tail -1 || failed=1; \
-	  done; \
+	  $(METAL_BENCH) $(METAL_SRC) $(METAL_PORT_FINAL_DIR)/fbc_port.v $(METAL_TEST) $$ports \
+	    $(METAL_BENCH_DIR)/netlist_$$ports || failed=1; \
 	done; \
 	exit $$failed
 
 metal-bench-released-case: $(METAL_DIR)/released_src.done $(ECO_PORT_FINAL_DIR)/fbc_port.v scripts/bench_run.sh
-	$(foreach ports,$(METAL_BENCH_PORTS),\
-	  $(call expect_failure,metal_bench_released_rtl,$(METAL_BENCH) $(METAL_RELEASED_SRC) rtl $(METAL_TEST) $(ports) \
-	    $(METAL_BENCH_DIR)/released_rtl_$(ports))
-	  $(call expect_failure,metal_bench_released_netlist,$(METAL_BENCH) $(METAL_RELEASED_SRC) \
-	    $(ECO_PORT_FINAL_DIR)/fbc_port.v $(METAL_TEST) $(ports) $(METAL_BENCH_DIR)/released_netlist_$(ports)))
+	$(call expect_failure,metal_bench_released_rtl,$(METAL_BENCH) $(METAL_RELEASED_SRC) rtl $(METAL_TEST) 8 \
+	  $(METAL_BENCH_DIR)/released_rtl_8)
+	$(call expect_failure,metal_bench_released_rtl,$(METAL_BENCH) $(METAL_RELEASED_SRC) rtl $(METAL_TEST) $(P4_PORTS) \
+	  $(METAL_BENCH_DIR)/released_rtl_$(P4_PORTS))
+	$(call expect_failure,metal_bench_released_netlist,$(METAL_BENCH) $(METAL_RELEASED_SRC) \
+	  $(ECO_PORT_FINAL_DIR)/fbc_port.v $(METAL_TEST) 8 $(METAL_BENCH_DIR)/released_netlist_8)
+	$(call expect_failure,metal_bench_released_netlist,$(METAL_BENCH) $(METAL_RELEASED_SRC) \
+	  $(ECO_PORT_FINAL_DIR)/fbc_port.v $(METAL_TEST) $(P4_PORTS) $(METAL_BENCH_DIR)/released_netlist_$(P4_PORTS))
 
 # Hand-off views of the three configurations in folders of their own beside the releases' folders, with the
 # patches, the change list and the mask reports, read back, and the manifest written again over every folder.
