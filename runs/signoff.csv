@@ -27,6 +27,20 @@ fbc_core-eco,setup_slack_ns,0.07929
 fbc_core-eco,synth_cells,6656
 fbc_core-eco,timed_endpoints,16838
 fbc_core-eco,wire_length_um,143093
+fbc_core-metal,bench_host_word_cycles,1.6672
+fbc_core-metal,cell_area_um2,1723.09
+fbc_core-metal,core_area_um2,87482.4
+fbc_core-metal,die_area_um2,87482.4
+fbc_core-metal,excepted_endpoints,4864
+fbc_core-metal,exceptions,13
+fbc_core-metal,hold_slack_ns,0.018371
+fbc_core-metal,max_delays_ns,16.5
+fbc_core-metal,period_ns,1
+fbc_core-metal,power_mw,229.244
+fbc_core-metal,setup_slack_ns,0.07929
+fbc_core-metal,synth_cells,6656
+fbc_core-metal,timed_endpoints,16838
+fbc_core-metal,wire_length_um,143093
 fbc_core-p4,bench_host_word_cycles,1.6672
 fbc_core-p4,cell_area_um2,1070.49
 fbc_core-p4,core_area_um2,46363.4
@@ -41,6 +55,20 @@ fbc_core-p4,setup_slack_ns,0.207105
 fbc_core-p4,synth_cells,4540
 fbc_core-p4,timed_endpoints,10412
 fbc_core-p4,wire_length_um,71619
+fbc_core-p4-metal,bench_host_word_cycles,1.6672
+fbc_core-p4-metal,cell_area_um2,1070.49
+fbc_core-p4-metal,core_area_um2,46363.4
+fbc_core-p4-metal,die_area_um2,46363.4
+fbc_core-p4-metal,excepted_endpoints,3348
+fbc_core-p4-metal,exceptions,13
+fbc_core-p4-metal,hold_slack_ns,0.01077
+fbc_core-p4-metal,max_delays_ns,16.5
+fbc_core-p4-metal,period_ns,1
+fbc_core-p4-metal,power_mw,115.335
+fbc_core-p4-metal,setup_slack_ns,0.207105
+fbc_core-p4-metal,synth_cells,4540
+fbc_core-p4-metal,timed_endpoints,10412
+fbc_core-p4-metal,wire_length_um,71619
 fbc_port,bench_host_word_cycles,1.6672
 fbc_port,cell_area_um2,2627.75
 fbc_port,core_area_um2,8398.08
@@ -69,3 +97,17 @@ fbc_port-eco,setup_slack_ns,0.187653
 fbc_port-eco,synth_cells,14713
 fbc_port-eco,timed_endpoints,17963
 fbc_port-eco,wire_length_um,87004.6
+fbc_port-metal,bench_host_word_cycles,1.6672
+fbc_port-metal,cell_area_um2,2629.42
+fbc_port-metal,core_area_um2,8398.08
+fbc_port-metal,die_area_um2,9107.25
+fbc_port-metal,excepted_endpoints,7522
+fbc_port-metal,exceptions,13
+fbc_port-metal,hold_slack_ns,0.01514
+fbc_port-metal,max_delays_ns,16.5
+fbc_port-metal,period_ns,1
+fbc_port-metal,power_mw,28.2174
+fbc_port-metal,setup_slack_ns,0.187653
+fbc_port-metal,synth_cells,14687
+fbc_port-metal,timed_endpoints,17963
+fbc_port-metal,wire_length_um,87378.8
