@@ -177,7 +177,11 @@ if {$antenna_violations} {
 # the scan chains, traced through the edited netlist
 source flow/eco/edit.tcl
 eco_trace_chains $build_dir/reports/scan_chains.txt $scan_chain_clocks
-puts "metal: nets with new wires: [$prbs getName] [$tie getName] [$enable getName] [$train_n getName]"
+set changed_nets [list [$prbs getName] [$tie getName] [$enable getName] [$train_n getName]]
+set out [open $build_dir/reports/nets.txt w]
+puts $out [join $changed_nets \n]
+close $out
+puts "metal: nets with new wires: $changed_nets"
 
 # The database is saved ahead of extraction, which drops the router's patches.
 save_stage

@@ -109,9 +109,11 @@ METAL_P4_VIEW_FILES = $(METAL_P4_FINAL_DIR)/fbc_core.lef $(foreach corner,$(VIEW
 metal-top-views: $(METAL_CORE_VIEW_FILES)
 metal-p4-views: $(METAL_P4_VIEW_FILES)
 
+# the edited area, with the nets that have new wires and the spare highlighted; selection needs the viewer
 metal-picture: $(METAL_PORT_DIR)/11_final.odb
-	DEF_FILE=$(METAL_PORT_FINAL_DIR)/fbc_port.def IMAGE_FILE=$(abspath $(METAL_PORT_FINAL_DIR))/fbc_port.png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
+	DEF_FILE=$(METAL_PORT_FINAL_DIR)/fbc_port.def REPORT_DIR=$(METAL_PORT_DIR)/reports \
+	  IMAGE_FILE=$(abspath $(METAL_PORT_FINAL_DIR))/metal_change.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/metal/picture.tcl
 
 # Masks, layer by layer, of each configuration's GDS against the released one: the partition against the trim
 # ECO's, each top against its released top. The partition holds V3 and every mask above it, the tops every
@@ -218,7 +220,14 @@ METAL_BENCH_DIR = $(METAL_DIR)/bench
 METAL_BENCH_PORTS = 8 $(P4_PORTS)
 METAL_TEST = prbs_count_training
 
-.PHONY: metal-bench-netlist metal-bench-released-case
+.PHONY: metal-bench-rtl metal-bench-netlist metal-bench-released-case
+metal-bench-rtl: $(METAL_DIR)/src.done scripts/bench_run.sh
+	@failed=0; \
+	for ports in $(METAL_BENCH_PORTS); do \
+	  $(METAL_BENCH) $(METAL_SRC) rtl $(METAL_TEST) $$ports $(METAL_BENCH_DIR)/rtl_$$ports || failed=1; \
+	done; \
+	exit $$failed
+
 metal-bench-netlist: $(METAL_DIR)/src.done $(METAL_PORT_FINAL_DIR)/fbc_port.v scripts/bench_run.sh
 	@failed=0; \
 	for ports in $(METAL_BENCH_PORTS); do \
@@ -293,10 +302,10 @@ signoff-metal:
 	if [ $$status -ne 0 ]; then echo "make signoff-metal: a sign-off run or check failed, see above"; fi; \
 	exit $$status
 
-# landing check: the metal ECO's sources, the testbench with its directed test at eight and at four ports
+# landing check: the metal ECO's sources, the sign-off testbench at eight ports and the directed test in the
+# four-state simulator at eight and at four ports
 METAL_CI_GROUPS ?= lock,design,bench
 .PHONY: ci-metal-function
 ci-metal-function: $(METAL_DIR)/src.done
 	signoff run signoff/fbc_core_metal.toml -j $(SIGNOFF_THREADS) --only $(METAL_CI_GROUPS) --out build/signoff/ci_fbc_core_metal
-	signoff run signoff/fbc_core_p4_metal.toml -j $(SIGNOFF_THREADS) --only $(METAL_CI_GROUPS) \
-	  --out build/signoff/ci_fbc_core_p4_metal
+	$(MAKE) metal-bench-rtl
