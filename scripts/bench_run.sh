@@ -8,7 +8,7 @@ test=$3
 ports=$4
 work=$5
 mkdir -p "$work"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=$PLATFORM_DIR/verilog/stdcell
 
 # The kit has models of its RVT cells only. The LVT cells have the same functions, so their models are
 # copies with the names changed.

@@ -302,10 +302,10 @@ signoff-metal:
 	if [ $$status -ne 0 ]; then echo "make signoff-metal: a sign-off run or check failed, see above"; fi; \
 	exit $$status
 
-# landing check: the metal ECO's sources, the sign-off testbench at eight ports and the directed test in the
-# four-state simulator at eight and at four ports
-METAL_CI_GROUPS ?= lock,design,bench
+# Landing check: the metal ECO's sources, with its directed test in the four-state simulator at eight and at four
+# ports. The sign-off bench of the metal configurations builds for about 25 minutes, so it runs in make
+# signoff-metal only.
 .PHONY: ci-metal-function
 ci-metal-function: $(METAL_DIR)/src.done
-	signoff run signoff/fbc_core_metal.toml -j $(SIGNOFF_THREADS) --only $(METAL_CI_GROUPS) --out build/signoff/ci_fbc_core_metal
+	signoff run signoff/fbc_core_metal.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/ci_fbc_core_metal
 	$(MAKE) metal-bench-rtl
