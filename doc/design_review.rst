@@ -431,3 +431,89 @@ run for the review.
        run's power and drop.
      - run 20
      - pass
+
+Metal ECO review
+----------------
+
+The requirements, the interface section Error counters after the metal ECO
+and the plan section Metal ECO of the error counters were reviewed by
+working cases through them, with the RTL, the patches, the edit script,
+both routed netlists and DEFs, the edit stage's reports and the partition's
+mask report at hand. No flow or simulation was run for the review. It found
+the edited netlist equal to the RTL change in every state, shift and reset
+included, and the following faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R34
+     - The section took a burst's kind from ``DSK_CTRL.train`` in port
+       clock ``t + RD_RETURN``, where the samples reach the pins. The
+       deskew reads it one port clock later, from the sample registers. At
+       ``RD_RETURN`` = 8 and a first RE cycle in clock 100, a write that
+       takes effect in clock 109 makes the burst a training burst, and the
+       section counted it.
+     - medium
+     - The section takes the kind in port clock ``t + RD_RETURN + 1``.
+     - ``prbs_count_training``: ``train`` written with PREADY before the
+       kind clock, from the port clock after it, and across it
+     - pass
+   * - R35
+     - The row for ``train`` written during a burst said "no change" in the
+       column of the counters. A burst started with ``train`` at 0 keeps
+       counting every mismatch after ``train`` and ``prbs_check`` are
+       written to 1.
+     - medium
+     - The row says that the burst keeps its kind from its first byte and
+       counts as that kind does.
+     - ``prbs_count_training``: ``train`` written during a burst, which
+       counts in full
+     - pass
+   * - R36
+     - The row for ``prbs_check`` written during a burst said that the first
+       frame to follow the new value is not fixed, and gave neither the
+       pipeline offset nor a bound, so no expected count could be written.
+     - medium
+     - The section gives the exact rule in the port clock (a frame at the
+       pins in ``p`` is compared in ``p + 3`` and shows from ``p + 5``), the
+       clear's rule, and the window of a register write between the APB
+       setup phase and the access's completion.
+     - ``prbs_count_training``: ``prbs_check`` set and cleared during a
+       2 KB burst, each count within the bounds of the rule
+     - pass
+   * - R37
+     - The plan cited ``eco/prbs_training_tb.patch`` and run 23 before
+       either existed, and the released model already left training bursts
+       out of its counters, deciding the kind when the host command was
+       taken, so the released bench could not tell the two RTL versions
+       apart.
+     - medium
+     - The testbench patch adds the directed test ``prbs_count_training``,
+       run after ``deskew`` in one of the twelve runs. Its model decides a
+       burst's kind at the host's read entry, which the rule matches while
+       each ``DSK_CTRL`` write completes before the next read entry, and
+       the cases near the kind clock take the kind from the pins. The
+       test fails on the released RTL and netlist and passes on the
+       edited netlist.
+     - run 23; ``make metal-bench-released-case``
+     - pass
+   * - R38
+     - The plan gave centre-to-centre Manhattan distances without saying
+       so, placed the changed area between the spare and the AND gate,
+       said that all 49 segments of the ``train_2`` net were kept (48 of 49
+       DEF entries are, with one access patch covered by the new wire), ran
+       that net on M5 and M6 "to the lanes" (it runs to the FIFO beat
+       logic), gave 35 um where the outer edge lies 40 um from a spare, and
+       said that spares cannot add state, which cross-coupled gates can.
+     - low
+     - Each statement is corrected. The limit is stated as no clocked,
+       scan-tested register.
+     - plan, section Metal ECO of the error counters
+     - fixed

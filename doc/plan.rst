@@ -1080,3 +1080,94 @@ cells shrink with the port count (7,806 against 13,137 placed at eight
 ports), since the strips, spine stations and per-port front-end state
 halve. At eight ports the design has 124,104 synthesized and 158,001
 placed cells against 204,000.
+
+Metal ECO of the error counters
+-------------------------------
+
+With ``DSK_CTRL.prbs_check`` set, the released partition counts the
+mismatches of the two training bursts as link errors. The change that
+section Error counters after the metal ECO of the Interface chapter asks
+for is made on the released partition after the trim ECO, whose base
+layers are taken as released. It may change metal and vias only, and as
+few masks as it needs. The RTL change is ``eco/prbs_training_rtl.patch``
+and the testbench change ``eco/prbs_training_tb.patch``, both applied after
+the trim ECO's patches to a copy of the frozen sources. The frozen RTL and
+the trim ECO's patches stay as released.
+
+Change at gate level
+~~~~~~~~~~~~~~~~~~~~
+
+The eight lanes share one check enable, the output of an AND2x4
+(``_20531_``) of ``prbs_check`` and ``valid_2``, each taken through an
+inverter from its register's QN. ``train_2``, the burst's training flag held
+from its first byte, is a register 11 um from the gate, whose QN is the
+inverted flag that the new term needs. The enable's ``prbs_check`` input now comes from a
+spare MAJx2, the majority of ``prbs_check``, ``train_2``'s QN and the
+cluster's tie-low net, which is the AND of the first two. No cell is added,
+removed, moved or resized, and the fill stays as released. The edit is
+``flow/metal/edit.tcl``, a stage on the released routed database, which
+finds the registers, the inverters and the AND gate by name and connection
+and takes the nearest unused majority spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - spare
+     - ``spare_4_11`` (MAJx2) of cluster 4, at (91.530, 46.710) um
+   * - distance to the AND gate it feeds
+     - 4.08 um, Manhattan, cell centre to cell centre (2.89 um straight)
+   * - distance to the nearest load of the ``train_2`` net
+     - 8.07 um, Manhattan, cell centre to cell centre (6.67 um straight), to
+       ``_20674_``, an OR3 of the training-step logic
+   * - nets with new wires
+     - ``_09137_`` (``prbs_check``), ``deskew_check_enable`` (new),
+       ``_03331_`` (``train_2``'s QN), ``spare_4_low`` (the tie net)
+   * - other nets moved
+     - none
+
+The ``train_2`` net runs west on M5 and M6 to an AND3 of the FIFO beat
+logic at x = 60.6 um, and passes 1.8 um from the spare on M5. The router
+joins a new pin to the nearest wire of its net, and a first trial added a
+V4 via to that M5 segment. The edit therefore routes the branch as a net
+of its own, from the net's load pin nearest to the spare, while the net's
+released wires are held aside, and then appends the branch to them. Of the
+net's 49 released DEF entries 48 remain, and the access patch on
+``_20674_``'s pin is covered by the branch's M2 wire. Every new wire keeps to
+M2 and M3.
+
+Masks
+~~~~~
+
+The masks are compared layer by layer by ``scripts/gds_layers.py``, from
+the released and the new GDS of each configuration. In the partition only
+V1, M2, V2 and M3 change, over a 2 x 7 um area between ``_20674_`` and the
+spare. Every base layer, V0, M1, V3, M4, V4, M5, V5 and M6 are held. The
+tops change in the same four masks, inside the partition's cell, and their
+own wiring on M1 to M9 is unchanged. The figures are those of run 23.
+
+Timing
+~~~~~~
+
+The changed path starts at ``train_2`` or ``prbs_check`` and ends at the
+lanes' ``check_total`` registers, one port clock later. At the end of the
+edit stage its setup slack is +855 ps at SS and +1,251 ps at FF, and its
+hold slack +281 ps at SS and +128 ps at FF, so no buffer is needed. The
+partition's worst slacks are those of the release.
+
+Reach of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition has six spare clusters in its middle zone, each of twelve
+combinational cells (two INVx2, a BUFx2, two NAND2x2, two NOR2x2, an
+AOI21x1, an OAI21x1, an AO21x1, an XOR2x1 and a MAJx2) beside a tie-low
+cell. After both ECOs 12 of the 72 are in use. A metal-only change can
+therefore rewire or gate existing signals of the partition with a few
+gates. It cannot add a clocked, scan-tested register. A fix that needs a
+register, a pipeline stage or a synchronizer needs new base layers,
+because no cluster holds a flip-flop. The top holds no spare cells, so a fix in the host front end,
+the APB register block, ZQ calibration or the spine stations also needs new
+base layers. The clusters stand in two columns at x = 89 to 97 um, so logic
+at the outer edge (the sample registers) lies up to 40 um (Manhattan) from
+the nearest spare, and a fix there pays that wire at the port clock. These are limits of the released design.

@@ -580,6 +580,254 @@ together, and with the frozen RTL ``trim_mid_burst`` failed with the same
 first check (``make eco-bench-four-state-case``). It was not run again with
 those checks.
 
+Metal ECO
+---------
+
+The metal ECO's testbench is the trim ECO's with the patch
+``eco/prbs_training_tb.patch``, which the ECO's build applies after the
+two patches of the trim ECO. It adds the directed test
+``prbs_count_training``, and the reference model changes in the three ways
+below. The released runs keep their checks at four and at eight ports.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model counts the mismatches of a read burst when the host port takes
+its read entry, and a training burst counts none. The two read bursts
+taken after a ``DSK_CTRL`` write with ``train`` set are the training
+bursts, and a write that keeps ``train`` set while training runs does not
+start it again. This matches the rule of the Interface chapter (section
+Error counters after the metal ECO) as long as every ``DSK_CTRL`` write
+completes before the read entry of the next burst is taken. The directed
+test breaks that order only in the cases where the write must meet the
+burst's kind clock, and there it corrects the model itself once the kind
+is seen at the pins.
+
+Where a lane's phase and slip do not fit its skew, the model reads each
+byte of the lane from the byte that the die sent that many UIs later, and
+zero outside the burst. A lane that arrives ``e`` UIs early and ``q``
+quarter UIs late, read at phase ``ph`` with slip ``s``, is read
+``((ph + 4e - q) >>> 2) - s`` UIs ahead, which is 0 on a trained lane. A
+lane that failed training is read in the same way through the slip it
+kept. The die can also flip planned bits, so that every lane with planned
+errors has a count of its own: lane l of byte i is inverted when i mod
+(2l + 5) is 2l + 1. The planned lanes are cleared at power-on, so that
+runs from a random start state see no planned errors.
+
+The kind clock of a burst is port clock ``t + RD_RETURN + 1`` for its
+first RE cycle in port clock ``t``. The testbench places it from the RE
+toggle that the die sees, and bounds the port clock in which a register
+write takes effect by the APB setup phase and PREADY of the access.
+
+Run lists
+~~~~~~~~~
+
+``+test`` takes one run or several separated by commas, which run in
+order in one simulation. Between two runs every reset is asserted at once,
+each for its minimum length (``dp_rst_n`` 10 ns, ``core_rst_n`` and
+``apb_rst_n`` 40 ns), once every port is idle. The die's skews, planned
+errors and data modes and the model's registers then return to their
+power-on values, the watchdog restarts, and the next run begins as after
+power-on. One ``BENCH PASS`` or ``BENCH FAIL`` line covers the whole list.
+``prbs_count_training`` runs after ``deskew`` in the run
+``+test=deskew,prbs_count_training``, which keeps the bench at twelve
+runs, and still runs alone with ``+test=prbs_count_training``.
+
+Directed test
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``prbs_count_training``
+     - on every port at once, lanes with skews of their own and ``train``
+       and ``prbs_check`` set in one write: both training bursts must be out
+       of line with the pattern by the model, and every ``DSK_ERRl`` must
+       read 0 after training and after a clean PRBS burst, then exactly the
+       planned errors of a 1 KB burst with errors on three lanes. Then one
+       port at a time, in the cases of the table below. Every training
+       starts from lanes moved out of line with their skews, except where
+       the case needs the lanes in line
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - port at P ports
+     - checks
+   * - ``train`` written during a burst
+     - 0
+     - the burst counts in full, and the two bursts after it train and
+       count nothing
+   * - ``prbs_check`` set, then cleared, during a 2 KB burst
+     - 0
+     - each count lies between the planned errors of the frames that reach
+       the pins from 2 port clocks before PREADY and from 4 port clocks
+       before the APB setup phase, which is the rule of frames compared in
+       ``p + 3`` with a port clock of margin on each side
+   * - ``train`` and ``prbs_check`` written with PREADY ahead of the read
+       entry
+     - 0
+     - the write ends before the kind clock, and the burst trains and
+       counts nothing
+   * - ``train`` written from the port clock after the kind clock on
+     - 0
+     - PSEL comes after the kind clock, the 1 KB burst counts exactly its
+       planned errors, and the next two bursts train
+   * - ``train`` written with PREADY at most two port clocks ahead of the
+       kind clock, after the read entry
+     - 0
+     - the burst must train and count none of its planned errors
+   * - ``train`` written across the kind clock
+     - 0
+     - PSEL comes at least an APB clock before the kind clock and PREADY
+       two port clocks after it. The 256-byte burst counts either nothing
+       or exactly all its planned errors, as its kind, seen from whether
+       one or two more bursts end training, says
+   * - ``DSK_ERR_CLEAR`` in the phase and in the slip training burst
+     - 1
+     - every counter reads 0 from the clear to the end of the burst
+   * - ``prbs_check`` set, then cleared, during a phase training burst
+     - P / 2
+     - neither training burst counts
+   * - training that fails on a lane 9 UIs early
+     - P - 1
+     - ``DSK_STATUS.fail`` is bit 5 and nothing counts, then a burst counts
+       exactly the mismatches of that lane through the slip it kept
+
+The cases with ``train`` near the kind clock cover review rows R34 and
+R35, and those with ``prbs_check`` during a burst row R36. The write's
+window is placed from the latencies measured in the first of these cases
+(19.8 ns from the read entry to the first RE cycle and 65 ns from PSEL to
+PREADY at eight ports). At eight ports the early write's PREADY came
+3.5 ns before the kind clock, and the spanning write ran from 24.0 ns
+before it to 41.0 ns after it, and the burst counted in full (1.7 ns, and
+23.9 ns to 41.1 ns, at four ports).
+
+The model's mismatches of the training bursts are those that the released
+RTL counts. On port 0, the phase and slip bursts of the first training are
+out of line in 1,536 and 1,793 bits, and the released RTL reads 3,329 over
+the eight counters after that training.
+
+Results
+~~~~~~~
+
+The runs of run 23 come from ``signoff run`` of the design, bench,
+coverage and mutant groups on copies of the partition's metal
+configuration (eight ports, the bench reaching the partition as
+``dut.g_port[0].u_port``) and of the four-port top's, each reading the
+sources that ``make metal-src`` writes. The check counts come from the
+bench binaries of those runs, run again one at a time. The design check
+passes with the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks, eight ports
+     - checks, four ports
+   * - ``workload``
+     - 38,085
+     - 37,509
+   * - ``read_paths``
+     - 71,663
+     - 71,123
+   * - ``write_pages``
+     - 86,793
+     - 58,531
+   * - ``odd_bursts``
+     - 73,753
+     - 54,773
+   * - ``deskew,prbs_count_training``
+     - 250,255
+     - 186,987
+   * - ``duty_loop``
+     - 140,183
+     - 73,707
+   * - ``registers``
+     - 176,118
+     - 147,395
+   * - ``reset_core``
+     - 27,746
+     - 22,857
+   * - ``reset_port``
+     - 14,517
+     - 13,941
+   * - ``reset_sweep``
+     - 106,189
+     - 104,281
+   * - ``zq``
+     - 9,270
+     - 8,658
+   * - ``trim_mid_burst``
+     - 31,437
+     - 16,202
+
+Every run passes at both port counts. The sign-off command's RTL
+simulation time of the twelve runs is 27.0 s at eight ports and 5.7 s at
+four. ``prbs_count_training`` alone passes with 121,196 checks at eight
+ports and 100,320 at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eight ports, partition
+     - four ports, top
+     - bar
+   * - line coverage
+     - 98.8%
+     - 98.5%
+     - 90%
+   * - branch coverage
+     - 97.1%
+     - 96.8%
+     - 90%
+   * - mutants, all modules
+     - 29 of 30
+     - 26 of 30
+     - 26
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20
+     - 14
+
+At eight ports two mutants survive. One inverts an address bit of a
+constant write into the command FIFO's storage, which changes the reset
+of a FIFO place, and every place is written before it is read. The other
+counts a lane's edges during the slip training burst as well. The edge
+counters are read only at the end of a phase burst, and every phase burst
+restarts them at its first frame, so the slip burst's counts never reach
+an output.
+
+The four-port top draws from its own RTL, and five mutants survive there:
+the half-frame mask of port 3's deskew held at a full frame, the second
+stage of port 0's core reset synchronizer stuck at 1, two constant bits of
+writes into the read FIFO's mask storage of ports 0 and 2, and the duty
+loop's set-aside term of port 0 with ``state != CLEAR`` stuck at 1. No test
+has yet been written for them.
+
+In the four-state simulator, with seed 1, ``+test=prbs_count_training``
+fails on the released RTL (295 mismatches in 121,176 checks at eight
+ports, 211 in 100,300 at four) and passes on the metal ECO RTL, as does
+``+test=deskew,prbs_count_training`` (250,235 and 186,927 checks). On the
+released RTL the first failure is a counter that is not 0 after the
+training with ``prbs_check`` set. Every later case fails as well, the
+cases with ``train`` near the kind clock included, in part through the
+counts that the earlier trainings left.
+
+``make metal-bench-released-case`` repeats the released-RTL failure and
+adds the released partition's routed netlist, at eight and at four ports,
+and ``make metal-bench-netlist`` runs ``prbs_count_training`` on the
+edited partition's routed netlist at both port counts, where it passes.
+On netlists only the directed test runs in the four-state simulator: from
+an unknown start the gate-level netlist gives the other runs unknown data
+there (the ``workload`` run's expected words carry unknown bits), so they
+run on netlists in the sign-off's two-state gate simulation alone.
+
+
 Own scripts
 -----------
 
