@@ -239,3 +239,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,628 / 1,723 / 1,070 of cells
+   * - `metal ECO of the error counters <23_metal_eco.rst>`__
+     - ec7efd7
+     - partition after the trim ECO and both tops
+     - metal-only edit, 4 nets on M2 and M3, masks V1, M2, V2 and M3; ``fbc_port-metal`` PASS with the release bars; tops with the release bars not ended
+     - +188 / +79 / +207 (sign-off)
+     - 0
+     - +15 / +18 / +11 (sign-off)
+     - 0
+     - 0
+     - 2,628 / 1,723 / 1,070 of cells
