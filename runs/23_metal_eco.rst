@@ -165,7 +165,10 @@ allows, against 16.2 s before. Its build for the two-state simulator took
 about 24 minutes in each run, against about 4 for the released bench, and
 made each sign-off run of the metal ECO last about an hour beside the
 other work. The landing checks took 1,837 s beside the two top runs, 10
-passed, the metal step 11 s.
+passed, the metal step 11 s. The build's time goes into one function: the
+two-state simulator puts every test task into one coroutine of the
+bench's initial block, 199,021 lines of C++ in one file of 14.3 MB, where
+the released bench's file has 7.6 MB.
 
 Not run
 -------
