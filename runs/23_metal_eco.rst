@@ -102,8 +102,8 @@ partition ran again with the release bars::
 
 The two tops then started side by side at seven threads each. Their
 testbench builds ran for over 20 minutes, one compiler process on one file
-each. The four-port run was stopped after 24 minutes to give the other its
-cores, and the eight-port run was stopped after 38 minutes with 20 checks
+each. The four-port run was stopped after 23 minutes to give the other its
+cores, and the eight-port run was stopped after 38 minutes with 13 checks
 passed and the gate simulation, coverage, mutants and DRC still to come,
 so the tops have no run with the release bars and the fixed testbench. Their first whole runs
 (with the unfixed testbench) gave::
