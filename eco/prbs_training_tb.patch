@@ -695,7 +695,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        #1000;
      $display("%0.3f ns WATCHDOG run %s did not finish", $realtime, run_name);
      $display("BENCH FAIL");
-@@ -2732,29 +3270,93 @@
+@@ -2732,29 +3270,124 @@
      $finish;
    end
  
@@ -776,6 +776,34 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +      end
 +  endfunction
 +
++  // each run is a process of its own, because the simulator's C++ compiler takes over
++  // twenty minutes on one process that holds every run
++  event run_start;
++  event run_end;
++
++  `define BENCH_RUN(name) \
++    initial forever begin \
++      @(run_start); \
++      if (run_name == `"name`") begin \
++        run_``name(); \
++        -> run_end; \
++      end \
++    end
++
++  `BENCH_RUN(workload)
++  `BENCH_RUN(read_paths)
++  `BENCH_RUN(write_pages)
++  `BENCH_RUN(odd_bursts)
++  `BENCH_RUN(deskew)
++  `BENCH_RUN(duty_loop)
++  `BENCH_RUN(trim_mid_burst)
++  `BENCH_RUN(prbs_count_training)
++  `BENCH_RUN(registers)
++  `BENCH_RUN(reset_core)
++  `BENCH_RUN(reset_port)
++  `BENCH_RUN(reset_sweep)
++  `BENCH_RUN(zq)
++
 +  initial begin
 +    if (!$value$plusargs("test=%s", run_list))
 +      run_list = "workload";
@@ -788,19 +816,22 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +      else
 +        restart();
 +      case (run_name)
-+        "workload": run_workload();
-+        "read_paths": run_read_paths();
-+        "write_pages": run_write_pages();
-+        "odd_bursts": run_odd_bursts();
-+        "deskew": run_deskew();
-+        "duty_loop": run_duty_loop();
-+        "trim_mid_burst": run_trim_mid_burst();
-+        "prbs_count_training": run_prbs_count_training();
-+        "registers": run_registers();
-+        "reset_core": run_reset_core();
-+        "reset_port": run_reset_port();
-+        "reset_sweep": run_reset_sweep();
-+        "zq": run_zq();
++        "workload",
++        "read_paths",
++        "write_pages",
++        "odd_bursts",
++        "deskew",
++        "duty_loop",
++        "trim_mid_burst",
++        "prbs_count_training",
++        "registers",
++        "reset_core",
++        "reset_port",
++        "reset_sweep",
++        "zq": begin
++          -> run_start;
++          @(run_end);
++        end
 +        default: mismatch("run name", "a known run", run_name);
 +      endcase
 +      repeat (20)
