@@ -302,10 +302,9 @@ signoff-metal:
 	if [ $$status -ne 0 ]; then echo "make signoff-metal: a sign-off run or check failed, see above"; fi; \
 	exit $$status
 
-# Landing check: the metal ECO's sources, with its directed test in the four-state simulator at eight and at four
-# ports. The sign-off bench of the metal configurations builds for about 25 minutes, so it runs in make
-# signoff-metal only.
+# landing check: the metal ECO's sources and testbench, with its directed test in the four-state simulator
+# at eight and at four ports
 .PHONY: ci-metal-function
 ci-metal-function: $(METAL_DIR)/src.done
-	signoff run signoff/fbc_core_metal.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/ci_fbc_core_metal
+	signoff run signoff/fbc_core_metal.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/ci_fbc_core_metal
 	$(MAKE) metal-bench-rtl
