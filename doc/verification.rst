@@ -633,6 +633,13 @@ power-on. One ``BENCH PASS`` or ``BENCH FAIL`` line covers the whole list.
 ``+test=deskew,prbs_count_training``, which keeps the bench at twelve
 runs, and still runs alone with ``+test=prbs_count_training``.
 
+Each run is a process of its own, which the list starts and then waits
+for. With every run in one process the two-state simulator's C++ compile
+took about 24 minutes; with a process for each run the bench builds in
+under two minutes (110 s in the sign-off's bench check of
+``fbc_port-metal``), and every run ends at the same time with the same
+number of checks as before.
+
 Directed test
 ~~~~~~~~~~~~~
 
