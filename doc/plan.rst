@@ -1145,7 +1145,8 @@ the released and the new GDS of each configuration. In the partition only
 V1, M2, V2 and M3 change, over a 2 x 7 um area between ``_20674_`` and the
 spare. Every base layer, V0, M1, V3, M4, V4, M5, V5 and M6 are held. The
 tops change in the same four masks, inside the partition's cell, and their
-own wiring on M1 to M9 is unchanged. The figures are those of run 23.
+own wiring on M1 to M9 is unchanged. The figures are those of run 23, and
+run 24 gave the same.
 
 Timing
 ~~~~~~

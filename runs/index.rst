@@ -249,3 +249,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,628 / 1,723 / 1,070 of cells
+   * - `release 1.2 <24_release_1_2.rst>`__
+     - 9909296
+     - both, trim ECO, four-port top and metal ECO
+     - ``make signoff``, ``make signoff-p4`` and ``make signoff-metal``, each with ``RELEASE=1``, from a clean checkout: SIGNOFF PASS at all eight configurations with the release bars
+     - +188 / +79 / +207 (sign-off)
+     - 0
+     - +15 / +18 / +11 (sign-off)
+     - 0
+     - 0
+     - 2,629 / 1,723 / 1,070 of cells
