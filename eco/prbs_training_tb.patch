@@ -1,7 +1,39 @@
 diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
 --- a/tb/fbc_die_model.sv
 +++ b/tb/fbc_die_model.sv
-@@ -281,7 +281,7 @@
+@@ -34,13 +34,16 @@
+   localparam int END_READ = 2;
+   localparam int END_WRITE = 3;
+ 
+-  // lane bits by arrival slot (one UI each), and clocks that carry returned data
++  // lane bits by arrival slot (one UI each), the slots that a burst has filled, and
++  // clocks that carry returned data
+   bit lane_bits[LANES][SLOTS];
++  bit lane_filled[LANES][SLOTS];
+   bit returned[CLOCKS];
+   int returned_epoch[CLOCKS];
+   int returned_bytes[CLOCKS];
+   logic [1:0] phase_frame[CLOCKS];
+   bit phase_frame_last[CLOCKS];
++  bit ringing[CLOCKS];
+   bit last_sample[LANES];
+ 
+   longint cycle;
+@@ -264,6 +267,7 @@
+     longint target;
+     logic [7:0] b;
+     int slot;
++    int last_half;
+     if (die_q[PORT].size() == 0 || die_q[PORT][0].kind != K_READ) begin
+       if (!tolerated())
+         mismatch($sformatf("%s: RE toggle %b", where_(), dp_re_toggle),
+@@ -276,18 +280,21 @@
+       read_start(item.serial);
+     data_start(item.ce);
+     target = cycle + rd_return[PORT];
++    last_half = -1;
+     for (int half = 0; half < 2; half++) begin
+       if (!dp_re_toggle[half] || read_index >= item.len)
          continue;
        for (int j = 0; j < 2; j++) begin
          b = die_byte(PORT, item.serial, read_index, item.mode) ^
@@ -10,6 +42,46 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
          for (int l = 0; l < LANES; l++) begin
            slot = int'((4 * target + 2 * half + j - skew_early[PORT][l]) % SLOTS);
            lane_bits[l][slot] = b[l];
++          lane_filled[l][slot] = 1;
+         end
+         read_index++;
+       end
++      last_half = half;
+       returned[target % CLOCKS] = 1;
+       returned_epoch[target % CLOCKS] = item.epoch;
+       returned_serial[target % CLOCKS] = item.serial;
+@@ -300,6 +307,8 @@
+     end
+     if (dp_re_toggle[1] && !dp_re_toggle[0])
+       mismatch($sformatf("%s: RE toggle", where_()), "UI pair 0 before pair 1", "2'b10");
++    if (read_index >= item.len && last_half == 0)
++      ringing[target % CLOCKS] = 1;
+     if (read_index >= item.len) begin
+       burst_end_ns[PORT] = $realtime + rd_return[PORT] * DP_PERIOD_NS;
+       in_read = 0;
+@@ -477,9 +486,21 @@
+       end
+     if (trim_hit && returned[cycle % CLOCKS])
+       dp_dq_samples = ~dp_dq_samples;
++
++    // a burst that ends in the first half of a port clock leaves UIs 2 and 3 undriven, and
++    // the bus rings there on lanes that no other burst fills. the ringing has its edges at
++    // boundary 0 and ends low, so the next frame's first boundary does not see it
++    if (ringing[cycle % CLOCKS]) begin
++      for (int l = 0; l < LANES; l++)
++        if (!lane_filled[l][(base + 2) % SLOTS] && !lane_filled[l][(base + 3) % SLOTS])
++          dp_dq_samples[16 * l + 8 +: 8] = 8'h1E;
++      ringing[cycle % CLOCKS] = 0;
++    end
+     for (int l = 0; l < LANES; l++)
+-      for (int ui = -1; ui < 3; ui++)
++      for (int ui = -1; ui < 3; ui++) begin
+         lane_bits[l][(base + ui + SLOTS) % SLOTS] = 0;
++        lane_filled[l][(base + ui + SLOTS) % SLOTS] = 0;
++      end
+ 
+     // edges of the phase-training burst at each boundary, from the samples as sent
+     if (phase_frame[cycle % CLOCKS] != 2'b00) begin
 diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
 --- a/tb/fbc_model_pkg.sv
 +++ b/tb/fbc_model_pkg.sv
@@ -139,7 +211,33 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      start = $realtime;
      do begin
        read_ok(port_addr(p, R_DSK_STATUS), v);
-@@ -1481,6 +1485,539 @@
+@@ -1463,6 +1467,25 @@
+       end
+       join_jobs();
+     end
++
++    // phase bursts of ten bytes on every port, which end in the first half of a port clock.
++    // each lane has a single PRBS one, so the bus ringing after the last byte would outweigh
++    // its two edges on most lanes if those UIs counted
++    for (int p = 0; p < P; p++) begin
++      automatic int q = p;
++      move_skews(q, 3);
++      jobs_open++;
++      fork
++        begin
++          train_port(q, 10, 512);
++          mode[q] = MODE_DATA;
++          page_read(q, 1 - q % 2, 512, 40 + q);
++          drain(q);
++          jobs_open--;
++        end
++      join_none
++    end
++    join_jobs();
+     for (int p = 0; p < P; p++)
+       wait_port_idle(p);
+   endtask
+@@ -1481,6 +1504,539 @@
      wait_port_idle(p);
    endtask
  
@@ -679,7 +777,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    // every bin that the die has seen driven, and its neighbours, against the die's own record
    task automatic expect_hist(int p);
      logic [31:0] v;
-@@ -2719,12 +3256,13 @@
+@@ -2719,12 +3275,13 @@
      expect_top(A_STATUS);
    endtask
  
@@ -695,7 +793,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        #1000;
      $display("%0.3f ns WATCHDOG run %s did not finish", $realtime, run_name);
      $display("BENCH FAIL");
-@@ -2732,29 +3270,124 @@
+@@ -2732,29 +3289,124 @@
      $finish;
    end
  
