@@ -362,8 +362,10 @@ place is written before it is read. One holds port 0's core reset
 synchronizer released, but every core-side structure of the partition is
 also reset through the port clock's view of the core reset, a few cycles
 later, while the front end is already in reset. One counts edges in the
-empty half of a training burst's last port clock, which can only add an
-edge at the lane's busiest boundary and so never changes the phase pick.
+empty half of a training burst's last port clock. This testbench's die
+model leaves those UIs low, so the mutant can only add an edge at the
+lane's busiest boundary and never changes the phase pick. The metal ECO's
+testbench catches it with bus ringing in those UIs (section Metal ECO).
 The last keeps summing into the set-aside register of the duty loop while
 the histogram is cleared, when no data returns and every sample is zero.
 
@@ -721,13 +723,15 @@ the eight counters after that training.
 Results
 ~~~~~~~
 
-The runs of run 23 come from ``signoff run`` of the design, bench,
-coverage and mutant groups on copies of the partition's metal
-configuration (eight ports, the bench reaching the partition as
-``dut.g_port[0].u_port``) and of the four-port top's, each reading the
-sources that ``make metal-src`` writes. The check counts come from the
-bench binaries of those runs, run again one at a time. The design check
-passes with the twelve runs.
+The figures below are those of run 25, with the half-frame burst ends
+described below. They come from ``signoff run`` of the bench, coverage and
+mutant groups of ``fbc_port-metal`` (eight ports, the bench reaching the
+partition as ``dut.g_port[0].u_port``) and of ``fbc_core-p4-metal`` and
+``fbc_core-metal``, each reading the sources that ``make metal-src``
+writes. The check counts come from the bench binaries of those runs, run
+again one at a time. The design check passes with the twelve runs. Only
+``deskew,prbs_count_training`` differs from run 23 (250,255 and 186,987
+checks there).
 
 .. list-table::
    :header-rows: 1
@@ -748,8 +752,8 @@ passes with the twelve runs.
      - 73,753
      - 54,773
    * - ``deskew,prbs_count_training``
-     - 250,255
-     - 186,987
+     - 261,911
+     - 194,039
    * - ``duty_loop``
      - 140,183
      - 73,707
@@ -773,8 +777,8 @@ passes with the twelve runs.
      - 16,202
 
 Every run passes at both port counts. The sign-off command's RTL
-simulation time of the twelve runs is 27.0 s at eight ports and 5.7 s at
-four. ``prbs_count_training`` alone passes with 121,196 checks at eight
+simulation time of the twelve runs is 23.9 s at eight ports and 7.9 s at
+four, on a loaded machine. ``prbs_count_training`` alone passes with 121,196 checks at eight
 ports and 100,320 at four.
 
 .. list-table::
@@ -794,7 +798,7 @@ ports and 100,320 at four.
      - 90%
    * - mutants, all modules
      - 29 of 30
-     - 26 of 30
+     - 27 of 30
      - 26
    * - mutants, control logic
      - 19 of 20
@@ -809,17 +813,55 @@ counters are read only at the end of a phase burst, and every phase burst
 restarts them at its first frame, so the slip burst's counts never reach
 an output.
 
-The four-port top draws from its own RTL, and five mutants survive there:
-the half-frame mask of port 3's deskew held at a full frame, the second
-stage of port 0's core reset synchronizer stuck at 1, two constant bits of
-writes into the read FIFO's mask storage of ports 0 and 2, and the duty
-loop's set-aside term of port 0 with ``state != CLEAR`` stuck at 1. No test
-has yet been written for them.
+The four-port top draws from its own RTL. With the testbench of run 23
+five mutants survived there, and the half-frame burst ends below catch one
+of them, the half-frame edge mask of port 3's deskew held at a full frame.
+Four survive:
+
+- The second stage of port 0's core reset synchronizer stuck at 1. Port 0
+  then never resets its core side, and the only change at the pins is
+  ``host_rb_n``. After a core reset the released RTL drives it low for 3
+  core cycles while every die is ready, because the partition's ready/busy
+  path resets to busy and the station's and front end's to ready. The
+  mutant shows ready throughout. The Interface chapter does not state
+  ``host_rb_n`` during and just after a core reset, so no test fails the
+  mutant without taking that pulse as required.
+- Two constant bits of writes into the read FIFO's mask storage, at ports
+  0 and 2, which change the reset value of one place. A place is read only
+  after a word was written there since the last reset, because the read
+  side's credits come from the write pointer and a reset clears both. A
+  pop in flight when a port reset comes is answered with ``host_rd_err``.
+- The duty loop's set-aside term of port 0 with ``state != CLEAR`` stuck
+  at 1. The histogram is cleared only after a port reset, which also
+  empties the sequencer's delay line, so no data returns and every sample
+  is zero while it clears.
+
+The sign-off command did not prove these four equivalent, and the reasons
+above come from reading the RTL and, for the reset synchronizer, from a
+copy of the RTL with that reset tied off, compared at every top output in
+every cycle of six runs.
+
+At eight ports the top's draw leaves the same two mask-storage mutants and
+a constant write into the command FIFO's storage, which changes a place's
+reset in the same way.
+
+Half-frame burst ends
+~~~~~~~~~~~~~~~~~~~~~
+
+A read burst that ends in the first half of a port clock leaves UIs 2 and
+3 of that clock undriven. The die model rings there, on the lanes that no
+other burst fills, with its edges at boundary 0 and the bus low at the
+end, so the next frame's first boundary does not see it. Those UIs are not
+returned data, and phase training counts no edge in them. After its three
+rounds the ``deskew`` run trains every port once more from a 10-byte PRBS
+phase burst on new skews, with a single PRBS one on each lane, which the
+ringing would outweigh if it were counted, and then reads 512 bytes.
 
 In the four-state simulator, with seed 1, ``+test=prbs_count_training``
 fails on the released RTL (295 mismatches in 121,176 checks at eight
 ports, 211 in 100,300 at four) and passes on the metal ECO RTL, as does
-``+test=deskew,prbs_count_training`` (250,235 and 186,927 checks). On the
+``+test=deskew,prbs_count_training`` (261,891 and 194,019 checks in run
+25, 250,235 and 186,927 in run 23). On the
 released RTL the first failure is a counter that is not 0 after the
 training with ``prbs_check`` set. Every later case fails as well, the
 cases with ``train`` near the kind clock included, in part through the

@@ -259,3 +259,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,629 / 1,723 / 1,070 of cells
+   * - `metal testbench: half-frame burst ends <25_metal_bench_half_frame.rst>`__
+     - 32e6a8e
+     - metal ECO testbench, both tops
+     - bench, gatesim, coverage and mutant groups: every run passes; four-port mutants 27 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
