@@ -25,11 +25,20 @@ releases 1.0 and 1.1 and their testbench are unchanged.
 Results
 -------
 
-The groups that the testbench feeds ran with ``signoff run ... --only``
-on the main build, whose metal layouts are release 1.2's, and, for the
-two tops' mutant, coverage and bench groups, in a second checkout of the
-same sources with its own build folder. Every run passes at eight and
-four ports.
+The groups that the testbench feeds first ran with ``signoff run ...
+--only`` on the main build, whose metal layouts are release 1.2's, and,
+for the two tops' mutant, coverage and bench groups, in a second checkout
+of the same sources with its own build folder. Every run passes at eight
+and four ports. The three configurations then ran whole with the release
+bars on the main build at commit 7f9fbcd (the four-port top first, its
+levels check reading the partition's run 23 report, then the partition,
+then the eight-port top)::
+
+   SIGNOFF PASS fbc_core-p4-metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS fbc_port-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fbc_core-metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 587, 580 and 892 s at 12 threads.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +61,7 @@ four ports.
      - 27 of 30, 19 of 20
    * - line and branch coverage
      - 98.8%, 97.1%
-     - not run
+     - 98.5%, 96.8%
      - 98.5%, 96.8%
    * - RTL simulation of the twelve runs
      - 23.9 s
@@ -75,7 +84,6 @@ cycles after a core reset, which the Interface chapter does not state.
 Not run
 -------
 
-The three metal configurations were not signed off again as whole runs
-with this testbench; their layouts did not change, and release 1.2
-(run 24) stays the signed-off state. Coverage of ``fbc_core-metal`` was
-not run with this testbench.
+These runs are on the main build, not from a clean checkout, so release
+1.2 (run 24) stays the released state. The landing checks ran in a clean
+clone with these sources (10 passed, 1,728 s).

@@ -262,7 +262,7 @@ Area is the placed standard-cell and macro area of the level.
    * - `metal testbench: half-frame burst ends <25_metal_bench_half_frame.rst>`__
      - 32e6a8e
      - metal ECO testbench, both tops
-     - bench, gatesim, coverage and mutant groups: every run passes; four-port mutants 27 of 30
+     - three metal configurations SIGNOFF PASS with the release bars on the main build; four-port mutants 27 of 30
      - 
      - 
      - 
