@@ -1,4 +1,5 @@
-.PHONY: handoff handoff-check handoff-check-case handoff-dates-case eco-change-list-case pin-map-case
+.PHONY: handoff handoff-check handoff-check-case handoff-dates-case eco-change-list-case pin-map-case handoff-compare \
+        handoff-compare-case
 
 # Hand-off views of both levels, frozen and after the trim ECO: GDS, abstract, database and DEF, Liberty and
 # parasitics a corner, netlist, and the constraints of each mode with their mean-arrival references named. The
@@ -14,6 +15,13 @@ handoff_run = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS)))
 # take the date of the commit instead, and a rebuild of the same layout gives the same files. A checkout without
 # git history must give HANDOFF_DATE in seconds since the epoch.
 HANDOFF_DATE ?= $(shell test -e .git && git log -1 --format=%ct 2>/dev/null)
+
+# The last release's manifest, the files that differ from it by design, and the notes that the manifest gives on them
+RELEASED_MANIFEST = runs/24_release_manifest.tsv
+HANDOFF_CHANGED = */trim_idle_tb.patch */prbs_training_tb.patch
+HANDOFF_NOTES = --note "trim_idle_tb.patch and prbs_training_tb.patch differ from release 1.2 by design: they apply to \
+the testbench of release 1.3, whose runs are processes of their own, whose checks follow the core period and which \
+checks the host and APB outputs in every cycle of each reset"
 
 level_files = $(addprefix $(1)/$(2),.gds .lef .odb .def .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 PORT_HANDOFF = $(call level_files,$(PORT_FINAL_DIR),fbc_port) $(PORT_FINAL_DIR)/fbc_port.spef
@@ -76,7 +84,7 @@ handoff: $(PORT_HANDOFF) $(CORE_HANDOFF) $(ECO_PORT_HANDOFF) $(ECO_CORE_HANDOFF)
 	  --output $(HANDOFF_DIR)/fbc_port_eco/eco_change_list.txt
 	$(MAKE) handoff-check
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/manifest.tsv --date "$(HANDOFF_DATE)" \
-	  $(foreach folder,$(HANDOFF_FOLDERS),--config $(folder)=$(call handoff_run,$(folder)):build/signoff/$(call handoff_run,$(folder))/report.json)
+	  $(HANDOFF_NOTES) $(foreach folder,$(HANDOFF_FOLDERS),--config $(folder)=$(call handoff_run,$(folder)):build/signoff/$(call handoff_run,$(folder))/report.json)
 	cd $(HANDOFF_DIR) && sha256sum */* > manifest.sha256
 
 # Each folder's netlist, Liberty, parasitics and constraints read together, at every corner in functional mode and
@@ -132,3 +140,17 @@ eco-change-list-case:
 pin-map-case:
 	$(call expect_failure,pin_map_off_edge,python3 scripts/pin_map.py tests/cases/pin_map_off_edge/block.lef)
 	$(call expect_failure,pin_map_bad_line,python3 scripts/pin_map.py tests/cases/pin_map_bad_line/block.lef)
+
+# Every file of the hand-off, by its hash without dates, against the last release's manifest
+handoff-compare: $(HANDOFF_DIR)/manifest.tsv scripts/manifest_compare.py
+	python3 scripts/manifest_compare.py $(HANDOFF_DIR)/manifest.tsv --released $(RELEASED_MANIFEST) \
+	  $(foreach pattern,$(HANDOFF_CHANGED),--changed '$(pattern)')
+
+# a released manifest whose top GDS has another hash must fail the comparison
+HANDOFF_COMPARE_CASE = $(HANDOFF_CHECK_DIR)/cases/handoff_compare_other_gds.tsv
+handoff-compare-case:
+	mkdir -p $(dir $(HANDOFF_COMPARE_CASE))
+	sed 's/^\(fbc_core\/fbc_core\.gds\t[0-9]*\t[0-9a-f]*\t\)[0-9a-f]/\10/' $(RELEASED_MANIFEST) > $(HANDOFF_COMPARE_CASE)
+	! cmp -s $(HANDOFF_COMPARE_CASE) $(RELEASED_MANIFEST)
+	$(call expect_failure,handoff_compare_other_gds,python3 scripts/manifest_compare.py $(RELEASED_MANIFEST) \
+	  --released $(HANDOFF_COMPARE_CASE))

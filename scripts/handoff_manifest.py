@@ -48,6 +48,7 @@ def main():
                         help="FOLDER=CONFIGURATION:REPORT, a hand-off subfolder and the sign-off run that judged it")
     parser.add_argument("--output", required=True)
     parser.add_argument("--date", required=True, help="seconds since the epoch written into the GDS and SPEF files")
+    parser.add_argument("--note", action="append", default=[], help="a line for the manifest's notes")
     args = parser.parse_args()
     if not args.date.isdigit():
         sys.exit(f"--date must be seconds since the epoch, got {args.date!r}")
@@ -98,6 +99,8 @@ def main():
         handle.write("# sha256_without_dates is the SHA-256 of the file with those dates blanked (GDS date fields "
                      "zeroed, SPEF *DATE text emptied), equal to sha256 for every other file, so that builds of "
                      "different commits with the same layout and parasitics compare equal\n")
+        for note in args.note:
+            handle.write(f"# note: {note}\n")
         handle.write("file\tbytes\tsha256\tsha256_without_dates\tconfiguration\n")
         for row in rows:
             handle.write("\t".join(str(field) for field in row) + "\n")

@@ -110,7 +110,7 @@ handoff-p4: $(P4_HANDOFF) build/signoff/fbc_core-p4/report.json scripts/handoff_
 	$(call handoff_level,fbc_core_p4,fbc_core,$(P4_FINAL_DIR),,$(ECO_PORT_FINAL_DIR))
 	$(MAKE) handoff-check HANDOFF_LEVELS=fbc_core_p4:fbc_core:fbc_port_eco
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/manifest.tsv --date "$(HANDOFF_DATE)" \
-	  $(foreach folder,$(HANDOFF_FOLDERS) fbc_core_p4,--config $(folder)=$(call handoff_run,$(folder)):build/signoff/$(call handoff_run,$(folder))/report.json)
+	  $(HANDOFF_NOTES) $(foreach folder,$(HANDOFF_FOLDERS) fbc_core_p4,--config $(folder)=$(call handoff_run,$(folder)):build/signoff/$(call handoff_run,$(folder))/report.json)
 	cd $(HANDOFF_DIR) && sha256sum */* > manifest.sha256
 
 # Sign-off of the derivative after make signoff, whose partition after the trim ECO and its sign-off run it takes:

@@ -275,7 +275,8 @@ handoff-metal: $(METAL_HANDOFF) $(foreach folder,$(METAL_HANDOFF_FOLDERS),build/
 	  if [ -d $(HANDOFF_DIR)/$$folder ]; then configs="$$configs --config $$folder=$$run:build/signoff/$$run/report.json"; fi; \
 	done; \
 	echo "manifest over:$$configs"; \
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/manifest.tsv --date "$(HANDOFF_DATE)" $$configs
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/manifest.tsv --date "$(HANDOFF_DATE)" \
+	  $(HANDOFF_NOTES) $$configs
 	cd $(HANDOFF_DIR) && sha256sum */* > manifest.sha256
 
 # Sign-off of the metal ECO: the released layouts as make signoff and make signoff-p4 build them (nothing is
@@ -299,6 +300,7 @@ signoff-metal:
 	$(MAKE) -k metal-bench-netlist metal-bench-released-case metal-masks-case || status=1; \
 	$(MAKE) metal-change-list || status=1; \
 	$(MAKE) handoff-metal || status=1; \
+	$(MAKE) handoff-compare handoff-compare-case || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-metal: a sign-off run or check failed, see above"; fi; \
 	exit $$status
 
