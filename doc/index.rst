@@ -10,3 +10,4 @@ Beppu-FBC retiming core
    integration
    design_review
    verification
+   releases
