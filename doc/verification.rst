@@ -208,6 +208,26 @@ Testbench runs
        to every idle die with host entries refused while the injector owns
        the port
 
+Run lists
+~~~~~~~~~
+
+``+test`` takes one run or several separated by commas, which run in
+order in one simulation. Between two runs every reset is asserted at once,
+each for its minimum length (``dp_rst_n`` 10 ns, ``core_rst_n`` and
+``apb_rst_n`` 40 ns), once every port is idle. The die's skews and data
+modes and the model's registers then return to their power-on values, the
+watchdog restarts, and the next run begins as after power-on. One ``BENCH
+PASS`` or ``BENCH FAIL`` line covers the whole list.
+
+Each run is a process of its own, which the list starts and then waits
+for, and which the patches of both ECOs keep. With every run in one
+process the two-state simulator's C++ compile of the frozen testbench
+took 226 s. With a process for each run it takes 38 s, and the bench
+builds in 50 s in place of 239 s (bench check of ``signoff run
+signoff/fbc_core.toml --only bench -j 4``). Every run of the frozen, trim
+ECO and metal ECO testbenches ends at the same time with the same number
+of checks as before, at four and at eight ports.
+
 Four ports
 ~~~~~~~~~~
 
@@ -621,26 +641,17 @@ first RE cycle in port clock ``t``. The testbench places it from the RE
 toggle that the die sees, and bounds the port clock in which a register
 write takes effect by the APB setup phase and PREADY of the access.
 
-Run lists
-~~~~~~~~~
+Run list
+~~~~~~~~
 
-``+test`` takes one run or several separated by commas, which run in
-order in one simulation. Between two runs every reset is asserted at once,
-each for its minimum length (``dp_rst_n`` 10 ns, ``core_rst_n`` and
-``apb_rst_n`` 40 ns), once every port is idle. The die's skews, planned
-errors and data modes and the model's registers then return to their
-power-on values, the watchdog restarts, and the next run begins as after
-power-on. One ``BENCH PASS`` or ``BENCH FAIL`` line covers the whole list.
 ``prbs_count_training`` runs after ``deskew`` in the run
-``+test=deskew,prbs_count_training``, which keeps the bench at twelve
-runs, and still runs alone with ``+test=prbs_count_training``.
-
-Each run is a process of its own, which the list starts and then waits
-for. With every run in one process the two-state simulator's C++ compile
-took about 24 minutes; with a process for each run the bench builds in
-under two minutes (110 s in the sign-off's bench check of
-``fbc_port-metal``), and every run ends at the same time with the same
-number of checks as before.
+``+test=deskew,prbs_count_training`` (see `Run lists`_), which keeps the
+bench at twelve runs, and still runs alone with
+``+test=prbs_count_training``. The planned errors return to none between
+the two, with the skews and data modes. With every run in one process the
+metal ECO's testbench took about 24 minutes in the two-state simulator's
+C++ compile, and with a process for each run under two minutes (110 s in
+the sign-off's bench check of ``fbc_port-metal``).
 
 Directed test
 ~~~~~~~~~~~~~

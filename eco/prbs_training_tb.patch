@@ -777,169 +777,30 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    // every bin that the die has seen driven, and its neighbours, against the die's own record
    task automatic expect_hist(int p);
      logic [31:0] v;
-@@ -2719,12 +3275,13 @@
-     expect_top(A_STATUS);
-   endtask
- 
--  // watchdog
-+  // watchdog, from the start of each run in the list
-   real watchdog_ns = 600000.0;
-+  real run_start_ns = 0.0;
- 
-   initial begin
-     #1;
--    while ($realtime < watchdog_ns)
-+    while ($realtime < run_start_ns + watchdog_ns)
-       #1000;
-     $display("%0.3f ns WATCHDOG run %s did not finish", $realtime, run_name);
-     $display("BENCH FAIL");
-@@ -2732,29 +3289,124 @@
-     $finish;
-   end
- 
--  initial begin
--    if (!$value$plusargs("test=%s", run_name))
--      run_name = "workload";
--    power_on();
--    case (run_name)
--      "workload": run_workload();
--      "read_paths": run_read_paths();
--      "write_pages": run_write_pages();
--      "odd_bursts": run_odd_bursts();
--      "deskew": run_deskew();
--      "duty_loop": run_duty_loop();
--      "trim_mid_burst": run_trim_mid_burst();
--      "registers": run_registers();
--      "reset_core": run_reset_core();
--      "reset_port": run_reset_port();
--      "reset_sweep": run_reset_sweep();
--      "zq": run_zq();
--      default: mismatch("run name", "a known run", run_name);
--    endcase
--    repeat (20)
-+  // every reset at once, each at its minimum, between two runs of a list. the next run
-+  // starts from the die and model state of power-on
-+  task automatic restart();
-+    for (int p = 0; p < P; p++)
-+      wait_port_idle(p);
-+    @(negedge core_clk);
-+    core_rst_n = 0;
-+    apb_rst_n = 0;
-+    dp_rst_n = '0;
-+    core_assert_cyc = cyc;
-+    core_reset();
-+    for (int p = 0; p < P; p++) begin
-+      port_assert_cyc[p] = cyc;
-+      port_reset(p);
-+      turn_end_cyc[p] = -1000;
-+      mode[p] = 0;
-+      density[p] = 0;
+@@ -2750,6 +3306,7 @@
+       turn_end_cyc[p] = -1000;
+       mode[p] = 0;
+       density[p] = 0;
 +      flip_lanes[p] = 0;
-+      skew_jitter[p] = 0;
-+      for (int l = 0; l < LANES; l++) begin
-+        skew_early[p][l] = 0;
-+        skew_quarter[p][l] = 0;
-+      end
-+    end
-+    #(PORT_RESET_NS);
-+    dp_rst_n = '1;
-+    for (int p = 0; p < P; p++)
-+      port_release_ns[p] = $realtime;
-+    #(CORE_RESET_NS - PORT_RESET_NS);
-+    core_rst_n = 1;
-+    apb_rst_n = 1;
-+    core_release_cyc = cyc;
-+    for (int p = 0; p < P; p++)
-+      wait_up(p, $realtime);
-+    repeat (10)
-       @(negedge core_clk);
--    check_no_x("at the end");
--    $display("%0.3f ns run %s: %0d checks, %0d mismatches", $realtime, run_name, checks, errors);
-+    check_no_x("after the resets between runs");
-+    if (run_name != "registers")
-+      write_ok(A_IRQ_EN, 32'h00FF_FFFF);
-+  endtask
-+
-+  // +test= takes one run or a list of runs separated by commas, run in order
-+  string run_list;
-+  string runs[$];
-+
-+  function automatic void split_runs(string list);
-+    int from;
-+    from = 0;
-+    for (int i = 0; i <= list.len(); i++)
-+      if (i == list.len() || list[i] == ",") begin
-+        runs.push_back(list.substr(from, i - 1));
-+        from = i + 1;
-+      end
-+  endfunction
-+
-+  // each run is a process of its own, because the simulator's C++ compiler takes over
-+  // twenty minutes on one process that holds every run
-+  event run_start;
-+  event run_end;
-+
-+  `define BENCH_RUN(name) \
-+    initial forever begin \
-+      @(run_start); \
-+      if (run_name == `"name`") begin \
-+        run_``name(); \
-+        -> run_end; \
-+      end \
-+    end
-+
-+  `BENCH_RUN(workload)
-+  `BENCH_RUN(read_paths)
-+  `BENCH_RUN(write_pages)
-+  `BENCH_RUN(odd_bursts)
-+  `BENCH_RUN(deskew)
-+  `BENCH_RUN(duty_loop)
-+  `BENCH_RUN(trim_mid_burst)
+       skew_jitter[p] = 0;
+       for (int l = 0; l < LANES; l++) begin
+         skew_early[p][l] = 0;
+@@ -2808,6 +3365,7 @@
+   `BENCH_RUN(deskew)
+   `BENCH_RUN(duty_loop)
+   `BENCH_RUN(trim_mid_burst)
 +  `BENCH_RUN(prbs_count_training)
-+  `BENCH_RUN(registers)
-+  `BENCH_RUN(reset_core)
-+  `BENCH_RUN(reset_port)
-+  `BENCH_RUN(reset_sweep)
-+  `BENCH_RUN(zq)
-+
-+  initial begin
-+    if (!$value$plusargs("test=%s", run_list))
-+      run_list = "workload";
-+    split_runs(run_list);
-+    foreach (runs[i]) begin
-+      run_name = runs[i];
-+      run_start_ns = $realtime;
-+      if (i == 0)
-+        power_on();
-+      else
-+        restart();
-+      case (run_name)
-+        "workload",
-+        "read_paths",
-+        "write_pages",
-+        "odd_bursts",
-+        "deskew",
-+        "duty_loop",
-+        "trim_mid_burst",
+   `BENCH_RUN(registers)
+   `BENCH_RUN(reset_core)
+   `BENCH_RUN(reset_port)
+@@ -2833,6 +3391,7 @@
+         "deskew",
+         "duty_loop",
+         "trim_mid_burst",
 +        "prbs_count_training",
-+        "registers",
-+        "reset_core",
-+        "reset_port",
-+        "reset_sweep",
-+        "zq": begin
-+          -> run_start;
-+          @(run_end);
-+        end
-+        default: mismatch("run name", "a known run", run_name);
-+      endcase
-+      repeat (20)
-+        @(negedge core_clk);
-+      check_no_x("at the end");
-+    end
-+    $display("%0.3f ns run %s: %0d checks, %0d mismatches", $realtime, run_list, checks, errors);
-     if (errors == 0 && checks > 0) begin
-       $display("BENCH PASS");
-     end else begin
+         "registers",
+         "reset_core",
+         "reset_port",
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
 --- a/tb/fbc_tb_pkg.sv
 +++ b/tb/fbc_tb_pkg.sv
