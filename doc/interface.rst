@@ -3,7 +3,10 @@ Interface
 
 This chapter gives every port and register of the retiming core at both
 levels, with the behaviour seen at them. It is written to be verified from.
-Times are in cycles of the named clock. ``P`` stands for ``NUM_PORTS`` (4 to
+Times are in cycles of the named clock, and a figure in core cycles stays
+a count of core cycles at any core period. The rates of the host bus and of
+the dies do not change with the core clock and are given in ns. ``P``
+stands for ``NUM_PORTS`` (4 to
 8, even, default 8), and ``p`` for a port number from 0 to P-1. Die ``d``
 (0 to 2P-1) is chip enable ``d mod 2`` of port ``d / 2``.
 
@@ -270,7 +273,7 @@ Read turns
 ~~~~~~~~~~
 
 A read burst fills the port's read FIFO (64 words of 64 bits) at the die's
-rate of 4 bytes a port clock, 0.3 words per core cycle. Each burst starts on
+rate of 4 bytes a port clock, 0.3 words per ns. Each burst starts on
 a word boundary. Its last word carries only the burst's remaining bytes, and
 ``host_rd_mask`` shows which. The front end holds a credit count for each
 port, the words in the FIFO not yet popped.
@@ -292,8 +295,9 @@ pop to another port is presented, and ``host_rd_ready[p]`` shows that end
 up to three cycles later. A turn of at most
 min(``RD_TURN_MAX``, 2 x (``RD_READY_WORDS`` - 1)) words that starts
 while ``host_rd_ready[p]`` is 1, at least three cycles after port p's
-previous turn ended, and whose pops are at most 3 in any 5 consecutive
-cycles, never meets a zero credit while the die's burst lasts, for
+previous turn ended, and whose pops come no faster than the host bus, at
+most 3 in each successive 5 ns (3 in any 5 consecutive cycles at 1.0 GHz),
+never meets a zero credit while the die's burst lasts, for
 ``SEQ_TIMING1.rd_return`` up to the bound below. The derivation of the
 figures is in the plan, section Read turns.
 
@@ -326,7 +330,8 @@ figures is in the plan, section Read turns.
      - 9 core cycles
 
 Two ports that stream read bursts and are popped in alternate turns of
-``RD_TURN_MAX`` words fill the host bus: one word every 1.667 core cycles.
+``RD_TURN_MAX`` words fill the host bus: one word every 1.667 ns, which is
+1.667 core cycles at 1.0 GHz.
 
 APB interface (top, ``apb_clk``)
 --------------------------------

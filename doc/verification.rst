@@ -65,8 +65,8 @@ wherever the Interface chapter fixes the outcome.
        ``RD_TURN_GAP`` cycles of the port's last turn, and 1 when the die sent
        the words at least 60 ns before and the gap has passed
    * - ``host_irq``
-     - ``STATUS`` and ``IRQ_EN`` of the model, 40 cycles behind, wherever the
-       model has been steady for 80 cycles (``IRQ_EN`` is all ones except in
+     - ``STATUS`` and ``IRQ_EN`` of the model, 50 ns behind, wherever the
+       model has been steady for 100 ns (``IRQ_EN`` is all ones except in
        ``registers``)
    * - port up
      - the first rise of ``host_ca_ready`` after the later release, within 3 +
@@ -96,9 +96,9 @@ longest plain access of the same register would have ended, and it must
 then return zero.
 
 A W1C bit whose event comes close to the write that clears it may read
-either way, so the testbench judges such a clear with a margin of 40 core
-cycles after ``apb_pready``, more than the APB crossing of three
-``apb_clk`` cycles (30 core cycles) and the event's own path. An event
+either way, so the testbench judges such a clear with a margin after
+``apb_pready`` of the APB crossing (three ``apb_clk`` cycles, 30 ns) and 10
+core cycles for the event's own path. An event
 presented before the clear's PSEL must leave the bit clear, and one
 presented more than the margin after its ``apb_pready`` must leave it set.
 Between the two, either value is accepted.
@@ -113,8 +113,9 @@ Testbench runs
      - checks
    * - ``workload``
      - two ports streamed in alternate read turns of the turn limit (96 words
-       at ``RD_READY_WORDS`` = 49), with ``host_word_cycles`` over a steady
-       window of several thousand words, which also gives the activity for
+       at ``RD_READY_WORDS`` = 49), with ``host_word_cycles`` and
+       ``host_word_ns`` over a steady window of several thousand words, and
+       the word interval held to the host bus rate (at most 1.67 ns), which also gives the activity for
        power analysis
    * - ``read_paths``
      - reads from the nearest and farthest pairs in both orientations, a turn
@@ -198,10 +199,10 @@ Testbench runs
        last word, ``host_ca_ready`` up within the bound), and in a register
        access to that port
    * - ``reset_sweep``
-     - core and port resets at their minimum length in each of 90 and 120
-       core cycles of a register access, each followed by a plain access;
-       APB reset in each cycle of an access; core reset in each of 10 cycles
-       of a read crossing; every reset at once
+     - core and port resets at their minimum length in each core cycle of
+       the first 90 ns and 120 ns of a register access, each followed by a
+       plain access; APB reset in each cycle of an access; core reset in
+       each of 10 cycles of a read crossing; every reset at once
    * - ``zq``
      - successive approximation against a model comparator at two settle
        times and at both ends of the code range, and ZQ short calibrations
@@ -224,9 +225,10 @@ for, and which the patches of both ECOs keep. With every run in one
 process the two-state simulator's C++ compile of the frozen testbench
 took 226 s. With a process for each run it takes 38 s, and the bench
 builds in 50 s in place of 239 s (bench check of ``signoff run
-signoff/fbc_core.toml --only bench -j 4``). Every run of the frozen, trim
-ECO and metal ECO testbenches ends at the same time with the same number
-of checks as before, at four and at eight ports.
+signoff/fbc_core.toml --only bench -j 4``). With that change alone, every
+run of the frozen, trim ECO and metal ECO testbenches ended at the same
+time with the same number of checks as in one process, at four and at
+eight ports.
 
 Four ports
 ~~~~~~~~~~
@@ -391,6 +393,185 @@ the histogram is cleared, when no data returns and every sample is zero.
 
 ``make reset-x read-latency CHECK_DEFINES=FBC_NUM_PORTS=4`` runs the
 four-state checks at four ports, and both pass, as do their bad cases.
+
+Core period
+-----------
+
+The testbench reads the core period from ``+period_ns`` and holds each
+check, window, time-out and pacing to what it stands for: a count of core
+cycles where the Interface chapter states core cycles, and a time where
+the chapter states a time or where the effect runs on the port clocks,
+the APB clock or the host bus. The core clock's half period is rounded to
+the 1 ps precision of the simulation, and the testbench computes with the
+period that results (0.834 ns for ``+period_ns=0.8333``). A time that a
+run waits in core cycles becomes the fewest core cycles that last it,
+less a hundredth of a cycle for the rounding of ``+period_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - stands for
+     - before
+     - after
+   * - ``workload`` throughput check
+     - the host bus, one 64-bit word per 1.67 ns
+     - ``host_word_cycles`` at most 1.67
+     - ``host_word_ns`` at most 1.67, and both figures printed
+   * - pacing of the host's pops
+     - the host bus rate, 3 words in 5 ns
+     - 3 pops in 5 core cycles (``cyc % 5 < 3``)
+     - the first 3 core cycles that begin in each 5 ns of time, 0.6 words
+       per ns at every period
+   * - wait for the credit of a burst's last words, in ``workload`` and in
+       every drain
+     - the words' way through the deskew, the FIFO crossing and the credit
+       return, mostly port clocks
+     - 40 core cycles
+     - 40 ns
+   * - window of the ``host_irq`` check
+     - the model's lag after a register write, which it takes when the
+       access has ended, up to about 45 ns (APB clock)
+     - 40 core cycles behind, 80 steady
+     - 50 ns behind, 100 ns steady
+   * - margin of the W1C race
+     - the APB crossing of three ``apb_clk`` cycles and the pop's own path
+     - 40 core cycles
+     - 30 ns and 10 core cycles
+   * - event offsets of the W1C race around the clear
+     - every core cycle near the clear
+     - 1 ns steps from -4 to 19 ns
+     - one core period steps, -4 to 19 core cycles
+   * - waits of ``read_paths`` for a full FIFO and for stopped RE cycles
+     - the die filling 64 words at 0.3 words per ns
+     - 600 and 100 core cycles
+     - 600 ns and 100 ns
+   * - sweeps of ``reset_sweep`` across a register access
+     - the access, which runs on the APB clock and the port clock
+     - 90 and 120 core cycles after PSEL
+     - every core cycle of 90 ns and 120 ns after PSEL
+   * - wait of ``reset_core`` into a read with the longest return
+     - RE cycles still in flight within ``rd_return`` port clocks
+     - 30 core cycles
+     - 30 ns
+   * - wait of ``registers`` for ``host_rb_n``
+     - the die's ready/busy through the partition and its synchronizer
+     - 20 core cycles
+     - 20 ns
+   * - wait of ``zq`` for the short calibrations
+     - ZQ commands to every die, on the port clocks
+     - 2,000 core cycles
+     - 2,000 ns
+   * - wait of the metal ECO's directed test into a burst
+     - the first bytes through the deskew, on the port clock
+     - 50 core cycles
+     - 50 ns
+   * - times of the credit window
+     - stored in whole ns by a pattern assignment in the simulator
+     - up to 1 ns short at other periods
+     - exact
+   * - bound of a port coming up
+     - 3 + 64 port clocks and 4 core clocks (Interface chapter, section
+       Resets), and two front-end registers to ``host_ca_ready``
+     - 67 port clocks and 6 core clocks
+     - unchanged
+   * - ZQ step hold, ``RD_TURN_GAP``, ``RD_LATENCY``, turn end seen 3 cycles
+       late, ready outputs 3 and 8 cycles into a core and a port reset, 4
+       and 6 quiet cycles around a core reset
+     - core cycles, as the Interface chapter states them
+     - core cycles
+     - unchanged
+   * - credit window 60 ns, command places 8 ns, empty command FIFO 100 ns,
+       histogram clear 64 port clocks, the die's 40 ns for a waiting entry,
+       bank release, reset lengths, APB answer 40 ns, watchdogs and
+       register time-outs
+     - port clocks, APB clocks or time
+     - ns or clocks of their own domain
+     - unchanged
+
+At 1.0 GHz every run ends at the same time as before, and only the
+``host_irq`` window changes what is checked: each stretch in which the
+model is steady yields 20 fewer ``host_irq`` checks. With a 40 ns window
+every run at 1.0 GHz gives exactly the check counts before the change, but
+at 0.834 ns the model's lag after a write reached 49 core cycles (40.9 ns)
+and the check failed, so the window is 50 ns. The counts below are those
+of the bench check of ``signoff run signoff/fbc_core.toml --only bench -j
+4`` at eight ports, and at four ports of the frozen testbench built with
+the sign-off's bench options and ``FBC_NUM_PORTS=4``, run with seed 1.
+The trim and metal ECOs' testbenches lose the same checks in the runs
+they share, 20 in ``trim_mid_burst`` and 60 in
+``deskew,prbs_count_training``.
+
+.. list-table:: checks of the frozen testbench at 1.0 GHz
+   :header-rows: 1
+
+   * - run
+     - 8 ports, before
+     - 8 ports, after
+     - 4 ports, before
+     - 4 ports, after
+   * - ``workload``
+     - 38,085
+     - 38,065
+     - 37,509
+     - 37,489
+   * - ``read_paths``
+     - 71,663
+     - 71,603
+     - 71,123
+     - 71,063
+   * - ``write_pages``
+     - 86,793
+     - 86,713
+     - 58,531
+     - 58,451
+   * - ``odd_bursts``
+     - 73,753
+     - 73,713
+     - 54,773
+     - 54,733
+   * - ``deskew``
+     - 128,278
+     - 128,238
+     - 86,334
+     - 86,294
+   * - ``duty_loop``
+     - 195,309
+     - 195,289
+     - 97,125
+     - 97,105
+   * - ``registers``
+     - 176,118
+     - 176,078
+     - 147,395
+     - 147,355
+   * - ``reset_core``
+     - 27,746
+     - 27,646
+     - 22,857
+     - 22,757
+   * - ``reset_port``
+     - 14,517
+     - 14,457
+     - 13,941
+     - 13,881
+   * - ``reset_sweep``
+     - 106,189
+     - 104,149
+     - 104,281
+     - 102,246
+   * - ``zq``
+     - 9,270
+     - 9,230
+     - 8,658
+     - 8,618
+
+``make bench-throughput-case`` shows the throughput check failing. It runs
+``workload`` in the four-state simulator with ``+workload_ports=1``, which
+streams port 0 alone in a burst of 8,191 words, at ``+period_ns=1.0`` and
+``+period_ns=0.8333``, and passes only when the run fails with
+``MISMATCH host_word_ns within 1.67``. Both runs fail with that one
+mismatch, at 3.33 ns per word.
 
 Results
 -------

@@ -190,7 +190,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
 diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 --- a/tb/fbc_tb.sv
 +++ b/tb/fbc_tb.sv
-@@ -1277,14 +1277,18 @@
+@@ -1316,14 +1316,18 @@
    endtask
  
    task automatic train_port(int p, int phase_bytes = 512, int slip_bytes = 512, int phase_mode = MODE_PRBS);
@@ -211,7 +211,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      start = $realtime;
      do begin
        read_ok(port_addr(p, R_DSK_STATUS), v);
-@@ -1463,6 +1467,25 @@
+@@ -1502,6 +1506,25 @@
        end
        join_jobs();
      end
@@ -237,7 +237,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++)
        wait_port_idle(p);
    endtask
-@@ -1481,6 +1504,539 @@
+@@ -1520,6 +1543,542 @@
      wait_port_idle(p);
    endtask
  
@@ -390,7 +390,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +    page_read(p, 0, bytes, row);
 +    while (first_re_ns[p] < 0.0)
 +      @(negedge core_clk);
-+    repeat (50)
++    repeat (core_cycles(50.0))
 +      @(negedge core_clk);
 +  endtask
 +
@@ -439,10 +439,13 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +  bit recording;
 +
 +  task automatic record_pin_bytes(int p);
++    delivery_t sample;
 +    pin_bytes.delete();
 +    recording = 1;
 +    while (recording) begin
-+      pin_bytes.push_back('{$realtime, delivered_bytes[p]});
++      sample.at = $realtime;
++      sample.bytes = delivered_bytes[p];
++      pin_bytes.push_back(sample);
 +      @(negedge core_clk);
 +    end
 +  endtask
@@ -777,7 +780,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    // every bin that the die has seen driven, and its neighbours, against the die's own record
    task automatic expect_hist(int p);
      logic [31:0] v;
-@@ -2750,6 +3306,7 @@
+@@ -2791,6 +3350,7 @@
        turn_end_cyc[p] = -1000;
        mode[p] = 0;
        density[p] = 0;
@@ -785,7 +788,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        skew_jitter[p] = 0;
        for (int l = 0; l < LANES; l++) begin
          skew_early[p][l] = 0;
-@@ -2808,6 +3365,7 @@
+@@ -2849,6 +3409,7 @@
    `BENCH_RUN(deskew)
    `BENCH_RUN(duty_loop)
    `BENCH_RUN(trim_mid_burst)
@@ -793,7 +796,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    `BENCH_RUN(registers)
    `BENCH_RUN(reset_core)
    `BENCH_RUN(reset_port)
-@@ -2833,6 +3391,7 @@
+@@ -2874,6 +3435,7 @@
          "deskew",
          "duty_loop",
          "trim_mid_burst",
@@ -804,7 +807,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
 --- a/tb/fbc_tb_pkg.sv
 +++ b/tb/fbc_tb_pkg.sv
-@@ -78,6 +78,7 @@
+@@ -82,6 +82,7 @@
      int serial;
      int mode;
      int density;
@@ -812,7 +815,7 @@ diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
      bit train;
      int train_step;
      int epoch;
-@@ -180,6 +181,27 @@
+@@ -184,6 +185,27 @@
      return 8'h01 << ((h >> 16) % 8);
    endfunction
  

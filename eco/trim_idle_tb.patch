@@ -136,7 +136,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
 diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 --- a/tb/fbc_tb.sv
 +++ b/tb/fbc_tb.sv
-@@ -1500,30 +1500,190 @@
+@@ -1539,30 +1539,190 @@
      check_eq($sformatf("histogram total of port %0d", p), duty_total[p], total);
    endtask
  
@@ -345,7 +345,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    endtask
  
    // register reads of the loop on every port while bursts run
-@@ -1547,14 +1707,21 @@
+@@ -1586,14 +1746,21 @@
    endtask
  
    task automatic run_duty_loop();
@@ -368,7 +368,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int target;
        int shift;
-@@ -1564,14 +1731,14 @@
+@@ -1603,14 +1770,14 @@
        target = (source / 2) % 2;
        window = 1 + source % 3;
        shift = source < 4 ? 6 + window : source;
@@ -385,7 +385,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      end
      duty_reads_on = 1;
      jobs_open++;
-@@ -1586,20 +1753,24 @@
+@@ -1625,20 +1792,24 @@
        jobs_open++;
        fork
          begin
@@ -416,7 +416,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        read_ok(port_addr(p, R_TRIM), v);
        check_eq($sformatf("trim of port %0d that the loop does not drive", p), 63 - start_code[p],
                 loop_ctrl[p][1] ? v[13:8] : v[5:0]);
-@@ -1610,7 +1781,8 @@
+@@ -1649,7 +1820,8 @@
        expect_port(p, R_TRIM);
      end
  
@@ -426,7 +426,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int fixed;
        fixed = 24 + 3 * p;
-@@ -1621,6 +1793,7 @@
+@@ -1660,6 +1832,7 @@
        else
          port_write(p, R_TRIM, {18'd0, 6'(20 + 5 * p), 2'd0, 6'(fixed)});
        port_write(p, R_LOOP_CTRL, {16'd0, 8'd1, 4'd2, 2'd0, 1'(p % 2), 1'b1});
@@ -434,7 +434,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        first_re_ns[p] = -1.0;
        burst_end_ns[p] = 1.0e9;
        page_read(p, 1 - p % 2, 4096, 2);
-@@ -1648,20 +1821,23 @@
+@@ -1687,20 +1860,23 @@
          begin
            drain(q);
            wait_port_idle(q);
@@ -464,7 +464,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        expect_hist(p);
        port_write(p, R_LOOP_CTRL, loop_ctrl[p] & 32'hFFFF_FFFE);
        expect_port(p, R_TRIM);
-@@ -2631,6 +2807,7 @@
+@@ -2672,6 +2848,7 @@
    `BENCH_RUN(odd_bursts)
    `BENCH_RUN(deskew)
    `BENCH_RUN(duty_loop)
@@ -472,7 +472,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    `BENCH_RUN(registers)
    `BENCH_RUN(reset_core)
    `BENCH_RUN(reset_port)
-@@ -2655,6 +2832,7 @@
+@@ -2696,6 +2873,7 @@
          "odd_bursts",
          "deskew",
          "duty_loop",
@@ -483,7 +483,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
 --- a/tb/fbc_tb_pkg.sv
 +++ b/tb/fbc_tb_pkg.sv
-@@ -91,6 +91,25 @@
+@@ -95,6 +95,25 @@
      longint end_byte;
    } rd_word_t;
  

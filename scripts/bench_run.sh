@@ -1,12 +1,13 @@
 #!/bin/sh
 set -eu
-# usage: bench_run.sh SOURCES PARTITION TEST PORTS WORK
+# usage: bench_run.sh SOURCES PARTITION TEST PORTS WORK [PLUSARGS]
 # SOURCES holds rtl/, tb/ and models/; PARTITION is rtl for its RTL or the path of a routed partition netlist
 sources=$1
 partition=$2
 test=$3
 ports=$4
 work=$5
+plusargs=${6:-}
 mkdir -p "$work"
 cells=$PLATFORM_DIR/verilog/stdcell
 
@@ -40,7 +41,7 @@ cells=$PLATFORM_DIR/verilog/stdcell
 
 log=$work/$test.log
 status=0
-$SIM_BENCH fbc_tb -f "$work/files.f" "+test=$test" +seed=1 > "$log" 2>&1 || status=$?
+$SIM_BENCH fbc_tb -f "$work/files.f" "+test=$test" +seed=1 $plusargs > "$log" 2>&1 || status=$?
 grep -E 'MISMATCH|BENCH|checks,' "$log" | head -20 || true
 if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS' "$log"; then
     echo "FAIL: $test at $ports ports on $partition, see $log"

@@ -7,7 +7,8 @@ OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
 SIM_ENV = SIM_BENCH="$(SIM_BENCH)"
 
 own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing scan-enable-timing
-own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case phy-timing-case scan-enable-timing-case
+own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case phy-timing-case scan-enable-timing-case \
+                 bench-throughput-case
 
 # the final layout of each level once it exists, else the placed one
 PORT_CHECK_DEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.def) $(PORT_DIR)/7_detail_place.def)
@@ -227,3 +228,12 @@ flat-timing-placed: FLAT_PORT_LIBS = $(VIEW_DIR)/fbc_port_slow.lib $(VIEW_DIR)/f
 flat-timing-placed: $(CHECK_DIR)/fbc_port.v $(CHECK_DIR)/fbc_core.v $(CHECK_DIR)/fbc_port_estimated.spef \
                     $(CHECK_DIR)/fbc_core_estimated.spef
 	$(run_flat_timing)
+
+# the workload with one port streaming gives half the host bus rate, at the core clock of the release and at 1.2 GHz
+.PHONY: bench-throughput-case
+BENCH_CASE_DIR = $(CHECK_DIR)/cases/bench_one_port_stream
+bench-throughput-case: scripts/bench_run.sh
+	$(call expect_failure,bench_one_port_stream,$(SIM_ENV) scripts/bench_run.sh . rtl workload 8 \
+	  $(BENCH_CASE_DIR)/period_1000 "+workload_ports=1 +period_ns=1.0")
+	$(call expect_failure,bench_one_port_stream,$(SIM_ENV) scripts/bench_run.sh . rtl workload 8 \
+	  $(BENCH_CASE_DIR)/period_0833 "+workload_ports=1 +period_ns=0.8333")

@@ -78,8 +78,11 @@ module fbc_tb;
 
   fbc_core dut (.*);
 
+  // the half period is rounded to the 1 ps precision, and core_period is the period that
+  // the clock then has (0.834 ns for +period_ns=0.8333)
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    core_period = 2.0 * $floor(core_period * 500.0 + 0.5) / 1000.0;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
@@ -173,23 +176,27 @@ module fbc_tb;
   int turn_port = -1;
   real ca_idle_ns[P];
 
-  // host_irq against STATUS and IRQ_EN, judged where the model has been steady around it
-  localparam int IRQ_SETTLE = 40;
+  // host_irq against STATUS and IRQ_EN, judged where the model has been steady around it.
+  // the model takes a register write when its access has ended, up to about 45 ns after
+  // the RTL, so the window is a time
+  localparam real IRQ_SETTLE_NS = 5 * APB_PERIOD_NS;
   bit irq_seen[128];
   bit irq_expected;
   longint irq_changed_cyc;
 
   function automatic void check_irq();
     bit expected;
+    int settle;
+    settle = core_cycles(IRQ_SETTLE_NS);
     expected = |(status & irq_en);
     irq_seen[cyc % 128] = snap_irq === 1'b1;
     if (core_quiet() || expected != irq_expected) begin
       irq_expected = expected;
       irq_changed_cyc = cyc;
     end
-    if (cyc - irq_changed_cyc >= 2 * IRQ_SETTLE)
-      check_eq($sformatf("host_irq in cycle %0d, STATUS 0x%06h", cyc - IRQ_SETTLE, status), expected,
-               irq_seen[(cyc - IRQ_SETTLE) % 128]);
+    if (cyc - irq_changed_cyc >= 2 * settle)
+      check_eq($sformatf("host_irq in cycle %0d, STATUS 0x%06h", cyc - settle, status), expected,
+               irq_seen[(cyc - settle) % 128]);
   endfunction
 
   typedef struct {
@@ -234,6 +241,7 @@ module fbc_tb;
     longint low_bytes;
     int credit_high;
     int credit_low;
+    delivery_t delivery;
 
     // port up
     if (!dp_rst_n[p] || !core_rst_n)
@@ -260,8 +268,11 @@ module fbc_tb;
     last_wr_ready[p] = snap_wr_ready[p] === 1'b1;
     last_claimed[p] = claimed_seen[p];
 
-    // read credit, bounded by the words the die has sent now and 60 ns ago
-    deliveries[p].push_back('{$realtime, delivered_bytes[p]});
+    // read credit, bounded by the words the die has sent now and 60 ns ago. the fields are
+    // set one by one, because the simulator cuts $realtime to whole ns in a pattern
+    delivery.at = $realtime;
+    delivery.bytes = delivered_bytes[p];
+    deliveries[p].push_back(delivery);
     while (deliveries[p].size() > 1 && deliveries[p][1].at <= $realtime - 60.0)
       void'(deliveries[p].pop_front());
     low_bytes = deliveries[p][0].at <= $realtime - 60.0 ? deliveries[p][0].bytes : 0;
@@ -312,6 +323,14 @@ module fbc_tb;
   function automatic bit core_quiet();
     return !core_rst_n || cyc - core_release_cyc < 4 || cyc - core_assert_cyc < 6;
   endfunction
+
+  // core cycles that last at least a time, with room for the rounding of +period_ns
+  function automatic int core_cycles(real ns);
+    return int'($ceil(ns / core_period - 0.01));
+  endfunction
+
+  // the last words of a burst reach the credit count this long after the die sent them
+  localparam real TAIL_WAIT_NS = 40.0;
 
   // scoreboard of host pops
   typedef struct {
@@ -588,7 +607,16 @@ module fbc_tb;
     wr_busy = 0;
   endtask
 
-  // pops at most three in five cycles
+  // pops at the host bus rate: at most three in each 5 ns of time, in the first three
+  // cycles that begin in it
+  function automatic bit pop_slot(longint c);
+    real frame;
+    longint first;
+    frame = $floor(c * core_period / HOST_POP_WINDOW_NS + 1.0e-9);
+    first = longint'($ceil(frame * HOST_POP_WINDOW_NS / core_period - 1.0e-6));
+    return c - first < 3;
+  endfunction
+
   task automatic pop_turn(int p, int words, bit strict);
     int done;
     done = 0;
@@ -601,7 +629,7 @@ module fbc_tb;
     while (p < P && turn_port != p && cyc - turn_end_cyc[p] < TURN_END_SEEN)
       @(negedge core_clk);
     while (done < words) begin
-      if (cyc % 5 < 3) begin
+      if (pop_slot(cyc)) begin
         host_rd_pop = 1;
         host_rd_port = 3'(p);
         pop_strict = strict;
@@ -648,7 +676,7 @@ module fbc_tb;
         sent_at = cyc;
       if (host_rd_ready[p] && words_left(p) > 0)
         pop_turn(p, words_left(p) < turn_limit(ready_words) ? words_left(p) : turn_limit(ready_words), 0);
-      else if (sent_at >= 0 && cyc - sent_at > 40) begin
+      else if (sent_at >= 0 && cyc - sent_at > core_cycles(TAIL_WAIT_NS)) begin
         pop_turn(p, words_left(p), 0);
         wait_results();
       end else
@@ -852,6 +880,7 @@ module fbc_tb;
   task automatic run_workload();
     localparam int BYTES = 32768;
     localparam int SKIP = 300;
+    int ports;
     int current;
     int n;
     longint sent_at[2];
@@ -860,9 +889,17 @@ module fbc_tb;
     int count;
     real figure;
 
+    // +workload_ports=1 streams port 0 alone in one burst of about the same words, which the
+    // throughput check must fail
     watchdog_ns = 60000.0;
-    page_read(0, 0, BYTES, 1);
-    page_read(1, 1, BYTES, 2);
+    if (!$value$plusargs("workload_ports=%d", ports))
+      ports = 2;
+    if (ports == 1) begin
+      page_read(0, 0, 2 * BYTES - 8, 1);
+    end else begin
+      page_read(0, 0, BYTES, 1);
+      page_read(1, 1, BYTES, 2);
+    end
 
     // alternate turns of at most the turn limit
     record_words = 1;
@@ -878,7 +915,7 @@ module fbc_tb;
       while (!host_rd_ready[current]) begin
         if (all_sent(current) && sent_at[current] < 0)
           sent_at[current] = cyc;
-        if (sent_at[current] >= 0 && cyc - sent_at[current] > 40)
+        if (sent_at[current] >= 0 && cyc - sent_at[current] > core_cycles(TAIL_WAIT_NS))
           break;
         @(negedge core_clk);
       end
@@ -889,7 +926,7 @@ module fbc_tb;
     wait_results();
     record_words = 0;
 
-    // steady window between the first and the last host word
+    // steady window between the first and the last host word, held to the host bus rate in ns
     count = word_cycles.size() - 2 * SKIP;
     check_true("words in the workload window", count > 4000, $sformatf("%0d", count));
     if (count > 1) begin
@@ -898,10 +935,12 @@ module fbc_tb;
       figure = real'(last - first) / real'(count - 1);
       $display("workload window: %0d words from cycle %0d to %0d", count, first, last);
       $display("FIGURE host_word_cycles %0.4f", figure);
-      check_true("host_word_cycles within 1.67", figure <= 1.67, $sformatf("%0.4f", figure));
+      $display("FIGURE host_word_ns %0.4f", figure * core_period);
+      check_true($sformatf("host_word_ns within %0.2f", HOST_WORD_NS), figure * core_period <= HOST_WORD_NS,
+                 $sformatf("%0.4f", figure * core_period));
     end
-    check_eq("words read from port 0", BYTES / 8, pop_words[0]);
-    check_eq("words read from port 1", BYTES / 8, pop_words[1]);
+    check_eq("words read from port 0", ports == 1 ? (2 * BYTES - 8) / 8 : BYTES / 8, pop_words[0]);
+    check_eq("words read from port 1", ports == 1 ? 0 : BYTES / 8, pop_words[1]);
   endtask
 
   // with fewer than eight ports, ports 0 and 1 take the loop settings of ports P and P + 1,
@@ -1003,7 +1042,7 @@ module fbc_tb;
 
     // a full FIFO waits through a long write turn elsewhere, then a turn at the limit
     page_read(FAR_EVEN, 0, 4096, 16);
-    repeat (600)
+    repeat (core_cycles(600.0))
       @(negedge core_clk);
     write_turn(FAR_ODD, BANK_WORDS, 200);
     @(negedge core_clk);
@@ -1019,10 +1058,10 @@ module fbc_tb;
     write_ok(A_CTRL, 15);
     port_write(FAR_EVEN, R_SEQ_TIMING1, 7);
     page_read(FAR_EVEN, 0, 4096, 17);
-    repeat (600)
+    repeat (core_cycles(600.0))
       @(negedge core_clk);
     stopped_bytes = delivered_bytes[FAR_EVEN];
-    repeat (100)
+    repeat (core_cycles(100.0))
       @(negedge core_clk);
     check_eq($sformatf("bytes sent to the full FIFO of port %0d with RE stopped", FAR_EVEN), stopped_bytes,
              delivered_bytes[FAR_EVEN]);
@@ -1684,13 +1723,14 @@ module fbc_tb;
     end
   endtask
 
-  // STATUS cleared while pops without credit set the same bit. a pop more than W1C_MARGIN
-  // core cycles after the clear's PREADY (the APB crossing and the pop's own path) must
-  // leave the bit set, and one before its PSEL must not. either is allowed in between
-  localparam int W1C_MARGIN = 40;
+  // STATUS cleared while pops without credit set the same bit. a pop later than the APB
+  // crossing and W1C_PATH core cycles of its own path after the clear's PREADY must leave
+  // the bit set, and one before its PSEL must not. either is allowed in between
+  localparam real W1C_CROSSING_NS = 3 * APB_PERIOD_NS;
+  localparam int W1C_PATH = 10;
 
   task automatic w1c_race(int p);
-    int offsets[$];
+    real offsets[$];
     real event_ns;
     real clear_start_ns;
     real clear_done_ns;
@@ -1700,12 +1740,12 @@ module fbc_tb;
     int kept;
     int free_set;
     int free_clear;
-    int first_kept;
+    real first_kept;
     logic [31:0] v;
 
     // offsets from PSEL in ns: every core cycle around the clear, then past PREADY
     for (int o = -4; o < 20; o++)
-      offsets.push_back(o);
+      offsets.push_back(o * core_period);
     for (int o = 30; o <= 170; o += 10)
       offsets.push_back(o);
     cleared = 0;
@@ -1749,7 +1789,8 @@ module fbc_tb;
         check_eq($sformatf("POP_NO_CREDIT[%0d] after a clear that began %0.1f ns after the last pop", p,
                            clear_start_ns - event_ns), 0, v[p]);
         cleared++;
-      end else if (event_ns >= clear_done_ns + W1C_MARGIN * core_period && event_ns < read_start_ns) begin
+      end else if (event_ns >= clear_done_ns + W1C_CROSSING_NS + W1C_PATH * core_period &&
+                   event_ns < read_start_ns) begin
         check_eq($sformatf("POP_NO_CREDIT[%0d] set by a pop %0.1f ns after the clear's PREADY", p,
                            event_ns - clear_done_ns), 1, v[p]);
         kept++;
@@ -1763,7 +1804,7 @@ module fbc_tb;
     end
     rd_busy = 0;
     wait_results();
-    $display("%0.3f ns W1C race on POP_NO_CREDIT[%0d]: %0d cleared, %0d kept, %0d near the clear (%0d set, from %0d ns after PSEL)",
+    $display("%0.3f ns W1C race on POP_NO_CREDIT[%0d]: %0d cleared, %0d kept, %0d near the clear (%0d set, from %0.1f ns after PSEL)",
              $realtime, p, cleared, kept, free_set + free_clear, free_set, first_kept);
     check_true("W1C race cases before the clear and after the margin", cleared > 0 && kept > 0,
                $sformatf("%0d and %0d", cleared, kept));
@@ -2012,13 +2053,13 @@ module fbc_tb;
     // ready/busy reaches the host
     rb_n[BUSY + 1][1] = 0;
     rb_n[2][0] = 0;
-    repeat (20)
+    repeat (core_cycles(20.0))
       @(negedge core_clk);
     for (int d = 0; d < 2 * P; d++)
       check_eq($sformatf("host_rb_n[%0d]", d), rb_n[d / 2][d % 2], host_rb_n[d]);
     rb_n[BUSY + 1][1] = 1;
     rb_n[2][0] = 1;
-    repeat (20)
+    repeat (core_cycles(20.0))
       @(negedge core_clk);
     check_eq("host_rb_n all ready", {2 * P{1'b1}}, host_rb_n);
   endtask
@@ -2118,7 +2159,7 @@ module fbc_tb;
     page_read(2, 1, 4096, 7);
     while (first_re_ns[2] < 0.0)
       @(negedge core_clk);
-    repeat (30)
+    repeat (core_cycles(30.0))
       @(negedge core_clk);
     core_reset_pulse(CORE_RESET_NS);
     wait_all_up();
@@ -2286,7 +2327,7 @@ module fbc_tb;
     end
 
     // core reset at its minimum length across a register crossing
-    for (int offset = 0; offset < 90; offset++) begin
+    for (int offset = 0; offset < core_cycles(90.0); offset++) begin
       fork
         apb_read_background(port_addr(FAR_EVEN, R_TRIM));
         begin
@@ -2317,7 +2358,7 @@ module fbc_tb;
     // port reset at its minimum length across the same crossing
     first_complete = -1;
     last_error = -1;
-    for (int offset = 0; offset < 120; offset++) begin
+    for (int offset = 0; offset < core_cycles(120.0); offset++) begin
       logic [31:0] trim_value;
       trim_value = port_reg_value(FAR_EVEN, R_TRIM);
       fork
@@ -2531,7 +2572,7 @@ module fbc_tb;
       end
     join
     check_zq(30, 33, 1, 0);
-    repeat (2000)
+    repeat (core_cycles(2000.0))
       @(negedge core_clk);
     expect_top(A_ZQ_STATUS);
     check_true("port 3 held by the ZQ injector", owned);

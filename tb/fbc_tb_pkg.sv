@@ -28,6 +28,10 @@ package fbc_tb_pkg;
   // answer from the partition pins to apb_pready: spine, register block and the APB crossing
   localparam real ANSWER_RETURN_NS = 4 * APB_PERIOD_NS;
 
+  // host bus: one 64-bit word per 1.67 ns at most, three pops in each 5 ns
+  localparam real HOST_WORD_NS = 1.67;
+  localparam real HOST_POP_WINDOW_NS = 5.0;
+
   // minimum reset lengths
   localparam real CORE_RESET_NS = 40.0;
   localparam real PORT_RESET_NS = 10.0;
