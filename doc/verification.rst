@@ -403,9 +403,9 @@ cycles where the Interface chapter states core cycles, and a time where
 the chapter states a time or where the effect runs on the port clocks,
 the APB clock or the host bus. The core clock's half period is rounded to
 the 1 ps precision of the simulation, and the testbench computes with the
-period that results (0.834 ns for ``+period_ns=0.8333``). A time that a
-run waits in core cycles becomes the fewest core cycles that last it,
-less a hundredth of a cycle for the rounding of ``+period_ns``.
+period that results (0.834 ns for ``+period_ns=0.8333``). A wait for a
+time is counted in the fewest core cycles that last at least that time,
+with a hundredth of a cycle allowed for the rounding of ``+period_ns``.
 
 .. list-table::
    :header-rows: 1

@@ -269,3 +269,13 @@ Area is the placed standard-cell and macro area of the level.
      - 
      - 
      - 
+   * - `core period probe: the metal testbench at 1.2 GHz <26_core_period_probe.rst>`__
+     - ac95660
+     - testbench on the release 1.2 RTL, both tops
+     - every run at ``+period_ns=0.8333`` at eight and four ports passes (six failed with release 1.2's testbench, all from the testbench); bench PASS of the frozen, trim ECO and metal configurations at 1.0 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
