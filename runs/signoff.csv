@@ -1,5 +1,6 @@
 name,figure,value
 fbc_core,bench_host_word_cycles,1.6672
+fbc_core,bench_host_word_ns,1.6672
 fbc_core,cell_area_um2,1723.09
 fbc_core,core_area_um2,87482.4
 fbc_core,die_area_um2,87482.4
@@ -14,6 +15,7 @@ fbc_core,synth_cells,6656
 fbc_core,timed_endpoints,16838
 fbc_core,wire_length_um,143093
 fbc_core-eco,bench_host_word_cycles,1.6672
+fbc_core-eco,bench_host_word_ns,1.6672
 fbc_core-eco,cell_area_um2,1723.09
 fbc_core-eco,core_area_um2,87482.4
 fbc_core-eco,die_area_um2,87482.4
@@ -28,6 +30,7 @@ fbc_core-eco,synth_cells,6656
 fbc_core-eco,timed_endpoints,16838
 fbc_core-eco,wire_length_um,143093
 fbc_core-metal,bench_host_word_cycles,1.6672
+fbc_core-metal,bench_host_word_ns,1.6672
 fbc_core-metal,cell_area_um2,1723.09
 fbc_core-metal,core_area_um2,87482.4
 fbc_core-metal,die_area_um2,87482.4
@@ -42,6 +45,7 @@ fbc_core-metal,synth_cells,6656
 fbc_core-metal,timed_endpoints,16838
 fbc_core-metal,wire_length_um,143093
 fbc_core-p4,bench_host_word_cycles,1.6672
+fbc_core-p4,bench_host_word_ns,1.6672
 fbc_core-p4,cell_area_um2,1070.49
 fbc_core-p4,core_area_um2,46363.4
 fbc_core-p4,die_area_um2,46363.4
@@ -56,6 +60,7 @@ fbc_core-p4,synth_cells,4540
 fbc_core-p4,timed_endpoints,10412
 fbc_core-p4,wire_length_um,71619
 fbc_core-p4-metal,bench_host_word_cycles,1.6672
+fbc_core-p4-metal,bench_host_word_ns,1.6672
 fbc_core-p4-metal,cell_area_um2,1070.49
 fbc_core-p4-metal,core_area_um2,46363.4
 fbc_core-p4-metal,die_area_um2,46363.4
@@ -70,6 +75,7 @@ fbc_core-p4-metal,synth_cells,4540
 fbc_core-p4-metal,timed_endpoints,10412
 fbc_core-p4-metal,wire_length_um,71619
 fbc_port,bench_host_word_cycles,1.6672
+fbc_port,bench_host_word_ns,1.6672
 fbc_port,cell_area_um2,2627.75
 fbc_port,core_area_um2,8398.08
 fbc_port,die_area_um2,9107.25
@@ -84,6 +90,7 @@ fbc_port,synth_cells,14681
 fbc_port,timed_endpoints,17968
 fbc_port,wire_length_um,86482.8
 fbc_port-eco,bench_host_word_cycles,1.6672
+fbc_port-eco,bench_host_word_ns,1.6672
 fbc_port-eco,cell_area_um2,2629.42
 fbc_port-eco,core_area_um2,8398.08
 fbc_port-eco,die_area_um2,9107.25
@@ -98,6 +105,7 @@ fbc_port-eco,synth_cells,14713
 fbc_port-eco,timed_endpoints,17963
 fbc_port-eco,wire_length_um,87004.6
 fbc_port-metal,bench_host_word_cycles,1.6672
+fbc_port-metal,bench_host_word_ns,1.6672
 fbc_port-metal,cell_area_um2,2629.42
 fbc_port-metal,core_area_um2,8398.08
 fbc_port-metal,die_area_um2,9107.25
