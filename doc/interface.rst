@@ -360,13 +360,14 @@ APB interface (top, ``apb_clk``)
 
 APB3 with word addresses (``apb_paddr[1:0]`` ignored). Every access takes
 at least three ``apb_clk`` cycles of access phase, since each crosses to
-``core_clk``. ``apb_pslverr`` is 1 with ``apb_pready`` for: an address with
-no register, an access to a port that does not exist or is down, an access
-held when the core reset is asserted, and an access that starts while the
-core reset is in force. The APB side sees the core reset through its own
-synchronizer, up to three ``apb_clk`` cycles after the pin, so an answer
-that reaches the APB side before then completes normally. ``apb_pready`` stays 0 while the APB reset is in
-force. A read that ends with an error returns zero.
+``core_clk``, unless a core reset ends it. ``apb_pslverr`` is 1 with
+``apb_pready`` for: an address with no register, an access to a port that
+does not exist or is down, an access held when the core reset is asserted,
+and an access that starts while the core reset is in force. The APB side
+sees the assertion of the core reset at its next rising edge, so an access
+answered before that edge completes normally. ``apb_pready`` stays 0 while
+the APB reset is in force. A read that ends with an error returns zero.
+`Outputs in reset`_ gives the APB outputs in each cycle of a reset.
 
 ZQ interface (top)
 ------------------
@@ -1035,3 +1036,190 @@ when both its domains are out of reset and its histogram is clear: at most
 3 port clocks + 64 port clocks + 4 core clocks after the later release.
 The APB side takes accesses three ``apb_clk`` cycles after ``apb_rst_n``
 rises.
+
+Outputs in reset
+~~~~~~~~~~~~~~~~
+
+Every host, APB and ZQ output comes from a register with a synchronous
+reset. The asynchronous assertion of a reset pin therefore shows at these
+outputs from the next rising edge of their clock, and never at once. The
+edges below are rising edges of ``core_clk`` for the host and ZQ outputs
+and of ``apb_clk`` for the APB outputs. An output given a value from edge
+n takes it at that edge, so the host samples it from edge n + 1. Up to edge
+A every output follows its normal rule, and so does every output that a
+table does not name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - defined as
+   * - A
+     - the first edge at which the reset pin is low
+   * - R
+     - the second edge at which the pin is high again. The reset
+       synchronizer releases there, and the logic behind it runs from
+       R + 1
+   * - U\ :sub:`p`
+     - the edge from which port p is up at the host pins
+       (``host_ca_ready[p]`` rises)
+   * - B, Q
+     - as A and R, on ``apb_clk``
+
+A reset alone ends when the last port that it takes down is up, at
+U\ :sub:`p`, and where it reaches the APB side when that side runs again,
+at Q + 1, whichever is later. The values from that edge are those of the
+first cycle after the reset.
+Where the released RTL differs from a value below, the table gives the
+value that is required and the released value, and the difference is
+listed in the Verification chapter, section Findings for the next base
+revision (F1 to F3).
+
+Core reset. ``core_rst_n`` takes every port down. U\ :sub:`p` is the
+later of R + 6 and the sixth core edge after the second rising edge of
+``dp_clk[p]`` that follows the rise of ``core_rst_n``: two synchronizer
+stages that return the port clock side's release, then ``sp_port_up``,
+the station, the front end's capture register and the ready register. At
+1.0 GHz and 600 MHz the ports come up 7 to 10 ns after the pin rises, in
+an order set by the phases of their port clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - from A to R + 1
+     - from R + 2 until the port is up
+     - from U\ :sub:`p`, the first cycle up
+   * - ``host_ca_ready[p]``, ``host_wr_ready[p]``
+     - 0
+     - 0
+     - 1
+   * - ``host_rd_ready[p]``
+     - 0
+     - 0
+     - 0, since every read FIFO is empty
+   * - ``host_ca_err``
+     - 0
+     - 1 from edge e + 1 for each entry sampled at an edge e from R + 1
+       on whose port is not yet up
+     - as under `Command entries`_
+   * - ``host_rd_valid``, ``host_rd_err``, ``host_rd_data``,
+       ``host_rd_mask``
+     - 0
+     - ``host_rd_err`` from edge e + 8 for each pop sampled at an edge e
+       from R + 1 on (``CTRL.rd_latency`` is 9 again), with
+       ``host_rd_valid``, data and mask 0
+     - as under `Read turns`_, with no credit on any port
+   * - ``host_rb_n``
+     - required 0 for every die. The released RTL gives 1 for every die,
+       busy dies included (F1)
+     - 0 for every die up to R + 4. From R + 5 the state of each die: the
+       level of ``dp_rb_n`` at edge n shows from edge n + 4, as at any
+       other time
+     - the state of each die
+   * - ``host_irq``
+     - 0
+     - 0, as ``STATUS`` and ``IRQ_EN`` are 0
+     - 0 until ``IRQ_EN`` is written
+   * - ``zq_cal_en``, ``zq_cal_pd``
+     - 0
+     - 0
+     - 0 until a calibration starts
+   * - ``zq_pu_code``, ``zq_pd_code``
+     - 32
+     - 32
+     - 32 until a calibration changes them (F3)
+
+An entry, write word or pop sampled at an edge from A to R is ignored: it
+is neither taken nor refused, and it sets no ``STATUS`` bit. An entry
+sampled at edge A - 1 is dropped without ``host_ca_err``, and a pop whose
+answer was due from edge A on gets no answer. Every entry, write word and
+pop taken before edge A is lost with the FIFOs and banks that the reset
+empties. From R + 1 every entry and write word is refused and every pop
+has no credit, as the ports are down, until each port comes up.
+
+On the APB side, B is the first ``apb_clk`` edge at which ``core_rst_n`` is
+low and Q the second at which it is high again. An access counts as
+started at the first edge at which ``apb_psel`` and ``apb_penable`` are
+both 1 while it has had no answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - APB access
+     - ``apb_pready``, ``apb_pslverr``
+     - ``apb_prdata``
+   * - started before B and not answered before B
+     - 1 and 1 from B, for one cycle
+     - 0 from B
+   * - started at an edge e from B to Q
+     - 1 and 1 from e, for one cycle
+     - 0 from e
+   * - started from Q + 1
+     - as normal
+     - as normal
+   * - none in progress
+     - 0
+     - the data of the last answer
+
+Edge Q + 1 comes more than 20 ns after ``core_rst_n`` rises, and every
+port is up by then at the nominal clocks, so an access that starts there
+completes as at any other time. The APB side's first cycle after the reset
+is Q + 1.
+
+Port reset. ``dp_rst_n[p]`` takes port p down, from edge A on the core
+side. U\ :sub:`p` is the sixth core edge after the 66th rising edge of
+``dp_clk[p]`` that follows the rise of ``dp_rst_n[p]``: two for the
+synchronizer and 64 to clear the histogram. At 600 MHz and 1.0 GHz the
+port comes up 113 to 116 ns after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output of port p
+     - from A to A + 2
+     - from A + 3 until the port is up
+     - from U\ :sub:`p`, the first cycle up
+   * - ``host_ca_ready[p]``, ``host_wr_ready[p]``
+     - required 0. The released RTL keeps their normal rules (F2)
+     - 0
+     - 1. ``host_wr_ready[p]`` stays 0 while a turn that the reset aborted
+       is open, and is 1 from the edge after the one that samples its last
+       word
+   * - ``host_rd_ready[p]``
+     - required 0. The released RTL keeps its normal rule (F2)
+     - 0
+     - 0
+   * - ``host_rd_valid``, ``host_rd_err``, ``host_rd_data``,
+       ``host_rd_mask`` for a pop of port p
+     - the word, for an answer from an edge up to A + 2
+     - ``host_rd_err`` with zero data and mask for every answer from A + 3
+       on, pops in flight included
+     - as under `Read turns`_, with no credit
+   * - ``host_rb_n[2p]``, ``host_rb_n[2p+1]``
+     - the state of each die
+     - the state of each die
+     - the state of each die
+
+An entry for port p sampled at edge A or A + 1 while ``host_ca_ready[p]``
+is 1 is taken, and then lost with the command FIFO without
+``host_ca_err`` (F2). One sampled at A + 2 or A + 3 is refused although
+``host_ca_ready[p]`` was 1, and every entry sampled later is refused until
+the port is up. The front end sees the port down in the cycle that
+follows edge A + 2. A write turn to port p that is open then, its first
+word sampled at A or A + 1 included, is aborted, and a first word sampled
+from A + 2 on is refused. Both set ``WR_REFUSED``, and ``host_irq``
+follows its rule. The outputs of the other ports, ``host_rb_n`` included,
+and the ZQ outputs are not affected. An APB access to port p's registers
+that is decoded while the port is down ends with ``apb_pslverr`` and zero
+data. One that is in progress when the reset is asserted ends as the
+table of resets above gives.
+
+APB reset. ``apb_rst_n`` reaches only the APB side. From B to Q,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access that
+the core side is serving at B completes there, so a write takes effect,
+and its answer is discarded. An access whose ``apb_psel`` and
+``apb_penable`` are still 1 at Q + 1 starts there and completes at least
+three cycles later as at any other time, so a write held across the reset
+is made again. The host and ZQ outputs are not affected. The APB side's
+first cycle after the reset is Q + 1.

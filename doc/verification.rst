@@ -1069,6 +1069,52 @@ there (the ``workload`` run's expected words carry unknown bits), so they
 run on netlists in the sign-off's two-state gate simulation alone.
 
 
+Findings for the next base revision
+-----------------------------------
+
+The Interface chapter (section Outputs in reset) gives the value of every
+host and APB output in each cycle of each reset alone. The released RTL
+differs from it in the three cases below. The RTL of this release stays as
+it is, and the testbench checks the released value in those cycles, so
+that the next base revision is judged by the required value once the
+finding is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - released behaviour and cause
+     - required
+   * - F1, ``host_rb_n`` in a core reset
+     - From edge A to R + 1 every die shows ready, busy dies included. The
+       front end's ``host_rb_n`` and the stations' ``st_rb_n`` reset to 1,
+       while the partition's ready/busy synchronizer and ``sp_rb_n`` reset
+       to 0, so the pins show 1 through the reset, then 0 from R + 2 to
+       R + 4, then the dies' state. A host that polls ready/busy can take
+       a busy die for ready while the block is in reset.
+     - 0 for every die from A to R + 4 (reset value 0 in the front end and
+       the stations), then the dies' state from R + 5 as now
+   * - F2, ready outputs after a port reset is asserted
+     - The front end sees ``dp_rst_n[p]`` only through ``sp_port_up``, the
+       station and its own capture register. For edges A to A + 2 port p's
+       ready outputs keep their normal rules, an entry sampled at A or
+       A + 1 is taken and then dropped at the partition without
+       ``host_ca_err``, and a write turn can start there. The port thus
+       accepts an entry while the logic behind it is in reset.
+     - ``host_ca_ready[p]``, ``host_wr_ready[p]`` and
+       ``host_rd_ready[p]`` 0 from A, and every entry and first write word
+       for port p sampled from A on refused, with the port's reset taken
+       into the front end through a reset synchronizer of its own
+   * - F3, ZQ codes after a core reset
+     - ``zq_pu_code`` and ``zq_pd_code`` return to 32 at edge A, and the
+       host-side drivers run with that code until software starts a
+       calibration. Nothing at the pins shows it except
+       ``ZQ_STATUS.done`` at 0, while the partitions keep their trained
+       phases, slips and trims across the same reset.
+     - the codes kept across a core reset alone, as the other calibration
+       results are, or the loss reported in ``STATUS`` so that it can raise
+       ``host_irq``
+
 Own scripts
 -----------
 
