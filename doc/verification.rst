@@ -1069,6 +1069,180 @@ there (the ``workload`` run's expected words carry unknown bits), so they
 run on netlists in the sign-off's two-state gate simulation alone.
 
 
+Outputs in reset
+----------------
+
+A monitor in the testbench checks the host, APB and ZQ outputs in every
+cycle of each reset alone against the Interface chapter (section Outputs
+in reset), in every run. It numbers the rising edges of ``core_clk`` and
+``apb_clk`` itself and judges the value that each edge gives the outputs
+half a cycle later. It places edges A, R, B and Q from the times at which
+the reset pins changed, and U\ :sub:`p` from the edges of ``dp_clk[p]``
+after the release, so it needs nothing from inside the design. A reset
+counts as alone while no other reset pin is low and no other reset's
+window is open, from its assertion to the first cycle after it ends.
+
+The monitor does not judge resets asserted together (at power-on, between
+the runs of a list and at the end of ``reset_sweep``), a reset that meets
+another one, or a reset whose pin changes at an edge of a clock that its
+edges are counted on, since the simulator then orders the two freely. It
+prints a line for each reset alone that it does not judge, and every case
+added for it checks that its reset was judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - checked in every cycle from edge A to the first cycle after it
+   * - ``core_rst_n``, host pins
+     - the ready outputs of every port 0 up to U\ :sub:`p`, then
+       ``host_ca_ready`` and ``host_wr_ready`` 1 and ``host_rd_ready``
+       0; ``host_ca_err`` against the entries sampled from R + 1 on;
+       ``host_rd_valid`` 0 and ``host_rd_err`` against the pops sampled
+       from R + 1 on, with zero data and mask; ``host_rb_n`` in its three
+       windows; ``host_irq`` 0; the ZQ outputs at their reset values
+   * - ``core_rst_n``, APB pins
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` from B to Q + 1
+       against the access in progress at each edge
+   * - ``dp_rst_n[p]``
+     - port p's ready outputs 0 from A + 3 until U\ :sub:`p`, and at
+       U\ :sub:`p` as the table gives; every answer to a pop of port p
+       from A + 3 on is ``host_rd_err`` with zero data and mask;
+       ``host_rb_n`` against the dies' state
+   * - ``apb_rst_n``
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` 0 from B to
+       Q + 1
+
+Where a finding applies, the monitor checks the released value: ``host_rb_n``
+at 1 from A to R + 1 of a core reset (F1). Port p's ready outputs from A to
+A + 2 of its own reset (F2) are not checked there, and the stimulus gives
+that port no entry or write word in those cycles, because the scoreboard
+takes an entry as the sampled ready says and the released RTL drops it.
+``host_irq`` in a port or APB reset is held to its usual rule by the
+scoreboard's own check. The ZQ outputs are checked in core resets only.
+The scoreboard judges host entries, words and pops from R + 1 on, two
+cycles after the pin rises, where it waited four cycles before, since the
+front end takes them from there.
+
+The reset runs also hold these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added cases
+   * - ``reset_core``
+     - four core resets alone from idle, at the minimum length and up to
+       0.77 ns longer, asserted 0.13 to 0.83 core cycles after a falling
+       edge, two of them with three dies busy and two met by a port
+       register read 13.3 and 41.7 ns after PSEL. An entry, a pop and a
+       one-word write turn in every cycle from the assertion to the sixth
+       cycle after the release, and an entry in the first cycle that ports
+       0 and P - 1 show up, which must reach the die
+   * - ``reset_port``
+     - resets of ports 0, P - 1 and P / 2 alone from idle, two of them
+       with dies busy, with entries, pops and one-word turns to that port
+       in 24 cycles of the reset, ``PORT_STATE.up`` read as 0 during it,
+       and an entry in the first cycle up
+   * - ``reset_sweep``
+     - an APB access whose access phase starts at each edge from Q - 3 to
+       Q + 3 of a core reset, which ends with PSLVERR and zero data up to
+       Q and reads the register from Q + 1; six APB resets alone 1.3 to
+       39.8 ns into a port register read, three of them with the access
+       held, which must then complete without error with the register's
+       value
+
+Results of the reset monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the bench group of ``signoff run
+signoff/fbc_port.toml`` on the frozen sources (eight ports, the eleven
+runs) and of ``signoff run signoff/fbc_core_p4.toml`` on the trim ECO's
+sources that ``make eco-src`` writes (four ports, twelve runs), with the
+check counts from the runs' logs. Every run passes at both port counts.
+The earlier counts are those of the Results sections above and of the
+trim ECO's four-port table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - eight ports, before
+     - eight ports, now
+     - four ports, before
+     - four ports, now
+   * - ``workload``
+     - 38,085
+     - 38,089
+     - 37,509
+     - 37,513
+   * - ``read_paths``
+     - 71,663
+     - 71,667
+     - 71,123
+     - 71,127
+   * - ``write_pages``
+     - 86,793
+     - 86,797
+     - 58,531
+     - 58,535
+   * - ``odd_bursts``
+     - 73,753
+     - 73,757
+     - 54,773
+     - 54,777
+   * - ``deskew``
+     - 128,278
+     - 128,301
+     - 86,334
+     - 86,357
+   * - ``duty_loop``
+     - 195,309
+     - 195,313
+     - 73,707
+     - 73,711
+   * - ``trim_mid_burst``
+     - no such run
+     - no such run
+     - 16,202
+     - 16,206
+   * - ``registers``
+     - 176,118
+     - 176,122
+     - 147,395
+     - 147,399
+   * - ``reset_core``
+     - 27,746
+     - 31,282
+     - 22,857
+     - 26,393
+   * - ``reset_port``
+     - 14,517
+     - 17,488
+     - 13,941
+     - 16,910
+   * - ``reset_sweep``
+     - 106,189
+     - 141,884
+     - 104,281
+     - 139,864
+   * - ``zq``
+     - 9,270
+     - 9,274
+     - 8,658
+     - 8,662
+
+Every run gains four checks because the scoreboard judges two more cycles
+after the power-on release. ``deskew`` resets its ports one after another
+while the one before is still coming up, so none of those resets is alone;
+the monitor checks the first one until the second is asserted (19 checks)
+and lists all of them as not judged. In ``reset_sweep`` the port reset is
+asserted at a rising edge of ``core_clk`` in 119 of its 120 steps, and the
+monitor does not judge those. Of the core resets that the existing cases
+assert at a falling edge of ``core_clk``, 11 in all fall on a rising edge
+of ``apb_clk``, and their APB side is not judged, nor is the APB reset of
+``reset_core``, whose pin falls on an ``apb_clk`` edge.
+
 Findings for the next base revision
 -----------------------------------
 

@@ -321,7 +321,7 @@ module fbc_tb;
   endfunction
 
   function automatic bit core_quiet();
-    return !core_rst_n || cyc - core_release_cyc < 4 || cyc - core_assert_cyc < 6;
+    return !core_rst_n || cyc - core_release_cyc < 2 || cyc - core_assert_cyc < 6;
   endfunction
 
   // core cycles that last at least a time, with room for the rounding of +period_ns
@@ -531,6 +531,436 @@ module fbc_tb;
     check_irq();
 
     cyc++;
+  end
+
+  // host, APB and ZQ outputs in every cycle of a reset of one domain alone. the monitor
+  // numbers the clock edges itself and judges each edge half a cycle later, from the
+  // times at which the pins changed, so that a pin that moves at an edge is told apart
+  localparam int HISTORY = 128;
+  localparam int PORT_UP_DP_EDGES = 66;
+  localparam int CORE_UP_DP_EDGES = 2;
+  localparam int UP_CORE_EDGES = 6;
+
+  // a pin's level at time t, or 2 where it changed at t, from its level now and the level and
+  // time of its last recorded change; a change not yet recorded came after t
+  function automatic int level_at(bit level, bit recorded, real changed_ns, real t);
+    if (level != recorded)
+      return !level;
+    if (changed_ns == t)
+      return 2;
+    return changed_ns < t ? level : !level;
+  endfunction
+
+  real core_pin_ns = -1.0;
+  real apb_pin_ns = -1.0;
+  real port_pin_ns[P];
+  bit core_pin_level = 0;
+  bit apb_pin_level = 0;
+  bit port_pin_level[P];
+  real rb_changed_ns[2*P];
+  bit rb_level[2*P];
+
+  always @(posedge core_rst_n or negedge core_rst_n) begin
+    core_pin_ns = $realtime;
+    core_pin_level = core_rst_n;
+  end
+
+  always @(posedge apb_rst_n or negedge apb_rst_n) begin
+    apb_pin_ns = $realtime;
+    apb_pin_level = apb_rst_n;
+  end
+
+  for (genvar b = 0; b < 2 * P; b++) begin : g_rb_pins
+    always @(posedge dp_rb_n[b] or negedge dp_rb_n[b]) begin
+      rb_changed_ns[b] = $realtime;
+      rb_level[b] = dp_rb_n[b];
+    end
+  end
+
+  // edges and the inputs that they sample
+  longint edge_core = 0;
+  longint edge_apb = 0;
+  real core_edge_ns[HISTORY];
+  real apb_edge_ns[HISTORY];
+  bit entry_seen[HISTORY];
+  bit entry_shown[HISTORY];
+  bit pop_seen[HISTORY];
+  int pop_port[HISTORY];
+  logic [2*P-1:0] rb_seen[HISTORY];
+  bit rb_tie[HISTORY];
+  bit psel_seen[HISTORY];
+  bit penable_seen[HISTORY];
+  real dp_edge_ns[P][HISTORY];
+  longint dp_edges[P];
+
+  always @(posedge core_clk) begin
+    edge_core++;
+    core_edge_ns[edge_core % HISTORY] = $realtime;
+    entry_seen[edge_core % HISTORY] = host_ca_valid;
+    entry_shown[edge_core % HISTORY] = host_ca_die / 2 < P && snap_ca_ready[host_ca_die / 2] === 1'b1;
+    pop_seen[edge_core % HISTORY] = host_rd_pop;
+    pop_port[edge_core % HISTORY] = host_rd_port;
+  end
+
+  always @(posedge apb_clk) begin
+    edge_apb++;
+    apb_edge_ns[edge_apb % HISTORY] = $realtime;
+    psel_seen[edge_apb % HISTORY] = apb_psel;
+    penable_seen[edge_apb % HISTORY] = apb_penable;
+  end
+
+  for (genvar g = 0; g < P; g++) begin : g_reset_pins
+    always @(posedge dp_rst_n[g] or negedge dp_rst_n[g]) begin
+      port_pin_ns[g] = $realtime;
+      port_pin_level[g] = dp_rst_n[g];
+    end
+
+    always @(posedge dp_clk[g]) begin
+      dp_edges[g]++;
+      dp_edge_ns[g][dp_edges[g] % HISTORY] = $realtime;
+    end
+  end
+
+  // time of the n-th port clock edge after time t, -1 while it has not come, -2 where an edge met t
+  function automatic real dp_edge_after(int p, real t, int n);
+    longint first;
+    first = dp_edges[p] - HISTORY + 1 > 1 ? dp_edges[p] - HISTORY + 1 : 1;
+    for (longint i = first; i <= dp_edges[p]; i++) begin
+      if (dp_edge_ns[p][i % HISTORY] == t)
+        return -2.0;
+      if (dp_edge_ns[p][i % HISTORY] > t)
+        return i + n - 1 <= dp_edges[p] ? dp_edge_ns[p][(i + n - 1) % HISTORY] : -1.0;
+    end
+    return -1.0;
+  endfunction
+
+  // reset windows: 0 none, 1 pin low, 2 released. kinds: 0 core reset at the host pins,
+  // 1 port reset, 2 APB reset, 3 core reset at the APB pins
+  int core_phase = 0;
+  int core_apb_phase = 0;
+  int port_phase[P];
+  int apb_phase = 0;
+  bit core_alone;
+  bit core_apb_alone;
+  bit port_alone[P];
+  bit apb_alone;
+  bit core_together;
+  bit core_apb_together;
+  bit port_together[P];
+  bit apb_together;
+  longint core_a;
+  longint core_r;
+  int core_high;
+  longint core_up[P];
+  int core_up_count[P];
+  longint core_b;
+  longint core_q;
+  int core_apb_high;
+  longint port_a[P];
+  int port_up_count[P];
+  longint port_up[P];
+  bit port_turn_aborted[P];
+  longint apb_b;
+  longint apb_q;
+  int apb_high;
+  int resets_judged[4];
+  int resets_unjudged[4];
+  logic last_pready;
+  logic [31:0] last_prdata;
+
+  function automatic int resets_low();
+    int n;
+    n = !core_rst_n + !apb_rst_n;
+    for (int p = 0; p < P; p++)
+      n += !dp_rst_n[p];
+    return n;
+  endfunction
+
+  function automatic int windows_open();
+    int n;
+    n = (core_phase != 0 || core_apb_phase != 0) + (apb_phase != 0);
+    for (int p = 0; p < P; p++)
+      n += port_phase[p] != 0;
+    return n;
+  endfunction
+
+  // resets asserted together are never judged; a reset alone that meets another or a clock edge is listed
+  function automatic void reset_judged(int kind, bit alone, bit together, string what);
+    if (alone) begin
+      resets_judged[kind]++;
+    end else if (!together) begin
+      resets_unjudged[kind]++;
+      $display("%0.3f ns reset monitor: %s not judged, another reset or a pin change at a clock edge", $realtime,
+               what);
+    end
+  endfunction
+
+  // die state at edge e as the ready/busy synchronizer took it
+  function automatic bit rb_matches(longint e, logic [2*P-1:0] seen);
+    return seen === rb_seen[e % HISTORY] || (rb_tie[e % HISTORY] && seen === rb_seen[(e + 1) % HISTORY]);
+  endfunction
+
+  always @(negedge core_clk) begin
+    longint j;
+    real t;
+    int pin;
+    logic [3*P-1:0] ready_mask;
+    logic [3*P-1:0] ready_expected;
+    bit err_expected;
+    longint e;
+
+    j = edge_core;
+    t = core_edge_ns[j % HISTORY];
+    rb_tie[j % HISTORY] = 0;
+    for (int b = 0; b < 2 * P; b++) begin
+      rb_seen[j % HISTORY][b] = rb_changed_ns[b] >= t || dp_rb_n[b] !== rb_level[b] ? !dp_rb_n[b] : dp_rb_n[b];
+      if (rb_changed_ns[b] == t)
+        rb_tie[j % HISTORY] = 1;
+    end
+
+    // a second reset ends the judging of every open window
+    if (resets_low() > 1 || windows_open() > 1) begin
+      core_alone = 0;
+      core_apb_alone = 0;
+      apb_alone = 0;
+      for (int p = 0; p < P; p++)
+        port_alone[p] = 0;
+    end
+
+    // core reset: edges A, R and each port's U
+    pin = level_at(core_rst_n, core_pin_level, core_pin_ns, t);
+    if (core_phase == 0 && pin != 1) begin
+      core_phase = 1;
+      core_a = j;
+      core_r = -1;
+      core_together = resets_low() > 1;
+      core_alone = pin == 0 && resets_low() == 1 && windows_open() == 1;
+      for (int p = 0; p < P; p++) begin
+        core_up[p] = -1;
+        core_up_count[p] = 0;
+      end
+    end else if (core_phase == 1 && pin != 0) begin
+      core_phase = 2;
+      core_high = 0;
+    end
+    if (core_phase != 0 && pin == 2)
+      core_alone = 0;
+    if (core_phase == 2) begin
+      core_high++;
+      if (core_high == 2)
+        core_r = j;
+      for (int p = 0; p < P; p++) begin
+        real d;
+        d = dp_edge_after(p, core_pin_ns, CORE_UP_DP_EDGES);
+        if (d == -2.0)
+          core_alone = 0;
+        if (d >= 0.0 && t > d)
+          core_up_count[p]++;
+        if (core_up[p] < 0 && core_r >= 0 && core_up_count[p] >= UP_CORE_EDGES && j >= core_r + 6)
+          core_up[p] = j;
+      end
+    end
+
+    // core reset: values from edge j
+    if (core_phase != 0 && core_alone) begin
+      bit all_up;
+      all_up = core_r >= 0;
+      ready_mask = '0;
+      ready_expected = '0;
+      for (int p = 0; p < P; p++) begin
+        ready_mask[2 * P + p] = 1;
+        if (core_up[p] < 0 || j <= core_up[p]) begin
+          ready_mask[p] = 1;
+          ready_mask[P + p] = 1;
+        end
+        if (core_up[p] >= 0 && j == core_up[p]) begin
+          ready_expected[p] = 1;
+          ready_expected[P + p] = 1;
+        end
+        all_up &= core_up[p] >= 0 && j >= core_up[p];
+      end
+      check_eq($sformatf("ready outputs from edge %0d of a core reset (A %0d, R %0d)", j, core_a, core_r),
+               ready_expected, {host_rd_ready, host_wr_ready, host_ca_ready} & ready_mask);
+
+      e = j - 1;
+      err_expected = core_r >= 0 && e > core_r && entry_seen[e % HISTORY] && !entry_shown[e % HISTORY];
+      check_eq($sformatf("host_ca_err from edge %0d of a core reset (A %0d, R %0d)", j, core_a, core_r),
+               err_expected, host_ca_err);
+
+      e = j - (RD_LATENCY - 1);
+      err_expected = core_r >= 0 && e > core_r && pop_seen[e % HISTORY];
+      check_eq($sformatf("host_rd_valid, host_rd_err, data and mask from edge %0d of a core reset (A %0d, R %0d)",
+                         j, core_a, core_r), {1'b0, err_expected, 72'h0},
+               {host_rd_valid, host_rd_err, host_rd_data, host_rd_mask});
+
+      // the released RTL shows every die ready up to R + 1, where the specification asks for busy
+      if (core_r < 0 || j <= core_r + 1)
+        check_eq($sformatf("host_rb_n from edge %0d of a core reset, released value (A %0d)", j, core_a),
+                 {2 * P{1'b1}}, host_rb_n);
+      else if (j <= core_r + 4)
+        check_eq($sformatf("host_rb_n from edge %0d of a core reset (R %0d)", j, core_r), 0, host_rb_n);
+      else
+        check_true($sformatf("host_rb_n from edge %0d of a core reset (R %0d), the dies four edges earlier", j,
+                             core_r), rb_matches(j - 4, host_rb_n),
+                   $sformatf("%h against %h", host_rb_n, rb_seen[(j - 4) % HISTORY]));
+
+      check_eq($sformatf("host_irq from edge %0d of a core reset", j), 0, host_irq);
+      check_eq($sformatf("ZQ outputs from edge %0d of a core reset", j), {2'b00, 6'd32, 6'd32},
+               {zq_cal_en, zq_cal_pd, zq_pu_code, zq_pd_code});
+
+      if (all_up) begin
+        core_phase = 0;
+        reset_judged(0, 1, 0, "core reset at the host pins");
+      end
+    end else if (core_phase == 2) begin
+      // a window that is not judged closes once every port is up again
+      if (core_r >= 0 && j > core_r + 40 && host_ca_ready === {P{1'b1}}) begin
+        core_phase = 0;
+        reset_judged(0, 0, core_together, "core reset at the host pins");
+      end
+    end
+
+    // port resets: edges A and U
+    for (int p = 0; p < P; p++) begin
+      pin = level_at(dp_rst_n[p], port_pin_level[p], port_pin_ns[p], t);
+      if (port_phase[p] == 0 && pin != 1) begin
+        port_phase[p] = 1;
+        port_a[p] = j;
+        port_together[p] = resets_low() > 1;
+        port_alone[p] = pin == 0 && resets_low() == 1 && windows_open() == 1;
+        port_turn_aborted[p] = 0;
+        port_up_count[p] = 0;
+        port_up[p] = -1;
+      end else if (port_phase[p] == 1 && pin != 0) begin
+        port_phase[p] = 2;
+      end
+      if (port_phase[p] != 0 && pin == 2)
+        port_alone[p] = 0;
+      if (port_phase[p] != 0 && aborted[p])
+        port_turn_aborted[p] = 1;
+      if (port_phase[p] == 2 && port_up[p] < 0) begin
+        real d;
+        d = dp_edge_after(p, port_pin_ns[p], PORT_UP_DP_EDGES);
+        if (d == -2.0)
+          port_alone[p] = 0;
+        if (d >= 0.0 && t > d)
+          port_up_count[p]++;
+        if (port_up_count[p] == UP_CORE_EDGES)
+          port_up[p] = j;
+      end
+
+      // port reset: values from edge j
+      if (port_phase[p] != 0 && port_alone[p]) begin
+        bit up;
+        up = port_up[p] >= 0 && j >= port_up[p];
+        if (j >= port_a[p] + 3 && !up)
+          check_eq($sformatf("ready outputs of port %0d from edge %0d of its reset (A %0d)", p, j, port_a[p]), 0,
+                   {host_ca_ready[p], host_wr_ready[p], host_rd_ready[p]});
+        if (up && !port_turn_aborted[p])
+          check_eq($sformatf("ready outputs of port %0d up from edge %0d after its reset", p, j), 3'b110,
+                   {host_ca_ready[p], host_wr_ready[p], host_rd_ready[p]});
+        else if (up)
+          check_eq($sformatf("host_ca_ready and host_rd_ready of port %0d up from edge %0d after its reset", p, j),
+                   2'b10, {host_ca_ready[p], host_rd_ready[p]});
+
+        e = j - (rd_latency - 1);
+        if (pop_seen[e % HISTORY] && pop_port[e % HISTORY] == p && j >= port_a[p] + 3)
+          check_eq($sformatf("answer from edge %0d to a pop of port %0d in its reset (A %0d)", j, p, port_a[p]),
+                   {1'b0, 1'b1, 72'h0}, {host_rd_valid, host_rd_err, host_rd_data, host_rd_mask});
+
+        check_true($sformatf("host_rb_n from edge %0d of a reset of port %0d, the dies four edges earlier", j, p),
+                   rb_matches(j - 4, host_rb_n), $sformatf("%h against %h", host_rb_n, rb_seen[(j - 4) % HISTORY]));
+
+        if (up) begin
+          port_phase[p] = 0;
+          reset_judged(1, 1, 0, $sformatf("reset of port %0d", p));
+        end
+      end else if (port_phase[p] == 2 && host_ca_ready[p] === 1'b1 && t > port_pin_ns[p] + 20.0) begin
+        port_phase[p] = 0;
+        reset_judged(1, 0, port_together[p], $sformatf("reset of port %0d", p));
+      end
+    end
+  end
+
+  // APB outputs in the core reset and in the APB reset, from edge g
+  always @(negedge apb_clk) begin
+    longint g;
+    real t;
+    int pin;
+    bit pready_expected;
+
+    g = edge_apb;
+    t = apb_edge_ns[g % HISTORY];
+
+    // core reset: edges B and Q
+    pin = level_at(core_rst_n, core_pin_level, core_pin_ns, t);
+    if (core_apb_phase == 0 && pin != 1) begin
+      core_apb_phase = 1;
+      core_b = g;
+      core_q = -1;
+      core_apb_together = resets_low() > 1;
+      core_apb_alone = pin == 0 && resets_low() == 1 && windows_open() == 1;
+    end else if (core_apb_phase == 1 && pin != 0) begin
+      core_apb_phase = 2;
+      core_apb_high = 0;
+    end
+    if (core_apb_phase != 0 && pin == 2)
+      core_apb_alone = 0;
+    if (core_apb_phase == 2) begin
+      core_apb_high++;
+      if (core_apb_high == 2)
+        core_q = g;
+    end
+    if (core_apb_phase != 0 && core_apb_alone) begin
+      if (core_q < 0 || g <= core_q) begin
+        pready_expected = psel_seen[g % HISTORY] && penable_seen[g % HISTORY] && !last_pready;
+        check_eq($sformatf("apb_pready, apb_pslverr and apb_prdata from APB edge %0d of a core reset (B %0d)",
+                           g, core_b), {pready_expected, pready_expected, pready_expected ? 32'h0 : last_prdata},
+                 {apb_pready, apb_pslverr, apb_prdata});
+      end else begin
+        check_eq($sformatf("apb_pready, apb_pslverr and apb_prdata in the first APB cycle after a core reset (Q %0d)",
+                           core_q), {2'b00, last_prdata}, {apb_pready, apb_pslverr, apb_prdata});
+        core_apb_phase = 0;
+        reset_judged(3, 1, 0, "core reset at the APB pins");
+      end
+    end else if (core_apb_phase == 2 && core_q >= 0 && g > core_q) begin
+      core_apb_phase = 0;
+      reset_judged(3, 0, core_apb_together, "core reset at the APB pins");
+    end
+
+    // APB reset: edges B and Q
+    pin = level_at(apb_rst_n, apb_pin_level, apb_pin_ns, t);
+    if (apb_phase == 0 && pin != 1) begin
+      apb_phase = 1;
+      apb_b = g;
+      apb_q = -1;
+      apb_together = resets_low() > 1;
+      apb_alone = pin == 0 && resets_low() == 1 && windows_open() == 1;
+    end else if (apb_phase == 1 && pin != 0) begin
+      apb_phase = 2;
+      apb_high = 0;
+    end
+    if (apb_phase != 0 && pin == 2)
+      apb_alone = 0;
+    if (apb_phase == 2) begin
+      apb_high++;
+      if (apb_high == 2)
+        apb_q = g;
+    end
+    if (apb_phase != 0 && apb_alone) begin
+      check_eq($sformatf("apb_pready, apb_pslverr and apb_prdata from APB edge %0d of an APB reset (B %0d)", g,
+                         apb_b), 0, {apb_pready, apb_pslverr, apb_prdata});
+      if (apb_q >= 0 && g == apb_q + 1) begin
+        apb_phase = 0;
+        reset_judged(2, 1, 0, "APB reset");
+      end
+    end else if (apb_phase == 2 && apb_q >= 0 && g > apb_q) begin
+      apb_phase = 0;
+      reset_judged(2, 0, apb_together, "APB reset");
+    end
+
+    last_pready = apb_pready;
+    last_prdata = apb_prdata;
   end
 
   // host drivers: inputs change at the falling edge. ports driven at once share
@@ -2078,6 +2508,219 @@ module fbc_tb;
     apb_done_ns = $realtime;
   endtask
 
+  // host inputs in every cycle while ports are down: an entry, a pop and a one-word turn, each
+  // to a port of its own, or all to one port, so that every one is refused or ignored
+  task automatic host_inputs(int cycles, int target = -1);
+    for (int n = 0; n < cycles; n++) begin
+      host_ca_valid = 1;
+      host_ca_die = 4'(target >= 0 ? 2 * target + n % 2 : (2 * n + n / P) % (2 * P));
+      host_ca_type = K_CMD;
+      host_ca_data = 16'h70;
+      host_rd_pop = 1;
+      host_rd_port = 3'(target >= 0 ? target : (n + 1) % P);
+      host_wr_valid = 1;
+      host_wr_port = 3'(target >= 0 ? target : (n + 2) % P);
+      host_wr_data = {32'(n), 32'hA5A5_0000};
+      host_wr_last = 1;
+      @(negedge core_clk);
+    end
+    host_ca_valid = 0;
+    host_ca_data = 0;
+    host_rd_pop = 0;
+    host_wr_valid = 0;
+    host_wr_last = 0;
+  endtask
+
+  task automatic set_busy_dies(bit busy);
+    rb_n[0][1] = !busy;
+    rb_n[P - 1][0] = !busy;
+    rb_n[P / 2][1] = !busy;
+    repeat (20)
+      @(negedge core_clk);
+  endtask
+
+  // an entry in the first cycle that port p shows up after a reset, which the die must see
+  task automatic entry_when_up(int p);
+    while (host_ca_ready[p] !== 1'b1)
+      @(negedge core_clk);
+    ca_busy = 1;
+    host_ca_valid = 1;
+    host_ca_die = 4'(2 * p);
+    host_ca_type = K_CMD;
+    host_ca_data = 16'h70;
+    @(negedge core_clk);
+    host_ca_valid = 0;
+    host_ca_data = 0;
+    ca_busy = 0;
+  endtask
+
+  // core reset alone, asserted phase_ns after a falling edge of core_clk, with host inputs
+  // around the release and a register access that the reset meets apb_offset_ns after PSEL
+  task automatic core_reset_alone(real phase_ns, real hold_ns, bit busy, real apb_offset_ns);
+    int judged;
+    judged = resets_judged[0];
+    if (busy)
+      set_busy_dies(1);
+    fork
+      if (apb_offset_ns >= 0.0)
+        apb_read_background(port_addr(P - 1, R_HIST_DATA));
+      begin
+        if (apb_offset_ns >= 0.0) begin
+          @(posedge apb_psel);
+          #(apb_offset_ns);
+        end
+        @(negedge core_clk);
+        #(phase_ns);
+        core_rst_n = 0;
+        core_assert_cyc = cyc;
+        core_reset();
+        fork
+          host_inputs(int'(hold_ns / core_period) - 2);
+        join_none
+        #(hold_ns);
+        core_rst_n = 1;
+        core_release_cyc = cyc;
+        @(negedge core_clk);
+        host_inputs(6);
+      end
+    join
+    entry_when_up(0);
+    entry_when_up(P - 1);
+    wait_all_up();
+    if (busy)
+      set_busy_dies(0);
+    check_true("core reset alone judged at the host pins", resets_judged[0] > judged);
+    write_ok(A_STATUS, 32'h00FF_FFFF);
+  endtask
+
+  // an APB access whose access phase starts at edge Q + offset of a core reset, Q being the
+  // second rising apb_clk edge after the pin rises; up to Q it ends with PSLVERR, after it normally
+  task automatic core_reset_apb_start(int offset, real hold_ns);
+    real rise_ns;
+    real start_ns;
+    logic [31:0] v;
+    bit err;
+    while (apb_busy)
+      @(negedge apb_clk);
+    apb_busy = 1;
+    @(negedge core_clk);
+    #(0.37);
+    core_rst_n = 0;
+    core_assert_cyc = cyc;
+    core_reset();
+    rise_ns = $realtime + hold_ns;
+    apb_psel = 1;
+    apb_pwrite = 0;
+    apb_paddr = 12'(port_addr(P - 2, R_TRIM));
+
+    // rising apb_clk edges lie at 5 ns + 10 ns n, and PENABLE is raised half a cycle ahead
+    start_ns = APB_PERIOD_NS / 2.0 + APB_PERIOD_NS * ($ceil((rise_ns - APB_PERIOD_NS / 2.0) / APB_PERIOD_NS) + 1 +
+               offset);
+    fork
+      begin
+        #(hold_ns);
+        core_rst_n = 1;
+        core_release_cyc = cyc;
+      end
+      begin
+        #(start_ns - APB_PERIOD_NS / 2.0 - $realtime);
+        apb_penable = 1;
+        while (apb_pready !== 1'b1)
+          @(negedge apb_clk);
+        v = apb_prdata;
+        err = apb_pslverr;
+        @(negedge apb_clk);
+        apb_psel = 0;
+        apb_penable = 0;
+      end
+    join
+    apb_busy = 0;
+    if (offset <= 0) begin
+      check_eq($sformatf("PSLVERR of an access started at Q + (%0d) of a core reset", offset), 1, err);
+      check_eq($sformatf("read data of an access started at Q + (%0d) of a core reset", offset), 0, v);
+    end else begin
+      check_eq($sformatf("PSLVERR of an access started at Q + (%0d) of a core reset", offset), 0, err);
+      check_eq($sformatf("TRIM read started at Q + (%0d) of a core reset", offset), port_reg_value(P - 2, R_TRIM), v);
+    end
+    wait_all_up();
+  endtask
+
+  // APB reset alone phase_ns into an access; a held access completes after the release
+  task automatic apb_reset_alone(real phase_ns, bit hold);
+    int judged;
+    logic [31:0] v;
+    bit err;
+    int n;
+    judged = resets_judged[2];
+    while (apb_busy)
+      @(negedge apb_clk);
+    apb_busy = 1;
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_pwrite = 0;
+    apb_paddr = 12'(port_addr(1, R_TRIM));
+    @(negedge apb_clk);
+    apb_penable = 1;
+    #(phase_ns);
+    apb_rst_n = 0;
+    if (!hold) begin
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+    #(APB_RESET_NS + phase_ns / 3.0);
+    apb_rst_n = 1;
+    if (hold) begin
+      n = 0;
+      while (apb_pready !== 1'b1 && n < 40) begin
+        @(negedge apb_clk);
+        n++;
+      end
+      v = apb_prdata;
+      err = apb_pslverr;
+      check_true("access held across an APB reset completes", n >= 4 && n < 40,
+                 $sformatf("%0d APB cycles after the release", n));
+      check_eq("PSLVERR of an access held across an APB reset", 0, err);
+      check_eq("TRIM read held across an APB reset", port_reg_value(1, R_TRIM), v);
+      @(negedge apb_clk);
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+    apb_busy = 0;
+    repeat (4)
+      @(negedge apb_clk);
+    check_true("APB reset alone judged", resets_judged[2] > judged);
+  endtask
+
+  // port reset alone, asserted phase_ns after a falling edge of core_clk, with host inputs
+  // during it and the first entry in the cycle after it ends
+  task automatic port_reset_alone(int p, real phase_ns, bit busy);
+    int judged;
+    judged = resets_judged[1];
+    if (busy)
+      set_busy_dies(1);
+    @(negedge core_clk);
+    #(phase_ns);
+    fork
+      port_reset_pulse(p, PORT_RESET_NS + phase_ns);
+      begin
+        logic [31:0] v;
+
+        // the first six cycles after the assertion are left out, where the front end still takes an entry
+        repeat (6)
+          @(negedge core_clk);
+        host_inputs(24, p);
+        read_ok(A_PORT_STATE, v);
+        check_eq($sformatf("PORT_STATE.up of port %0d in its reset", p), 0, v[p]);
+      end
+    join
+    entry_when_up(p);
+    wait_up(p, port_release_ns[p]);
+    if (busy)
+      set_busy_dies(0);
+    check_true($sformatf("reset of port %0d alone judged", p), resets_judged[1] > judged);
+    write_ok(A_STATUS, 32'h00FF_FFFF);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] v;
     bit err;
@@ -2222,6 +2865,12 @@ module fbc_tb;
       end
     join
     expect_top(A_CTRL);
+
+    // each core reset alone from idle, with dies ready and busy, at several phases, and met by a register access
+    core_reset_alone(0.13, CORE_RESET_NS, 0, -1.0);
+    core_reset_alone(0.61 * core_period, CORE_RESET_NS + 0.29, 1, -1.0);
+    core_reset_alone(0.29, CORE_RESET_NS + 0.77 * core_period, 1, 13.3);
+    core_reset_alone(0.83 * core_period, CORE_RESET_NS + 0.41, 0, 41.7);
   endtask
 
   task automatic run_reset_port();
@@ -2303,6 +2952,11 @@ module fbc_tb;
     wait_up(TARGET, port_release_ns[TARGET]);
     expect_port(TARGET, R_TRIM);
     wait_port_idle(0);
+
+    // a near, a far and a middle port reset alone from idle, with dies ready and busy
+    port_reset_alone(0, 0.21, 0);
+    port_reset_alone(P - 1, 0.67 * core_period, 1);
+    port_reset_alone(P / 2, 0.43, 1);
   endtask
 
   task automatic run_reset_sweep();
@@ -2457,6 +3111,13 @@ module fbc_tb;
       page_read(p, p % 2, 64, 200 + p);
     for (int p = 0; p < P; p++)
       drain(p);
+
+    // an access started at each APB edge around the core reset's release, and APB resets
+    // alone across an access that is held or dropped
+    for (int offset = -3; offset <= 3; offset++)
+      core_reset_apb_start(offset, CORE_RESET_NS + 0.11 * (offset + 3));
+    for (int i = 0; i < 6; i++)
+      apb_reset_alone(1.3 + 7.7 * i, i % 2 == 0);
   endtask
 
   // SAR steps seen on the ZQ pins
