@@ -1243,6 +1243,53 @@ assert at a falling edge of ``core_clk``, 11 in all fall on a rising edge
 of ``apb_clk``, and their APB side is not judged, nor is the APB reset of
 ``reset_core``, whose pin falls on an ``apb_clk`` edge.
 
+The four-port mutant draw of ``signoff run signoff/fbc_core_p4.toml
+--only bench,mutants`` on the same sources now catches 27 of 30 mutants
+over all modules and 19 of 20 in control logic (26 and 19 with the trim
+ECO's testbench before). The second stage of port 0's core reset
+synchronizer stuck at 1 (mutant 19) is caught by ``reset_core``. Three
+survivors of the earlier draw remain (the two mask-store places of the
+read FIFO at ports 2 and 0, and the duty loop's set-aside term while the
+histogram clears), and so does the half-frame edge mask of port 3's
+deskew, which only the metal ECO's testbench catches.
+
+Each new check was seen to fail on a copy of the RTL with the behaviour
+changed, built under ``build/`` and run with ``reset_core``,
+``reset_port`` and ``reset_sweep``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - checks that failed
+   * - port 0's ``u_core_reset_sync`` with its output held at 1, at four
+       ports
+     - ``host_rb_n`` from R + 2 to R + 4 of every core reset alone, with
+       port 0's dies at 1 (27 mismatches in ``reset_core``, 322 in
+       ``reset_sweep``); ``reset_port`` passes
+   * - front end: pin registers without reset, ``up_q`` reset to 1,
+       ``host_rb_n`` reset to 0; register block: ``IRQ_EN`` kept across a
+       core reset; ZQ: pull-up code reset to 31; station: one more
+       register on ``st_port_up``; partition: ready/busy synchronizer also
+       reset by the port reset; APB side: the core reset seen one
+       ``apb_clk`` later, ``apb_prdata`` kept across the APB reset
+     - at the host pins of a core reset the ready outputs,
+       ``host_ca_err``, ``host_rb_n`` up to R + 1 and from R + 5,
+       ``host_irq`` and the ZQ outputs; at its APB pins the values from B
+       to Q and in the cycle after Q; in a port reset the ready outputs
+       from A + 3, the ready outputs at U\ :sub:`p` with and without an
+       aborted turn, and ``host_rb_n``; in an APB reset its APB outputs;
+       the access started at Q + 1 of a core reset (PSLVERR and zero
+       data)
+   * - front end: ``host_rd_err`` not given for a port that is down,
+       ``host_rd_valid`` kept through a core reset; register block:
+       ``PORT_STATE.up`` reading all ones; APB side: the access in
+       progress not cleared by the APB reset
+     - every answer to a pop of port p from A + 3 of its reset (72
+       mismatches in ``reset_port``), ``PORT_STATE.up`` read during a port
+       reset, the APB outputs from B to Q + 1 of an APB reset, and the
+       access held across an APB reset
+
 Findings for the next base revision
 -----------------------------------
 

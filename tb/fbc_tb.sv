@@ -553,11 +553,11 @@ module fbc_tb;
 
   real core_pin_ns = -1.0;
   real apb_pin_ns = -1.0;
-  real port_pin_ns[P];
+  real port_pin_ns[P] = '{P{-1.0}};
   bit core_pin_level = 0;
   bit apb_pin_level = 0;
-  bit port_pin_level[P];
-  real rb_changed_ns[2*P];
+  bit port_pin_level[P] = '{P{1'b0}};
+  real rb_changed_ns[2*P] = '{2*P{-1.0}};
   bit rb_level[2*P];
 
   always @(posedge core_rst_n or negedge core_rst_n) begin
@@ -591,7 +591,7 @@ module fbc_tb;
   bit psel_seen[HISTORY];
   bit penable_seen[HISTORY];
   real dp_edge_ns[P][HISTORY];
-  longint dp_edges[P];
+  longint dp_edges[P] = '{P{64'd0}};
 
   always @(posedge core_clk) begin
     edge_core++;
@@ -638,33 +638,33 @@ module fbc_tb;
   // 1 port reset, 2 APB reset, 3 core reset at the APB pins
   int core_phase = 0;
   int core_apb_phase = 0;
-  int port_phase[P];
+  int port_phase[P] = '{P{0}};
   int apb_phase = 0;
-  bit core_alone;
-  bit core_apb_alone;
-  bit port_alone[P];
-  bit apb_alone;
-  bit core_together;
-  bit core_apb_together;
-  bit port_together[P];
-  bit apb_together;
-  longint core_a;
-  longint core_r;
-  int core_high;
-  longint core_up[P];
-  int core_up_count[P];
-  longint core_b;
-  longint core_q;
-  int core_apb_high;
-  longint port_a[P];
-  int port_up_count[P];
-  longint port_up[P];
-  bit port_turn_aborted[P];
-  longint apb_b;
-  longint apb_q;
-  int apb_high;
-  int resets_judged[4];
-  int resets_unjudged[4];
+  bit core_alone = 0;
+  bit core_apb_alone = 0;
+  bit port_alone[P] = '{P{0}};
+  bit apb_alone = 0;
+  bit core_together = 0;
+  bit core_apb_together = 0;
+  bit port_together[P] = '{P{0}};
+  bit apb_together = 0;
+  longint core_a = 0;
+  longint core_r = 0;
+  int core_high = 0;
+  longint core_up[P] = '{P{0}};
+  int core_up_count[P] = '{P{0}};
+  longint core_b = 0;
+  longint core_q = 0;
+  int core_apb_high = 0;
+  longint port_a[P] = '{P{0}};
+  int port_up_count[P] = '{P{0}};
+  longint port_up[P] = '{P{0}};
+  bit port_turn_aborted[P] = '{P{0}};
+  longint apb_b = 0;
+  longint apb_q = 0;
+  int apb_high = 0;
+  int resets_judged[4] = '{4{0}};
+  int resets_unjudged[4] = '{4{0}};
   logic last_pready;
   logic [31:0] last_prdata;
 
@@ -789,9 +789,11 @@ module fbc_tb;
 
       e = j - (RD_LATENCY - 1);
       err_expected = core_r >= 0 && e > core_r && pop_seen[e % HISTORY];
-      check_eq($sformatf("host_rd_valid, host_rd_err, data and mask from edge %0d of a core reset (A %0d, R %0d)",
-                         j, core_a, core_r), {1'b0, err_expected, 72'h0},
-               {host_rd_valid, host_rd_err, host_rd_data, host_rd_mask});
+      check_true($sformatf("host_rd_valid, host_rd_err, data and mask from edge %0d of a core reset (A %0d, R %0d)",
+                           j, core_a, core_r),
+                 {host_rd_valid, host_rd_err, host_rd_data, host_rd_mask} === {1'b0, err_expected, 72'h0},
+                 $sformatf("valid %b, err %b, data %h, mask %h against err %b", host_rd_valid, host_rd_err,
+                           host_rd_data, host_rd_mask, err_expected));
 
       // the released RTL shows every die ready up to R + 1, where the specification asks for busy
       if (core_r < 0 || j <= core_r + 1)
@@ -865,8 +867,10 @@ module fbc_tb;
 
         e = j - (rd_latency - 1);
         if (pop_seen[e % HISTORY] && pop_port[e % HISTORY] == p && j >= port_a[p] + 3)
-          check_eq($sformatf("answer from edge %0d to a pop of port %0d in its reset (A %0d)", j, p, port_a[p]),
-                   {1'b0, 1'b1, 72'h0}, {host_rd_valid, host_rd_err, host_rd_data, host_rd_mask});
+          check_true($sformatf("answer from edge %0d to a pop of port %0d in its reset (A %0d)", j, p, port_a[p]),
+                     {host_rd_valid, host_rd_err, host_rd_data, host_rd_mask} === {1'b0, 1'b1, 72'h0},
+                     $sformatf("valid %b, err %b, data %h, mask %h", host_rd_valid, host_rd_err, host_rd_data,
+                               host_rd_mask));
 
         check_true($sformatf("host_rb_n from edge %0d of a reset of port %0d, the dies four edges earlier", j, p),
                    rb_matches(j - 4, host_rb_n), $sformatf("%h against %h", host_rb_n, rb_seen[(j - 4) % HISTORY]));
@@ -1280,6 +1284,13 @@ module fbc_tb;
 
   task automatic power_on();
     reset_model();
+
+    // the die model may drive ready/busy from time 0 without an edge, so the monitor takes
+    // the level here rather than from an uninitialized record
+    for (int b = 0; b < 2 * P; b++) begin
+      rb_level[b] = dp_rb_n[b];
+      rb_changed_ns[b] = -1.0;
+    end
     for (int p = 0; p < P; p++)
       tolerate_until[p] = CORE_RESET_NS;
     for (int p = 0; p < P; p++) begin
