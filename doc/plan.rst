@@ -373,6 +373,20 @@ is 64 cycles, 11 above D.
      - 10 port clocks at ``CTRL.rd_latency`` 9 and 10, 7 at 15
      - first new credit by cycle 54
 
+At another core period
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above are counted at 1.0 GHz, where a core cycle and a ns
+coincide. The host bus and the dies keep their rates in ns at any core
+period, so the host pops at most 0.6 words per ns (3 in each 5 ns), and
+the stopped and streaming cases hold unchanged in words. The restart delay
+is part core cycles and part port clocks: 14 core cycles and 23 port
+clocks, 53 ns at 1.0 GHz and about 50 ns at 0.833 ns (run record Core
+period probe, run 26). ``RD_TURN_GAP`` counts core cycles, so its reset
+value of 64 covers D with 3 to 4 cycles to spare at 0.833 ns, against 11
+at 1.0 GHz, and falls below D at a core period under about 0.77 ns. The speed grade
+must either accept that margin or program a larger gap.
+
 Two-port throughput
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1289,6 +1289,17 @@ changed, built under ``build/`` and run with ``reset_core``,
        mismatches in ``reset_port``), ``PORT_STATE.up`` read during a port
        reset, the APB outputs from B to Q + 1 of an APB reset, and the
        access held across an APB reset
+   * - front end: pin registers, pop broadcast, return slot and read
+       return registers without reset
+     - the read outputs from A to the end of a core reset (176 mismatches
+       in ``reset_core``) and ``host_ca_err`` there
+
+The checks that each case's reset was judged were not seen to fail, since
+no RTL change makes the monitor leave a reset unjudged. At
+``+period_ns=0.8333`` on the frozen RTL the monitor's checks pass in
+``reset_core``, ``reset_port`` and ``reset_sweep``. The first two runs
+still fail at that period, on the scoreboard's read-turn credit check and
+the interrupts that its errors raise.
 
 Findings for the next base revision
 -----------------------------------
