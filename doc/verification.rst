@@ -489,6 +489,12 @@ with a hundredth of a cycle allowed for the rounding of ``+period_ns``.
      - ns or clocks of their own domain
      - unchanged
 
+The pops are placed in frames of 5 ns from time zero, as the Interface
+chapter counts them (3 in each successive 5 ns), so the long-run rate is
+the bus rate at every period. At 1.0 GHz this is exactly 3 in any 5
+consecutive cycles. At other periods a 5 ns window that spans two frames
+can hold four pops, the fourth less than one core cycle early.
+
 At 1.0 GHz every run ends at the same time as before, and only the
 ``host_irq`` window changes what is checked: each stretch in which the
 model is steady yields 20 fewer ``host_irq`` checks. With a 40 ns window
@@ -1295,11 +1301,11 @@ changed, built under ``build/`` and run with ``reset_core``,
        in ``reset_core``) and ``host_ca_err`` there
 
 The checks that each case's reset was judged were not seen to fail, since
-no RTL change makes the monitor leave a reset unjudged. At
-``+period_ns=0.8333`` on the frozen RTL the monitor's checks pass in
-``reset_core``, ``reset_port`` and ``reset_sweep``. The first two runs
-still fail at that period, on the scoreboard's read-turn credit check and
-the interrupts that its errors raise.
+no RTL change makes the monitor leave a reset unjudged. With the
+testbench of commit f735f5b, built on the RTL of release 1.2 as in the run
+record Core period probe, every run of the metal ECO's testbench passes at
+``+period_ns=0.8333`` at eight and at four ports, the three reset runs
+included.
 
 Findings for the next base revision
 -----------------------------------
