@@ -1014,16 +1014,13 @@ an output.
 The four-port top draws from its own RTL. With the testbench of run 23
 five mutants survived there, and the half-frame burst ends below catch one
 of them, the half-frame edge mask of port 3's deskew held at a full frame.
-Four survive:
+The reset monitor of release 1.3 (section Outputs in reset) catches a
+second, the second stage of port 0's core reset synchronizer stuck at 1.
+Port 0 then never resets its core side, and the only change at the pins is
+``host_rb_n``, which the released RTL drives low for 3 core cycles after a
+core reset while every die is ready and the mutant shows ready. Three
+survive:
 
-- The second stage of port 0's core reset synchronizer stuck at 1. Port 0
-  then never resets its core side, and the only change at the pins is
-  ``host_rb_n``. After a core reset the released RTL drives it low for 3
-  core cycles while every die is ready, because the partition's ready/busy
-  path resets to busy and the station's and front end's to ready. The
-  mutant shows ready throughout. The Interface chapter does not state
-  ``host_rb_n`` during and just after a core reset, so no test fails the
-  mutant without taking that pulse as required.
 - Two constant bits of writes into the read FIFO's mask storage, at ports
   0 and 2, which change the reset value of one place. A place is read only
   after a word was written there since the last reset, because the read
@@ -1034,10 +1031,12 @@ Four survive:
   empties the sequencer's delay line, so no data returns and every sample
   is zero while it clears.
 
-The sign-off command did not prove these four equivalent, and the reasons
-above come from reading the RTL and, for the reset synchronizer, from a
-copy of the RTL with that reset tied off, compared at every top output in
-every cycle of six runs.
+The sign-off command's proof did not decide these three within its time,
+and every run of the testbench at eight and four ports passes with each of
+them. The reasons above come from reading the RTL. For the reset
+synchronizer, a copy of the RTL with that reset tied off failed
+``reset_core`` with 27 mismatches, all on ``host_rb_n`` from R + 2 to
+R + 4.
 
 At eight ports the top's draw leaves the same two mask-storage mutants and
 a constant write into the command FIFO's storage, which changes a place's
@@ -1161,82 +1160,85 @@ The reset runs also hold these cases:
 Results of the reset monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the bench group of ``signoff run
-signoff/fbc_port.toml`` on the frozen sources (eight ports, the eleven
-runs) and of ``signoff run signoff/fbc_core_p4.toml`` on the trim ECO's
-sources that ``make eco-src`` writes (four ports, twelve runs), with the
-check counts from the runs' logs. Every run passes at both port counts.
-The earlier counts are those of the Results sections above and of the
-trim ECO's four-port table.
+The figures come from the bench check of run 27 (release 1.3): of
+``fbc_port`` on the frozen sources at eight ports, the eleven runs, and of
+``fbc_core-p4`` on the trim ECO's sources at four ports, twelve runs. The
+earlier counts are those of release 1.2's testbench at 1.0 GHz (the
+Results sections above and the trim ECO's four-port table). Every run
+passes at both port counts. The counts move by three changes of this
+release: the monitor's own checks, four more checks in every run from the
+scoreboard's shorter quiet time after the power-on release, and the
+``host_irq`` checks that the wider window of section Core period leaves
+out.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - eight ports, before
-     - eight ports, now
-     - four ports, before
-     - four ports, now
+     - eight ports, release 1.2
+     - eight ports, run 27
+     - four ports, release 1.2
+     - four ports, run 27
    * - ``workload``
      - 38,085
-     - 38,089
+     - 38,069
      - 37,509
-     - 37,513
+     - 37,493
    * - ``read_paths``
      - 71,663
-     - 71,667
+     - 71,607
      - 71,123
-     - 71,127
+     - 71,067
    * - ``write_pages``
      - 86,793
-     - 86,797
+     - 86,717
      - 58,531
-     - 58,535
+     - 58,455
    * - ``odd_bursts``
      - 73,753
-     - 73,757
+     - 73,717
      - 54,773
-     - 54,777
+     - 54,737
    * - ``deskew``
      - 128,278
-     - 128,301
+     - 128,261
      - 86,334
-     - 86,357
+     - 86,317
    * - ``duty_loop``
      - 195,309
-     - 195,313
+     - 195,293
      - 73,707
-     - 73,711
+     - 73,691
    * - ``trim_mid_burst``
      - no such run
      - no such run
      - 16,202
-     - 16,206
+     - 16,186
    * - ``registers``
      - 176,118
-     - 176,122
+     - 176,082
      - 147,395
-     - 147,399
+     - 147,359
    * - ``reset_core``
      - 27,746
-     - 31,282
+     - 31,106
      - 22,857
-     - 26,393
+     - 26,217
    * - ``reset_port``
      - 14,517
-     - 17,488
+     - 17,368
      - 13,941
-     - 16,910
+     - 16,790
    * - ``reset_sweep``
      - 106,189
-     - 141,884
+     - 139,798
      - 104,281
-     - 139,864
+     - 137,779
    * - ``zq``
      - 9,270
-     - 9,274
+     - 9,234
      - 8,658
-     - 8,662
+     - 8,622
 
 Every run gains four checks because the scoreboard judges two more cycles
 after the power-on release. ``deskew`` resets its ports one after another
