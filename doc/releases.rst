@@ -436,3 +436,71 @@ Still open, besides the items of releases 1.1 and 1.0:
   ``fbc_port``, ``fbc_core`` and ``fbc_core-p4`` take 394, 547 and 482 s,
   mostly in building the released testbench, which still holds every run
   in one process. The metal ECO's step takes 121 s.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the testbench alone. Every layout, constraint and
+hand-off view is release 1.2's, and the RTL is frozen as before. Its build
+inputs are those of commit f735f5b, which run 27 built and signed off from
+a clean checkout with ``make signoff RELEASE=1``, ``make signoff-p4
+RELEASE=1`` and ``make signoff-metal RELEASE=1``, one after the other
+(exit 0 in 5,329 s, 1,371 s and 4,304 s). The commits between them change
+only documents. With the release bars, ``signoff run`` ends in SIGNOFF
+PASS on all eight configurations, and the own checks of every
+configuration pass. ``make handoff-compare`` finds every hand-off file
+equal to release 1.2's by its hash without dates, apart from the two
+testbench patches, which differ by design and are named in the manifest's
+notes. The run record Release 1.3 gives the run.
+
+The testbench changes are these:
+
+- Each run is a process of its own, started from the run list of
+  ``+test``, as the metal ECO's testbench already was. The frozen
+  testbench builds for the sign-off's two-state simulation in 50 s in
+  place of 239 s, and the trim and metal patches apply to it.
+- The testbench follows the core period (Verification, Core period). The
+  throughput check holds ``FIGURE host_word_ns`` to the host bus's 1.67 ns,
+  the host pops at the host bus rate in time, and every wait, margin and
+  sweep that stands for a time is in ns. At 1.0 GHz every run ends at the
+  same time as before. The run record Core period probe (run 26) gives
+  every run at 1.2 GHz, all passing, and ``make bench-throughput-case``
+  shows the throughput check failing with one port streaming at both
+  periods.
+- The Interface chapter states the host, APB and ZQ outputs in every cycle
+  of each reset alone (Resets, Outputs in reset), and a monitor checks
+  them in every run (Verification, Outputs in reset). It catches the
+  four-port survivor of release 1.2 that held port 0's core reset
+  synchronizer released.
+
+In run 27 the mutant draws catch 29 of 30 and 19 of 20 at the partition,
+27 of 30 and 20 of 20 at the eight-port top, 27 of 30 and 19 of 20 at the
+four-port top after the trim ECO and 28 of 30 and 19 of 20 at the four-port top after the
+metal ECO. Coverage stays at 98.9% and 97.1% (partition) and 98.5% and
+96.8% (tops).
+
+Still open, besides the items of releases 1.2, 1.1 and 1.0:
+
+- The released RTL differs from the specified outputs in reset in three
+  places (Verification, Findings for the next base revision): ``host_rb_n``
+  shows every die ready during a core reset (F1), a port's ready outputs
+  keep their rules for three cycles after its reset is asserted (F2), and
+  a core reset returns the ZQ codes to 32 (F3). The RTL stays frozen, and
+  the monitor checks the released values there.
+- For the 1.2 GHz speed grade, ``RD_TURN_GAP``'s reset value of 64 core
+  cycles covers the restart delay by 3 to 4 cycles (Plan, At another core
+  period), and the ZQ settle and period count core cycles (run record Core
+  period probe). No run fails on either.
+- The reset monitor does not judge a reset whose pin changes on a clock
+  edge that it counts. That leaves 119 of the 120 port resets of
+  ``reset_sweep`` and the APB side of 11 core resets unjudged. Entries at
+  A to A + 3 of a port reset, an entry at A - 1 of a core reset, a write
+  held across an APB reset and the ZQ outputs in a port or APB reset are
+  stated but not exercised, and the checks that each case's reset was
+  judged have not been seen to fail.
+- At four ports the metal ECO's draw leaves three survivors, and the
+  partition two, which the sign-off's proof did not decide (Verification,
+  Metal ECO).
+- The landing checks took 979 s, 10 passed, in a clean clone of commit
+  f735f5b with only ``PATH`` set and an empty ``HOME``, beside the release
+  run at a lower priority. They were not timed on an idle machine.

@@ -279,3 +279,13 @@ Area is the placed standard-cell and macro area of the level.
      - 
      - 
      - 
+   * - `release 1.3 <27_release_1_3.rst>`__
+     - f735f5b
+     - both, trim ECO, four-port top and metal ECO, testbench of release 1.3
+     - ``make signoff``, ``make signoff-p4`` and ``make signoff-metal``, each with ``RELEASE=1``, from a clean checkout: SIGNOFF PASS at all eight configurations with the release bars; four-port mutants 27 and 28 of 30
+     - +188 / +79 / +207 (sign-off)
+     - 0
+     - +15 / +18 / +11 (sign-off)
+     - 0
+     - 0
+     - 2,629 / 1,723 / 1,070 of cells
