@@ -297,9 +297,13 @@ min(``RD_TURN_MAX``, 2 x (``RD_READY_WORDS`` - 1)) words that starts
 while ``host_rd_ready[p]`` is 1, at least three cycles after port p's
 previous turn ended, and whose pops come no faster than the host bus, at
 most 3 in each successive 5 ns (3 in any 5 consecutive cycles at 1.0 GHz),
-never meets a zero credit while the die's burst lasts, for
-``SEQ_TIMING1.rd_return`` up to the bound below. The derivation of the
-figures is in the plan, section Read turns.
+never meets a zero credit up to the pop of the last word of the read
+burst that the die is sending when the turn starts, if every word in the
+FIFO at that moment belongs to that burst. This holds for
+``SEQ_TIMING1.rd_return`` up to the bound below and for ``RD_TURN.gap`` of
+at least the restart delay D, which is at most 54 core cycles at 1.0 GHz
+within that bound. The derivation of the figures is in the plan, section
+Read turns.
 
 .. list-table::
    :header-rows: 1

@@ -331,7 +331,11 @@ by pop, from the cycle in which ready was decided to the credit check of the
 96th pop there are 159 cycles, in which at least 47 new words are counted
 in the worst phase of the port clock against the core clock. A 96-word turn
 therefore needs S >= 49, and in general a turn of 2 x (S - 1) words is
-safe for every credit S and every phase of the two clocks.
+safe for every credit S and every phase of the two clocks. The count holds
+while the S words and the new ones come from one burst. The port's next
+burst starts several port clocks after the last one ends, after the
+sequencer's spacing and chip enable lead, so a turn that runs past the end
+of its burst can meet a zero credit.
 ``RD_READY_WORDS`` is 49, so that the streaming case also allows the full
 96 words.
 
@@ -351,8 +355,9 @@ so a turn that starts within three cycles of the previous turn's end on the
 same port is outside the guarantee, whichever port the pop that ended it
 addressed. Once the gap is at least D, every pop of the earlier turn has
 reached the sequencer and its restart has taken effect. The port is then
-either streaming or stopped full again, the two cases above. ``RD_TURN_GAP``
-is 64 cycles, 11 above D.
+either streaming or stopped full again, the two cases above, so
+``RD_TURN.gap`` must be at least D. D is at most 54 cycles within the
+``rd_return`` bound, and ``RD_TURN_GAP`` is 64 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +373,7 @@ is 64 cycles, 11 above D.
      - streaming port, 49 stored and 47 new words
    * - ``RD_TURN_GAP``
      - 64 cycles
-     - at least D = 53
+     - at least D, at most 54
    * - ``rd_return`` bound
      - 10 port clocks at ``CTRL.rd_latency`` 9 and 10, 7 at 15
      - first new credit by cycle 54
