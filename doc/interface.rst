@@ -402,21 +402,25 @@ ZQ interface (top)
      - drive-strength codes of the host-side drivers
 
 A calibration runs when ``ZQ_CTRL.start`` is written with 1, and every
-``ZQ_CTRL.period`` x 65,536 core cycles when the period is not zero. It
-searches the pull-up code and then the pull-down code by successive
-approximation, most significant bit first: the bit under test is set, the
-code is held for ``ZQ_CTRL.settle`` x 16 core cycles, and the bit is
-cleared again when the synchronized comparator reads 1. During the search
-the code under test is driven on its output. The other code keeps its last
-result. ``zq_cal_en`` is 1 from the first step to the last; ``zq_cal_pd``
-selects the leg. After the search ``ZQ_STATUS.done`` is set.
+``ZQ_CTRL.period`` x 65,536 core cycles when the period is not zero. A start
+written during a calibration runs one more calibration after it. A
+calibration searches the pull-up code and then the pull-down code by
+successive approximation, most significant bit first. The bit under test is
+set, the code is held for ``ZQ_CTRL.settle`` x 16 + 1 core cycles, and in
+the last of them the bit is cleared again if the synchronized comparator
+reads 1. During the search the code under test is driven on its output. The
+other code keeps its last result. ``zq_cal_en`` is 1 from the first step to
+the last; ``zq_cal_pd`` selects the leg. After the search ``ZQ_STATUS.done``
+is set.
 
-With ``ZQ_CTRL.die_zq`` set, each calibration also sends a ZQ short
-calibration to every die: command 0xD9 and address 0x00, to chip enable 0
-and then 1 of each port that is up and idle (no host entry in its command
-FIFO and no read or write turn open). While the injector sends to a port,
-``host_ca_ready`` of that port is 0, and a host entry presented then is
-refused as above.
+With ``ZQ_CTRL.die_zq`` set, each calibration then visits the ports once, in
+order of port number, and sends a ZQ short calibration (command 0xD9 and
+address 0x00, to chip enable 0 and then 1) to each port that at that moment
+is up, has ``PORT_STATE.idle`` at 1 and all 16 command places free, and has
+no write turn or read turn open. A read turn stays open until a pop to
+another port. A port that fails any of these when it is visited gets nothing
+in that calibration. While the injector visits a port, ``host_ca_ready`` of
+that port is 0, and a host entry presented then is refused as above.
 
 Scan ports
 ----------
@@ -882,8 +886,8 @@ Top registers
      - 49, 64
    * - 0x018
      - ``ZQ_CTRL``
-     - ``start`` (0, reads 0), ``die_zq`` (1), ``settle`` (7:4),
-       ``period`` (15:8)
+     - ``start`` (0, reads 0), ``die_zq`` (1), ``settle`` (7:4, 1 to
+       15), ``period`` (15:8)
      - RW
      - 0, 0, 4, 0
    * - 0x01C
