@@ -617,18 +617,18 @@ Duty-correction loop
 
 During returned data of a read burst, each port clock's 16 DQS samples give
 a duty error, the samples at 1 less the samples at 0 (from -16 to 16). The
-errors are summed per code of the trim that the loop drives (``LOOP_CTRL.
-target``: 0 the RE trim, 1 the DQS trim) into a 64-bin histogram of signed
-28-bit saturating sums, held in the 64x28 SRAM. The error of the samples
-that arrive at the pins in port clock t goes to the bin of the code that
-the trim output drives in port clock t + 2, counting port clocks as
-``RD_RETURN`` does. The loop also sums the
-errors of ``LOOP_CTRL.window`` x 16 port clocks of returned data into a
-signed window sum S. At the window's end, when ``LOOP_CTRL.enable`` is set,
-the driven trim moves by ``-(S >>> LOOP_CTRL.shift)``, limited to -4 to +4
-and to codes 0 to 63, and S clears. The other trim is the value of its
-register field. While the loop is disabled both trims are their register
-fields.
+errors are summed, whether or not the loop is enabled, per code of the trim
+that ``LOOP_CTRL.target`` names (0 the RE trim, 1 the DQS trim) into a
+64-bin histogram of signed 28-bit saturating sums, held in the 64x28 SRAM.
+The error of the samples that arrive at the pins in port clock t goes to the
+bin of the code that the trim output drives in port clock t + 2, counting
+port clocks as ``RD_RETURN`` does. The loop also sums the errors of
+``LOOP_CTRL.window`` x 16 port clocks of returned data into a signed window
+sum S. The window and S run only while the loop is enabled, and start from
+zero when it is enabled or its target changes. At the window's end the
+driven trim moves by ``-(S >>> LOOP_CTRL.shift)``, limited to -4 to +4 and
+to codes 0 to 63, and S clears. The other trim is the value of its register
+field. While the loop is disabled both trims are their register fields.
 
 Trims after the trim ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -949,7 +949,8 @@ a copy taken in one port clock, so its bits are consistent.
      - 0
    * - 16
      - ``LOOP_CTRL``
-     - ``enable`` (0), ``target`` (1), ``shift`` (7:4), ``window`` (15:8)
+     - ``enable`` (0), ``target`` (1), ``shift`` (7:4), ``window`` (15:8,
+       0 counts as 256)
      - RW
      - 0, 0, 4, 16
    * - 17
@@ -985,18 +986,20 @@ a copy taken in one port clock, so its bits are consistent.
      - 15, 30, 30, 4
    * - 23
      - ``SEQ_TIMING1``
-     - ``rd_return`` (4:0), 4 to 31 port clocks
+     - ``rd_return`` (4:0), 4 to 31 port clocks; a write below 4 gives 4
      - RW
      - 8
 
 Writes to ``DSK_PHASE``, ``DSK_SLIP``, ``SEQ_CTRL``, ``SEQ_TIMING0``,
-``SEQ_TIMING1`` and ``LOOP_CTRL.target`` take effect only while the port
-is idle; a write at another time is held until the port is idle, and the
-access completes when it has taken effect. ``TRIM`` writes the register
-fields; while the loop drives a trim, that field is the start code, applied
-when the loop is enabled. A read of ``HIST_DATA`` while the loop swaps bins
-waits for the swap, and returns the bin's sum including the samples counted
-up to the read.
+``SEQ_TIMING1`` and ``LOOP_CTRL.target`` take effect only while the port is
+idle; a write at another time is held until the port is idle, and the access
+completes when it has taken effect. ``TRIM`` writes the register fields;
+while the loop drives a trim, that field is the start code, applied when the
+loop is enabled. A change of the target while the loop is enabled restarts
+the loop. The trim that it leaves returns to its field, and the trim that it
+takes starts from its field. A read of ``HIST_DATA`` while the loop swaps
+bins waits for the swap, and returns the bin's sum including the samples
+counted up to the read.
 
 Resets
 ------
