@@ -881,7 +881,7 @@ Top registers
      -
    * - 0x014
      - ``RD_TURN``
-     - ``ready_words`` (6:0), ``gap`` (15:8)
+     - ``ready_words`` (6:0, 1 to 64), ``gap`` (15:8)
      - RW
      - 49, 64
    * - 0x018
