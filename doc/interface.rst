@@ -244,16 +244,17 @@ Write turns
 
 A write turn is the words presented with ``host_wr_valid`` for one port from
 the first word up to and including the word with ``host_wr_last``. A turn
-holds 1 to 256 words and fills one write bank of the port. The turn is
-accepted when ``host_wr_ready[p]`` was 1 in the cycle of its first word.
-A port has two banks. A bank is free again when its last word has left it
-for the port clock side, so at most the 8 words of the drain FIFO are
-still on their way to the die. ``host_wr_ready[p]`` is 1 while a free bank
-remains that no accepted turn has claimed, the port is up and no aborted
-turn of that port is open.
+holds 1 to 256 words and fills one write bank of the port. A bank is filled
+at its turn's last word or its 256th word, whichever comes first. The turn
+is accepted when ``host_wr_ready[p]`` was 1 in the cycle of its first word
+and the port is still up, and is refused whole otherwise, even while a free
+bank remains. A port has two banks. A bank is free again when its last word
+has left it for the port clock side, so at most the 8 words of the drain
+FIFO are still on their way to the die. ``host_wr_ready[p]`` is 1 while a
+free bank remains that no accepted turn has claimed, the port is up and no
+aborted turn of that port is open.
 
-A turn is refused whole when its first word finds no free bank or the port
-down, and is aborted when the port goes down during it. A refused or
+A turn is aborted when the port goes down during it. A refused or
 aborted turn's remaining words up to ``host_wr_last`` are discarded, and
 ``WR_REFUSED`` of the port is set in ``STATUS``. Words past the 256th of a
 turn are discarded and set ``WR_REFUSED`` too. A word addressed to a port
@@ -263,11 +264,12 @@ aborted turn that had reached the bank are dropped with the bank. Words of
 turns to different ports may be interleaved cycle by cycle. A turn to port p
 started while an earlier turn to p is still open continues that turn.
 
-A write burst entry takes the oldest filled bank. Its bytes are the first
-bytes of the bank's words, in order. If the burst is shorter than the words
-in the bank, the rest of the bank is dropped. If it is longer, the burst
-ends early at the bank's last word, ``DATA_SHORT`` is set in the port's
-``SEQ_STATUS``, and the bank is freed as usual.
+A write burst entry takes the oldest filled bank, and waits until a bank is
+filled. Its bytes are the first bytes of the bank's words, in order. If the
+burst is shorter than the words in the bank, the rest of the bank is
+dropped. If it is longer, the burst ends early at the bank's last word,
+``DATA_SHORT`` is set in the port's ``SEQ_STATUS``, and the bank is freed as
+usual.
 
 Read turns
 ~~~~~~~~~~
@@ -598,8 +600,8 @@ are then exactly:
      - the larger of ``t_data_ca`` and ``t_ce`` + 2
 
 A port clock between counts when neither of the two is driven in it. The
-first byte of a burst can wait longer, for FIFO room or bank words, so only
-its lower bounds are fixed.
+first byte of a burst can wait longer, for FIFO room or for the words of a
+filled bank, so only its lower bounds are fixed.
 
 A read burst of B bytes sends B/2 RE cycles, two per port clock, pausing
 while the FIFO has no room for the words the burst still owes. A write burst
