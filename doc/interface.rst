@@ -1022,7 +1022,12 @@ port is out of reset. Until then no port accepts a transfer.
        DQS, and drops returned bytes until it is idle; command FIFOs,
        read FIFOs, write banks and drain FIFOs are emptied; a held APB
        access ends with ``apb_pslverr``; all ports show down until the
-       release
+       release. An access that the reset ends with ``apb_pslverr`` may
+       still have been made, and a port register write held for an idle
+       port is made when the port is next idle. A training burst that the
+       reset cuts short before its last RE cycle completes no step, so
+       ``DSK_CTRL.train`` stays set and the next read burst trains the same
+       step afresh
      - phases, slips, trims, histogram, port registers
    * - ``dp_rst_n[p]``
      - port p's port-clock side is cleared; its core side empties the
