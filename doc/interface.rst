@@ -578,7 +578,8 @@ low for the entry's die from ``SEQ_TIMING0.t_ce`` port clocks before the
 first cycle to the end of the entry's last data byte or cycle. Between two
 cycles there are at least ``SEQ_TIMING0.t_ca`` port clocks, between a cycle
 and the first byte of a burst at least ``t_ca_data``, and between a burst's
-last byte and the next cycle at least ``t_data_ca``.
+last byte and the next cycle, or the next burst's first byte, at least
+``t_data_ca``.
 
 The sequencer adds no port clock to these spacings and the chip enable
 lead when the next entry is already waiting. An entry counts as waiting
