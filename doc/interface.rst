@@ -1130,8 +1130,7 @@ an order set by the phases of their port clocks.
        ``host_rd_valid``, data and mask 0
      - as under `Read turns`_, with no credit on any port
    * - ``host_rb_n``
-     - required 0 for every die. The released RTL gives 1 for every die,
-       busy dies included (F1)
+     - 0 for every die
      - 0 for every die up to R + 4. From R + 5 the state of each die: the
        level of ``dp_rb_n`` at edge n shows from edge n + 4, as at any
        other time

@@ -1314,7 +1314,7 @@ Findings for the next base revision
 
 The Interface chapter (section Outputs in reset) gives the value of every
 host and APB output in each cycle of each reset alone. The released RTL
-differs from it in the three cases below. The RTL of this release stays as
+differs from it in the two cases below. The RTL of this release stays as
 it is, and the testbench checks the released value in those cycles, so
 that the next base revision is judged by the required value once the
 finding is fixed.
@@ -1325,15 +1325,6 @@ finding is fixed.
    * - finding
      - released behaviour and cause
      - required
-   * - F1, ``host_rb_n`` in a core reset
-     - From edge A to R + 1 every die shows ready, busy dies included. The
-       front end's ``host_rb_n`` and the stations' ``st_rb_n`` reset to 1,
-       while the partition's ready/busy synchronizer and ``sp_rb_n`` reset
-       to 0, so the pins show 1 through the reset, then 0 from R + 2 to
-       R + 4, then the dies' state. A host that polls ready/busy can take
-       a busy die for ready while the block is in reset.
-     - 0 for every die from A to R + 4 (reset value 0 in the front end and
-       the stations), then the dies' state from R + 5 as now
    * - F2, ready outputs after a port reset is asserted
      - The front end sees ``dp_rst_n[p]`` only through ``sp_port_up``, the
        station and its own capture register. For edges A to A + 2 port p's

@@ -120,7 +120,7 @@ module fbc_host_fe #(
       ca_credit_q <= '0;
       bank_free_q <= '0;
       rd_credit_q <= '0;
-      host_rb_n   <= '1;
+      host_rb_n   <= '0;
       e3_data     <= '0;
       e3_mask     <= '0;
     end else begin

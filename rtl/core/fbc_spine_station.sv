@@ -149,7 +149,7 @@ module fbc_spine_station (
       st_rd_credit <= '0;
       st_port_up   <= '0;
       st_port_idle <= '0;
-      st_rb_n      <= '1;
+      st_rb_n      <= '0;
       st_reg_ack   <= 1'b0;
       st_reg_err   <= 1'b0;
       st_reg_rdata <= '0;
