@@ -415,6 +415,10 @@ other code keeps its last result. ``zq_cal_en`` is 1 from the first step to
 the last; ``zq_cal_pd`` selects the leg. After the search ``ZQ_STATUS.done``
 is set.
 
+The codes keep their values across a core reset or an APB reset alone. They
+return to 32 only while both resets are asserted, as at power-on, from the
+second ``core_clk`` edge at which both pins are low.
+
 With ``ZQ_CTRL.die_zq`` set, each calibration then visits the ports once, in
 order of port number, and sends a ZQ short calibration (command 0xD9 and
 address 0x00, to chip enable 0 and then 1) to each port that at that moment
@@ -1029,7 +1033,7 @@ port is out of reset. Until then no port accepts a transfer.
        reset cuts short before its last RE cycle completes no step, so
        ``DSK_CTRL.train`` stays set and the next read burst trains the same
        step afresh
-     - phases, slips, trims, histogram, port registers
+     - phases, slips, trims, histogram, port registers, ZQ codes
    * - ``dp_rst_n[p]``
      - port p's port-clock side is cleared; its core side empties the
        read FIFO, write banks and command FIFO; the front end drops port
@@ -1144,9 +1148,10 @@ an order set by the phases of their port clocks.
      - 0
      - 0 until a calibration starts
    * - ``zq_pu_code``, ``zq_pd_code``
-     - 32
-     - 32
-     - 32 until a calibration changes them (F3)
+     - the values that they have from edge A. A calibration in progress
+       ends, and a step of its search due at A is still made
+     - as at edge A
+     - as at edge A until a calibration changes them
 
 An entry, write word or pop sampled at an edge from A to R is ignored: it
 is neither taken nor refused, and it sets no ``STATUS`` bit. An entry

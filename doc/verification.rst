@@ -1314,7 +1314,7 @@ Findings for the next base revision
 
 The Interface chapter (section Outputs in reset) gives the value of every
 host and APB output in each cycle of each reset alone. The released RTL
-differs from it in the two cases below. The RTL of this release stays as
+differs from it in the case below. The RTL of this release stays as
 it is, and the testbench checks the released value in those cycles, so
 that the next base revision is judged by the required value once the
 finding is fixed.
@@ -1336,15 +1336,6 @@ finding is fixed.
        ``host_rd_ready[p]`` 0 from A, and every entry and first write word
        for port p sampled from A on refused, with the port's reset taken
        into the front end through a reset synchronizer of its own
-   * - F3, ZQ codes after a core reset
-     - ``zq_pu_code`` and ``zq_pd_code`` return to 32 at edge A, and the
-       host-side drivers run with that code until software starts a
-       calibration. Nothing at the pins shows it except
-       ``ZQ_STATUS.done`` at 0, while the partitions keep their trained
-       phases, slips and trims across the same reset.
-     - the codes kept across a core reset alone, as the other calibration
-       results are, or the loss reported in ``STATUS`` so that it can raise
-       ``host_irq``
 
 Own scripts
 -----------

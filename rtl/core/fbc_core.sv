@@ -246,6 +246,7 @@ module fbc_core #(
   ) u_zq (
     .core_clk  (core_clk),
     .rst_n     (core_rst_sync_n),
+    .apb_rst_n (apb_rst_core_n),
     .zq_comp   (zq_comp),
     .zq_cal_en (zq_cal_en),
     .zq_cal_pd (zq_cal_pd),

@@ -3,6 +3,7 @@ module fbc_zq #(
 ) (
   input  logic                 core_clk,
   input  logic                 rst_n,
+  input  logic                 apb_rst_n,
 
   input  logic                 zq_comp,
   output logic                 zq_cal_en,
@@ -48,10 +49,30 @@ module fbc_zq #(
   logic [5:0]  kept;
   logic        last_port;
   logic [7:0]  quiet_wide;
+  logic        leg_pd;
+  logic        search_start;
+  logic        search_step;
+  logic        leg_done;
+  logic [5:0]  step_code;
+  logic        pu_load;
+  logic        pd_load;
+  logic [5:0]  pu_next;
+  logic [5:0]  pd_next;
+
+  // the search and the codes see the resets through a register each, so that
+  // the codes, which neither reset alone clears, never see an assertion
+  // between edges
+  logic core_reset_seen;
+  logic apb_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_seen <= !rst_n;
+    apb_reset_seen  <= !apb_rst_n;
+  end
 
   fbc_sync u_comp_sync (
     .clk  (core_clk),
-    .rst_n(rst_n),
+    .rst_n(!core_reset_seen),
     .d    (zq_comp),
     .q    (comp_sync)
   );
@@ -82,19 +103,20 @@ module fbc_zq #(
   end
 
   // successive approximation, pull-up leg first, then the die injector
-  assign kept      = (zq_cal_pd ? zq_pd_code : zq_pu_code) & ~(comp_sync ? trial : 6'd0);
-  assign last_port  = ca_port == 3'(NUM_PORTS - 1);
-  assign quiet_wide = 8'(port_quiet);
+  assign kept         = (leg_pd ? zq_pd_code : zq_pu_code) & ~(comp_sync ? trial : 6'd0);
+  assign last_port    = ca_port == 3'(NUM_PORTS - 1);
+  assign quiet_wide   = 8'(port_quiet);
+  assign search_start = state == IDLE && pending;
+  assign search_step  = state == SEARCH && settle_count == 8'd0;
+  assign leg_done     = search_step && trial[0];
+  assign step_code    = leg_done ? kept : kept | (trial >> 1);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (core_reset_seen) begin
       state        <= IDLE;
       pending      <= 1'b0;
       done         <= 1'b0;
-      zq_cal_en    <= 1'b0;
-      zq_cal_pd    <= 1'b0;
-      zq_pu_code   <= 6'd32;
-      zq_pd_code   <= 6'd32;
+      leg_pd       <= 1'b0;
       trial        <= '0;
       settle_count <= '0;
       claim_count  <= '0;
@@ -110,9 +132,7 @@ module fbc_zq #(
         IDLE: begin
           if (pending) begin
             pending      <= 1'b0;
-            zq_cal_en    <= 1'b1;
-            zq_cal_pd    <= 1'b0;
-            zq_pu_code   <= 6'b100000;
+            leg_pd       <= 1'b0;
             trial        <= 6'b100000;
             settle_count <= {settle, 4'd0};
             state        <= SEARCH;
@@ -126,20 +146,11 @@ module fbc_zq #(
             settle_count <= {settle, 4'd0};
             if (!trial[0]) begin
               trial <= trial >> 1;
-              if (zq_cal_pd) begin
-                zq_pd_code <= kept | (trial >> 1);
-              end else begin
-                zq_pu_code <= kept | (trial >> 1);
-              end
-            end else if (!zq_cal_pd) begin
-              zq_pu_code <= kept;
-              zq_pd_code <= 6'b100000;
-              zq_cal_pd  <= 1'b1;
-              trial      <= 6'b100000;
+            end else if (!leg_pd) begin
+              leg_pd <= 1'b1;
+              trial  <= 6'b100000;
             end else begin
-              zq_pd_code <= kept;
-              zq_cal_en  <= 1'b0;
-              zq_cal_pd  <= 1'b0;
+              leg_pd      <= 1'b0;
               done        <= 1'b1;
               ca_port     <= '0;
               claim_count <= 2'd3;
@@ -184,6 +195,42 @@ module fbc_zq #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // calibration outputs, cleared from the reset edge ahead of the search
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      zq_cal_en <= 1'b0;
+      zq_cal_pd <= 1'b0;
+    end else if (search_start) begin
+      zq_cal_en <= 1'b1;
+      zq_cal_pd <= 1'b0;
+    end else if (leg_done) begin
+      zq_cal_en <= !leg_pd;
+      zq_cal_pd <= !leg_pd;
+    end
+  end
+
+  // codes, the code under test driven during the search
+  assign pu_load = search_start || (search_step && !leg_pd);
+  assign pd_load = search_step && (leg_pd || trial[0]);
+  assign pu_next = search_start ? 6'b100000 : step_code;
+  assign pd_next = leg_pd ? step_code : 6'b100000;
+
+  // the codes are kept across a core reset or an APB reset alone, and
+  // return to 32 only while both are asserted, as at power-on
+  always_ff @(posedge core_clk) begin
+    if (core_reset_seen && apb_reset_seen) begin
+      zq_pu_code <= 6'd32;
+      zq_pd_code <= 6'd32;
+    end else if (!core_reset_seen) begin
+      if (pu_load) begin
+        zq_pu_code <= pu_next;
+      end
+      if (pd_load) begin
+        zq_pd_code <= pd_next;
+      end
     end
   end
 
