@@ -266,10 +266,12 @@ started while an earlier turn to p is still open continues that turn.
 
 A write burst entry takes the oldest filled bank, and waits until a bank is
 filled. Its bytes are the first bytes of the bank's words, in order. If the
-burst is shorter than the words in the bank, the rest of the bank is
-dropped. If it is longer, the burst ends early at the bank's last word,
-``DATA_SHORT`` is set in the port's ``SEQ_STATUS``, and the bank is freed as
-usual.
+burst is shorter than the words in the bank, the rest of the bank is dropped
+without being sent, and the bank is free again at once: ``host_wr_ready[p]``
+counts it from at most the eighth ``core_clk`` edge after the port clock
+edge that drives the burst's last ``dp_dqs_toggle``. If the burst is longer,
+it ends early at the bank's last word, ``DATA_SHORT`` is set in the port's
+``SEQ_STATUS``, and the bank is freed as usual.
 
 Read turns
 ~~~~~~~~~~
@@ -600,7 +602,8 @@ are then exactly:
    * - a command or address cycle
      - the next cycle
      - the larger of ``t_ca`` and ``t_ce`` + 2
-   * - the last RE cycle of a read burst
+   * - the last RE cycle of a read burst, or the last DQS cycle of a
+       write burst
      - the next cycle
      - the larger of ``t_data_ca`` and ``t_ce`` + 2
 

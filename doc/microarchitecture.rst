@@ -31,7 +31,8 @@ Partition modules
    * - ``fbc_wr_stage``
      - both
      - two ``fbc_sram_256x64`` banks, bank owner, drain engine, 8-entry
-       drain FIFO, 64-to-32 split, DBI encode
+       drain FIFO, 64-to-32 split, DBI encode, drop of a bank that a burst
+       leaves unfinished
    * - ``fbc_async_fifo``
      - both
      - flop-based two-clock FIFO (command FIFO, drain FIFO)
@@ -118,6 +119,11 @@ force.
      - out
      - 1
      - take the beat
+   * - ``wbeat_skip``
+     - out
+     - 1
+     - with ``wbeat_pop``: the beat ends its burst before the bank's last
+       word, and the rest of the bank is dropped
    * - ``reg_req``
      - in
      - 1

@@ -208,8 +208,12 @@ drains through the 8-entry drain FIFO to the port clock, where each word is
 split into two 32-bit beats and DBI-encoded onto ``dp_dq_out``. The host
 fills a 2 KB bank in 427 ns at its full rate and the die drains it in
 853 ns, so a bank is handed back only when drained, by a bank-free pulse
-over the spine, and a write turn is at most one free bank. The latency of
-the write path is not bounded but is the same for every port.
+over the spine, and a write turn is at most one free bank. A write burst
+shorter than its bank leaves the rest unsent: the port clock side drops the
+bank's words still in the drain FIFO, and a toggle synchronized to
+``core_clk`` makes the drain engine free the bank and move to the other one.
+The latency of the write path is not bounded but is the same for every
+port.
 
 Command path
 ~~~~~~~~~~~~

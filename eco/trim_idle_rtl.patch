@@ -86,7 +86,7 @@ diff -ruN a/rtl/port/fbc_duty_loop.sv b/rtl/port/fbc_duty_loop.sv
 diff -ruN a/rtl/port/fbc_port_dp.sv b/rtl/port/fbc_port_dp.sv
 --- a/rtl/port/fbc_port_dp.sv
 +++ b/rtl/port/fbc_port_dp.sv
-@@ -235,6 +235,7 @@
+@@ -237,6 +237,7 @@
      .dqs_samples   (dqs_samples),
      .return_valid  (return_valid),
      .loop_enable   (loop_enable),

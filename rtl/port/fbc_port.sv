@@ -235,6 +235,7 @@ module fbc_port (
   logic [3:0]  wbeat_dbi;
   logic        wbeat_last;
   logic        wbeat_pop;
+  logic        wbeat_skip;
 
   fbc_wr_stage u_wr_stage (
     .core_clk   (core_clk),
@@ -252,7 +253,8 @@ module fbc_port (
     .wbeat_data (wbeat_data),
     .wbeat_dbi  (wbeat_dbi),
     .wbeat_last (wbeat_last),
-    .wbeat_pop  (wbeat_pop)
+    .wbeat_pop  (wbeat_pop),
+    .wbeat_skip (wbeat_skip)
   );
 
   // register bridge
@@ -320,6 +322,7 @@ module fbc_port (
     .wbeat_dbi     (wbeat_dbi),
     .wbeat_last    (wbeat_last),
     .wbeat_pop     (wbeat_pop),
+    .wbeat_skip    (wbeat_skip),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

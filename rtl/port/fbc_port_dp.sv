@@ -36,6 +36,7 @@ module fbc_port_dp (
   input  logic [3:0]   wbeat_dbi,
   input  logic         wbeat_last,
   output logic         wbeat_pop,
+  output logic         wbeat_skip,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -174,6 +175,7 @@ module fbc_port_dp (
     .wbeat_valid  (wbeat_valid),
     .wbeat_last   (wbeat_last),
     .wbeat_pop    (wbeat_pop),
+    .wbeat_skip   (wbeat_skip),
     .t_ca         (t_ca),
     .t_ca_data    (t_ca_data),
     .t_data_ca    (t_data_ca),

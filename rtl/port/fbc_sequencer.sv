@@ -12,6 +12,7 @@ module fbc_sequencer (
   input  logic        wbeat_valid,
   input  logic        wbeat_last,
   output logic        wbeat_pop,
+  output logic        wbeat_skip,
   input  logic [5:0]  t_ca,
   input  logic [5:0]  t_ca_data,
   input  logic [5:0]  t_data_ca,
@@ -43,8 +44,7 @@ module fbc_sequencer (
     LEAD,
     CYCLE,
     READ,
-    WRITE,
-    DISCARD
+    WRITE
   } state_t;
 
   localparam logic [1:0] COMMAND = 2'd0;
@@ -194,14 +194,7 @@ module fbc_sequencer (
         WRITE: begin
           if (burst_empty) begin
             state <= IDLE;
-          end else if (send && burst_final) begin
-            state <= wbeat_last ? IDLE : DISCARD;
-          end else if (send && wbeat_last) begin
-            state <= IDLE;
-          end
-        end
-        DISCARD: begin
-          if (wbeat_valid && wbeat_last) begin
+          end else if (send && (burst_final || wbeat_last)) begin
             state <= IDLE;
           end
         end
@@ -237,8 +230,11 @@ module fbc_sequencer (
   assign send = (state == WRITE) && !burst_empty && wbeat_valid && !core_rst;
   assign dqs_toggle = send ? {!burst_half, 1'b1} : 2'b00;
   assign dq_oe = (state == WRITE) && !core_rst;
-  assign wbeat_pop = send || ((state == DISCARD) && wbeat_valid && !core_rst);
+  assign wbeat_pop = send;
   assign data_short = send && !burst_final && wbeat_last;
+
+  // a burst that ends before its bank's last word leaves the rest to the write stage to drop
+  assign wbeat_skip = send && burst_final && !wbeat_last;
 
   // fifo space: a burst's word is claimed by its first re cycle and given
   // back two port clocks after its last beat, so fifo_free must count the

@@ -15,7 +15,8 @@ module fbc_wr_stage (
   output logic [31:0] wbeat_data,
   output logic [3:0]  wbeat_dbi,
   output logic        wbeat_last,
-  input  logic        wbeat_pop
+  input  logic        wbeat_pop,
+  input  logic        wbeat_skip
 );
 
   localparam logic [1:0] BANK_EMPTY = 2'd0;
@@ -108,10 +109,33 @@ module fbc_wr_stage (
   logic       read_bank [2];
   logic       read_last [2];
   logic       drain_write;
-  logic [64:0] drain_word;
+  logic [65:0] drain_word;
   logic       drain_freed;
+  logic       skip_toggle;
+  logic       skip_bank;
+  logic       skip_synced;
+  logic       skip_seen;
+  logic       skip_drain;
 
-  assign drain_issue = bank_state[drain_bank] == BANK_FULL && drain_credit != 4'd0;
+  // a bank cut short by its burst is freed at once, unless its last word has left it already
+  fbc_sync u_skip_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (skip_toggle),
+    .q    (skip_synced)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      skip_seen <= 1'b0;
+    end else begin
+      skip_seen <= skip_synced;
+    end
+  end
+
+  // skip_bank is held from its port clock edge until long after the toggle is seen here
+  assign skip_drain = skip_synced != skip_seen && drain_bank == skip_bank && bank_state[skip_bank] == BANK_FULL;
+  assign drain_issue = bank_state[drain_bank] == BANK_FULL && drain_credit != 4'd0 && !skip_drain;
   assign drain_last = drain_address == bank_last_address[drain_bank];
 
   always_ff @(posedge core_clk) begin
@@ -121,7 +145,10 @@ module fbc_wr_stage (
       drain_credit <= 4'd8;
     end else begin
       drain_credit <= drain_credit - 4'(drain_issue) + 4'(drain_freed);
-      if (drain_issue) begin
+      if (skip_drain) begin
+        drain_address <= '0;
+        drain_bank <= !drain_bank;
+      end else if (drain_issue) begin
         drain_address <= drain_last ? 8'd0 : drain_address + 1'b1;
         drain_bank <= drain_last ? !drain_bank : drain_bank;
       end
@@ -148,6 +175,8 @@ module fbc_wr_stage (
       end else if (abort_drop && fill_bank == 1'(b)) begin
         bank_state[b] <= BANK_EMPTY;
       end else if (drain_write && read_last[1] && read_bank[1] == 1'(b)) begin
+        bank_state[b] <= BANK_EMPTY;
+      end else if (skip_drain && drain_bank == 1'(b)) begin
         bank_state[b] <= BANK_EMPTY;
       end else if (drain_issue && drain_last && drain_bank == 1'(b)) begin
         bank_state[b] <= BANK_DRAINING;
@@ -196,13 +225,13 @@ module fbc_wr_stage (
   end
 
   assign drain_write = read_valid[1];
-  assign drain_word = {read_last[1], bank_read_data[read_bank[1]]};
+  assign drain_word = {read_bank[1], read_last[1], bank_read_data[read_bank[1]]};
 
   // bank free pulses, one per cycle
   logic [1:0] free_pending;
   logic [1:0] free_events;
 
-  assign free_events = 2'(abort_drop) + 2'(drain_write && read_last[1]);
+  assign free_events = 2'(abort_drop) + 2'(drain_write && read_last[1]) + 2'(skip_drain);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -216,11 +245,11 @@ module fbc_wr_stage (
 
   // drain FIFO
   logic        head_valid;
-  logic [64:0] head_word;
+  logic [65:0] head_word;
   logic        head_pop;
 
   fbc_async_fifo #(
-    .WIDTH(65),
+    .WIDTH(66),
     .DEPTH(8)
   ) u_drain_fifo (
     .write_clk  (core_clk),
@@ -235,6 +264,32 @@ module fbc_wr_stage (
     .read_pop   (head_pop)
   );
 
+  // the rest of a bank cut short is dropped a word per port clock, up to its
+  // last word or to the first word of the other bank, whichever comes first
+  logic wbeat_bank;
+  logic dropping;
+  logic discard;
+  logic discard_bank;
+  logic head_stale;
+
+  assign discard = dropping || wbeat_skip;
+  assign discard_bank = wbeat_skip ? wbeat_bank : skip_bank;
+  assign head_stale = head_valid && discard && head_word[65] == discard_bank;
+
+  always_ff @(posedge dp_clk) begin
+    if (!dp_rst_n) begin
+      dropping <= 1'b0;
+      skip_toggle <= 1'b0;
+      skip_bank <= 1'b0;
+    end else begin
+      dropping <= discard && !(head_valid && (head_word[65] != discard_bank || head_word[64]));
+      if (wbeat_skip) begin
+        skip_toggle <= !skip_toggle;
+        skip_bank <= wbeat_bank;
+      end
+    end
+  end
+
   // split and DBI encode into the beat register
   logic        beat_upper;
   logic        beat_load;
@@ -242,8 +297,8 @@ module fbc_wr_stage (
   logic [31:0] beat_encoded;
   logic [3:0]  beat_flags;
 
-  assign beat_load = head_valid && (!wbeat_valid || wbeat_pop);
-  assign head_pop = beat_load && beat_upper;
+  assign beat_load = head_valid && !head_stale && (!wbeat_valid || wbeat_pop);
+  assign head_pop = head_stale || (beat_load && beat_upper);
   assign beat_bytes = beat_upper ? head_word[63:32] : head_word[31:0];
 
   // a byte with more than four zero bits is sent inverted
@@ -261,14 +316,21 @@ module fbc_wr_stage (
       wbeat_data <= '0;
       wbeat_dbi <= '0;
       wbeat_last <= 1'b0;
+      wbeat_bank <= 1'b0;
     end else if (beat_load) begin
       beat_upper <= !beat_upper;
       wbeat_valid <= 1'b1;
       wbeat_data <= beat_encoded;
       wbeat_dbi <= beat_flags;
       wbeat_last <= beat_upper && head_word[64];
-    end else if (wbeat_pop) begin
-      wbeat_valid <= 1'b0;
+      wbeat_bank <= head_word[65];
+    end else begin
+      if (head_stale) begin
+        beat_upper <= 1'b0;
+      end
+      if (wbeat_pop) begin
+        wbeat_valid <= 1'b0;
+      end
     end
   end
 
