@@ -1096,10 +1096,6 @@ A reset alone ends when the last port that it takes down is up, at
 U\ :sub:`p`, and where it reaches the APB side when that side runs again,
 at Q + 1, whichever is later. The values from that edge are those of the
 first cycle after the reset.
-Where the released RTL differs from a value below, the table gives the
-value that is required and the released value, and the difference is
-listed in the Verification chapter, section Findings for the next base
-revision (F1 to F3).
 
 Core reset. ``core_rst_n`` takes every port down. U\ :sub:`p` is the
 later of R + 6 and the sixth core edge after the second rising edge of
@@ -1203,38 +1199,33 @@ port comes up 113 to 116 ns after the pin rises.
    :header-rows: 1
 
    * - output of port p
-     - from A to A + 2
-     - from A + 3 until the port is up
+     - from A until the port is up
      - from U\ :sub:`p`, the first cycle up
    * - ``host_ca_ready[p]``, ``host_wr_ready[p]``
-     - required 0. The released RTL keeps their normal rules (F2)
      - 0
      - 1. ``host_wr_ready[p]`` stays 0 while a turn that the reset aborted
        is open, and is 1 from the edge after the one that samples its last
        word
    * - ``host_rd_ready[p]``
-     - required 0. The released RTL keeps its normal rule (F2)
      - 0
      - 0
    * - ``host_rd_valid``, ``host_rd_err``, ``host_rd_data``,
        ``host_rd_mask`` for a pop of port p
-     - the word, for an answer from an edge up to A + 2
-     - ``host_rd_err`` with zero data and mask for every answer from A + 3
-       on, pops in flight included
+     - the word for an answer at edge A, then ``host_rd_err`` with zero
+       data and mask for every answer from A + 1 on, pops in flight
+       included
      - as under `Read turns`_, with no credit
    * - ``host_rb_n[2p]``, ``host_rb_n[2p+1]``
      - the state of each die
      - the state of each die
-     - the state of each die
 
-An entry for port p sampled at edge A or A + 1 while ``host_ca_ready[p]``
-is 1 is taken, and then lost with the command FIFO without
-``host_ca_err`` (F2). One sampled at A + 2 or A + 3 is refused although
-``host_ca_ready[p]`` was 1, and every entry sampled later is refused until
-the port is up. The front end sees the port down in the cycle that
-follows edge A + 2. A write turn to port p that is open then, its first
-word sampled at A or A + 1 included, is aborted, and a first word sampled
-from A + 2 on is refused. Both set ``WR_REFUSED``, and ``host_irq``
+The front end sees the port down in the cycle that follows edge A. Every
+entry for port p sampled from edge A on is refused with ``host_ca_err`` and
+``CA_REFUSED``, one sampled at A included although ``host_ca_ready[p]`` was
+1 when it was presented, until the port is up. A write turn to port p that
+is open at A is aborted, and a first word sampled from A on is refused.
+Both set ``WR_REFUSED``. Every pop of port p sampled from A on has no
+credit and sets ``POP_NO_CREDIT``, and ``host_irq``
 follows its rule. The outputs of the other ports, ``host_rb_n`` included,
 and the ZQ outputs are not affected. An APB access to port p's registers
 that is decoded while the port is down ends with ``apb_pslverr`` and zero

@@ -1309,34 +1309,6 @@ record Core period probe, every run of the metal ECO's testbench passes at
 ``+period_ns=0.8333`` at eight and at four ports, the three reset runs
 included.
 
-Findings for the next base revision
------------------------------------
-
-The Interface chapter (section Outputs in reset) gives the value of every
-host and APB output in each cycle of each reset alone. The released RTL
-differs from it in the case below. The RTL of this release stays as
-it is, and the testbench checks the released value in those cycles, so
-that the next base revision is judged by the required value once the
-finding is fixed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - finding
-     - released behaviour and cause
-     - required
-   * - F2, ready outputs after a port reset is asserted
-     - The front end sees ``dp_rst_n[p]`` only through ``sp_port_up``, the
-       station and its own capture register. For edges A to A + 2 port p's
-       ready outputs keep their normal rules, an entry sampled at A or
-       A + 1 is taken and then dropped at the partition without
-       ``host_ca_err``, and a write turn can start there. The port thus
-       accepts an entry while the logic behind it is in reset.
-     - ``host_ca_ready[p]``, ``host_wr_ready[p]`` and
-       ``host_rd_ready[p]`` 0 from A, and every entry and first write word
-       for port p sampled from A on refused, with the port's reset taken
-       into the front end through a reset synchronizer of its own
-
 Own scripts
 -----------
 

@@ -105,6 +105,17 @@ module fbc_core #(
     .rst_n_out(apb_rst_core_n)
   );
 
+  // the front end sees each port's reset from its pin, so that the port shows down from edge A
+  logic [NUM_PORTS-1:0] dp_rst_core_n;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_reset
+    fbc_reset_sync u_dp_rst_core_sync (
+      .clk      (core_clk),
+      .rst_n_in (dp_rst_n[p]),
+      .rst_n_out(dp_rst_core_n[p])
+    );
+  end
+
   // spine broadcast
   logic [NUM_PORTS-1:0] bc_ca_valid;
   logic [1:0]           bc_ca_type;
@@ -187,6 +198,7 @@ module fbc_core #(
   ) u_host_fe (
     .core_clk     (core_clk),
     .rst_n        (core_rst_sync_n),
+    .port_rst_n   (dp_rst_core_n),
     .host_ca_valid(host_ca_valid),
     .host_ca_die  (host_ca_die),
     .host_ca_type (host_ca_type),

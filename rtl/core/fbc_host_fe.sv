@@ -3,6 +3,7 @@ module fbc_host_fe #(
 ) (
   input  logic                   core_clk,
   input  logic                   rst_n,
+  input  logic [NUM_PORTS-1:0]   port_rst_n,
 
   input  logic                   host_ca_valid,
   input  logic [3:0]             host_ca_die,
@@ -135,7 +136,16 @@ module fbc_host_fe #(
     end
   end
 
-  assign port_up   = up_q;
+  // each port's reset seen at one edge, for the decisions that its reset does not clear
+  logic [NUM_PORTS-1:0] port_down_seen;
+  logic [NUM_PORTS-1:0] up;
+
+  always_ff @(posedge core_clk) begin
+    port_down_seen <= ~port_rst_n;
+  end
+
+  assign up        = up_q & ~port_down_seen;
+  assign port_up   = up;
   assign port_idle = idle_q;
 
   // command entries
@@ -152,7 +162,7 @@ module fbc_host_fe #(
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ca_take[p] = ca_valid_q && ca_port == 3'(p) && ca_shown[p] && up_q[p];
+      ca_take[p] = ca_valid_q && ca_port == 3'(p) && ca_shown[p] && up[p];
     end
   end
 
@@ -172,7 +182,7 @@ module fbc_host_fe #(
       gain = ca_credit_q[p] && !ca_spend[p];
       loss = ca_spend[p] && !ca_credit_q[p];
 
-      if (!up_q[p]) begin
+      if (!up[p]) begin
         places_next[p] = 5'd16;
       end else begin
         places_next[p] = places[p] + 5'(ca_credit_q[p]) - 5'(ca_spend[p]);
@@ -189,25 +199,30 @@ module fbc_host_fe #(
         one_left = places[p] == 5'd1;
       end
 
-      ca_ready_next[p] = up_q[p] && !zq_own[p] && (two_left || (one_left && !host_ca_ready[p]));
+      ca_ready_next[p] = up[p] && !zq_own[p] && (two_left || (one_left && !host_ca_ready[p]));
+    end
+  end
+
+  // a port's reset clears its places and ready from edge A
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n || !port_rst_n[p]) begin
+        places[p]        <= 5'd16;
+        host_ca_ready[p] <= 1'b0;
+      end else begin
+        places[p]        <= places_next[p];
+        host_ca_ready[p] <= ca_ready_next[p];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        places[p] <= 5'd16;
-      end
-      host_ca_ready <= '0;
-      ca_shown      <= '0;
-      host_ca_err   <= 1'b0;
+      ca_shown    <= '0;
+      host_ca_err <= 1'b0;
     end else begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        places[p] <= places_next[p];
-      end
-      host_ca_ready <= ca_ready_next;
-      ca_shown      <= host_ca_ready;
-      host_ca_err   <= ca_valid_q && !ca_accept;
+      ca_shown    <= host_ca_ready;
+      host_ca_err <= ca_valid_q && !ca_accept;
     end
   end
 
@@ -267,13 +282,13 @@ module fbc_host_fe #(
 
       selected = wr_valid_q && wr_port_q == 3'(p);
       no_turn  = !wr_open[p] && !wr_over[p] && !wr_drop[p];
-      first    = selected && no_turn && wr_shown[p] && up_q[p];
-      next     = selected && wr_open[p] && up_q[p];
+      first    = selected && no_turn && wr_shown[p] && up[p];
+      next     = selected && wr_open[p] && up[p];
 
       wr_forward[p] = first || next;
       wr_cut[p]     = next && wr_count[p] == 8'd255;
-      wr_abort[p]   = wr_open[p] && !up_q[p];
-      wr_lost[p]    = (wr_open[p] || wr_over[p]) && !up_q[p];
+      wr_abort[p]   = wr_open[p] && !up[p];
+      wr_lost[p]    = (wr_open[p] || wr_over[p]) && !up[p];
 
       wr_open_next[p]    = wr_open[p];
       wr_over_next[p]    = wr_over[p];
@@ -309,7 +324,7 @@ module fbc_host_fe #(
         wr_aborted_next[p] = 1'b0;
       end
 
-      if (!up_q[p]) begin
+      if (!up[p]) begin
         banks_next[p] = 2'd2;
       end else begin
         banks_next[p] = banks[p] + 2'(bank_free_q[p]) - 2'(first);
@@ -317,7 +332,7 @@ module fbc_host_fe #(
 
       // a first word presented this cycle is not yet seen, so the last bank is
       // shown to an idle port only in alternate cycles
-      wr_ready_next[p] = up_q[p] && !wr_aborted_next[p]
+      wr_ready_next[p] = up[p] && !wr_aborted_next[p]
                        && (banks_next[p] == 2'd2
                            || (banks_next[p] == 2'd1
                                && !(host_wr_ready[p]
@@ -336,27 +351,36 @@ module fbc_host_fe #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      wr_open       <= '0;
-      wr_over       <= '0;
-      wr_drop       <= '0;
-      wr_aborted    <= '0;
+      wr_open    <= '0;
+      wr_over    <= '0;
+      wr_drop    <= '0;
+      wr_aborted <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         wr_count[p] <= '0;
-        banks[p]    <= 2'd2;
       end
-      host_wr_ready <= '0;
-      wr_shown      <= '0;
+      wr_shown   <= '0;
     end else begin
-      wr_open       <= wr_open_next;
-      wr_over       <= wr_over_next;
-      wr_drop       <= wr_drop_next;
-      wr_aborted    <= wr_aborted_next;
+      wr_open    <= wr_open_next;
+      wr_over    <= wr_over_next;
+      wr_drop    <= wr_drop_next;
+      wr_aborted <= wr_aborted_next;
       for (int p = 0; p < NUM_PORTS; p++) begin
         wr_count[p] <= wr_count_next[p];
-        banks[p]    <= banks_next[p];
       end
-      host_wr_ready <= wr_ready_next;
-      wr_shown      <= host_wr_ready;
+      wr_shown   <= host_wr_ready;
+    end
+  end
+
+  // the open turn is aborted through port_down_seen, while the banks and the ready follow the reset
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n || !port_rst_n[p]) begin
+        banks[p]         <= 2'd2;
+        host_wr_ready[p] <= 1'b0;
+      end else begin
+        banks[p]         <= banks_next[p];
+        host_wr_ready[p] <= wr_ready_next[p];
+      end
     end
   end
 
@@ -389,12 +413,12 @@ module fbc_host_fe #(
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       pop_take[p] = pop_q && pop_port_q == 3'(p) && credits[p] != 7'd0;
-      if (!up_q[p]) begin
+      if (!up[p]) begin
         credits_next[p] = '0;
       end else begin
         credits_next[p] = credits[p] + 7'(rd_credit_q[p]) - 7'(pop_take[p]);
       end
-      rd_ready_next[p] = up_q[p] && credits[p] >= ready_words && gap_count[p] >= turn_gap;
+      rd_ready_next[p] = up[p] && credits[p] >= ready_words && gap_count[p] >= turn_gap;
     end
   end
 
@@ -410,15 +434,12 @@ module fbc_host_fe #(
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        credits[p]   <= '0;
         gap_count[p] <= '1;
       end
-      turn_port     <= '0;
-      turn_open     <= 1'b0;
-      host_rd_ready <= '0;
+      turn_port <= '0;
+      turn_open <= 1'b0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        credits[p] <= credits_next[p];
         if (turn_end && turn_port == 3'(p)) begin
           gap_count[p] <= '0;
         end else if (gap_count[p] != 8'hff) begin
@@ -429,7 +450,19 @@ module fbc_host_fe #(
         turn_port <= pop_port_q;
         turn_open <= 1'b1;
       end
-      host_rd_ready <= rd_ready_next;
+    end
+  end
+
+  // a pop sampled from edge A on finds no credit
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n || !port_rst_n[p]) begin
+        credits[p]       <= '0;
+        host_rd_ready[p] <= 1'b0;
+      end else begin
+        credits[p]       <= credits_next[p];
+        host_rd_ready[p] <= rd_ready_next[p];
+      end
     end
   end
 
@@ -515,7 +548,7 @@ module fbc_host_fe #(
 
   // a port that went down after the pop stays down far longer than a pop is in
   // flight, so checking it at the return slot catches every open pop
-  assign up_wide   = 8'(up_q);
+  assign up_wide   = 8'(up);
   assign return_ok = track_valid[TRACK_STAGES-1] && !track_err[TRACK_STAGES-1]
                    && up_wide[track_port[TRACK_STAGES-1]];
 
@@ -540,7 +573,7 @@ module fbc_host_fe #(
       port_quiet <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        port_quiet[p] <= up_q[p] && idle_q[p] && places[p] == 5'd16
+        port_quiet[p] <= up[p] && idle_q[p] && places[p] == 5'd16
                        && !wr_open[p] && !wr_over[p] && !wr_drop[p]
                        && !(turn_open && turn_port == 3'(p));
       end
