@@ -372,8 +372,8 @@ at least three ``apb_clk`` cycles of access phase, since each crosses to
 ``apb_pready`` for: an address with no register, an access to a port that
 does not exist or is down, an access held when the core reset is asserted,
 and an access that starts while the core reset is in force. The APB side
-sees the assertion of the core reset at its next rising edge, so an access
-answered before that edge completes normally. ``apb_pready`` stays 0 while
+sees the assertion of the core reset at its second rising edge, so an
+access answered before that edge completes normally. ``apb_pready`` stays 0 while
 the APB reset is in force. A read that ends with an error returns zero.
 `Outputs in reset`_ gives the APB outputs in each cycle of a reset.
 
@@ -1094,7 +1094,8 @@ table does not name.
 
 A reset alone ends when the last port that it takes down is up, at
 U\ :sub:`p`, and where it reaches the APB side when that side runs again,
-at Q + 1, whichever is later. The values from that edge are those of the
+at Q + 2 after a core reset and Q + 1 after an APB reset, whichever is
+later. The values from that edge are those of the
 first cycle after the reset.
 
 Core reset. ``core_rst_n`` takes every port down. U\ :sub:`p` is the
@@ -1171,23 +1172,25 @@ both 1 while it has had no answer.
    * - APB access
      - ``apb_pready``, ``apb_pslverr``
      - ``apb_prdata``
-   * - started before B and not answered before B
-     - 1 and 1 from B, for one cycle
-     - 0 from B
-   * - started at an edge e from B to Q
+   * - started at or before B and not answered at or before B
+     - 1 and 1 from B + 1, for one cycle
+     - 0 from B + 1
+   * - started at an edge e from B + 1 to Q + 1
      - 1 and 1 from e, for one cycle
      - 0 from e
-   * - started from Q + 1
+   * - started from Q + 2
      - as normal
      - as normal
    * - none in progress
      - 0
      - the data of the last answer
 
-Edge Q + 1 comes more than 20 ns after ``core_rst_n`` rises, and every
-port is up by then at the nominal clocks, so an access that starts there
-completes as at any other time. The APB side's first cycle after the reset
-is Q + 1.
+The APB side takes the core reset from a register that samples its
+synchronizer, so it decides at B + 1 and releases at Q + 2. An access
+answered at or before B completes normally. Edge Q + 2 comes more than
+30 ns after ``core_rst_n`` rises, and every port is up by then at the
+nominal clocks, so an access that starts there completes as at any other
+time. The APB side's first cycle after the reset is Q + 2.
 
 Port reset. ``dp_rst_n[p]`` takes port p down, from edge A on the core
 side. U\ :sub:`p` is the sixth core edge after the 66th rising edge of

@@ -78,6 +78,16 @@ synchronizer, because the kit's scan flops have no asynchronous reset. Every
 clock gate's enable is ORed with its domain's reset, so gated registers are
 also cleared.
 
+The synchronizer's output, and every term built from it, falls at any time
+in the period, and cones of different delay can take it at different edges.
+It may therefore clear registers, which may also read it, but it reaches no
+register or memory write that the same reset does not clear. Logic that
+feeds such state takes the reset from one register of its own clock that
+samples the synchronizer (``core_reset_seen``, ``port_down_seen``,
+``apb_reset_seen``), so that all of it sees the assertion at one edge.
+Outputs whose reset value the Interface requires from the first edge keep
+the direct reset.
+
 A reset aborts the transfers that cross into its domain as well as its own
 registers. A structure that spans two domains (read FIFO, command FIFO,
 drain FIFO, register bridge, APB handshake) is cleared when either side's

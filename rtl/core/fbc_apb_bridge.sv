@@ -27,9 +27,16 @@ module fbc_apb_bridge (
   logic start;
   logic ack_seen;
   logic ack_rst_n;
+  logic core_reset_seen;
+
+  // the core reset reaches the answer, busy and the toggles through this one
+  // register, so that all of them see its assertion at the same edge
+  always_ff @(posedge apb_clk) begin
+    core_reset_seen <= !core_rst_n;
+  end
 
   // the acknowledge toggle restarts with the core side
-  assign ack_rst_n = rst_n & core_rst_n;
+  assign ack_rst_n = rst_n & !core_reset_seen;
 
   fbc_sync u_ack_sync (
     .clk  (apb_clk),
@@ -54,7 +61,7 @@ module fbc_apb_bridge (
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
 
-      if (!core_rst_n) begin
+      if (core_reset_seen) begin
         req_toggle <= 1'b0;
         busy       <= 1'b0;
         if (busy || start) begin

@@ -76,12 +76,19 @@ module fbc_apb_regs #(
     .ack_rdata  (ack_rdata)
   );
 
-  // request handshake, cleared by either reset
+  // request handshake, cleared by either reset. the APB reset reaches it through
+  // one register, so that req_seen and req_taken, which steer the access state
+  // that only the core reset clears, are cleared at the same edge
   logic handshake_rst_n;
   logic req_seen;
   logic req_taken;
+  logic apb_reset_seen;
 
-  assign handshake_rst_n = core_rst_n & apb_rst_core_n;
+  always_ff @(posedge core_clk) begin
+    apb_reset_seen <= !apb_rst_core_n;
+  end
+
+  assign handshake_rst_n = core_rst_n & !apb_reset_seen;
 
   fbc_sync u_req_sync (
     .clk  (core_clk),
@@ -277,18 +284,24 @@ module fbc_apb_regs #(
     end
   end
 
+  // the answer is held across a core reset, since the APB side can still take
+  // an acknowledge sent before it, and is cleared with the handshake's APB side
+  always_ff @(posedge core_clk) begin
+    if (apb_reset_seen) begin
+      ack_err   <= 1'b0;
+      ack_rdata <= '0;
+    end else if (finish) begin
+      ack_err   <= finish_err;
+      ack_rdata <= finish_rdata;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state      <= IDLE;
       bc_reg_req <= '0;
-      ack_err    <= 1'b0;
-      ack_rdata  <= '0;
     end else begin
       bc_reg_req <= '0;
-      if (finish) begin
-        ack_err   <= finish_err;
-        ack_rdata <= finish_rdata;
-      end
       case (state)
         IDLE: begin
           if (new_request) begin

@@ -21,10 +21,24 @@ module fbc_reg_bridge (
   input  logic [31:0] reg_rdata
 );
 
-  // the toggles restart from zero on either reset, so a cancelled request never runs later
+  // the toggles restart from zero on either reset, so a cancelled request never runs later.
+  // each side sees the other's reset through one register of its own clock, so that the
+  // answer and pending, and busy and reg_req, see its assertion at the same edge
+  logic port_down_seen;
+  logic core_reset_seen;
   logic core_both_rst_n;
+  logic port_both_rst_n;
 
-  assign core_both_rst_n = core_rst_n && dp_up_core;
+  always_ff @(posedge core_clk) begin
+    port_down_seen <= !dp_up_core;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    core_reset_seen <= !dp_both_rst_n;
+  end
+
+  assign core_both_rst_n = core_rst_n && !port_down_seen;
+  assign port_both_rst_n = dp_rst_n && !core_reset_seen;
 
   // core side
   logic        pending;
@@ -45,7 +59,7 @@ module fbc_reg_bridge (
   logic [31:0] read_data;
 
   assign done = pending && acknowledge_synced != acknowledge_seen;
-  assign refused = (request || pending) && !dp_up_core;
+  assign refused = (request || pending) && port_down_seen;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -91,16 +105,16 @@ module fbc_reg_bridge (
   // port side
   fbc_sync u_request_sync (
     .clk  (dp_clk),
-    .rst_n(dp_both_rst_n),
+    .rst_n(port_both_rst_n),
     .d    (request_toggle),
     .q    (request_synced)
   );
 
   // no access starts at the edge where a core reset takes hold, since that edge clears reg_req
-  assign accept = dp_both_rst_n && request_synced != request_seen && !busy;
+  assign accept = !core_reset_seen && request_synced != request_seen && !busy;
 
   always_ff @(posedge dp_clk) begin
-    if (!dp_both_rst_n) begin
+    if (!port_both_rst_n) begin
       request_seen <= 1'b0;
       owed <= 1'b0;
       acknowledge_toggle <= 1'b0;
@@ -124,7 +138,6 @@ module fbc_reg_bridge (
       reg_write <= 1'b0;
       reg_addr <= '0;
       reg_wdata <= '0;
-      read_data <= '0;
     end else begin
       if (accept) begin
         busy <= 1'b1;
@@ -134,9 +147,15 @@ module fbc_reg_bridge (
       end else if (reg_ack) begin
         busy <= 1'b0;
       end
-      if (reg_ack && owed) begin
-        read_data <= reg_rdata;
-      end
+    end
+  end
+
+  // the read data has no reset. an answer that has left the port is still taken
+  // on the core side after a port reset, which it must reach unchanged, and the
+  // core side reads it only with an acknowledge
+  always_ff @(posedge dp_clk) begin
+    if (reg_ack && owed) begin
+      read_data <= reg_rdata;
     end
   end
 

@@ -90,8 +90,16 @@ module fbc_sequencer (
   logic [3:0]  marker;
   logic [3:0]  delay_line [33];
 
+  // the core reset's synchronizer falls at any time in the period, so every
+  // register here takes it from this one flop and sees it at the same edge
+  logic        core_reset_seen;
+
+  always_ff @(posedge clk) begin
+    core_reset_seen <= core_rst;
+  end
+
   // entry intake
-  assign take = (state == IDLE) && cmd_valid && !core_rst && !drop;
+  assign take = (state == IDLE) && cmd_valid && !core_reset_seen && !drop;
   assign cmd_pop = take;
 
   always_ff @(posedge clk) begin
@@ -162,7 +170,7 @@ module fbc_sequencer (
     if (!rst_n) begin
       state <= IDLE;
       lead_left <= '0;
-    end else if (core_rst) begin
+    end else if (core_reset_seen) begin
       state <= IDLE;
     end else begin
       case (state)
@@ -216,20 +224,20 @@ module fbc_sequencer (
   end
 
   // die pins, registered again at the partition edge
-  assign ce_low = ((state == LEAD) || (state == CYCLE) || (state == READ) || (state == WRITE)) && !core_rst;
+  assign ce_low = ((state == LEAD) || (state == CYCLE) || (state == READ) || (state == WRITE)) && !core_reset_seen;
   assign ce_n[0] = !(ce_low && !entry_ce);
   assign ce_n[1] = !(ce_low && entry_ce);
-  assign ca_valid = (state == CYCLE) && !core_rst;
+  assign ca_valid = (state == CYCLE) && !core_reset_seen;
   assign ca_cle = ca_valid && (entry_type == COMMAND);
   assign ca_ale = ca_valid && (entry_type == ADDRESS);
   assign ca_data = entry_data[7:0];
 
-  assign request = (state == READ) && !burst_empty && space_ok && !core_rst;
+  assign request = (state == READ) && !burst_empty && space_ok && !core_reset_seen;
   assign re_toggle = request ? {!burst_half, 1'b1} : 2'b00;
 
-  assign send = (state == WRITE) && !burst_empty && wbeat_valid && !core_rst;
+  assign send = (state == WRITE) && !burst_empty && wbeat_valid && !core_reset_seen;
   assign dqs_toggle = send ? {!burst_half, 1'b1} : 2'b00;
-  assign dq_oe = (state == WRITE) && !core_rst;
+  assign dq_oe = (state == WRITE) && !core_reset_seen;
   assign wbeat_pop = send;
   assign data_short = send && !burst_final && wbeat_last;
 
@@ -270,7 +278,7 @@ module fbc_sequencer (
       exit_open <= 1'b0;
       release_delay <= '0;
       outstanding_words <= '0;
-    end else if (drop && settled && !core_rst) begin
+    end else if (drop && settled && !core_reset_seen) begin
       exit_open <= 1'b0;
       release_delay <= '0;
       outstanding_words <= '0;
@@ -295,7 +303,7 @@ module fbc_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop <= 1'b0;
-    end else if (core_rst) begin
+    end else if (core_reset_seen) begin
       drop <= 1'b1;
     end else if (settled) begin
       drop <= 1'b0;
