@@ -373,8 +373,8 @@ at least three ``apb_clk`` cycles of access phase, since each crosses to
 does not exist or is down, an access held when the core reset is asserted,
 and an access that starts while the core reset is in force. The APB side
 sees the assertion of the core reset at its second rising edge, so an
-access answered before that edge completes normally. ``apb_pready`` stays 0 while
-the APB reset is in force. A read that ends with an error returns zero.
+access answered before that edge completes normally. ``apb_pready`` stays
+0 while the APB reset is in force. A read that ends with an error returns zero.
 `Outputs in reset`_ gives the APB outputs in each cycle of a reset.
 
 ZQ interface (top)

@@ -119,7 +119,9 @@ that aborts a handshake drop its request or acknowledge while the far side
 is still held in reset, so that nothing stale crosses when the far side
 comes out. Pipelines need no extra length, because every stage takes the
 synchronous reset directly and the far side stays in reset for two more of
-its own edges after the pin rises.
+its own edges after the pin rises. A register that samples the synchronizer
+needs none either, since the synchronizer holds its output low for at least
+two edges after the pin rises, however short the pulse.
 
 .. list-table::
    :header-rows: 1
