@@ -82,16 +82,16 @@ reason = "scan flops are swapped in and stitched after placement"
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*"]
+from = ["core_rst_n", "apb_rst_n", "dp_rst_n"]
+to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*", "g_port_reset[*].u_dp_rst_core_sync.stage*"]
 modes = ["func"]
 reason = "each raw reset is released through a two-flop synchronizer in every top domain that must see it"
 
 # Shift leaves scan_en free, so its capture cycle sees the same synchronizers, with the resets held high by the tester.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*"]
+from = ["core_rst_n", "apb_rst_n", "dp_rst_n"]
+to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*", "g_port_reset[*].u_dp_rst_core_sync.stage*"]
 modes = ["shift"]
 reason = "in the capture cycle after shift each raw reset still reaches only its two-flop synchronizers"
 

@@ -11,7 +11,7 @@ gds = "build/eco/fbc_port/final/fbc_port.gds"
 [frozen]
 start = "build/fbc_port/final/fbc_port.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_15494_", "_15496_", "_15501_", "_15503_", "_15506_", "_15511_", "_15663_", "_15665_", "_15669_", "_15670_", "_15493_", "_15495_", "_15500_", "_15502_", "_15505_", "_15509_", "_15510_", "_15508_", "_15662_", "_15664_", "_15487_", "_15490_", "_15492_", "_15499_", "_15504_", "_15486_", "_15488_", "_15489_", "_15485_", "_15484_", "_15477_", "_15483_", "_15481_", "_15480_", "_15478_", "u_port_dp.u_duty_loop.step_valid$_SDFF_PP0_", "_26049_"]
+except = ["_15329_", "_15331_", "_15334_", "_15336_", "_15339_", "_15345_", "_15551_", "_15554_", "_15557_", "_15558_", "_15328_", "_15330_", "_15333_", "_15335_", "_15338_", "_15343_", "_15344_", "_15553_", "_15541_", "_15322_", "_15325_", "_15327_", "_15332_", "_15337_", "_15342_", "_15321_", "_15323_", "_15324_", "_15341_", "_15307_", "_15320_", "_15319_", "_15312_", "_15318_", "_15316_", "_15315_", "_15313_", "u_port_dp.u_duty_loop.step_valid$_SDFF_PP0_", "_25660_"]
 reason = "the old cones of loop_code and step and the step_valid register, which the patched netlist no longer has, are taken out"
 
 [[mode]]
@@ -105,9 +105,20 @@ from = ["u_reg_bridge.request_toggle", "u_reg_bridge.acknowledge_toggle"]
 reason = "request and acknowledge toggles of the register handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_wr_stage.skip_toggle"]
+to = ["u_wr_stage.u_skip_sync.stage1"]
+reason = "toggle of a write burst that ends before its bank's last word, so that the core side frees the bank"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_fifo.storage", "u_wr_stage.u_drain_fifo.storage", "u_rd_fifo.mask_store"]
 reason = "FIFO words are read only behind the synchronized write pointer, so they are stable when read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_wr_stage.skip_bank"]
+reason = "the bank of a cut-short burst is written with its toggle and held until the next write burst ends, many port clocks after the core side has taken it"
 
 [[crossing]]
 scheme = "qualified"

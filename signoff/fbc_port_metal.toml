@@ -105,9 +105,20 @@ from = ["u_reg_bridge.request_toggle", "u_reg_bridge.acknowledge_toggle"]
 reason = "request and acknowledge toggles of the register handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_wr_stage.skip_toggle"]
+to = ["u_wr_stage.u_skip_sync.stage1"]
+reason = "toggle of a write burst that ends before its bank's last word, so that the core side frees the bank"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_fifo.storage", "u_wr_stage.u_drain_fifo.storage", "u_rd_fifo.mask_store"]
 reason = "FIFO words are read only behind the synchronized write pointer, so they are stable when read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_wr_stage.skip_bank"]
+reason = "the bank of a cut-short burst is written with its toggle and held until the next write burst ends, many port clocks after the core side has taken it"
 
 [[crossing]]
 scheme = "qualified"
