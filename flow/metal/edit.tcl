@@ -91,18 +91,20 @@ set tie [[$spare findITerm C] getNet]
 puts "metal: spare [$spare getName] ([[$spare getMaster] getName]) at [microns [[$spare getBBox] xMin]]\
     [microns [[$spare getBBox] yMin]], [microns $best] um from [$gate_inst getName]"
 
-# The train_2 net keeps all its wires and gains a branch to the spare from the load pin nearest to it.
-set anchor {}
+# The train_2 net keeps all its wires and gains a branch to the spare from one of its load pins, the nearest
+# first. METAL_ANCHOR_RANK picks a farther one where the router cannot end the branch cleanly on the nearest.
+set loads {}
 foreach term [$train_n getITerms] {
     if {![$term isInputSignal]} continue
-    set reach [distance [center $term] [center [$spare findITerm B]]]
-    if {$anchor eq "" || $reach < $best} {
-        set anchor $term
-        set best $reach
-    }
+    lappend loads [list [distance [center $term] [center [$spare findITerm B]]] [[$term getInst] getName] $term]
 }
+set rank [expr {[info exists ::env(METAL_ANCHOR_RANK)] ? $::env(METAL_ANCHOR_RANK) : 0}]
+if {$rank >= [llength $loads]} {
+    error "no load pin of rank $rank on [$train_n getName]"
+}
+lassign [lindex [lsort -index 0 -integer [lsort -index 1 $loads]] $rank] best - anchor
 puts "metal: branch of [$train_n getName] from [[$anchor getInst] getName]/[[$anchor getMTerm] getName],\
-    [microns $best] um from the spare"
+    [microns $best] um from the spare, load pin $rank by distance"
 
 global_route -start_incremental
 

@@ -35,7 +35,9 @@ $(METAL_PORT_DIR)/1_synth.v: $(METAL_PORT_DIR)/1_synth.key
 	DESIGN_TOP=fbc_port RTL_FILES="$(METAL_PORT_RTL)" SDC_FILE=constraints/fbc_port_func.sdc OUT_DIR=$(METAL_PORT_DIR) \
 	  $(SYNTH) 2>&1 | tee $(METAL_PORT_DIR)/logs/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# partition: the edit on the released routed database, then its final files and views as the frozen flow writes them
+# partition: the edit on the released routed database, then its final files and views as the frozen flow writes them.
+# Where the router cannot end the branch cleanly on the nearest load pin of train_2, the edit starts again from
+# the released database with the next one.
 METAL_PORT_ENV = LEVEL=fbc_port BUILD_DIR=$(METAL_PORT_DIR) SDC_FILE=constraints/fbc_port_func.sdc
 
 metal-route: $(METAL_PORT_DIR)/10_route.odb
@@ -44,8 +46,11 @@ $(METAL_PORT_DIR)/10_route.key: $(ECO_PORT_DIR)/11_final.key flow/metal/edit.tcl
 $(METAL_PORT_DIR)/10_route.odb: $(METAL_PORT_DIR)/10_route.key $(ECO_PORT_DIR)/11_final.odb
 	@mkdir -p $(METAL_PORT_DIR)/logs
 	ln -sfn ../../eco/fbc_port/11_final.odb $(METAL_PORT_DIR)/released.odb
-	$(METAL_PORT_ENV) STAGE=10_route PREVIOUS=released $(PNR) flow/metal/edit.tcl 2>&1 | \
-	  tee $(METAL_PORT_DIR)/logs/10_route.log; test $${PIPESTATUS[0]} -eq 0
+	for rank in 0 1 2; do \
+	  $(METAL_PORT_ENV) STAGE=10_route PREVIOUS=released METAL_ANCHOR_RANK=$$rank $(PNR) flow/metal/edit.tcl 2>&1 | \
+	    tee $(METAL_PORT_DIR)/logs/10_route.log; test $${PIPESTATUS[0]} -eq 0 && break; \
+	  test $$rank -lt 2 && grep -q 'routing markers left after the branch was joined' $(METAL_PORT_DIR)/logs/10_route.log || exit 1; \
+	done
 	$(PNR_LOG_GATE) $(METAL_PORT_DIR)/logs/10_route.log
 
 metal-final: $(METAL_PORT_DIR)/11_final.odb
