@@ -139,3 +139,8 @@ foreach clock [concat [get_clocks apb_clk] $die_clocks] {
 set async_inputs [get_ports {core_rst_n apb_rst_n dp_rst_n* dp_rb_n* zq_comp}]
 set_max_delay -ignore_clock_latency 500 -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# A port reset is synchronized in its pair's station for the front end, whose registers at the spine's south
+# end its assertion then reaches. That assertion is asynchronous and the release is synchronized, so the bound
+# adds only to the reset's 10 ns minimum length: two core periods.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports dp_rst_n*] -to [get_clocks core_clk]

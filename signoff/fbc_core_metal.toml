@@ -90,7 +90,7 @@ reason = "scan flops are swapped in and stitched after placement"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n", "dp_rst_n"]
-to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*", "g_port_reset[*].u_dp_rst_core_sync.stage*"]
+to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*", "g_station[*].u_station.g_port_reset[*].u_reset_sync.stage*"]
 modes = ["func"]
 reason = "each raw reset is released through a two-flop synchronizer in every top domain that must see it"
 
@@ -98,7 +98,7 @@ reason = "each raw reset is released through a two-flop synchronizer in every to
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n", "dp_rst_n"]
-to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*", "g_port_reset[*].u_dp_rst_core_sync.stage*"]
+to = ["u_core_rst_sync.stage*", "u_core_rst_apb_sync.stage*", "u_apb_rst_sync.stage*", "u_apb_rst_core_sync.stage*", "g_station[*].u_station.g_port_reset[*].u_reset_sync.stage*"]
 modes = ["shift"]
 reason = "in the capture cycle after shift each raw reset still reaches only its two-flop synchronizers"
 

@@ -105,16 +105,9 @@ module fbc_core #(
     .rst_n_out(apb_rst_core_n)
   );
 
-  // the front end sees each port's reset from its pin, so that the port shows down from edge A
+  // the front end sees each port's reset from its pin, through a synchronizer in the port's station, so that
+  // the port shows down from edge A
   logic [NUM_PORTS-1:0] dp_rst_core_n;
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_reset
-    fbc_reset_sync u_dp_rst_core_sync (
-      .clk      (core_clk),
-      .rst_n_in (dp_rst_n[p]),
-      .rst_n_out(dp_rst_core_n[p])
-    );
-  end
 
   // spine broadcast
   logic [NUM_PORTS-1:0] bc_ca_valid;
@@ -330,6 +323,7 @@ module fbc_core #(
     fbc_spine_station u_station (
       .core_clk    (core_clk),
       .rst_n       (core_rst_sync_n),
+      .dp_rst_n    (dp_rst_n[2*k +: 2]),
       .scan_en     (scan_en),
       .bc_ca_valid (bc_ca_valid[2*k +: 2]),
       .bc_ca_type  (bc_ca_type),
@@ -374,6 +368,7 @@ module fbc_core #(
       .st_port_up  (st_port_up[2*k +: 2]),
       .st_port_idle(st_port_idle[2*k +: 2]),
       .st_rb_n     (st_rb_n[4*k +: 4]),
+      .st_port_rst_n(dp_rst_core_n[2*k +: 2]),
       .st_reg_ack  (st_reg_ack[k]),
       .st_reg_err  (st_reg_err[k]),
       .st_reg_rdata(st_reg_rdata[32*k +: 32]),

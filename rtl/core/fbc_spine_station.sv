@@ -1,6 +1,7 @@
 module fbc_spine_station (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic [1:0]   dp_rst_n,
   input  logic         scan_en,
 
   input  logic [1:0]   bc_ca_valid,
@@ -49,6 +50,7 @@ module fbc_spine_station (
   output logic [1:0]   st_port_up,
   output logic [1:0]   st_port_idle,
   output logic [3:0]   st_rb_n,
+  output logic [1:0]   st_port_rst_n,
   output logic         st_reg_ack,
   output logic         st_reg_err,
   output logic [31:0]  st_reg_rdata,
@@ -56,6 +58,15 @@ module fbc_spine_station (
   input  logic [71:0]  rd_chain_in,
   output logic [71:0]  rd_chain_out
 );
+
+  // each port's reset for the front end, synchronized beside the port's pins so that the raw pin stays short
+  for (genvar i = 0; i < 2; i++) begin : g_port_reset
+    fbc_reset_sync u_reset_sync (
+      .clk      (core_clk),
+      .rst_n_in (dp_rst_n[i]),
+      .rst_n_out(st_port_rst_n[i])
+    );
+  end
 
   logic        data_enable;
   logic        data_clk;
