@@ -63,6 +63,7 @@ module fbc_die_model
   int duty_error;
   bit duty_pending_2;
   int duty_error_2;
+  real rise_ns;
 
   initial begin
     cycle = 100;
@@ -186,6 +187,10 @@ module fbc_die_model
       spacing = timing0[PORT][21:16];
       what = "last RE cycle to the next cycle, t_data_ca";
       exact_after_read[PORT]++;
+    end else if (end_kind == END_WRITE) begin
+      spacing = timing0[PORT][21:16];
+      what = "last write byte to the next cycle, t_data_ca";
+      exact_after_write[PORT]++;
     end else begin
       return;
     end
@@ -199,7 +204,9 @@ module fbc_die_model
 
   function automatic void data_start(int ce);
     int t_ca_data;
+    int t_data_ca;
     t_ca_data = timing0[PORT][13:8];
+    t_data_ca = timing0[PORT][21:16];
     check_ce(ce, "data");
     if (!in_data) begin
       in_data = 1;
@@ -209,6 +216,12 @@ module fbc_die_model
           !tolerated())
         mismatch($sformatf("%s: clocks from command cycle to data (t_ca_data)", where_()),
                  $sformatf(">= %0d", t_ca_data), $sformatf("%0d", cycle - last_ca_cycle));
+      if (last_data_cycle != 0 && last_data_cycle > last_ca_cycle && !tolerated()) begin
+        checks++;
+        if (cycle - last_data_cycle - 1 < t_data_ca)
+          mismatch($sformatf("%s: port clocks between a burst's last byte and the next burst (t_data_ca)", where_()),
+                   $sformatf(">= %0d", t_data_ca), $sformatf("%0d", cycle - last_data_cycle - 1));
+      end
     end
     last_data_cycle = cycle;
   endfunction
@@ -312,12 +325,13 @@ module fbc_die_model
       in_data = 0;
       release_due = 1;
       bursts_written++;
+      write_end_edge_ns[PORT] = rise_ns;
       entry_end(END_WRITE);
       if (!bank_released)
         bank_may_free(PORT);
       bank_released = 0;
-      // words of the bank past a short burst still drain, two port clocks each at most
-      bank_done(PORT, $realtime + 40.0 + 2.0 * DP_PERIOD_NS * (item.words - (item.len + 7) / 8));
+      // the words of the bank past a short burst are dropped, not drained
+      bank_done(PORT, $realtime + BANK_FREE_NS);
     end
   endfunction
 
@@ -371,6 +385,9 @@ module fbc_die_model
       h = 16;
     return h;
   endfunction
+
+  always @(posedge dp_clk)
+    rise_ns = $realtime;
 
   always @(negedge dp_clk) begin
     logic [1:0] ce_low;

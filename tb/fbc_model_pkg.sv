@@ -90,9 +90,10 @@ package fbc_model_pkg;
   logic [31:0] timing0[NUM_PORTS];
   bit dbi[NUM_PORTS];
 
-  // exact spacings judged by the die, cycle to cycle and read burst to cycle
+  // exact spacings judged by the die, to a cycle from a cycle, a read burst and a write burst
   int exact_after_cycle[NUM_PORTS];
   int exact_after_read[NUM_PORTS];
+  int exact_after_write[NUM_PORTS];
 
   // duty loop as the die saw it
   int duty_centre[NUM_PORTS];
@@ -104,6 +105,9 @@ package fbc_model_pkg;
   int duty_codes[QUEUE_PORTS][$];
   real first_re_ns[NUM_PORTS];
   real burst_end_ns[NUM_PORTS];
+
+  // port clock edge that drove the last DQS cycle of the latest write burst
+  real write_end_edge_ns[NUM_PORTS];
 
   function automatic void reset_port_registers(int p);
     train_left[p] = 0;

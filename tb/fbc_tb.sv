@@ -621,6 +621,16 @@ module fbc_tb;
     end
   end
 
+  // rising core_clk edges after time t, from the last HISTORY edges
+  function automatic int core_edges_after(real t);
+    int n;
+    n = 0;
+    for (longint i = edge_core; i > 0 && i > edge_core - HISTORY; i--)
+      if (core_edge_ns[i % HISTORY] > t)
+        n++;
+    return n;
+  endfunction
+
   // time of the n-th port clock edge after time t, -1 while it has not come, -2 where an edge met t
   function automatic real dp_edge_after(int p, real t, int n);
     longint first;
@@ -1598,6 +1608,7 @@ module fbc_tb;
       check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
       check_eq($sformatf("write bytes left for port %0d", p), 0, wr_bytes[p].size());
     end
+    short_burst_then_command(3);
 
     // DBI pages to every port at once: both banks, then a short turn into a full page
     for (int p = 0; p < P; p++)
@@ -1628,6 +1639,52 @@ module fbc_tb;
       expect_port(p, R_SEQ_STATUS);
     end
     expect_top(A_STATUS);
+  endtask
+
+  // a burst of 8 bytes from a full bank and a command entry in the next cycle: the command follows
+  // the last byte at the exact spacing, and the bank is free at once
+  task automatic short_burst_then_command(int p);
+    int judged;
+    longint start_bytes;
+    real last_edge_ns;
+
+    write_turn(p, BANK_WORDS, 9);
+    ca_entry(p, 0, K_CMD, 8'h80);
+    for (int i = 0; i < 5; i++)
+      ca_entry(p, 0, K_ADDR, i == 4 ? p : 0);
+    judged = exact_after_write[p];
+    start_bytes = bytes_written[p];
+    @(negedge core_clk);
+    while (ca_busy || host_ca_ready[p] !== 1'b1)
+      @(negedge core_clk);
+    ca_busy = 1;
+    host_ca_valid = 1;
+    host_ca_die = 4'(2 * p);
+    host_ca_type = K_WRITE;
+    host_ca_data = 16'd8;
+    @(negedge core_clk);
+    check_eq($sformatf("host_ca_ready[%0d] for the command after the short burst", p), 1, host_ca_ready[p]);
+    host_ca_type = K_CMD;
+    host_ca_data = 16'h10;
+    @(negedge core_clk);
+    host_ca_valid = 0;
+    host_ca_data = 0;
+    ca_busy = 0;
+
+    // both banks free from the eighth core edge after the port clock edge of the last DQS cycle,
+    // so host_wr_ready in every cycle from there
+    while (bytes_written[p] < start_bytes + 8)
+      @(negedge core_clk);
+    last_edge_ns = write_end_edge_ns[p];
+    while (core_edges_after(last_edge_ns) < 8)
+      @(negedge core_clk);
+    repeat (2) begin
+      check_eq($sformatf("host_wr_ready[%0d] from edge %0d after the port clock edge of a short burst's last DQS cycle",
+                         p, core_edges_after(last_edge_ns)), 1, host_wr_ready[p]);
+      @(negedge core_clk);
+    end
+    wait_port_idle(p);
+    check_eq($sformatf("exact spacings judged after a write burst of port %0d", p), judged + 1, exact_after_write[p]);
   endtask
 
   task automatic run_odd_bursts();

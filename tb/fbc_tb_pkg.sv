@@ -20,6 +20,9 @@ package fbc_tb_pkg;
   localparam int CA_FIFO_DEPTH = 16;
   localparam int BANK_WORDS = 256;
   localparam int DRAIN_FIFO_WORDS = 8;
+
+  // a bank shows free at the host pins at most this long after its burst's last byte
+  localparam real BANK_FREE_NS = 40.0;
   localparam int TOP_ID = 32'h46424331;
   localparam real DP_PERIOD_NS = 1.667;
   localparam real APB_PERIOD_NS = 10.0;
