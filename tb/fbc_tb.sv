@@ -805,12 +805,9 @@ module fbc_tb;
                  $sformatf("valid %b, err %b, data %h, mask %h against err %b", host_rd_valid, host_rd_err,
                            host_rd_data, host_rd_mask, err_expected));
 
-      // the released RTL shows every die ready up to R + 1, where the specification asks for busy
-      if (core_r < 0 || j <= core_r + 1)
-        check_eq($sformatf("host_rb_n from edge %0d of a core reset, released value (A %0d)", j, core_a),
-                 {2 * P{1'b1}}, host_rb_n);
-      else if (j <= core_r + 4)
-        check_eq($sformatf("host_rb_n from edge %0d of a core reset (R %0d)", j, core_r), 0, host_rb_n);
+      if (core_r < 0 || j <= core_r + 4)
+        check_eq($sformatf("host_rb_n from edge %0d of a core reset (A %0d, R %0d)", j, core_a, core_r), 0,
+                 host_rb_n);
       else
         check_true($sformatf("host_rb_n from edge %0d of a core reset (R %0d), the dies four edges earlier", j,
                              core_r), rb_matches(j - 4, host_rb_n),
