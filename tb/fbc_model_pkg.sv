@@ -172,6 +172,7 @@ package fbc_model_pkg;
     end
   endfunction
 
+  // a core reset alone keeps the ZQ codes
   function automatic void core_reset();
     status = 0;
     irq_en = 0;
@@ -179,13 +180,17 @@ package fbc_model_pkg;
     ready_words = RD_READY_WORDS;
     turn_gap = RD_TURN_GAP;
     zq_ctrl = 32'h0000_0040;
-    zq_pu_result = 32;
-    zq_pd_result = 32;
     zq_done = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       flush_port(p, 40.0);
       turn_state[p] = 0;
     end
+  endfunction
+
+  // the core and the APB reset together return the ZQ codes to 32
+  function automatic void zq_power_on();
+    zq_pu_result = 32;
+    zq_pd_result = 32;
   endfunction
 
   function automatic void port_reset(int p);

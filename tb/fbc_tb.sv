@@ -677,6 +677,10 @@ module fbc_tb;
   int resets_unjudged[4] = '{4{0}};
   logic last_pready;
   logic [31:0] last_prdata;
+  // the ZQ codes keep their values from edge A, where a search step due at A may still move one
+  logic [11:0] zq_codes_last;
+  logic [11:0] zq_codes_kept;
+  bit zq_searching;
 
   function automatic int resets_low();
     int n;
@@ -745,6 +749,7 @@ module fbc_tb;
       core_r = -1;
       core_together = resets_low() > 1;
       core_alone = pin == 0 && resets_low() == 1 && windows_open() == 1;
+      zq_codes_kept = zq_searching ? {zq_pu_code, zq_pd_code} : zq_codes_last;
       for (int p = 0; p < P; p++) begin
         core_up[p] = -1;
         core_up_count[p] = 0;
@@ -814,8 +819,8 @@ module fbc_tb;
                    $sformatf("%h against %h", host_rb_n, rb_seen[(j - 4) % HISTORY]));
 
       check_eq($sformatf("host_irq from edge %0d of a core reset", j), 0, host_irq);
-      check_eq($sformatf("ZQ outputs from edge %0d of a core reset", j), {2'b00, 6'd32, 6'd32},
-               {zq_cal_en, zq_cal_pd, zq_pu_code, zq_pd_code});
+      check_eq($sformatf("ZQ outputs from edge %0d of a core reset (A %0d), codes kept", j, core_a),
+               {2'b00, zq_codes_kept}, {zq_cal_en, zq_cal_pd, zq_pu_code, zq_pd_code});
 
       if (all_up) begin
         core_phase = 0;
@@ -891,6 +896,9 @@ module fbc_tb;
         reset_judged(1, 0, port_together[p], $sformatf("reset of port %0d", p));
       end
     end
+
+    zq_codes_last = {zq_pu_code, zq_pd_code};
+    zq_searching = zq_cal_en === 1'b1;
   end
 
   // APB outputs in the core reset and in the APB reset, from edge g
@@ -3155,6 +3163,7 @@ module fbc_tb;
     dp_rst_n = '0;
     core_assert_cyc = cyc;
     core_reset();
+    zq_power_on();
     for (int p = 0; p < P; p++) begin
       port_assert_cyc[p] = cyc;
       port_reset(p);
@@ -3246,6 +3255,7 @@ module fbc_tb;
     logic [31:0] v;
     int refused;
     bit owned;
+    int judged;
 
     watchdog_ns = 60000.0;
     check_eq("zq codes after reset", {6'd32, 6'd32}, {zq_pu_code, zq_pd_code});
@@ -3308,6 +3318,45 @@ module fbc_tb;
       zq_expected[p] = 0;
     end
     expect_top(A_STATUS);
+
+    // the codes are kept across an APB reset alone and a core reset alone, and return to 32
+    // when both are asserted together
+    zq_pu_ref = 44;
+    zq_pd_ref = 7;
+    fork
+      watch_zq($realtime + 20000.0);
+      write_ok(A_ZQ_CTRL, 32'h0000_0011);
+    join
+    check_zq(44, 7, 1);
+    fork
+      apb_reset_pulse(APB_RESET_NS);
+      repeat (core_cycles(APB_RESET_NS + 4 * APB_PERIOD_NS)) begin
+        @(negedge core_clk);
+        check_eq("ZQ outputs in an APB reset alone", {2'b00, 6'd44, 6'd7}, {zq_cal_en, zq_cal_pd, zq_pu_code, zq_pd_code});
+      end
+    join
+    expect_top(A_ZQ_STATUS);
+    judged = resets_judged[0];
+    core_reset_pulse(CORE_RESET_NS);
+    wait_all_up();
+    repeat (4)
+      @(negedge core_clk);
+    check_true("core reset alone judged at the host pins", resets_judged[0] > judged);
+    check_eq("ZQ codes after a core reset alone", {6'd44, 6'd7}, {zq_pu_code, zq_pd_code});
+    expect_top(A_ZQ_STATUS);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    core_assert_cyc = cyc;
+    core_reset();
+    zq_power_on();
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    core_release_cyc = cyc;
+    wait_all_up();
+    check_eq("ZQ codes after a core and an APB reset together", {6'd32, 6'd32}, {zq_pu_code, zq_pd_code});
+    expect_top(A_ZQ_STATUS);
   endtask
 
   // watchdog, from the start of each run in the list
@@ -3335,6 +3384,7 @@ module fbc_tb;
     dp_rst_n = '0;
     core_assert_cyc = cyc;
     core_reset();
+    zq_power_on();
     for (int p = 0; p < P; p++) begin
       port_assert_cyc[p] = cyc;
       port_reset(p);
