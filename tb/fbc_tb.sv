@@ -465,7 +465,8 @@ module fbc_tb;
       end
     end
 
-    // command entries
+    // command entries. a port whose reset pin is low at the edge takes nothing, although
+    // its ready output may still show the value from before the assertion
     if (!core_quiet()) begin
       while (ca_err_due.size() > 0 && ca_err_due[0] < cyc) begin
         mismatch("host_ca_err", $sformatf("pulse in cycle %0d", ca_err_due[0]), "none");
@@ -480,7 +481,7 @@ module fbc_tb;
       end
       if (host_ca_valid) begin
         p = host_ca_die / 2;
-        if (p < P && snap_ca_ready[p]) begin
+        if (p < P && snap_ca_ready[p] && dp_rst_n[p]) begin
           ca_taken(p, host_ca_die % 2, host_ca_type, host_ca_data);
           ca_taken_count[p]++;
         end else begin
@@ -505,7 +506,7 @@ module fbc_tb;
       if (aborted[host_wr_port] && cyc - port_assert_cyc[host_wr_port] >= 8)
         check_eq($sformatf("host_wr_ready[%0d] within an aborted turn", host_wr_port), 0,
                  snap_wr_ready[host_wr_port]);
-      wr_word(host_wr_port, host_wr_data, host_wr_last, snap_wr_ready[host_wr_port]);
+      wr_word(host_wr_port, host_wr_data, host_wr_last, snap_wr_ready[host_wr_port] && dp_rst_n[host_wr_port]);
     end
     if (core_quiet())
       for (int i = 0; i < P; i++) begin
@@ -867,7 +868,7 @@ module fbc_tb;
       if (port_phase[p] != 0 && port_alone[p]) begin
         bit up;
         up = port_up[p] >= 0 && j >= port_up[p];
-        if (j >= port_a[p] + 3 && !up)
+        if (!up)
           check_eq($sformatf("ready outputs of port %0d from edge %0d of its reset (A %0d)", p, j, port_a[p]), 0,
                    {host_ca_ready[p], host_wr_ready[p], host_rd_ready[p]});
         if (up && !port_turn_aborted[p])
@@ -878,7 +879,7 @@ module fbc_tb;
                    2'b10, {host_ca_ready[p], host_rd_ready[p]});
 
         e = j - (rd_latency - 1);
-        if (pop_seen[e % HISTORY] && pop_port[e % HISTORY] == p && j >= port_a[p] + 3)
+        if (pop_seen[e % HISTORY] && pop_port[e % HISTORY] == p && j >= port_a[p] + 1)
           check_true($sformatf("answer from edge %0d to a pop of port %0d in its reset (A %0d)", j, p, port_a[p]),
                      {host_rd_valid, host_rd_err, host_rd_data, host_rd_mask} === {1'b0, 1'b1, 72'h0},
                      $sformatf("valid %b, err %b, data %h, mask %h", host_rd_valid, host_rd_err, host_rd_data,
@@ -2778,10 +2779,7 @@ module fbc_tb;
       begin
         logic [31:0] v;
 
-        // the first six cycles after the assertion are left out, where the front end still takes an entry
-        repeat (6)
-          @(negedge core_clk);
-        host_inputs(24, p);
+        host_inputs(30, p);
         read_ok(A_PORT_STATE, v);
         check_eq($sformatf("PORT_STATE.up of port %0d in its reset", p), 0, v[p]);
       end
@@ -2792,6 +2790,54 @@ module fbc_tb;
       set_busy_dies(0);
     check_true($sformatf("reset of port %0d alone judged", p), resets_judged[1] > judged);
     write_ok(A_STATUS, 32'h00FF_FFFF);
+  endtask
+
+  // a port reset in a read burst while the port shows every ready: the entries, first write words
+  // and pops sampled at edges A to A + 2 are refused or find no credit
+  task automatic port_reset_in_burst(int p);
+    int judged;
+
+    judged = resets_judged[1];
+    page_read(p, 0, 1024, 12);
+    @(negedge core_clk);
+    while ({host_ca_ready[p], host_wr_ready[p], host_rd_ready[p]} !== 3'b111)
+      @(negedge core_clk);
+    ca_busy = 1;
+    wr_busy = 1;
+    rd_busy = 1;
+    #(0.3);
+    fork
+      port_reset_pulse(p, PORT_RESET_NS);
+      begin
+        for (int n = 0; n < 3; n++) begin
+          host_ca_valid = 1;
+          host_ca_die = 4'(2 * p + n % 2);
+          host_ca_type = K_CMD;
+          host_ca_data = 16'h70;
+          host_wr_valid = 1;
+          host_wr_port = 3'(p);
+          host_wr_data = {32'(n), 32'h5A5A_0000};
+          host_wr_last = 1;
+          host_rd_pop = 1;
+          host_rd_port = 3'(p);
+          @(negedge core_clk);
+        end
+        host_ca_valid = 0;
+        host_ca_data = 0;
+        host_wr_valid = 0;
+        host_wr_last = 0;
+        host_rd_pop = 0;
+      end
+    join
+    ca_busy = 0;
+    wr_busy = 0;
+    rd_busy = 0;
+    wait_up(p, port_release_ns[p]);
+    check_true($sformatf("reset of port %0d in a read burst judged", p), resets_judged[1] > judged);
+    expect_top(A_STATUS);
+    write_ok(A_STATUS, 32'h00FF_FFFF);
+    page_read(p, 0, 256, 13);
+    drain(p);
   endtask
 
   task automatic run_reset_core();
@@ -3025,6 +3071,8 @@ module fbc_tb;
     wait_up(TARGET, port_release_ns[TARGET]);
     expect_port(TARGET, R_TRIM);
     wait_port_idle(0);
+
+    port_reset_in_burst(1);
 
     // a near, a far and a middle port reset alone from idle, with dies ready and busy
     port_reset_alone(0, 0.21, 0);
