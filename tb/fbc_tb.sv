@@ -603,7 +603,11 @@ module fbc_tb;
     pop_port[edge_core % HISTORY] = host_rd_port;
   end
 
+  // rising apb_clk edges since the core reset pin rose
+  int apb_edges_up = 0;
+
   always @(posedge apb_clk) begin
+    apb_edges_up = core_rst_n ? apb_edges_up + 1 : 0;
     edge_apb++;
     apb_edge_ns[edge_apb % HISTORY] = $realtime;
     psel_seen[edge_apb % HISTORY] = apb_psel;
@@ -931,9 +935,18 @@ module fbc_tb;
       if (core_apb_high == 2)
         core_q = g;
     end
+    // the APB side decides from B + 1 and runs again from Q + 2, and an access in progress at B
+    // may still be answered normally there
     if (core_apb_phase != 0 && core_apb_alone) begin
-      if (core_q < 0 || g <= core_q) begin
-        pready_expected = psel_seen[g % HISTORY] && penable_seen[g % HISTORY] && !last_pready;
+      pready_expected = psel_seen[g % HISTORY] && penable_seen[g % HISTORY] && !last_pready;
+      if (g == core_b && pready_expected) begin
+        check_true($sformatf("apb_pready and apb_pslverr at APB edge B %0d of a core reset", g),
+                   {apb_pready, apb_pslverr} === 2'b10 || {apb_pready, apb_pslverr, apb_prdata} === {2'b00, last_prdata},
+                   $sformatf("pready %b, pslverr %b, prdata %h", apb_pready, apb_pslverr, apb_prdata));
+      end else if (g == core_b) begin
+        check_eq($sformatf("apb_pready, apb_pslverr and apb_prdata at APB edge B %0d of a core reset", g),
+                 {2'b00, last_prdata}, {apb_pready, apb_pslverr, apb_prdata});
+      end else if (core_q < 0 || g <= core_q + 1) begin
         check_eq($sformatf("apb_pready, apb_pslverr and apb_prdata from APB edge %0d of a core reset (B %0d)",
                            g, core_b), {pready_expected, pready_expected, pready_expected ? 32'h0 : last_prdata},
                  {apb_pready, apb_pslverr, apb_prdata});
@@ -943,7 +956,7 @@ module fbc_tb;
         core_apb_phase = 0;
         reset_judged(3, 1, 0, "core reset at the APB pins");
       end
-    end else if (core_apb_phase == 2 && core_q >= 0 && g > core_q) begin
+    end else if (core_apb_phase == 2 && core_q >= 0 && g > core_q + 1) begin
       core_apb_phase = 0;
       reset_judged(3, 0, core_apb_together, "core reset at the APB pins");
     end
@@ -1280,10 +1293,14 @@ module fbc_tb;
                up_ns[p] >= 0.0 && up_ns[p] <= limit, $sformatf("up at %0.1f ns, bound %0.1f ns", up_ns[p], limit));
   endtask
 
+  // every port up, and the APB side running again: an access started at or after edge Q + 2
+  // of a core reset is answered normally
   task automatic wait_all_up();
     for (int p = 0; p < P; p++)
       while (!host_ca_ready[p])
         @(negedge core_clk);
+    while (apb_edges_up < 2)
+      @(negedge apb_clk);
   endtask
 
   task automatic check_no_x(string when);
@@ -2668,7 +2685,7 @@ module fbc_tb;
   endtask
 
   // an APB access whose access phase starts at edge Q + offset of a core reset, Q being the
-  // second rising apb_clk edge after the pin rises; up to Q it ends with PSLVERR, after it normally
+  // second rising apb_clk edge after the pin rises; up to Q + 1 it ends with PSLVERR, after it normally
   task automatic core_reset_apb_start(int offset, real hold_ns);
     real rise_ns;
     real start_ns;
@@ -2709,7 +2726,7 @@ module fbc_tb;
       end
     join
     apb_busy = 0;
-    if (offset <= 0) begin
+    if (offset <= 1) begin
       check_eq($sformatf("PSLVERR of an access started at Q + (%0d) of a core reset", offset), 1, err);
       check_eq($sformatf("read data of an access started at Q + (%0d) of a core reset", offset), 0, v);
     end else begin
@@ -2885,6 +2902,7 @@ module fbc_tb;
     release_ns = $realtime;
     for (int p = 0; p < P; p++)
       wait_up(p, release_ns);
+    wait_all_up();
     expect_top(A_CTRL);
     expect_top(A_RD_TURN);
     expect_port(1, R_TRIM);
