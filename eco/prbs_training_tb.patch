@@ -19,7 +19,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
    bit last_sample[LANES];
  
    longint cycle;
-@@ -264,6 +267,7 @@
+@@ -277,6 +280,7 @@
      longint target;
      logic [7:0] b;
      int slot;
@@ -27,7 +27,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      if (die_q[PORT].size() == 0 || die_q[PORT][0].kind != K_READ) begin
        if (!tolerated())
          mismatch($sformatf("%s: RE toggle %b", where_(), dp_re_toggle),
-@@ -276,18 +280,21 @@
+@@ -289,18 +293,21 @@
        read_start(item.serial);
      data_start(item.ce);
      target = cycle + rd_return[PORT];
@@ -50,7 +50,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        returned[target % CLOCKS] = 1;
        returned_epoch[target % CLOCKS] = item.epoch;
        returned_serial[target % CLOCKS] = item.serial;
-@@ -300,6 +307,8 @@
+@@ -313,6 +320,8 @@
      end
      if (dp_re_toggle[1] && !dp_re_toggle[0])
        mismatch($sformatf("%s: RE toggle", where_()), "UI pair 0 before pair 1", "2'b10");
@@ -59,7 +59,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      if (read_index >= item.len) begin
        burst_end_ns[PORT] = $realtime + rd_return[PORT] * DP_PERIOD_NS;
        in_read = 0;
-@@ -477,9 +486,21 @@
+@@ -494,9 +503,21 @@
        end
      if (trim_hit && returned[cycle % CLOCKS])
        dp_dq_samples = ~dp_dq_samples;
@@ -93,7 +93,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
    real tolerate_until[NUM_PORTS];
    int zq_expected[NUM_PORTS];
    int zq_seen[NUM_PORTS];
-@@ -172,6 +173,7 @@
+@@ -176,6 +177,7 @@
        flush_port(p, 0.0);
        turn_state[p] = 0;
        reset_port_registers(p);
@@ -101,7 +101,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
      end
    endfunction
  
-@@ -211,6 +213,7 @@
+@@ -220,6 +222,7 @@
      item.serial = 0;
      item.mode = mode[p];
      item.density = density[p];
@@ -109,7 +109,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
      item.train = 0;
      item.train_step = 0;
      item.epoch = epoch[p];
-@@ -218,6 +221,7 @@
+@@ -227,6 +230,7 @@
      if (kind == K_READ) begin
        serial[p]++;
        item.serial = serial[p];
@@ -117,7 +117,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
        if (train_left[p] > 0) begin
          item.train = 1;
          item.train_step = 3 - train_left[p];
-@@ -235,18 +239,53 @@
+@@ -244,18 +248,53 @@
      die_q[p].push_back(item);
    endfunction
  
@@ -174,7 +174,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
        if (prbs_check[p]) begin
          expected = prbs_bit(i) ? 8'hFF : 8'h00;
          for (int l = 0; l < LANES; l++)
-@@ -396,7 +435,11 @@
+@@ -405,7 +444,11 @@
    function automatic void port_reg_written(int p, int index, logic [31:0] v);
      case (index)
        R_DSK_CTRL: begin
@@ -190,7 +190,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
 diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 --- a/tb/fbc_tb.sv
 +++ b/tb/fbc_tb.sv
-@@ -1316,14 +1316,18 @@
+@@ -1837,14 +1837,18 @@
    endtask
  
    task automatic train_port(int p, int phase_bytes = 512, int slip_bytes = 512, int phase_mode = MODE_PRBS);
@@ -211,7 +211,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      start = $realtime;
      do begin
        read_ok(port_addr(p, R_DSK_STATUS), v);
-@@ -1502,6 +1506,25 @@
+@@ -2023,6 +2027,25 @@
        end
        join_jobs();
      end
@@ -237,7 +237,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++)
        wait_port_idle(p);
    endtask
-@@ -1520,6 +1543,542 @@
+@@ -2041,6 +2064,542 @@
      wait_port_idle(p);
    endtask
  
@@ -780,7 +780,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    // every bin that the die has seen driven, and its neighbours, against the die's own record
    task automatic expect_hist(int p);
      logic [31:0] v;
-@@ -2791,6 +3350,7 @@
+@@ -3633,6 +4192,7 @@
        turn_end_cyc[p] = -1000;
        mode[p] = 0;
        density[p] = 0;
@@ -788,7 +788,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        skew_jitter[p] = 0;
        for (int l = 0; l < LANES; l++) begin
          skew_early[p][l] = 0;
-@@ -2849,6 +3409,7 @@
+@@ -3691,6 +4251,7 @@
    `BENCH_RUN(deskew)
    `BENCH_RUN(duty_loop)
    `BENCH_RUN(trim_mid_burst)
@@ -796,7 +796,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    `BENCH_RUN(registers)
    `BENCH_RUN(reset_core)
    `BENCH_RUN(reset_port)
-@@ -2874,6 +3435,7 @@
+@@ -3716,6 +4277,7 @@
          "deskew",
          "duty_loop",
          "trim_mid_burst",
@@ -807,7 +807,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
 --- a/tb/fbc_tb_pkg.sv
 +++ b/tb/fbc_tb_pkg.sv
-@@ -82,6 +82,7 @@
+@@ -85,6 +85,7 @@
      int serial;
      int mode;
      int density;
@@ -815,7 +815,7 @@ diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
      bit train;
      int train_step;
      int epoch;
-@@ -184,6 +185,27 @@
+@@ -187,6 +188,27 @@
      return 8'h01 << ((h >> 16) % 8);
    endfunction
  

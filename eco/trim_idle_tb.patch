@@ -1,7 +1,7 @@
 diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
 --- a/tb/fbc_die_model.sv
 +++ b/tb/fbc_die_model.sv
-@@ -213,6 +213,51 @@
+@@ -226,6 +226,51 @@
      last_data_cycle = cycle;
    endfunction
  
@@ -53,7 +53,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
    // RE cycles: two bytes each, returned rd_return clocks later, early lanes ahead
    function automatic void read_cycles();
      die_item_t item;
-@@ -227,6 +272,8 @@
+@@ -240,6 +285,8 @@
        return;
      end
      item = die_q[PORT][0];
@@ -62,7 +62,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      data_start(item.ce);
      target = cycle + rd_return[PORT];
      for (int half = 0; half < 2; half++) begin
-@@ -243,6 +290,7 @@
+@@ -256,6 +303,7 @@
        end
        returned[target % CLOCKS] = 1;
        returned_epoch[target % CLOCKS] = item.epoch;
@@ -70,7 +70,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        if (!item.train)
          returned_bytes[target % CLOCKS] += 2;
        if (item.train_step == 1) begin
-@@ -254,6 +302,10 @@
+@@ -267,6 +315,10 @@
        mismatch($sformatf("%s: RE toggle", where_()), "UI pair 0 before pair 1", "2'b10");
      if (read_index >= item.len) begin
        burst_end_ns[PORT] = $realtime + rd_return[PORT] * DP_PERIOD_NS;
@@ -81,7 +81,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        void'(die_q[PORT].pop_front());
        die_taken_ns[PORT] = $realtime;
        read_index = 0;
-@@ -395,6 +447,7 @@
+@@ -412,6 +464,7 @@
        read_index = 0;
        write_index = 0;
        in_data = 0;
@@ -89,7 +89,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        zq_step = 0;
        bank_released = 0;
        duty_pending = 0;
-@@ -410,6 +463,7 @@
+@@ -427,6 +480,7 @@
      if (!tolerated() && (dp_ca_valid === 1'bx || ^dp_re_toggle === 1'bx || ^dp_dqs_toggle === 1'bx))
        mismatch($sformatf("%s: control outputs known", where_()), "0 or 1",
                 $sformatf("valid %b re %b dqs %b", dp_ca_valid, dp_re_toggle, dp_dqs_toggle));
@@ -97,7 +97,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
  
      // samples of this port clock
      base = int'((4 * cycle) % SLOTS);
-@@ -421,6 +475,8 @@
+@@ -438,6 +492,8 @@
              ph >= quarter ? lane_bits[l][(base + ui) % SLOTS]
                            : lane_bits[l][(base + ui + SLOTS - 1) % SLOTS];
        end
@@ -106,7 +106,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      for (int l = 0; l < LANES; l++)
        for (int ui = -1; ui < 3; ui++)
          lane_bits[l][(base + ui + SLOTS) % SLOTS] = 0;
-@@ -462,6 +518,9 @@
+@@ -479,6 +535,9 @@
          duty_pending = 1;
          duty_error = 2 * h - 16;
          delivered_bytes[PORT] += returned_bytes[cycle % CLOCKS];
@@ -119,9 +119,9 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
 diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
 --- a/tb/fbc_model_pkg.sv
 +++ b/tb/fbc_model_pkg.sv
-@@ -105,6 +105,13 @@
-   real first_re_ns[NUM_PORTS];
-   real burst_end_ns[NUM_PORTS];
+@@ -109,6 +109,13 @@
+   // port clock edge that drove the last DQS cycle of the latest write burst
+   real write_end_edge_ns[NUM_PORTS];
  
 +  // runs of a loop that moves the trims only while the port is idle set trim_idle_rule.
 +  // the die then corrupts a read burst under a trim change and keeps the records below
@@ -136,7 +136,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
 diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 --- a/tb/fbc_tb.sv
 +++ b/tb/fbc_tb.sv
-@@ -1539,30 +1539,190 @@
+@@ -2060,30 +2060,190 @@
      check_eq($sformatf("histogram total of port %0d", p), duty_total[p], total);
    endtask
  
@@ -345,7 +345,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    endtask
  
    // register reads of the loop on every port while bursts run
-@@ -1586,14 +1746,21 @@
+@@ -2107,14 +2267,21 @@
    endtask
  
    task automatic run_duty_loop();
@@ -368,7 +368,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int target;
        int shift;
-@@ -1603,14 +1770,14 @@
+@@ -2124,14 +2291,14 @@
        target = (source / 2) % 2;
        window = 1 + source % 3;
        shift = source < 4 ? 6 + window : source;
@@ -385,7 +385,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      end
      duty_reads_on = 1;
      jobs_open++;
-@@ -1625,20 +1792,24 @@
+@@ -2146,20 +2313,24 @@
        jobs_open++;
        fork
          begin
@@ -416,7 +416,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        read_ok(port_addr(p, R_TRIM), v);
        check_eq($sformatf("trim of port %0d that the loop does not drive", p), 63 - start_code[p],
                 loop_ctrl[p][1] ? v[13:8] : v[5:0]);
-@@ -1649,7 +1820,8 @@
+@@ -2170,7 +2341,8 @@
        expect_port(p, R_TRIM);
      end
  
@@ -426,7 +426,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int fixed;
        fixed = 24 + 3 * p;
-@@ -1660,6 +1832,7 @@
+@@ -2181,6 +2353,7 @@
        else
          port_write(p, R_TRIM, {18'd0, 6'(20 + 5 * p), 2'd0, 6'(fixed)});
        port_write(p, R_LOOP_CTRL, {16'd0, 8'd1, 4'd2, 2'd0, 1'(p % 2), 1'b1});
@@ -434,7 +434,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        first_re_ns[p] = -1.0;
        burst_end_ns[p] = 1.0e9;
        page_read(p, 1 - p % 2, 4096, 2);
-@@ -1687,20 +1860,23 @@
+@@ -2208,20 +2381,23 @@
          begin
            drain(q);
            wait_port_idle(q);
@@ -464,7 +464,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        expect_hist(p);
        port_write(p, R_LOOP_CTRL, loop_ctrl[p] & 32'hFFFF_FFFE);
        expect_port(p, R_TRIM);
-@@ -2672,6 +2848,7 @@
+@@ -3514,6 +3690,7 @@
    `BENCH_RUN(odd_bursts)
    `BENCH_RUN(deskew)
    `BENCH_RUN(duty_loop)
@@ -472,7 +472,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    `BENCH_RUN(registers)
    `BENCH_RUN(reset_core)
    `BENCH_RUN(reset_port)
-@@ -2696,6 +2873,7 @@
+@@ -3538,6 +3715,7 @@
          "odd_bursts",
          "deskew",
          "duty_loop",
@@ -483,7 +483,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
 --- a/tb/fbc_tb_pkg.sv
 +++ b/tb/fbc_tb_pkg.sv
-@@ -95,6 +95,25 @@
+@@ -98,6 +98,25 @@
      longint end_byte;
    } rd_word_t;
  
