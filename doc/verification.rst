@@ -15,10 +15,12 @@ Every die port has a die model that answers the sequencer at the pins. It
 checks each command and address cycle against the entries that the host
 issued, in order, with the chip enable and the ``t_ca``, ``t_ca_data`` and
 ``t_data_ca`` spacings, and each write byte after DBI decode against the
-bytes of the bank that the burst takes. For an entry that the host port
-took at least 40 ns before the end of the entry ahead of it, the spacing
-must be exactly the one that the Interface chapter gives for a waiting
-entry. The chip enable of a command or
+bytes of the bank that the burst takes. A burst's first byte must come at
+least ``t_data_ca`` port clocks after the last byte of a burst ahead of it.
+For an entry that the host port took at least 40 ns before the end of the
+entry ahead of it, the spacing to its cycle must be exactly the one that
+the Interface chapter gives for a waiting entry, after a cycle, a read
+burst or a write burst alike. The chip enable of a command or
 address cycle must be low for exactly ``t_ce`` port clocks before the cycle,
 and both chip enables must be high in the port clock after the last cycle or
 byte of every entry. The model returns read bytes ``SEQ_TIMING1.rd_return``
@@ -52,14 +54,18 @@ wherever the Interface chapter fixes the outcome.
      - 0 while the port is down, 0 with more than 16 entries not yet at the
        die, never in two cycles running with 16, and 1 once every entry of an
        up port has reached the die. Each entry is taken or refused as the
-       sampled ready says. An entry counts as at the die when the die model
+       sampled ready says, and refused where the port's reset pin is low at
+       the sampling edge. An entry counts as at the die when the die model
        has taken it, so a case is judged only where the die takes no entry
        in the next 8 ns
    * - ``host_wr_ready``
      - 0 with both banks claimed, never in two cycles running while a single
        bank is free and no turn is open, at least every other cycle with a
        bank free, and every cycle with both free. A bank may be free once no
-       more than the 8 words of the drain FIFO (64 bytes) are left for the die
+       more than the 8 words of the drain FIFO (64 bytes) are left for the die,
+       and must be free 40 ns after its burst's last byte, however short the
+       burst. A first write word is refused where the port's reset pin is low
+       at the sampling edge
    * - ``host_rd_ready``
      - 0 below ``RD_READY_WORDS`` words sent by the die or within
        ``RD_TURN_GAP`` cycles of the port's last turn, and 1 when the die sent
@@ -132,7 +138,12 @@ Testbench runs
      - both banks filled and a turn refused, the host held off a draining
        bank until 64 bytes or fewer are left, turns to two ports interleaved
        word by word with DBI on one, bursts shorter and longer than the bank
-       (``DATA_SHORT``), and words past the 256th discarded; then DBI pages
+       (``DATA_SHORT``), and words past the 256th discarded; a burst of 8
+       bytes from a full bank with a command entry in the next cycle, at
+       ``SEQ_TIMING0`` reset values, whose cycle must follow the last byte
+       after exactly max(``t_data_ca``, ``t_ce`` + 2) port clocks, with
+       ``host_wr_ready`` showing both banks free from the eighth core edge
+       after the port clock edge of the last DQS cycle; then DBI pages
        to all eight ports at once, two full turns with and without gaps and
        a short turn into a full page on each
    * - ``odd_bursts``
@@ -147,8 +158,9 @@ Testbench runs
        right after a burst, then the same with even ``t_ca`` (8 to 50) and
        ``t_data_ca`` (10 to 38) above ``t_ce`` + 2 (``t_ce`` 1 to 8,
        ``rd_return`` 31 to 17); the die model checks the exact spacing
-       after every waiting entry, and each port must show at least eight
-       such spacings after a cycle and two after a read burst in each round;
+       after every waiting entry and the lower bound between bursts, and
+       each port must show at least eight such spacings after a cycle and
+       two after a read burst in each round;
        a ``DSK_SLIP`` write during a 4 KB read, which must be answered only
        after the last byte and within the bound after the port is idle
    * - ``deskew``
@@ -196,8 +208,12 @@ Testbench runs
    * - ``reset_port``
      - port reset alone in mid-read beside a streaming port, in a write turn
        (the rest of the turn discarded and ``host_wr_ready`` held until its
-       last word, ``host_ca_ready`` up within the bound), and in a register
-       access to that port
+       last word, ``host_ca_ready`` up within the bound), in a register
+       access to that port, and in a 1 KB read burst while the port shows
+       all three ready outputs, with an entry, a first write word and a pop
+       sampled at edges A, A + 1 and A + 2, each refused (``host_ca_err``,
+       ``CA_REFUSED`` and ``WR_REFUSED``) or without credit
+       (``POP_NO_CREDIT``)
    * - ``reset_sweep``
      - core and port resets at their minimum length in each core cycle of
        the first 90 ns and 120 ns of a register access, each followed by a
@@ -207,7 +223,9 @@ Testbench runs
      - successive approximation against a model comparator at two settle
        times and at both ends of the code range, and ZQ short calibrations
        to every idle die with host entries refused while the injector owns
-       the port
+       the port; then codes 44 and 7 kept on the pins and in ``ZQ_STATUS``
+       through an APB reset alone and a core reset alone, and 32 after both
+       asserted together
 
 Run lists
 ~~~~~~~~~
@@ -1104,27 +1122,30 @@ added for it checks that its reset was judged.
        ``host_ca_ready`` and ``host_wr_ready`` 1 and ``host_rd_ready``
        0; ``host_ca_err`` against the entries sampled from R + 1 on;
        ``host_rd_valid`` 0 and ``host_rd_err`` against the pops sampled
-       from R + 1 on, with zero data and mask; ``host_rb_n`` in its three
-       windows; ``host_irq`` 0; the ZQ outputs at their reset values
+       from R + 1 on, with zero data and mask; ``host_rb_n`` 0 from A to
+       R + 4, then the dies' state; ``host_irq`` 0; ``zq_cal_en`` and
+       ``zq_cal_pd`` 0, and the codes held from edge A, with the values
+       that they had before it unless a calibration was running
    * - ``core_rst_n``, APB pins
-     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` from B to Q + 1
-       against the access in progress at each edge
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` from B to Q + 2
+       against the access in progress at each edge. At B such an access
+       may still be answered normally, and the testbench's own accesses
+       check the data of that answer
    * - ``dp_rst_n[p]``
-     - port p's ready outputs 0 from A + 3 until U\ :sub:`p`, and at
+     - port p's ready outputs 0 from A until U\ :sub:`p`, and at
        U\ :sub:`p` as the table gives; every answer to a pop of port p
-       from A + 3 on is ``host_rd_err`` with zero data and mask;
+       from A + 1 on is ``host_rd_err`` with zero data and mask;
        ``host_rb_n`` against the dies' state
    * - ``apb_rst_n``
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` 0 from B to
        Q + 1
 
-Where a finding applies, the monitor checks the released value: ``host_rb_n``
-at 1 from A to R + 1 of a core reset (F1). Port p's ready outputs from A to
-A + 2 of its own reset (F2) are not checked there, and the stimulus gives
-that port no entry or write word in those cycles, because the scoreboard
-takes an entry as the sampled ready says and the released RTL drops it.
+An entry or first write word for port p sampled at an edge at which
+``dp_rst_n[p]`` is low is refused by the scoreboard, although the ready
+output sampled at edge A still shows its value from before the assertion.
 ``host_irq`` in a port or APB reset is held to its usual rule by the
-scoreboard's own check. The ZQ outputs are checked in core resets only.
+scoreboard's own check. The monitor checks the ZQ outputs in core resets,
+and ``zq`` checks them in an APB reset alone.
 The scoreboard judges host entries, words and pops from R + 1 on, two
 cycles after the pin rises, where it waited four cycles before, since the
 front end takes them from there.
@@ -1147,15 +1168,67 @@ The reset runs also hold these cases:
    * - ``reset_port``
      - resets of ports 0, P - 1 and P / 2 alone from idle, two of them
        with dies busy, with entries, pops and one-word turns to that port
-       in 24 cycles of the reset, ``PORT_STATE.up`` read as 0 during it,
-       and an entry in the first cycle up
+       in 30 cycles from edge A, ``PORT_STATE.up`` read as 0 during it,
+       and an entry in the first cycle up. A reset of port 1 in a read
+       burst, with an entry, a first write word and a pop at A, A + 1 and
+       A + 2
    * - ``reset_sweep``
      - an APB access whose access phase starts at each edge from Q - 3 to
        Q + 3 of a core reset, which ends with PSLVERR and zero data up to
-       Q and reads the register from Q + 1; six APB resets alone 1.3 to
+       Q + 1 and reads the register from Q + 2; six APB resets alone 1.3 to
        39.8 ns into a port register read, three of them with the access
        held, which must then complete without error with the register's
        value
+   * - ``zq``
+     - an APB reset alone and a core reset alone after a calibration to
+       codes 44 and 7, then both asserted together
+
+The RTL of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.3 (commit ``7577a3a``) fails the checks below in the
+bench check of ``signoff run --only lock,design,bench``, for
+``fbc_port`` and ``fbc_core`` at eight ports and for ``fbc_core-p4`` on
+the trim ECO's sources at four ports, with the same counts at both port
+counts except where two are given. ``workload``, ``read_paths``,
+``odd_bursts``, ``duty_loop``, ``registers`` and ``trim_mid_burst`` pass
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mismatches
+     - checks that fail
+   * - ``write_pages``
+     - 778
+     - the die's spacing after the 8-byte burst from a full bank, 516 port
+       clocks against 30, and 268 after the 1,000-byte burst;
+       ``host_wr_ready[3]`` 0 at the ninth core edge after the burst's
+       last DQS edge; ``host_wr_ready`` with both banks free (395) and
+       with a free bank (380) while the rest of the bank drains
+   * - ``reset_core``
+     - 391
+     - ``host_rb_n`` all ones from A to R + 1 of every core reset alone
+       (388); an access held at B answered with ``apb_pslverr`` at B (2),
+       and one started at Q + 1 not ended with ``apb_pslverr``
+   * - ``reset_port``
+     - 30
+     - port p's ready outputs from A to A + 2 (port 1 in its read burst
+       0x7, 0x5 and 0x5); no ``host_ca_err`` for the entries sampled at A
+       and A + 1; ``POP_NO_CREDIT[1]`` not set by the pops from A
+   * - ``reset_sweep``
+     - 4,663 and 4,666
+     - ``host_rb_n`` as in ``reset_core``; accesses held at B answered
+       there (54); one started at Q + 1 answered normally (3); one port
+       reset's ready outputs from A to A + 2
+   * - ``deskew``
+     - 3
+     - one port reset's ready outputs from A to A + 2
+   * - ``zq``
+     - 94
+     - the codes 32 from edge A of the core reset alone (49), then on the
+       pins and in ``ZQ_STATUS``; ``host_rb_n`` as in ``reset_core``
 
 Results of the reset monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
