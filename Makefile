@@ -148,7 +148,7 @@ versions:
 
 # landing checks, as the CI script calls them
 # Commands of the machine's image are only looked for. Others come from Debian, and only when missing.
-CI_IMAGE_COMMANDS = signoff openroad $(TOOL_COMMANDS)
+CI_IMAGE_COMMANDS = signoff openroad yosys $(TOOL_COMMANDS)
 CI_PACKAGES = verilator:verilator python3:python3 realpath:coreutils sha256sum:coreutils sed:sed git:git
 ci-install:
 	@missing=$$(for command in $(CI_IMAGE_COMMANDS); do command -v $$command > /dev/null || echo $$command; done); \

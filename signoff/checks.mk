@@ -6,9 +6,9 @@ OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
 
 SIM_ENV = SIM_BENCH="$(SIM_BENCH)"
 
-own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing scan-enable-timing
+own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing scan-enable-timing reset-crossings
 own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case phy-timing-case scan-enable-timing-case \
-                 bench-throughput-case
+                 bench-throughput-case reset-crossings-case
 
 # the final layout of each level once it exists, else the placed one
 PORT_CHECK_DEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.def) $(PORT_DIR)/7_detail_place.def)
@@ -65,6 +65,30 @@ reset-x-case:
 	$(call expect_failure,reset_x_missing_reset,$(SIM_ENV) CHECK_DEFINES="$(CHECK_DEFINES)" \
 	  scripts/rtl_check.sh reset_x_tb \
 	  $(CHECK_DIR)/cases/reset_x_missing_reset tests/cases/reset_x_missing_reset/no_pd_code_reset.patch)
+
+# Reset synchronizer outputs that reach, through logic, a register or memory write that the same reset does not
+# clear: the partition, and the top with the partition as a black box at eight and four ports. RESET_CROSSING_RTL
+# may name another copy of rtl/.
+.PHONY: reset-crossings reset-crossings-case
+RESET_CROSSING_RTL ?= rtl
+RESET_CROSSING_DIR ?= $(CHECK_DIR)/reset_crossings
+RESET_CROSSING_PORT = $(sort $(wildcard $(RESET_CROSSING_RTL)/lib/*.sv $(RESET_CROSSING_RTL)/port/*.sv))
+RESET_CROSSING_CORE = $(sort $(wildcard $(RESET_CROSSING_RTL)/core/*.sv)) $(RESET_CROSSING_PORT)
+RESET_CROSSINGS = python3 scripts/reset_crossings.py $(addprefix --lib ,$(call lib_name,SEQ,RVT,SS) $(MACRO_LIBS))
+
+reset-crossings:
+	@status=0; \
+	$(RESET_CROSSINGS) --top fbc_port --work $(RESET_CROSSING_DIR)/fbc_port $(RESET_CROSSING_PORT) || status=1; \
+	$(RESET_CROSSINGS) --top fbc_core --blackbox fbc_port --work $(RESET_CROSSING_DIR)/fbc_core \
+	  $(RESET_CROSSING_CORE) || status=1; \
+	$(RESET_CROSSINGS) --top fbc_core --label fbc_core-p4 --define FBC_NUM_PORTS=$(P4_PORTS) --blackbox fbc_port \
+	  --work $(RESET_CROSSING_DIR)/fbc_core_p4 $(RESET_CROSSING_CORE) || status=1; \
+	exit $$status
+
+reset-crossings-case:
+	$(call expect_failure,reset_crossing_accept,$(RESET_CROSSINGS) --top reset_crossing_accept \
+	  --work $(CHECK_DIR)/cases/reset_crossing_accept rtl/lib/fbc_reset_sync.sv \
+	  tests/cases/reset_crossing_accept/reset_crossing_accept.sv)
 
 # FIFO read to the host PHY pins, for every port
 read-latency:
