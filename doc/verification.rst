@@ -1419,6 +1419,29 @@ runs. Each one fails on a bad case of its own in ``tests/cases``
    * - scan enable timing
      - arrival, setup and hold of ``scan_en`` at every SE pin in
        ``shift`` at SS, at each level
+   * - reset crossings
+     - no reset synchronizer output reaches, through logic, a register or
+       memory write that the same reset does not clear, in the partition
+       and at the top at eight and four ports
+
+A reset synchronizer clears both stages asynchronously, so its output
+falls at any time within the period of the clock that reads it, and
+registers that read it through cones of different delay can disagree at
+the first edge after the assertion. ``scripts/reset_crossings.py``
+(``make reset-crossings``) reads the flattened RTL with Yosys and takes the
+outputs of the flops with an asynchronous clear as reset terms, named by
+their synchronizer. For every other flop bit it collects the terms in the
+fan-in of its data, enable, reset and clock gate enable, and for every SRAM
+those at its write pins. A term is allowed where it clears the register
+(the next state is one constant while the term is asserted and the others
+are released, found by three-valued evaluation and, for cones of at most
+ten state and input bits, by trying every value), and where a register
+samples the term itself or its inverse as the synchronous view that other
+logic reads. Any other term is reported with its register and fails the
+check, as does a term that reaches an output or a partition pin through
+logic. It needs only the sources, so the landing checks run it. It reads
+structure alone and each level on its own, and does not see the timing of
+the release or clock-domain crossings, which the sign-off command checks.
 
 For the trim ECO, ``eco-own-checks`` runs scan shift, layout targets and
 flat timing on the patched partition and the reassembled top, and compares
