@@ -17,11 +17,12 @@ handoff_run = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS)))
 HANDOFF_DATE ?= $(shell test -e .git && git log -1 --format=%ct 2>/dev/null)
 
 # The last release's manifest, the files that differ from it by design, and the notes that the manifest gives on them
-RELEASED_MANIFEST = runs/24_release_manifest.tsv
-HANDOFF_CHANGED = */trim_idle_tb.patch */prbs_training_tb.patch
-HANDOFF_NOTES = --note "trim_idle_tb.patch and prbs_training_tb.patch differ from release 1.2 by design: they apply to \
-the testbench of release 1.3, whose runs are processes of their own, whose checks follow the core period and which \
-checks the host and APB outputs in every cycle of each reset"
+RELEASED_MANIFEST = runs/27_release_manifest.tsv
+HANDOFF_CHANGED = *.gds *.odb *.def *.v *.lib *.spef *.sdc *.patch *.tcl *.txt
+HANDOFF_NOTES = --note "every file but the abstracts and this script differs from release 1.3 by design: both levels \
+were laid out again from the RTL of the next base revision, which mends five faults at the ports and in the resets, \
+and the trim and metal ECOs were made again on the new databases; the abstracts of every level, with their pins and \
+outlines, are equal to release 1.3's"
 
 level_files = $(addprefix $(1)/$(2),.gds .lef .odb .def .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 PORT_HANDOFF = $(call level_files,$(PORT_FINAL_DIR),fbc_port) $(PORT_FINAL_DIR)/fbc_port.spef
@@ -146,11 +147,12 @@ handoff-compare: $(HANDOFF_DIR)/manifest.tsv scripts/manifest_compare.py
 	python3 scripts/manifest_compare.py $(HANDOFF_DIR)/manifest.tsv --released $(RELEASED_MANIFEST) \
 	  $(foreach pattern,$(HANDOFF_CHANGED),--changed '$(pattern)')
 
-# a released manifest whose top GDS has another hash must fail the comparison
-HANDOFF_COMPARE_CASE = $(HANDOFF_CHECK_DIR)/cases/handoff_compare_other_gds.tsv
+# a released manifest whose partition abstract has another hash must fail the comparison, with the same files
+# differing by design
+HANDOFF_COMPARE_CASE = $(HANDOFF_CHECK_DIR)/cases/handoff_compare_other_lef.tsv
 handoff-compare-case:
 	mkdir -p $(dir $(HANDOFF_COMPARE_CASE))
-	sed 's/^\(fbc_core\/fbc_core\.gds\t[0-9]*\t[0-9a-f]*\t\)[0-9a-f]/\10/' $(RELEASED_MANIFEST) > $(HANDOFF_COMPARE_CASE)
+	sed 's/^\(fbc_port\/fbc_port\.lef\t[0-9]*\t[0-9a-f]*\t\)[0-9a-f]/\10/' $(RELEASED_MANIFEST) > $(HANDOFF_COMPARE_CASE)
 	! cmp -s $(HANDOFF_COMPARE_CASE) $(RELEASED_MANIFEST)
-	$(call expect_failure,handoff_compare_other_gds,python3 scripts/manifest_compare.py $(RELEASED_MANIFEST) \
-	  --released $(HANDOFF_COMPARE_CASE))
+	$(call expect_failure,handoff_compare_other_lef,python3 scripts/manifest_compare.py $(RELEASED_MANIFEST) \
+	  --released $(HANDOFF_COMPARE_CASE) $(foreach pattern,$(HANDOFF_CHANGED),--changed '$(pattern)'))
