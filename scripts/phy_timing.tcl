@@ -292,6 +292,10 @@ set_input_delay 0 $asynchronous
 set_max_delay -ignore_clock_latency 500 -through $asynchronous
 set_false_path -hold -through $asynchronous
 
+# as in the top's constraints, a port reset's assertion reaches the front end's registers through the
+# synchronizer in its station within two core periods
+set_max_delay -ignore_clock_latency 2000 -through [get_pins u_die_phy*/dp_rst_n] -to [get_clocks core_clk]
+
 # The host PHY is clocked from the chip's balanced network, at the mean arrival of the block's core_clk
 # registers. The mean is taken midway between early and late arrival over the top's own rising-edge
 # registers, since the partitions' registers are inside their views, and host_clk gets it as source latency.
