@@ -55,7 +55,11 @@ request and acknowledge handshake. Such paths are bounded by a maximum
 delay of the shorter of the two periods, with no hold check, so that the
 bits of a pointer or of held data arrive within one cycle of each other.
 The asynchronous inputs (reset pins, ``dp_rb_n``, ``zq_comp``) reach only
-synchronizers and are bounded in the same way. No clock is divided or
+synchronizers and are bounded in the same way. The front end's synchronizer
+of each port reset stands in the port's station, and its asynchronous
+assertion runs on down the spine to registers that it clears, so the path
+from ``dp_rst_n`` to ``core_clk`` at the top is bounded at two core periods.
+No clock is divided or
 multiplexed. In ``shift`` every clock pin is driven by the tester at
 100 MHz, and ``scan_en`` is left free with 3 ns of the test cycle outside,
 so that both the shift and the capture cycle after it are timed. Hold
