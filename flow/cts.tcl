@@ -75,6 +75,8 @@ foreach {term root_name} $detached {
     foreach leaf [leaf_nets $root] {
         set driver [driver_of $leaf]
         if {$driver eq "NULL"} continue
+        # a leaf driven by the root buffer would hang the SRAM's buffer on the clock pin's own wire
+        if {[[[$driver getInst] findITerm A] getNet] eq $root} continue
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
