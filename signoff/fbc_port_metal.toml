@@ -8,11 +8,11 @@ def = "build/metal/fbc_port/final/fbc_port.def"
 gds = "build/metal/fbc_port/final/fbc_port.gds"
 
 # Metal-only edit of the released partition after the trim ECO: the same cells in the same places, fill
-# included, and the masks from V3 up as released.
+# included, and the masks from V4 up as released.
 [frozen]
 start = "build/eco/fbc_port/final/fbc_port.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6"]
+layers = ["V4", "M5", "V5", "M6"]
 
 [[mode]]
 name = "func"

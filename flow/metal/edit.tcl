@@ -12,8 +12,9 @@ file mkdir $build_dir/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The new wires keep to M2 and M3, so that V3 and every mask above it stay as released.
-set metal_layers M2-M3
+# The new wires keep to M2 to M4, so that V4 and every mask above it stay as released. The nets that are routed
+# again may use M4, which both inputs of the check enable's AND gate reach.
+set metal_layers M2-M4
 
 proc single {what list} {
     if {[llength $list] != 1} {
@@ -47,6 +48,29 @@ proc distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+# the layers that a net's wires use
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] ni $layers} {
+            lappend layers [$layer getName]
+        }
+    }
+    return $layers
+}
+
+# the layers above M4 that a net's wires use, which the edit must not change
+proc held_layers {net} {
+    lmap layer [wire_layers $net] {expr {$layer in {M1 M2 M3 M4} ? [continue] : $layer}}
+}
+
 proc microns {value} {
     format %.3f [expr {double($value) / $::dbu}]
 }
@@ -56,19 +80,37 @@ proc microns {value} {
 set train_n [register_output {u_port_dp.u_deskew.train_2$*}]
 set prbs [inverted [register_output {u_port_dp.u_regs.dsk_prbs_check$*}]]
 set valid [inverted [register_output {u_port_dp.u_deskew.valid_2$*}]]
-set gate [single "AND of prbs_check and valid_2" [lmap term [$prbs getITerms] {
+set and_gate [single "AND of prbs_check and valid_2" [lmap term [$prbs getITerms] {
     set inst [$term getInst]
     if {![string match AND2* [[$inst getMaster] getName]]} continue
     set other [expr {[[$term getMTerm] getName] eq "A" ? "B" : "A"}]
-    expr {[[$inst findITerm $other] getNet] eq $valid ? $term : [continue]}
+    expr {[[$inst findITerm $other] getNet] eq $valid ? $inst : [continue]}
+}]]
+
+# The spare goes in front of one AND input, prbs_check's or else valid_2's, since AND(prbs_check, valid_2 and
+# not train_2) is the same term. The input's net is routed again, so it must keep below the held layers.
+set input {}
+foreach candidate [list $prbs $valid] {
+    if {![llength [held_layers $candidate]]} {
+        set input $candidate
+        break
+    }
+}
+if {$input eq ""} {
+    error "both AND inputs, [$prbs getName] and [$valid getName], reach held layers"
+}
+set gate [single "AND pin on [$input getName]" [lmap term [$and_gate getITerms] {
+    expr {[$term getNet] eq $input && [$term isInputSignal] ? $term : [continue]}
 }]]
 set gate_inst [$gate getInst]
-puts "metal: check enable [[[$gate_inst findITerm Y] getNet] getName] from [$gate_inst getName] ([[$gate_inst getMaster] getName])"
+set input_label [expr {$input eq $prbs ? "prbs_check" : "valid_2"}]
+puts "metal: check enable [[[$gate_inst findITerm Y] getNet] getName] from [$gate_inst getName] ([[$gate_inst getMaster] getName]),\
+    spare in front of its $input_label input [$input getName]"
 
-# The nearest unused majority spare, with its third input left on the cluster's tie net, is the AND of
-# prbs_check and the inverted train_2.
-set spare {}
-set best 0
+# An unused majority spare, with its third input left on the cluster's tie net, is the AND of that input and
+# the inverted train_2. The nearest is taken first, and METAL_SPARE_RANK picks a farther one where the router
+# cannot make the edit cleanly with the nearest.
+set spares {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![string match MAJx* [[$inst getMaster] getName]]} continue
     set unused 1
@@ -78,18 +120,18 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$unused || ![$inst isDoNotTouch]} continue
-    set reach [distance [center [$inst findITerm Y]] [center $gate]]
-    if {$spare eq "" || $reach < $best} {
-        set spare $inst
-        set best $reach
-    }
+    # the tie net's wires are routed again, so a spare whose tie net reaches a held layer is passed over
+    if {[llength [held_layers [[$inst findITerm C] getNet]]]} continue
+    lappend spares [list [distance [center [$inst findITerm Y]] [center $gate]] [$inst getName] $inst]
 }
-if {$spare eq ""} {
-    error "no unused majority spare"
+set spare_rank [expr {[info exists ::env(METAL_SPARE_RANK)] ? $::env(METAL_SPARE_RANK) : 0}]
+if {$spare_rank >= [llength $spares]} {
+    error "no unused majority spare of rank $spare_rank"
 }
+lassign [lindex [lsort -index 0 -integer [lsort -index 1 $spares]] $spare_rank] best - spare
 set tie [[$spare findITerm C] getNet]
 puts "metal: spare [$spare getName] ([[$spare getMaster] getName]) at [microns [[$spare getBBox] xMin]]\
-    [microns [[$spare getBBox] yMin]], [microns $best] um from [$gate_inst getName]"
+    [microns [[$spare getBBox] yMin]], [microns $best] um from [$gate_inst getName], spare $spare_rank by distance"
 
 # The train_2 net keeps all its wires and gains a branch to the spare from one of its load pins, the nearest
 # first. METAL_ANCHOR_RANK picks a farther one where the router cannot end the branch cleanly on the nearest.
@@ -98,27 +140,42 @@ foreach term [$train_n getITerms] {
     if {![$term isInputSignal]} continue
     lappend loads [list [distance [center $term] [center [$spare findITerm B]]] [[$term getInst] getName] $term]
 }
-set rank [expr {[info exists ::env(METAL_ANCHOR_RANK)] ? $::env(METAL_ANCHOR_RANK) : 0}]
-if {$rank >= [llength $loads]} {
-    error "no load pin of rank $rank on [$train_n getName]"
+set anchor_rank [expr {[info exists ::env(METAL_ANCHOR_RANK)] ? $::env(METAL_ANCHOR_RANK) : 0}]
+if {$anchor_rank >= [llength $loads]} {
+    error "no load pin of rank $anchor_rank on [$train_n getName]"
 }
-lassign [lindex [lsort -index 0 -integer [lsort -index 1 $loads]] $rank] best - anchor
+lassign [lindex [lsort -index 0 -integer [lsort -index 1 $loads]] $anchor_rank] best - anchor
 puts "metal: branch of [$train_n getName] from [[$anchor getInst] getName]/[[$anchor getMTerm] getName],\
-    [microns $best] um from the spare, load pin $rank by distance"
+    [microns $best] um from the spare, load pin $anchor_rank by distance"
+
+# Every other net must keep its wires, since the router may move a neighbour's wire onto a held layer to make
+# room: a summary of each wire is taken here and compared once the edit is routed.
+proc wire_summary {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set box [$wire getBBox]
+    list [$wire count] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set kept_wires [dict create]
+foreach net [$block getNets] {
+    dict set kept_wires [$net getName] [wire_summary $net]
+}
 
 global_route -start_incremental
 
-# the spare between prbs_check and the AND gate
+# the spare between the chosen input and the AND gate
 $spare setDoNotTouch 0
 set enable [odb::dbNet_create $block deskew_check_enable]
 foreach pin {A B} {
     [$spare findITerm $pin] disconnect
 }
-[$spare findITerm A] connect $prbs
+[$spare findITerm A] connect $input
 $gate disconnect
 $gate connect $enable
 [$spare findITerm Y] connect $enable
-foreach net [list $prbs $tie] {
+foreach net [list $input $tie] {
     odb::dbWire_destroy [$net getWire]
 }
 
@@ -135,7 +192,7 @@ set branch [odb::dbNet_create $block deskew_train_branch]
 $anchor connect $branch
 [$spare findITerm B] connect $branch
 
-set_net_routing -layers $metal_layers [get_nets [list [$prbs getName] [$tie getName] [$enable getName] [$branch getName]]]
+set_net_routing -layers $metal_layers [get_nets [list [$input getName] [$tie getName] [$enable getName] [$branch getName]]]
 global_route -end_incremental -congestion_report_file $build_dir/reports/10_route_congestion.rpt
 detailed_route -output_drc $build_dir/reports/10_route_drc.rpt -verbose 1
 
@@ -152,7 +209,7 @@ $held_wire append $branch_wire
 odb::dbNet_destroy $branch
 $spare setDoNotTouch 1
 set out [open $build_dir/reports/spares.txt w]
-puts $out "[$spare getName]=AND of prbs_check and the inverted train_2, third input on [$tie getName]"
+puts $out "[$spare getName]=AND of $input_label and the inverted train_2, third input on [$tie getName]"
 close $out
 
 # The branch ends on the anchor's access point, where the held wires have their own via: the router takes the
@@ -160,6 +217,17 @@ close $out
 set left [finish_route]
 if {$left} {
     error "$left routing markers left after the branch was joined"
+}
+set edited [list [$input getName] [$tie getName] [$enable getName] [$train_n getName]]
+set moved {}
+dict for {name summary} $kept_wires {
+    if {$name in $edited} continue
+    if {[wire_summary [$block findNet $name]] ne $summary} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "the router moved the wires of other nets: $moved"
 }
 detailed_route -check_only -output_drc $build_dir/reports/10_route_check.rpt
 if {[file size $build_dir/reports/10_route_check.rpt]} {
@@ -179,7 +247,7 @@ if {$antenna_violations} {
 # the scan chains, traced through the edited netlist
 source flow/eco/edit.tcl
 eco_trace_chains $build_dir/reports/scan_chains.txt $scan_chain_clocks
-set changed_nets [list [$prbs getName] [$tie getName] [$enable getName] [$train_n getName]]
+set changed_nets [list [$input getName] [$tie getName] [$enable getName] [$train_n getName]]
 set out [open $build_dir/reports/nets.txt w]
 puts $out [join $changed_nets \n]
 close $out

@@ -2,7 +2,7 @@
         metal-p4-top metal-p4-views metal-masks metal-tops-unchanged metal-picture
 
 # Metal-only ECO of the deskew error counters on the released partition after the trim ECO. Its base layers and
-# the masks from V3 up stay as released. The sources are the trim ECO's with the new patches on top, the edit
+# the masks from V4 up stay as released. The sources are the trim ECO's with the new patches on top, the edit
 # is a script on the released routed database, and both products' tops keep their layouts and take the new
 # partition's views and GDS.
 METAL_DIR = build/metal
@@ -36,8 +36,9 @@ $(METAL_PORT_DIR)/1_synth.v: $(METAL_PORT_DIR)/1_synth.key
 	  $(SYNTH) 2>&1 | tee $(METAL_PORT_DIR)/logs/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # partition: the edit on the released routed database, then its final files and views as the frozen flow writes them.
-# Where the router cannot end the branch cleanly on the nearest load pin of train_2, the edit starts again from
-# the released database with the next one.
+# Where the router cannot make the edit cleanly with the nearest spare and the nearest load pin of train_2 (a
+# marker left, or another net's wires moved), the edit starts again from the released database with the next
+# load pin, then the next spare, three of each at most.
 METAL_PORT_ENV = LEVEL=fbc_port BUILD_DIR=$(METAL_PORT_DIR) SDC_FILE=constraints/fbc_port_func.sdc
 
 metal-route: $(METAL_PORT_DIR)/10_route.odb
@@ -46,11 +47,13 @@ $(METAL_PORT_DIR)/10_route.key: $(ECO_PORT_DIR)/11_final.key flow/metal/edit.tcl
 $(METAL_PORT_DIR)/10_route.odb: $(METAL_PORT_DIR)/10_route.key $(ECO_PORT_DIR)/11_final.odb
 	@mkdir -p $(METAL_PORT_DIR)/logs
 	ln -sfn ../../eco/fbc_port/11_final.odb $(METAL_PORT_DIR)/released.odb
-	for rank in 0 1 2; do \
-	  $(METAL_PORT_ENV) STAGE=10_route PREVIOUS=released METAL_ANCHOR_RANK=$$rank $(PNR) flow/metal/edit.tcl 2>&1 | \
-	    tee $(METAL_PORT_DIR)/logs/10_route.log; test $${PIPESTATUS[0]} -eq 0 && break; \
-	  test $$rank -lt 2 && grep -q 'routing markers left after the branch was joined' $(METAL_PORT_DIR)/logs/10_route.log || exit 1; \
-	done
+	for spare in 0 1 2; do for anchor in 0 1 2; do \
+	  $(METAL_PORT_ENV) STAGE=10_route PREVIOUS=released METAL_SPARE_RANK=$$spare METAL_ANCHOR_RANK=$$anchor \
+	    $(PNR) flow/metal/edit.tcl 2>&1 | tee $(METAL_PORT_DIR)/logs/10_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && break 2; \
+	  grep -qE 'routing markers left after the branch was joined|the router moved the wires of other nets' \
+	    $(METAL_PORT_DIR)/logs/10_route.log || exit 1; \
+	done; done; grep -q '^metal: nets with new wires' $(METAL_PORT_DIR)/logs/10_route.log
 	$(PNR_LOG_GATE) $(METAL_PORT_DIR)/logs/10_route.log
 
 metal-final: $(METAL_PORT_DIR)/11_final.odb
@@ -121,11 +124,11 @@ metal-picture: $(METAL_PORT_DIR)/11_final.odb
 	  openroad -gui -no_init -no_splash flow/metal/picture.tcl
 
 # Masks, layer by layer, of each configuration's GDS against the released one: the partition against the trim
-# ECO's, each top against its released top. The partition holds V3 and every mask above it, the tops every
+# ECO's, each top against its released top. The partition holds V4 and every mask above it, the tops every
 # mask above the partition's changes.
 METAL_REPORT_DIR = $(METAL_DIR)/reports
 GDS_LAYERS = python3 scripts/gds_layers.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
-METAL_HELD = V3,M4,V4,M5,V5,M6
+METAL_HELD = V4,M5,V5,M6
 METAL_TOP_HELD = $(METAL_HELD),V6,M7,V7,M8,V8,M9
 METAL_MASK_REPORTS = $(addprefix $(METAL_REPORT_DIR)/masks_,fbc_port.txt fbc_core.txt fbc_core_p4.txt)
 
