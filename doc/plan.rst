@@ -1136,65 +1136,72 @@ the trim ECO's patches stay as released.
 Change at gate level
 ~~~~~~~~~~~~~~~~~~~~
 
-The eight lanes share one check enable, the output of an AND2x4
-(``_20531_``) of ``prbs_check`` and ``valid_2``, each taken through an
-inverter from its register's QN. ``train_2``, the burst's training flag held
-from its first byte, is a register 11 um from the gate, whose QN is the
-inverted flag that the new term needs. The enable's ``prbs_check`` input now comes from a
-spare MAJx2, the majority of ``prbs_check``, ``train_2``'s QN and the
-cluster's tie-low net, which is the AND of the first two. No cell is added,
-removed, moved or resized, and the fill stays as released. The edit is
+The eight lanes share one check enable, the output of an AND2 (``_18194_``)
+of ``prbs_check`` and ``valid_2``, each taken through an inverter from its
+register's QN. ``train_2``, the burst's training flag held from its first
+byte, is a register whose QN is the inverted flag that the new term needs.
+One input of the AND gate now comes from a spare MAJx2, the majority of
+that input, ``train_2``'s QN and the cluster's tie-low net, which is the AND
+of the first two. AND(``prbs_check``, ``valid_2`` and not ``train_2``) is
+the same term, so either input serves. No cell is added, removed, moved or
+resized, and the fill stays as released. The edit is
 ``flow/metal/edit.tcl``, a stage on the released routed database, which
-finds the registers, the inverters and the AND gate by name and connection
-and takes the nearest unused majority spare.
+finds the registers, the inverters and the AND gate by name and connection.
+
+The nets that the edit routes again (the chosen input, the spare's tie
+net, the new enable and the branch of ``train_2``) keep to M2 to M4, and
+the edit passes over an input or a spare whose tie net already reaches a
+held layer. It takes the nearest unused majority spare and the load pin of
+``train_2`` nearest to it, and where the router leaves a marker or moves
+another net's wires it starts again from the released database with the
+next load pin, then the next spare. Every other net's wires are compared
+before and after.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
+   * - input taken through the spare
+     - ``prbs_check`` (``_06973_``), routed on M2 to M4 as released
    * - spare
-     - ``spare_4_11`` (MAJx2) of cluster 4, at (91.530, 46.710) um
-   * - distance to the AND gate it feeds
-     - 4.08 um, Manhattan, cell centre to cell centre (2.89 um straight)
-   * - distance to the nearest load of the ``train_2`` net
-     - 8.07 um, Manhattan, cell centre to cell centre (6.67 um straight), to
-       ``_20674_``, an OR3 of the training-step logic
+     - ``spare_4_11`` (MAJx2) of cluster 4, at (91.530, 46.710) um, the
+       nearest, 11.80 um (Manhattan, centre to centre) from the AND gate
+   * - branch of the ``train_2`` net (``_03328_``)
+     - from its second-nearest load pin, the scan input of lane 7's
+       ``mismatch_seen[4]``, 14.69 um from the spare; on the nearest pin
+       the router left two markers
    * - nets with new wires
-     - ``_09137_`` (``prbs_check``), ``deskew_check_enable`` (new),
-       ``_03331_`` (``train_2``'s QN), ``spare_4_low`` (the tie net)
+     - ``_06973_``, ``deskew_check_enable`` (new), ``_03328_``,
+       ``spare_4_low`` (the tie net)
    * - other nets moved
      - none
 
-The ``train_2`` net runs west on M5 and M6 to an AND3 of the FIFO beat
-logic at x = 60.6 um, and passes 1.8 um from the spare on M5. The router
-joins a new pin to the nearest wire of its net, and a first trial added a
-V4 via to that M5 segment. The edit therefore routes the branch as a net
-of its own, from the net's load pin nearest to the spare, while the net's
-released wires are held aside, and then appends the branch to them. Of the
-net's 49 released DEF entries 48 remain, and the access patch on
-``_20674_``'s pin is covered by the branch's M2 wire. Every new wire keeps to
-M2 and M3.
+The ``train_2`` net runs on M4 to M6 past the spare. The router joins a new
+pin to the nearest wire of its net, so the edit routes the branch as a net
+of its own while the net's released wires are held aside, and then appends
+the branch to them.
 
 Masks
 ~~~~~
 
 The masks are compared layer by layer by ``scripts/gds_layers.py``, from
-the released and the new GDS of each configuration. In the partition only
-V1, M2, V2 and M3 change, over a 2 x 7 um area between ``_20674_`` and the
-spare. Every base layer, V0, M1, V3, M4, V4, M5, V5 and M6 are held. The
-tops change in the same four masks, inside the partition's cell, and their
-own wiring on M1 to M9 is unchanged. The figures are those of run 23, and
-run 24 gave the same.
+the released and the new GDS of each configuration. In the partition V1,
+M2, V2, M3, V3 and M4 change, within 6.6 x 13.8 um between the AND gate and
+the spare. Every base layer, V0, M1, V4, M5, V5 and M6 are held. V3 and M4
+change because both inputs of the AND gate reach M4 in the rebuilt
+partition. The tops change in the same six masks, inside the partition's
+cell, and their own wiring is unchanged. The figures are those of run 28.
 
 Timing
 ~~~~~~
 
 The changed path starts at ``train_2`` or ``prbs_check`` and ends at the
 lanes' ``check_total`` registers, one port clock later. At the end of the
-edit stage its setup slack is +855 ps at SS and +1,251 ps at FF, and its
-hold slack +281 ps at SS and +128 ps at FF, so no buffer is needed. The
-partition's worst slacks are those of the release.
+edit stage its setup slack is +803 ps at SS and +1,234 ps at FF, and its
+hold slack +299 ps at SS and +133 ps at FF, so no buffer is needed. The
+partition's worst slacks are those of the frozen partition after the trim
+ECO.
 
 Reach of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
