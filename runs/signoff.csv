@@ -1,79 +1,79 @@
 name,figure,value
 fbc_core,bench_host_word_cycles,1.6672
 fbc_core,bench_host_word_ns,1.6672
-fbc_core,cell_area_um2,1741.61
+fbc_core,cell_area_um2,1753.76
 fbc_core,core_area_um2,87482.4
 fbc_core,die_area_um2,87482.4
 fbc_core,excepted_endpoints,4978
 fbc_core,exceptions,14
-fbc_core,hold_slack_ns,0.012089
+fbc_core,hold_slack_ns,0.018493
 fbc_core,max_delays_ns,18.5
 fbc_core,period_ns,1
 fbc_core,power_mw,229.247
-fbc_core,setup_slack_ns,0.074471
+fbc_core,setup_slack_ns,0.125731
 fbc_core,synth_cells,6722
 fbc_core,timed_endpoints,16951
-fbc_core,wire_length_um,150549
+fbc_core,wire_length_um,149211
 fbc_core-eco,bench_host_word_cycles,1.6672
 fbc_core-eco,bench_host_word_ns,1.6672
-fbc_core-eco,cell_area_um2,1741.61
+fbc_core-eco,cell_area_um2,1753.76
 fbc_core-eco,core_area_um2,87482.4
 fbc_core-eco,die_area_um2,87482.4
 fbc_core-eco,excepted_endpoints,4978
 fbc_core-eco,exceptions,14
-fbc_core-eco,hold_slack_ns,0.012088
+fbc_core-eco,hold_slack_ns,0.018493
 fbc_core-eco,max_delays_ns,18.5
 fbc_core-eco,period_ns,1
 fbc_core-eco,power_mw,229.244
-fbc_core-eco,setup_slack_ns,0.074471
+fbc_core-eco,setup_slack_ns,0.125731
 fbc_core-eco,synth_cells,6722
 fbc_core-eco,timed_endpoints,16951
-fbc_core-eco,wire_length_um,150549
+fbc_core-eco,wire_length_um,149211
 fbc_core-metal,bench_host_word_cycles,1.6672
 fbc_core-metal,bench_host_word_ns,1.6672
-fbc_core-metal,cell_area_um2,1741.61
+fbc_core-metal,cell_area_um2,1753.76
 fbc_core-metal,core_area_um2,87482.4
 fbc_core-metal,die_area_um2,87482.4
 fbc_core-metal,excepted_endpoints,4978
 fbc_core-metal,exceptions,14
-fbc_core-metal,hold_slack_ns,0.012088
+fbc_core-metal,hold_slack_ns,0.018493
 fbc_core-metal,max_delays_ns,18.5
 fbc_core-metal,period_ns,1
 fbc_core-metal,power_mw,229.244
-fbc_core-metal,setup_slack_ns,0.074471
+fbc_core-metal,setup_slack_ns,0.125731
 fbc_core-metal,synth_cells,6722
 fbc_core-metal,timed_endpoints,16951
-fbc_core-metal,wire_length_um,150549
+fbc_core-metal,wire_length_um,149211
 fbc_core-p4,bench_host_word_cycles,1.6672
 fbc_core-p4,bench_host_word_ns,1.6672
-fbc_core-p4,cell_area_um2,1078.79
+fbc_core-p4,cell_area_um2,1085.89
 fbc_core-p4,core_area_um2,46363.4
 fbc_core-p4,die_area_um2,46363.4
 fbc_core-p4,excepted_endpoints,3410
 fbc_core-p4,exceptions,14
-fbc_core-p4,hold_slack_ns,0.011098
+fbc_core-p4,hold_slack_ns,0.01682
 fbc_core-p4,max_delays_ns,18.5
 fbc_core-p4,period_ns,1
 fbc_core-p4,power_mw,115.335
-fbc_core-p4,setup_slack_ns,0.168964
+fbc_core-p4,setup_slack_ns,0.228099
 fbc_core-p4,synth_cells,4588
 fbc_core-p4,timed_endpoints,10481
-fbc_core-p4,wire_length_um,73469.2
+fbc_core-p4,wire_length_um,73658.8
 fbc_core-p4-metal,bench_host_word_cycles,1.6672
 fbc_core-p4-metal,bench_host_word_ns,1.6672
-fbc_core-p4-metal,cell_area_um2,1078.79
+fbc_core-p4-metal,cell_area_um2,1085.89
 fbc_core-p4-metal,core_area_um2,46363.4
 fbc_core-p4-metal,die_area_um2,46363.4
 fbc_core-p4-metal,excepted_endpoints,3410
 fbc_core-p4-metal,exceptions,14
-fbc_core-p4-metal,hold_slack_ns,0.011098
+fbc_core-p4-metal,hold_slack_ns,0.01682
 fbc_core-p4-metal,max_delays_ns,18.5
 fbc_core-p4-metal,period_ns,1
 fbc_core-p4-metal,power_mw,115.335
-fbc_core-p4-metal,setup_slack_ns,0.168964
+fbc_core-p4-metal,setup_slack_ns,0.228099
 fbc_core-p4-metal,synth_cells,4588
 fbc_core-p4-metal,timed_endpoints,10481
-fbc_core-p4-metal,wire_length_um,73469.2
+fbc_core-p4-metal,wire_length_um,73658.8
 fbc_port,bench_host_word_cycles,1.6672
 fbc_port,bench_host_word_ns,1.6672
 fbc_port,cell_area_um2,2635.93
