@@ -622,7 +622,7 @@ buffers. The inside share is the period less the outside share and the
 on outputs, so each output holds 25 ps past the mean edge, since the
 stations are clocked slightly after the mean at the fast corner.
 
-The station side's need was measured on the routed top of run 19, at the
+The station side's need was measured on the routed top of run 28, at the
 slow corner for the maximum and at the fast corner for the minimum, from
 the mean ``core_clk`` arrival at the top's registers. For an input it is
 the arrival at the partition pin from the station register's clock edge.
@@ -644,17 +644,17 @@ one corner a session.
      - 600 ps
      - 0 ps
      - 370 ps
-     - 235 ps (``sp_ca_data`` of port 6)
-     - 34.5 ps (``sp_wr_data`` of port 1)
+     - 235 ps (``sp_ca_ce`` of port 6)
+     - 35.2 ps (``sp_wr_abort`` of port 0)
    * - output
      - 600 ps
      - -25 ps
      - 370 ps
-     - 301 ps (``sp_reg_ack`` of port 7)
-     - -17.2 ps (``sp_rd_data`` of port 7)
+     - 287 ps (``sp_reg_ack`` of port 7)
+     - -21.2 ps (``sp_rd_data`` of port 7)
 
-Every measured need fits the split, with at least 298 ps to spare on a
-maximum and 7.8 ps on a minimum (``make spine-budget``).
+Every measured need fits the split, with at least 313 ps to spare on a
+maximum and 3.8 ps on a minimum (``make spine-budget``).
 
 ``sp_reg_ack`` selects the read-back data of a pair in its station, and
 synthesis merges it with the core reset into one gate. The top's placement
@@ -919,24 +919,26 @@ partitions apart).
 
 The table's placed figures are those of run 16. In run 18 the top was
 placed again through the partition's corrected timing views and has 13,137
-placed cells, with the same synthesized netlist. At eight ports the design
-has 124,104 synthesized cells (8 x 14,681 + 6,656) and 158,001 placed cells
-(8 x 18,108 + 13,137). Before the die-PHY budgets counted from the pin,
-the top carried 9,216 delay buffers in its edge strips in place of the
-576 delay cells that each partition now holds, and the placed total was
-165,191.
+placed cells, with the same synthesized netlist. In run 28, laid out again
+from the RTL that mends the port and reset faults, the partition has 14,509
+synthesized and 17,914 placed cells and the top 6,722 and 13,340. At eight
+ports the design then has 122,794 synthesized cells (8 x 14,509 + 6,722)
+and 156,652 placed cells (8 x 17,914 + 13,340). Before the die-PHY budgets
+counted from the pin, the top carried 9,216 delay buffers in its edge
+strips in place of the 576 delay cells that each partition now holds, and
+the placed total was 165,191.
 
 The design misses the specification's estimate of 24,000 cells a partition,
-12,000 at the top and 204,000 in all. Synthesized, the partition is 9,319
-cells (39%) and the top 5,344 cells (45%) below it, and the placed total is
-45,999 cells (22.5%) below 204,000. Every unit holds what the specification's
-function names, at the widths it states, so the gap lies in the estimate,
-whose basis the specification does not give. Storage does not account for
-it. The four SRAMs of a partition hold 38,656 bits, more than the estimate
-counts cells, so the estimate must already have taken them as macros. The
-logic maps compactly, with AND-OR and OR-AND gates (AO32, OA332 and the
-like) making up 32% of the partition's cells and taking a whole select term
-each. No logic is added to reach the estimate.
+12,000 at the top and 204,000 in all. Synthesized in run 28, the partition
+is 9,491 cells (40%) and the top 5,278 cells (44%) below it, and the placed
+total is 47,348 cells (23.2%) below 204,000. Every unit holds what the
+specification's function names, at the widths it states, so the gap lies
+in the estimate, whose basis the specification does not give. Storage does
+not account for it. The four SRAMs of a partition hold 38,656 bits, more
+than the estimate counts cells, so the estimate must already have taken
+them as macros. The logic maps compactly, with AND-OR and OR-AND gates
+(AO32, OA332 and the like) making up 32% of the partition's cells and
+taking a whole select term each. No logic is added to reach the estimate.
 
 Trim ECO
 --------
@@ -1090,7 +1092,7 @@ many (16). The sign-off run of the derivative (run 20) counts each
 partition instance with the 28.22 mW of the partition's own sign-off run
 and takes 115.3 mW for the core, of which 2.5 mW are the top's own cells.
 That is 165 mA at 0.7 V, or 5.9 mA for each bump of a rail, the same as at
-eight ports (229.2 mW over 56 bumps). The north row of bumps lies at
+eight ports (229.0 mW over 56 bumps). The north row of bumps lies at
 y = 140 um, 22 um below the top of pair 1, where at eight ports it lay
 9 um below the top of pair 3, so the north partitions are fed from
 farther. The drop is largest there, over port 2 at (69.9, 126.1) um:
@@ -1100,15 +1102,15 @@ farther. The drop is largest there, over port 2 at (69.9, 126.1) um:
 
    * - rail
      - four ports (run 20)
-     - eight ports (run 19)
+     - eight ports (run 28)
      - share
    * - VDD
      - 1.216% (8.51 mV)
-     - 1.256% (8.79 mV)
+     - 1.255% (8.78 mV)
      - 1.5%
    * - VSS
      - 1.426% (9.98 mV)
-     - 1.419% (9.94 mV)
+     - 1.418% (9.92 mV)
      - 1.5%
 
 The specification's estimate for four ports is 4 x 24,000 + 12,000 =
@@ -1117,8 +1119,8 @@ partitions after the trim ECO and 7,806 at the top), 25.6% below the
 estimate, with 63,392 from synthesis (4 x 14,713 + 4,540). The top's own
 cells shrink with the port count (7,806 against 13,137 placed at eight
 ports), since the strips, spine stations and per-port front-end state
-halve. At eight ports the design has 124,104 synthesized and 158,001
-placed cells against 204,000.
+halve. At eight ports the design has 122,794 synthesized and 156,652
+placed cells against 204,000 (run 28).
 
 Metal ECO of the error counters
 -------------------------------
