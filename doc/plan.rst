@@ -878,20 +878,20 @@ partitions apart).
      - partition
      - top
    * - synthesized
-     - 14,681
-     - 6,656
+     - 14,509
+     - 6,722
    * - clock tree buffers
-     - 206
+     - 153
      - 168
    * - hold delay cells at the sample pins (HB4xp67)
      - 576
      -
    * - hold buffers
-     - 1,530
-     - 1,149
+     - 1,599
+     - 1,126
    * - timing and slew repair
-     - 527
-     - 2,609
+     - 499
+     - 3,093
    * - port buffers
      - 451
      - 373
@@ -900,33 +900,31 @@ partitions apart).
      - 1,712
    * - OR chain rebuilt as two-input gates in the stations
      -
-     - 286
+     - 301
    * - spare cells
      - 78
      -
    * - tie cells of SRAM and synchronizer pins
-     - 70
-     - 5
+     - 68
+     - 19
    * - scan port buffers
      - 8
      - 4
    * - synthesized cells removed
-     - -19
-     - -77
+     - -27
+     - -178
    * - placed
-     - 18,108
-     - 12,885
+     - 17,914
+     - 13,340
 
-The table's placed figures are those of run 16. In run 18 the top was
-placed again through the partition's corrected timing views and has 13,137
-placed cells, with the same synthesized netlist. In run 28, laid out again
-from the RTL that mends the port and reset faults, the partition has 14,509
-synthesized and 17,914 placed cells and the top 6,722 and 13,340. At eight
-ports the design then has 122,794 synthesized cells (8 x 14,509 + 6,722)
-and 156,652 placed cells (8 x 17,914 + 13,340). Before the die-PHY budgets
-counted from the pin, the top carried 9,216 delay buffers in its edge
-strips in place of the 576 delay cells that each partition now holds, and
-the placed total was 165,191.
+The table's figures are those of run 28, laid out again from the RTL that
+mends the port and reset faults. That RTL synthesizes to 172 cells fewer
+in the partition and 66 more at the top than the frozen RTL of the unit
+tables above. At eight ports the design has 122,794 synthesized cells
+(8 x 14,509 + 6,722) and 156,652 placed cells (8 x 17,914 + 13,340).
+Before the die-PHY budgets counted from the pin, the top carried 9,216
+delay buffers in its edge strips in place of the 576 delay cells that each
+partition now holds, and the placed total was 165,191.
 
 The design misses the specification's estimate of 24,000 cells a partition,
 12,000 at the top and 204,000 in all. Synthesized in run 28, the partition
