@@ -117,8 +117,8 @@ reason = "FIFO words are read only behind the synchronized write pointer, so the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_wr_stage.skip_bank"]
-reason = "the bank of a cut-short burst is written with its toggle and held until the next write burst ends, many port clocks after the core side has taken it"
+from = ["u_wr_stage.skip_bank", "u_wr_stage.skip_generation"]
+reason = "the bank and fill count of a cut-short burst are written with its toggle and held until the next write burst ends, many port clocks after the core side has taken them"
 
 [[crossing]]
 scheme = "qualified"

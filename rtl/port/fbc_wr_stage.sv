@@ -109,7 +109,10 @@ module fbc_wr_stage (
   logic       read_bank [2];
   logic       read_last [2];
   logic       drain_write;
-  logic [65:0] drain_word;
+  logic [68:0] drain_word;
+  logic [2:0]  bank_generation [2];
+  logic [2:0]  skip_generation;
+  logic [2:0]  wbeat_generation;
   logic       drain_freed;
   logic       skip_toggle;
   logic       skip_bank;
@@ -133,8 +136,11 @@ module fbc_wr_stage (
     end
   end
 
-  // skip_bank is held from its port clock edge until long after the toggle is seen here
-  assign skip_drain = skip_synced != skip_seen && drain_bank == skip_bank && bank_state[skip_bank] == BANK_FULL;
+  // skip_bank and skip_generation are held from their port clock edge until long after the toggle is seen
+  // here. The bank is freed only if it still holds the fill that the burst took: with short turns that fill
+  // may have left for the drain FIFO already, and the bank been filled again.
+  assign skip_drain = skip_synced != skip_seen && drain_bank == skip_bank && bank_state[skip_bank] == BANK_FULL
+                      && bank_generation[skip_bank] == skip_generation;
   assign drain_issue = bank_state[drain_bank] == BANK_FULL && drain_credit != 4'd0 && !skip_drain;
   assign drain_last = drain_address == bank_last_address[drain_bank];
 
@@ -187,6 +193,15 @@ module fbc_wr_stage (
       end
     end
 
+    // fills of the bank, counted so that a fill and the next fills of the same bank in the drain FIFO differ
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        bank_generation[b] <= '0;
+      end else if (turn_close && turn_accept && fill_bank == 1'(b)) begin
+        bank_generation[b] <= bank_generation[b] + 3'd1;
+      end
+    end
+
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         bank_last_address[b] <= '0;
@@ -225,7 +240,7 @@ module fbc_wr_stage (
   end
 
   assign drain_write = read_valid[1];
-  assign drain_word = {read_bank[1], read_last[1], bank_read_data[read_bank[1]]};
+  assign drain_word = {bank_generation[read_bank[1]], read_bank[1], read_last[1], bank_read_data[read_bank[1]]};
 
   // bank free pulses, one per cycle
   logic [1:0] free_pending;
@@ -245,11 +260,11 @@ module fbc_wr_stage (
 
   // drain FIFO
   logic        head_valid;
-  logic [65:0] head_word;
+  logic [68:0] head_word;
   logic        head_pop;
 
   fbc_async_fifo #(
-    .WIDTH(66),
+    .WIDTH(69),
     .DEPTH(8)
   ) u_drain_fifo (
     .write_clk  (core_clk),
@@ -281,11 +296,13 @@ module fbc_wr_stage (
       dropping <= 1'b0;
       skip_toggle <= 1'b0;
       skip_bank <= 1'b0;
+      skip_generation <= '0;
     end else begin
       dropping <= discard && !(head_valid && (head_word[65] != discard_bank || head_word[64]));
       if (wbeat_skip) begin
         skip_toggle <= !skip_toggle;
         skip_bank <= wbeat_bank;
+        skip_generation <= wbeat_generation;
       end
     end
   end
@@ -317,6 +334,7 @@ module fbc_wr_stage (
       wbeat_dbi <= '0;
       wbeat_last <= 1'b0;
       wbeat_bank <= 1'b0;
+      wbeat_generation <= '0;
     end else if (beat_load) begin
       beat_upper <= !beat_upper;
       wbeat_valid <= 1'b1;
@@ -324,6 +342,7 @@ module fbc_wr_stage (
       wbeat_dbi <= beat_flags;
       wbeat_last <= beat_upper && head_word[64];
       wbeat_bank <= head_word[65];
+      wbeat_generation <= head_word[68:66];
     end else begin
       if (head_stale) begin
         beat_upper <= 1'b0;
