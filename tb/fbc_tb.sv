@@ -1662,6 +1662,37 @@ module fbc_tb;
       expect_port(p, R_SEQ_STATUS);
     end
     expect_top(A_STATUS);
+
+    // bursts cut short from each bank in turn on every port, then whole ones
+    for (int p = 0; p < P; p++) begin
+      automatic int q = p;
+      jobs_open++;
+      fork
+        begin
+          short_bursts_both_banks(q, 500 + 10 * q);
+          jobs_open--;
+        end
+      join_none
+    end
+    join_jobs();
+    for (int p = 0; p < P; p++) begin
+      check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
+      check_eq($sformatf("write bytes left for port %0d", p), 0, wr_bytes[p].size());
+    end
+  endtask
+
+  // three turns in a row whose bursts stop well before the bank's last word, so that each bank
+  // has its rest dropped at least once and the drain must move on to the other bank each time,
+  // then three turns sent whole, each burst taking the oldest filled turn
+  task automatic short_bursts_both_banks(int p, int seed);
+    int words[6] = '{BANK_WORDS, 200, BANK_WORDS - 1, 64, 64, 64};
+    int bytes[6] = '{8, 1000, 512, 512, 512, 512};
+
+    for (int i = 0; i < 6; i++) begin
+      write_turn(p, words[i], seed + i);
+      page_program(p, i % 2, bytes[i], 70 + i);
+    end
+    wait_port_idle(p);
   endtask
 
   // a burst of 8 bytes from a full bank and a command entry in the next cycle: the command follows
