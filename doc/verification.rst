@@ -145,7 +145,10 @@ Testbench runs
        ``host_wr_ready`` showing both banks free from the eighth core edge
        after the port clock edge of the last DQS cycle; then DBI pages
        to all eight ports at once, two full turns with and without gaps and
-       a short turn into a full page on each
+       a short turn into a full page on each; then on every port at once
+       three turns whose bursts of 8, 1,000 and 512 bytes stop far short of
+       the bank, one from each bank in turn, and three turns of 64 words
+       sent whole
    * - ``odd_bursts``
      - bursts of 2, 4, 6 and 4,100 bytes, each followed by a normal burst,
        checked word by word with their byte masks; four batches of short
@@ -746,6 +749,75 @@ With the read-latency, turn-start and W1C checks, ``signoff run
 signoff/fbc_core.toml -j 8 --only design,bench,coverage,mutants`` gives the
 same top figures (27 of 30 and 20 of 20) with the same three survivors, and
 98.5% line and 96.8% branch coverage.
+
+Survivors of the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw on the present RTL leaves three survivors besides the FIFO places
+above and the two partition mutants of section Metal ECO (a command FIFO
+place and the slip burst's edge counts). Each was applied by hand to a
+copy of the RTL under ``build/`` and run with ``scripts/bench_run.sh`` in
+the four-state simulator.
+
+Port 2's write drain held on bank 1 after a burst cut short from bank 1
+(top, control logic: ``drain_bank`` stuck at 0 in ``!drain_bank`` of
+``fbc_wr_stage``) survived because only port 3 had bursts cut short.
+``write_pages`` now cuts short three bursts in a row on every port, one
+from each bank in turn, before three turns sent whole. With the mutant,
+the drain stays on bank 1 after a short burst has emptied it, and the
+port clock side, still dropping that bank's rest, discards the next turn
+written there. At eight ports the run fails with 20,873 mismatches,
+509 of them write bytes of port 2's later bursts, besides
+``host_wr_ready[2]`` shown while both banks are claimed and
+``PORT_STATE.idle`` of port 2 never set. At four ports port 2's last
+bursts wait for words that never come and the run stops at its watchdog.
+The other ten runs pass on that copy.
+
+With the second stage of ``u_dp_reset_core_sync`` never reset (partition,
+all modules), the partition's core-clock view of its port reset falls at
+the first core edge after the pin, edge A, in place of at once, so the
+partition's core side runs one core cycle past A. The front end takes the
+port down at A through its own synchronizer in the station. From there it
+holds the port's places, banks and credits at their reset values, answers
+every pop from A + 1 with ``host_rd_err`` whatever the station returns,
+and masks ``up_q`` with ``port_down_seen``, so ``sp_port_up`` falling one
+edge late does not show. An entry, write word or pop that the partition
+still takes at A reaches a FIFO or bank whose core side is cleared at
+A + 1, and whose port clock side is in reset from the pin's fall and never
+reads it. The change that reaches the pins is in the register bridge,
+which refuses a waiting access one core cycle later. An access whose
+acknowledge reaches the core side at edge A then completes where the RTL
+ends it with ``apb_pslverr``, and a refusal can reach ``apb_pready`` one
+``apb_clk`` cycle later. In the port reset sweep of ``reset_sweep`` the
+RTL refuses the access up to 31 core cycles after PSEL and the mutant up
+to 30. The Interface chapter places this boundary inside the partition (a
+request still at the port, an answer that has left it) and bounds the
+register crossing only by 64 port clocks and 8 core clocks, so the APB
+pins cannot tell a shift of one core cycle from the crossing's own
+latency. The testbench accepts either outcome in the window of section
+Reference model.
+
+The clear of ``exit_open``, ``release_delay`` and ``outstanding_words``
+in the sequencer with ``core_reset_seen`` stuck at 0 (partition, all
+modules) also clears them while the core reset still holds the port
+clock side, once the port has settled and ``drop`` is set. The reset then
+holds the sequencer in IDLE, where it takes no entry and sends no RE
+cycle, and the three registers reach the pins only through ``space_ok``,
+which gates the start and the RE cycles of a read burst. No byte can
+return after the settle, since ``in_flight`` is 0 and the reset blocks
+every RE cycle. ``drop`` stays set, and no entry is taken, until the first
+settled cycle after the release, where the unmutated clear fires too, so
+from then on the registers are equal. The mutant changes no output under
+any input, which the sign-off command's proof did not decide.
+
+A trace of every top output at every falling edge of ``core_clk`` and
+``apb_clk`` on both copies was the same as the RTL's in all eleven runs,
+except in ``reset_sweep`` with the reset synchronizer mutant, where two
+refusals came one ``apb_clk`` cycle later and the access at 31 core
+cycles completed. A scratch sweep of a port register read with the port
+reset asserted in 0.25 ns steps from PENABLE gave the same picture. The
+RTL refuses the access up to 22.25 ns and the mutant up to 21.25 ns, and 8
+of the 400 steps give a refusal one ``apb_clk`` cycle later.
 
 Trim ECO
 --------
