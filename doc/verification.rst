@@ -771,7 +771,10 @@ written there. At eight ports the run fails with 20,873 mismatches,
 ``host_wr_ready[2]`` shown while both banks are claimed and
 ``PORT_STATE.idle`` of port 2 never set. At four ports port 2's last
 bursts wait for words that never come and the run stops at its watchdog.
-The other ten runs pass on that copy.
+The other ten runs pass on that copy. With this case, ``signoff run
+signoff/fbc_core.toml -j 2 --only mutants`` catches 27 of 30 mutants over
+all modules and 20 of 20 in control logic, mutant 107 in ``write_pages``,
+and leaves the three FIFO places above.
 
 With the second stage of ``u_dp_reset_core_sync`` never reset (partition,
 all modules), the partition's core-clock view of its port reset falls at
@@ -809,6 +812,10 @@ every RE cycle. ``drop`` stays set, and no entry is taken, until the first
 settled cycle after the release, where the unmutated clear fires too, so
 from then on the registers are equal. The mutant changes no output under
 any input, which the sign-off command's proof did not decide.
+
+With the new case ``signoff run signoff/fbc_port.toml -j 2 --only
+mutants`` still catches 27 of 30 mutants over all modules and 19 of 20 in
+control logic, and leaves these two and the two of section Metal ECO.
 
 A trace of every top output at every falling edge of ``core_clk`` and
 ``apb_clk`` on both copies was the same as the RTL's in all eleven runs,
