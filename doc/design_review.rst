@@ -517,3 +517,61 @@ included, and the following faults.
        scan-tested register.
      - plan, section Metal ECO of the error counters
      - fixed
+
+Base revision review
+--------------------
+
+The review of the base revision read the requirements, the plan, the
+Interface chapter and the RTL changes that mend the five faults at the
+ports and in the resets, and worked cases through them in benches of its
+own: edges around each reset's assertion and release, the crossings that
+the changes add, short write turns cut short in turn, and the APB access
+at B, B + 1, Q + 1 and Q + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R39
+     - Turns of 4, 1 and 16 words to one port, then write bursts of 28, 8
+       and 128 bytes. The first burst is cut short, and its skip is seen
+       on ``core_clk`` after its turn's words have all entered the drain
+       FIFO and the bank has been filled again by the 16-word turn, so the
+       skip empties that turn. The 128-byte burst sends words 0 to 4 and
+       then the next turn's words as its rest. Turns of 1 to 4 words with
+       random bursts failed 6 seeds of 6.
+     - high
+     - Each bank counts its fills, the count travels with the drain FIFO's
+       words and the skip, and a skip frees the bank only while it holds
+       the fill that the burst took.
+     - ``write_pages``, short turns cut short
+     - fixed in the RTL, not yet signed off
+   * - R40
+     - An APB reset pin rises 0.3 ns after a core edge and the core reset
+       pin falls 0.3 ns after the next. The pins are never low together,
+       yet the ZQ codes return to 32, because each reset's synchronizer
+       holds for two edges after its pin rises.
+     - low
+     - The Interface states the window from the synchronizers: a reset
+       counts as asserted up to the edge before R.
+     - Interface, ZQ interface
+     - fixed
+   * - R41
+     - A port reset's pin falls 0.3 ns before core edge k. Its assertion
+       may reach the front end's registers up to two core periods later
+       (the constraints' bound), so in silicon the ready outputs fall and
+       entries are refused from k + 1 or k + 2, not from k, and at that
+       edge the registers cleared directly and ``port_down_seen`` can take
+       the assertion one edge apart.
+     - low
+     - The Interface counts a port reset's edges where the front end sees
+       it, states the delay from the pin, and the one edge at which a pop
+       can answer ``host_rd_err`` without ``POP_NO_CREDIT``.
+     - Interface, Outputs in reset
+     - fixed

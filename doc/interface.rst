@@ -419,7 +419,11 @@ is set.
 
 The codes keep their values across a core reset or an APB reset alone. They
 return to 32 only while both resets are asserted, as at power-on, from the
-second ``core_clk`` edge at which both pins are low.
+second ``core_clk`` edge at which both are. A reset counts as asserted here
+from the first ``core_clk`` edge at which its pin is low up to the edge
+before the second one at which the pin is high again, where its
+synchronizer releases. A core and an APB reset whose pins miss each other
+by less than that also return the codes to 32.
 
 With ``ZQ_CTRL.die_zq`` set, each calibration then visits the ports once, in
 order of port number, and sends a ZQ short calibration (command 0xD9 and
@@ -1193,7 +1197,13 @@ nominal clocks, so an access that starts there completes as at any other
 time. The APB side's first cycle after the reset is Q + 2.
 
 Port reset. ``dp_rst_n[p]`` takes port p down, from edge A on the core
-side. U\ :sub:`p` is the sixth core edge after the 66th rising edge of
+side. The front end sees the pin through a synchronizer in the port's
+station, and its assertion reaches the front end's registers within two
+core periods of the pin's fall, so A is one of the first three core edges
+after the fall. At that one edge the registers that the reset clears
+directly and the front end's own registered view of it can take the
+assertion one edge apart, and a pop sampled there can then answer
+``host_rd_err`` without setting ``POP_NO_CREDIT``. U\ :sub:`p` is the sixth core edge after the 66th rising edge of
 ``dp_clk[p]`` that follows the rise of ``dp_rst_n[p]``: two for the
 synchronizer and 64 to clear the histogram. At 600 MHz and 1.0 GHz the
 port comes up 113 to 116 ns after the pin rises.
