@@ -11,7 +11,7 @@ gds = "build/eco/fbc_port/final/fbc_port.gds"
 [frozen]
 start = "build/fbc_port/final/fbc_port.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_15329_", "_15331_", "_15334_", "_15336_", "_15339_", "_15345_", "_15551_", "_15554_", "_15557_", "_15558_", "_15328_", "_15330_", "_15333_", "_15335_", "_15338_", "_15343_", "_15344_", "_15553_", "_15541_", "_15322_", "_15325_", "_15327_", "_15332_", "_15337_", "_15342_", "_15321_", "_15323_", "_15324_", "_15341_", "_15307_", "_15320_", "_15319_", "_15312_", "_15318_", "_15316_", "_15315_", "_15313_", "u_port_dp.u_duty_loop.step_valid$_SDFF_PP0_", "_25660_"]
+except = ["_15504_", "_15506_", "_15509_", "_15511_", "_15514_", "_15535_", "_15687_", "_15689_", "_15692_", "_15693_", "_15503_", "_15500_", "_15505_", "_15507_", "_15508_", "_15510_", "_15512_", "_15513_", "_15533_", "_15534_", "_15499_", "_15532_", "_15688_", "_15676_", "_15497_", "_15502_", "_15498_", "_15531_", "_15482_", "_15496_", "_15487_", "_15495_", "_15494_", "_15493_", "_15491_", "_15490_", "_15488_", "u_port_dp.u_duty_loop.step_valid$_SDFF_PP0_", "_25853_"]
 reason = "the old cones of loop_code and step and the step_valid register, which the patched netlist no longer has, are taken out"
 
 [[mode]]
