@@ -55,7 +55,6 @@ module fbc_die_model
   int end_kind;
   bit in_data;
   bit release_due;
-  bit bank_released;
   int zq_step;
   int bursts_read;
   int bursts_written;
@@ -294,10 +293,7 @@ module fbc_die_model
     data_start(item.ce);
     if (dp_dq_oe !== 1'b1)
       mismatch($sformatf("%s: dp_dq_oe with write data", where_()), "1", $sformatf("%b", dp_dq_oe));
-    if (!bank_released && write_index + 8 * DRAIN_FIFO_WORDS >= item.len) begin
-      bank_may_free(PORT);
-      bank_released = 1;
-    end
+    release_banks(PORT);
     for (int ui = 0; ui < 4; ui++) begin
       if (!dp_dqs_toggle[ui / 2] || write_index >= item.len)
         continue;
@@ -327,9 +323,7 @@ module fbc_die_model
       bursts_written++;
       write_end_edge_ns[PORT] = rise_ns;
       entry_end(END_WRITE);
-      if (!bank_released)
-        bank_may_free(PORT);
-      bank_released = 0;
+      release_banks(PORT);
       // the words of the bank past a short burst are dropped, not drained
       bank_done(PORT, $realtime + BANK_FREE_NS);
     end
@@ -413,7 +407,6 @@ module fbc_die_model
       write_index = 0;
       in_data = 0;
       zq_step = 0;
-      bank_released = 0;
       duty_pending = 0;
       duty_pending_2 = 0;
       end_kind = END_NONE;

@@ -53,6 +53,25 @@ package fbc_model_pkg;
   int filled_len[QUEUE_PORTS][$];
   int claimed[NUM_PORTS];
   int unfreed[NUM_PORTS];
+  longint bytes_taken[NUM_PORTS];
+
+  // claimed banks in turn order: the turn's words (-1 while open) and, once a burst has
+  // taken it, the count of write bytes at that burst's end (-1 before)
+  typedef struct {
+    int words;
+    longint end_byte;
+  } claim_t;
+
+  claim_t claims[QUEUE_PORTS][$];
+
+  // bursts shorter than their turns, until their last byte: the rest of the turn stays ahead of
+  // every later word until then
+  typedef struct {
+    longint end_byte;
+    int rest;
+  } cut_t;
+
+  cut_t cuts[QUEUE_PORTS][$];
   real free_due[QUEUE_PORTS][$];
   bit data_short[NUM_PORTS];
   longint bytes_written[NUM_PORTS];
@@ -148,6 +167,9 @@ package fbc_model_pkg;
     filled_words[p].delete();
     filled_len[p].delete();
     claimed[p] = 0;
+    claims[p].delete();
+    cuts[p].delete();
+    bytes_taken[p] = bytes_written[p];
     unfreed[p] = 0;
     free_due[p].delete();
     train_left[p] = 0;
@@ -294,6 +316,7 @@ package fbc_model_pkg;
   function automatic void take_bank(int p, ref die_item_t item);
     int words;
     int bytes;
+    int waiting;
     if (filled_len[p].size() == 0) begin
       mismatch($sformatf("bench sequence: write burst to port %0d", p), "a filled bank", "none");
       item.len = 0;
@@ -313,6 +336,22 @@ package fbc_model_pkg;
     for (int w = 0; w < words; w++)
       void'(filled_words[p].pop_front());
     item.len = bytes;
+
+    // the turn is still claimed when every filled turn not yet taken is
+    waiting = 0;
+    foreach (claims[p][i])
+      if (claims[p][i].words >= 0 && claims[p][i].end_byte < 0)
+        waiting++;
+    bytes_taken[p] += bytes;
+    if (bytes < 8 * words)
+      cuts[p].push_back('{end_byte: bytes_taken[p], rest: 8 * words - bytes});
+    if (waiting == filled_len[p].size() + 1)
+      foreach (claims[p][i])
+        if (claims[p][i].words >= 0 && claims[p][i].end_byte < 0) begin
+          claims[p][i].end_byte = bytes_taken[p];
+          break;
+        end
+    release_banks(p);
   endfunction
 
   // write word presented to the front end
@@ -322,6 +361,7 @@ package fbc_model_pkg;
       if (ready) begin
         turn_state[p] = 1;
         claimed[p]++;
+        claims[p].push_back('{words: -1, end_byte: -1});
         unfreed[p]++;
         check_true($sformatf("host_wr_ready[%0d] only with a free bank", p), claimed[p] <= 2,
                    $sformatf("%0d banks claimed", claimed[p]));
@@ -344,18 +384,52 @@ package fbc_model_pkg;
         foreach (open_words[p][i])
           filled_words[p].push_back(open_words[p][i]);
         filled_len[p].push_back(open_words[p].size());
+        if (claims[p].size() > 0)
+          claims[p][claims[p].size() - 1].words = open_words[p].size();
+        release_banks(p);
       end
       turn_state[p] = 0;
     end
   endfunction
 
-  // a bank may be free once no more than the drain FIFO's words are left for the die
-  function automatic void bank_may_free(int p);
-    if (claimed[p] > 0)
+  // A bank may be free once its last word has entered the drain FIFO, so once no more than the
+  // FIFO's 8 words up to that one are left for the die. Taken bursts count with the bytes that they
+  // still send, and with the rest of their turn up to their last byte. Filled turns that no burst
+  // has taken yet count whole.
+  function automatic void release_banks(int p);
+    longint ahead;
+    longint own;
+    int waiting;
+    while (cuts[p].size() > 0 && cuts[p][0].end_byte <= bytes_written[p])
+      void'(cuts[p].pop_front());
+    waiting = 0;
+    foreach (claims[p][i])
+      if (claims[p][i].words >= 0 && claims[p][i].end_byte < 0)
+        waiting++;
+    ahead = bytes_taken[p] - bytes_written[p];
+    foreach (cuts[p][i])
+      ahead += cuts[p][i].rest;
+    for (int i = 0; i < filled_len[p].size() - waiting; i++)
+      ahead += 8 * filled_len[p][i];
+    while (claims[p].size() > 0 && claims[p][0].words >= 0) begin
+      if (claims[p][0].end_byte >= 0) begin
+        own = claims[p][0].end_byte - bytes_written[p];
+        foreach (cuts[p][i])
+          if (cuts[p][i].end_byte <= claims[p][0].end_byte)
+            own += cuts[p][i].rest;
+        if (own > 8 * DRAIN_FIFO_WORDS)
+          break;
+      end else begin
+        ahead += 8 * claims[p][0].words;
+        if (ahead > 8 * DRAIN_FIFO_WORDS)
+          break;
+      end
+      void'(claims[p].pop_front());
       claimed[p]--;
+    end
   endfunction
 
-  // and is free for certain a while after its burst has ended
+  // a bank is free for certain a while after its burst has ended
   function automatic void bank_done(int p, real due_ns);
     free_due[p].push_back(due_ns);
   endfunction

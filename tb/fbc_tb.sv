@@ -1679,6 +1679,79 @@ module fbc_tb;
       check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
       check_eq($sformatf("write bytes left for port %0d", p), 0, wr_bytes[p].size());
     end
+
+    // short turns written ahead of their bursts on every port at once
+    for (int p = 0; p < P; p++) begin
+      automatic int q = p;
+      turns_written[p] = 0;
+      jobs_open += 2;
+      fork
+        begin
+          short_turns_written(q, 600 + 10 * q);
+          jobs_open--;
+        end
+        begin
+          short_turns_taken(q, 600 + 10 * q);
+          jobs_open--;
+        end
+      join_none
+    end
+    join_jobs();
+    for (int p = 0; p < P; p++) begin
+      wait_port_idle(p);
+      check_eq($sformatf("die entries left on port %0d", p), 0, die_q[p].size());
+      check_eq($sformatf("write bytes left for port %0d", p), 0, wr_bytes[p].size());
+      expect_port(p, R_SEQ_STATUS);
+      port_write(p, R_SEQ_STATUS, 32'h100);
+    end
+  endtask
+
+  // Turns of up to 8 words leave their bank for the drain FIFO at once, so a bank can be filled
+  // again before the burst that cuts its previous fill short has freed it. The first four turns
+  // (4, 1, 16 and 4 words) are all written before their bursts of 28, 8, 128 and 40 bytes. The
+  // rest are drawn, and each is taken by a burst shorter than, equal to or longer than it.
+  localparam int SHORT_TURNS = 32;
+  localparam int SHORT_FIXED = 4;
+
+  int turns_written[P];
+
+  function automatic int short_turn_words(int p, int seed, int i);
+    int words[SHORT_FIXED] = '{4, 1, 16, 4};
+    int unsigned draw;
+    if (i < SHORT_FIXED)
+      return words[i];
+    draw = mix(p, seed, i);
+    return draw % 5 == 0 ? 16 : 1 + draw / 5 % 4;
+  endfunction
+
+  function automatic int short_burst_bytes(int p, int seed, int i);
+    int bytes[SHORT_FIXED] = '{28, 8, 128, 40};
+    int words;
+    int unsigned draw;
+    if (i < SHORT_FIXED)
+      return bytes[i];
+    words = short_turn_words(p, seed, i);
+    draw = mix(p, seed + 1, i);
+    case (draw % 3)
+      0: return words == 1 ? 2 + 2 * (draw / 3 % 3) : 2 + 2 * (draw / 3 % (4 * words - 1));
+      1: return 8 * words;
+      default: return 8 * words + 2 + 2 * (draw / 3 % 16);
+    endcase
+  endfunction
+
+  task automatic short_turns_written(int p, int seed);
+    for (int i = 0; i < SHORT_TURNS; i++) begin
+      write_turn(p, short_turn_words(p, seed, i), seed + i);
+      turns_written[p]++;
+    end
+  endtask
+
+  task automatic short_turns_taken(int p, int seed);
+    for (int i = 0; i < SHORT_TURNS; i++) begin
+      while (turns_written[p] <= i || turns_written[p] < SHORT_FIXED)
+        @(negedge core_clk);
+      page_program(p, i % 2, short_burst_bytes(p, seed, i), 80 + i);
+    end
   endtask
 
   // three turns in a row whose bursts stop well before the bank's last word, so that each bank
