@@ -1,6 +1,6 @@
 diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
---- a/tb/fbc_die_model.sv
-+++ b/tb/fbc_die_model.sv
+--- a/tb/fbc_die_model.sv	2026-12-27 13:47:09.318668449 +0000
++++ b/tb/fbc_die_model.sv	2026-12-27 13:47:09.322587420 +0000
 @@ -34,13 +34,16 @@
    localparam int END_READ = 2;
    localparam int END_WRITE = 3;
@@ -19,7 +19,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
    bit last_sample[LANES];
  
    longint cycle;
-@@ -277,6 +280,7 @@
+@@ -276,6 +279,7 @@
      longint target;
      logic [7:0] b;
      int slot;
@@ -27,7 +27,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      if (die_q[PORT].size() == 0 || die_q[PORT][0].kind != K_READ) begin
        if (!tolerated())
          mismatch($sformatf("%s: RE toggle %b", where_(), dp_re_toggle),
-@@ -289,18 +293,21 @@
+@@ -288,18 +292,21 @@
        read_start(item.serial);
      data_start(item.ce);
      target = cycle + rd_return[PORT];
@@ -50,7 +50,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        returned[target % CLOCKS] = 1;
        returned_epoch[target % CLOCKS] = item.epoch;
        returned_serial[target % CLOCKS] = item.serial;
-@@ -313,6 +320,8 @@
+@@ -312,6 +319,8 @@
      end
      if (dp_re_toggle[1] && !dp_re_toggle[0])
        mismatch($sformatf("%s: RE toggle", where_()), "UI pair 0 before pair 1", "2'b10");
@@ -59,7 +59,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      if (read_index >= item.len) begin
        burst_end_ns[PORT] = $realtime + rd_return[PORT] * DP_PERIOD_NS;
        in_read = 0;
-@@ -494,9 +503,21 @@
+@@ -487,9 +496,21 @@
        end
      if (trim_hit && returned[cycle % CLOCKS])
        dp_dq_samples = ~dp_dq_samples;
@@ -83,8 +83,8 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      // edges of the phase-training burst at each boundary, from the samples as sent
      if (phase_frame[cycle % CLOCKS] != 2'b00) begin
 diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
---- a/tb/fbc_model_pkg.sv
-+++ b/tb/fbc_model_pkg.sv
+--- a/tb/fbc_model_pkg.sv	2026-12-27 13:47:09.318707296 +0000
++++ b/tb/fbc_model_pkg.sv	2026-12-27 13:47:09.322623354 +0000
 @@ -32,6 +32,7 @@
    int epoch[NUM_PORTS];
    int mode[NUM_PORTS];
@@ -93,7 +93,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
    real tolerate_until[NUM_PORTS];
    int zq_expected[NUM_PORTS];
    int zq_seen[NUM_PORTS];
-@@ -176,6 +177,7 @@
+@@ -198,6 +199,7 @@
        flush_port(p, 0.0);
        turn_state[p] = 0;
        reset_port_registers(p);
@@ -101,7 +101,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
      end
    endfunction
  
-@@ -220,6 +222,7 @@
+@@ -242,6 +244,7 @@
      item.serial = 0;
      item.mode = mode[p];
      item.density = density[p];
@@ -109,7 +109,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
      item.train = 0;
      item.train_step = 0;
      item.epoch = epoch[p];
-@@ -227,6 +230,7 @@
+@@ -249,6 +252,7 @@
      if (kind == K_READ) begin
        serial[p]++;
        item.serial = serial[p];
@@ -117,7 +117,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
        if (train_left[p] > 0) begin
          item.train = 1;
          item.train_step = 3 - train_left[p];
-@@ -244,18 +248,53 @@
+@@ -266,18 +270,53 @@
      die_q[p].push_back(item);
    endfunction
  
@@ -174,7 +174,7 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
        if (prbs_check[p]) begin
          expected = prbs_bit(i) ? 8'hFF : 8'h00;
          for (int l = 0; l < LANES; l++)
-@@ -405,7 +444,11 @@
+@@ -479,7 +518,11 @@
    function automatic void port_reg_written(int p, int index, logic [31:0] v);
      case (index)
        R_DSK_CTRL: begin
@@ -188,9 +188,9 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
            trained[p] = 0;
          prbs_check[p] = v[1];
 diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
---- a/tb/fbc_tb.sv
-+++ b/tb/fbc_tb.sv
-@@ -1837,14 +1837,18 @@
+--- a/tb/fbc_tb.sv	2026-12-27 13:47:09.318740115 +0000
++++ b/tb/fbc_tb.sv	2026-12-27 13:47:09.322655492 +0000
+@@ -1941,14 +1941,18 @@
    endtask
  
    task automatic train_port(int p, int phase_bytes = 512, int slip_bytes = 512, int phase_mode = MODE_PRBS);
@@ -211,7 +211,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      start = $realtime;
      do begin
        read_ok(port_addr(p, R_DSK_STATUS), v);
-@@ -2023,6 +2027,25 @@
+@@ -2127,6 +2131,25 @@
        end
        join_jobs();
      end
@@ -237,7 +237,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++)
        wait_port_idle(p);
    endtask
-@@ -2041,6 +2064,542 @@
+@@ -2145,6 +2168,542 @@
      wait_port_idle(p);
    endtask
  
@@ -780,7 +780,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    // every bin that the die has seen driven, and its neighbours, against the die's own record
    task automatic expect_hist(int p);
      logic [31:0] v;
-@@ -3633,6 +4192,7 @@
+@@ -3737,6 +4296,7 @@
        turn_end_cyc[p] = -1000;
        mode[p] = 0;
        density[p] = 0;
@@ -788,7 +788,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        skew_jitter[p] = 0;
        for (int l = 0; l < LANES; l++) begin
          skew_early[p][l] = 0;
-@@ -3691,6 +4251,7 @@
+@@ -3795,6 +4355,7 @@
    `BENCH_RUN(deskew)
    `BENCH_RUN(duty_loop)
    `BENCH_RUN(trim_mid_burst)
@@ -796,7 +796,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    `BENCH_RUN(registers)
    `BENCH_RUN(reset_core)
    `BENCH_RUN(reset_port)
-@@ -3716,6 +4277,7 @@
+@@ -3820,6 +4381,7 @@
          "deskew",
          "duty_loop",
          "trim_mid_burst",
@@ -805,8 +805,8 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
          "reset_core",
          "reset_port",
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
---- a/tb/fbc_tb_pkg.sv
-+++ b/tb/fbc_tb_pkg.sv
+--- a/tb/fbc_tb_pkg.sv	2026-12-27 13:47:09.318806785 +0000
++++ b/tb/fbc_tb_pkg.sv	2026-12-27 13:47:09.322727259 +0000
 @@ -85,6 +85,7 @@
      int serial;
      int mode;

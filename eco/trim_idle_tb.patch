@@ -1,7 +1,7 @@
 diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
---- a/tb/fbc_die_model.sv
-+++ b/tb/fbc_die_model.sv
-@@ -226,6 +226,51 @@
+--- a/tb/fbc_die_model.sv	2026-12-27 13:47:09.275228141 +0000
++++ b/tb/fbc_die_model.sv	2026-12-27 13:47:09.278896851 +0000
+@@ -225,6 +225,51 @@
      last_data_cycle = cycle;
    endfunction
  
@@ -53,7 +53,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
    // RE cycles: two bytes each, returned rd_return clocks later, early lanes ahead
    function automatic void read_cycles();
      die_item_t item;
-@@ -240,6 +285,8 @@
+@@ -239,6 +284,8 @@
        return;
      end
      item = die_q[PORT][0];
@@ -62,7 +62,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      data_start(item.ce);
      target = cycle + rd_return[PORT];
      for (int half = 0; half < 2; half++) begin
-@@ -256,6 +303,7 @@
+@@ -255,6 +302,7 @@
        end
        returned[target % CLOCKS] = 1;
        returned_epoch[target % CLOCKS] = item.epoch;
@@ -70,7 +70,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        if (!item.train)
          returned_bytes[target % CLOCKS] += 2;
        if (item.train_step == 1) begin
-@@ -267,6 +315,10 @@
+@@ -266,6 +314,10 @@
        mismatch($sformatf("%s: RE toggle", where_()), "UI pair 0 before pair 1", "2'b10");
      if (read_index >= item.len) begin
        burst_end_ns[PORT] = $realtime + rd_return[PORT] * DP_PERIOD_NS;
@@ -81,15 +81,15 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        void'(die_q[PORT].pop_front());
        die_taken_ns[PORT] = $realtime;
        read_index = 0;
-@@ -412,6 +464,7 @@
+@@ -406,6 +458,7 @@
        read_index = 0;
        write_index = 0;
        in_data = 0;
 +      in_read = 0;
        zq_step = 0;
-       bank_released = 0;
        duty_pending = 0;
-@@ -427,6 +480,7 @@
+       duty_pending_2 = 0;
+@@ -420,6 +473,7 @@
      if (!tolerated() && (dp_ca_valid === 1'bx || ^dp_re_toggle === 1'bx || ^dp_dqs_toggle === 1'bx))
        mismatch($sformatf("%s: control outputs known", where_()), "0 or 1",
                 $sformatf("valid %b re %b dqs %b", dp_ca_valid, dp_re_toggle, dp_dqs_toggle));
@@ -97,7 +97,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
  
      // samples of this port clock
      base = int'((4 * cycle) % SLOTS);
-@@ -438,6 +492,8 @@
+@@ -431,6 +485,8 @@
              ph >= quarter ? lane_bits[l][(base + ui) % SLOTS]
                            : lane_bits[l][(base + ui + SLOTS - 1) % SLOTS];
        end
@@ -106,7 +106,7 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
      for (int l = 0; l < LANES; l++)
        for (int ui = -1; ui < 3; ui++)
          lane_bits[l][(base + ui + SLOTS) % SLOTS] = 0;
-@@ -479,6 +535,9 @@
+@@ -472,6 +528,9 @@
          duty_pending = 1;
          duty_error = 2 * h - 16;
          delivered_bytes[PORT] += returned_bytes[cycle % CLOCKS];
@@ -117,9 +117,9 @@ diff -ruN a/tb/fbc_die_model.sv b/tb/fbc_die_model.sv
        returned[cycle % CLOCKS] = 0;
        returned_bytes[cycle % CLOCKS] = 0;
 diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
---- a/tb/fbc_model_pkg.sv
-+++ b/tb/fbc_model_pkg.sv
-@@ -109,6 +109,13 @@
+--- a/tb/fbc_model_pkg.sv	2026-12-27 13:47:09.275348971 +0000
++++ b/tb/fbc_model_pkg.sv	2026-12-27 13:47:09.278940175 +0000
+@@ -128,6 +128,13 @@
    // port clock edge that drove the last DQS cycle of the latest write burst
    real write_end_edge_ns[NUM_PORTS];
  
@@ -134,9 +134,9 @@ diff -ruN a/tb/fbc_model_pkg.sv b/tb/fbc_model_pkg.sv
      train_left[p] = 0;
      trained[p] = 0;
 diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
---- a/tb/fbc_tb.sv
-+++ b/tb/fbc_tb.sv
-@@ -2060,30 +2060,190 @@
+--- a/tb/fbc_tb.sv	2026-12-27 13:47:09.275390794 +0000
++++ b/tb/fbc_tb.sv	2026-12-27 13:47:09.278982789 +0000
+@@ -2164,30 +2164,190 @@
      check_eq($sformatf("histogram total of port %0d", p), duty_total[p], total);
    endtask
  
@@ -345,7 +345,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    endtask
  
    // register reads of the loop on every port while bursts run
-@@ -2107,14 +2267,21 @@
+@@ -2211,14 +2371,21 @@
    endtask
  
    task automatic run_duty_loop();
@@ -368,7 +368,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int target;
        int shift;
-@@ -2124,14 +2291,14 @@
+@@ -2228,14 +2395,14 @@
        target = (source / 2) % 2;
        window = 1 + source % 3;
        shift = source < 4 ? 6 + window : source;
@@ -385,7 +385,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      end
      duty_reads_on = 1;
      jobs_open++;
-@@ -2146,20 +2313,24 @@
+@@ -2250,20 +2417,24 @@
        jobs_open++;
        fork
          begin
@@ -416,7 +416,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        read_ok(port_addr(p, R_TRIM), v);
        check_eq($sformatf("trim of port %0d that the loop does not drive", p), 63 - start_code[p],
                 loop_ctrl[p][1] ? v[13:8] : v[5:0]);
-@@ -2170,7 +2341,8 @@
+@@ -2274,7 +2445,8 @@
        expect_port(p, R_TRIM);
      end
  
@@ -426,7 +426,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int p = 0; p < P; p++) begin
        int fixed;
        fixed = 24 + 3 * p;
-@@ -2181,6 +2353,7 @@
+@@ -2285,6 +2457,7 @@
        else
          port_write(p, R_TRIM, {18'd0, 6'(20 + 5 * p), 2'd0, 6'(fixed)});
        port_write(p, R_LOOP_CTRL, {16'd0, 8'd1, 4'd2, 2'd0, 1'(p % 2), 1'b1});
@@ -434,7 +434,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        first_re_ns[p] = -1.0;
        burst_end_ns[p] = 1.0e9;
        page_read(p, 1 - p % 2, 4096, 2);
-@@ -2208,20 +2381,23 @@
+@@ -2312,20 +2485,23 @@
          begin
            drain(q);
            wait_port_idle(q);
@@ -464,7 +464,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
        expect_hist(p);
        port_write(p, R_LOOP_CTRL, loop_ctrl[p] & 32'hFFFF_FFFE);
        expect_port(p, R_TRIM);
-@@ -3514,6 +3690,7 @@
+@@ -3618,6 +3794,7 @@
    `BENCH_RUN(odd_bursts)
    `BENCH_RUN(deskew)
    `BENCH_RUN(duty_loop)
@@ -472,7 +472,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    `BENCH_RUN(registers)
    `BENCH_RUN(reset_core)
    `BENCH_RUN(reset_port)
-@@ -3538,6 +3715,7 @@
+@@ -3642,6 +3819,7 @@
          "odd_bursts",
          "deskew",
          "duty_loop",
@@ -481,8 +481,8 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
          "reset_core",
          "reset_port",
 diff -ruN a/tb/fbc_tb_pkg.sv b/tb/fbc_tb_pkg.sv
---- a/tb/fbc_tb_pkg.sv
-+++ b/tb/fbc_tb_pkg.sv
+--- a/tb/fbc_tb_pkg.sv	2026-12-27 13:47:09.275478514 +0000
++++ b/tb/fbc_tb_pkg.sv	2026-12-27 13:47:09.279057440 +0000
 @@ -98,6 +98,25 @@
      longint end_byte;
    } rd_word_t;
