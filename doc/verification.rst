@@ -62,10 +62,14 @@ wherever the Interface chapter fixes the outcome.
      - 0 with both banks claimed, never in two cycles running while a single
        bank is free and no turn is open, at least every other cycle with a
        bank free, and every cycle with both free. A bank may be free once no
-       more than the 8 words of the drain FIFO (64 bytes) are left for the die,
-       and must be free 40 ns after its burst's last byte, however short the
-       burst. A first write word is refused where the port's reset pin is low
-       at the sampling edge
+       more than the 8 words of the drain FIFO (64 bytes) are left for the die
+       up to its turn's last word. The bursts already taken count with the
+       bytes that they still send, and with the rest of their turn up to
+       their last byte, and every filled turn that no burst has taken yet
+       counts in full, so a turn of 8 words or fewer may free its bank before
+       its burst. A bank must be free 40 ns after its burst's last byte,
+       however short the burst. A first write word is refused where the port's reset pin is
+       low at the sampling edge
    * - ``host_rd_ready``
      - 0 below ``RD_READY_WORDS`` words sent by the die or within
        ``RD_TURN_GAP`` cycles of the port's last turn, and 1 when the die sent
@@ -148,7 +152,12 @@ Testbench runs
        a short turn into a full page on each; then on every port at once
        three turns whose bursts of 8, 1,000 and 512 bytes stop far short of
        the bank, one from each bank in turn, and three turns of 64 words
-       sent whole
+       sent whole; then on every port at once 32 turns written as far ahead
+       of their bursts as the banks allow, the first four of 4, 1, 16 and 4
+       words taken by bursts of 28, 8, 128 and 40 bytes, the rest of 1 to 4
+       words or 16, each taken by a burst shorter than, equal to or longer
+       than it, so that a bank is filled again while the burst that cut its
+       previous fill short is still freeing it
    * - ``odd_bursts``
      - bursts of 2, 4, 6 and 4,100 bytes, each followed by a normal burst,
        checked word by word with their byte masks; four batches of short
