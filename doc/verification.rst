@@ -762,9 +762,13 @@ same top figures (27 of 30 and 20 of 20) with the same three survivors, and
 Survivors of the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draw on the present RTL leaves three survivors besides the FIFO places
-above and the two partition mutants of section Metal ECO (a command FIFO
-place and the slip burst's edge counts). Each was applied by hand to a
+The draw on the RTL of run 28 (commit e4db80d) leaves three survivors
+besides the FIFO places above and the two partition mutants of section
+Metal ECO (a command FIFO place and the slip burst's edge counts). The
+write stage's mend (commit 600dd24) changes the partition's RTL and so its
+draw; there the partition's survivors are the port reset synchronizer's
+stage below, the command FIFO place and the slip burst's edge counts
+(landing checks of that commit). Each was applied by hand to a
 copy of the RTL under ``build/`` and run with ``scripts/bench_run.sh`` in
 the four-state simulator.
 
@@ -1270,53 +1274,6 @@ The reset runs also hold these cases:
    * - ``zq``
      - an APB reset alone and a core reset alone after a calibration to
        codes 44 and 7, then both asserted together
-
-The RTL of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~
-
-The RTL of release 1.3 (commit ``7577a3a``) fails the checks below in the
-bench check of ``signoff run --only lock,design,bench``, for
-``fbc_port`` and ``fbc_core`` at eight ports and for ``fbc_core-p4`` on
-the trim ECO's sources at four ports, with the same counts at both port
-counts except where two are given. ``workload``, ``read_paths``,
-``odd_bursts``, ``duty_loop``, ``registers`` and ``trim_mid_burst`` pass
-there.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - mismatches
-     - checks that fail
-   * - ``write_pages``
-     - 778
-     - the die's spacing after the 8-byte burst from a full bank, 516 port
-       clocks against 30, and 268 after the 1,000-byte burst;
-       ``host_wr_ready[3]`` 0 at the ninth core edge after the burst's
-       last DQS edge; ``host_wr_ready`` with both banks free (395) and
-       with a free bank (380) while the rest of the bank drains
-   * - ``reset_core``
-     - 391
-     - ``host_rb_n`` all ones from A to R + 1 of every core reset alone
-       (388); an access held at B answered with ``apb_pslverr`` at B (2),
-       and one started at Q + 1 not ended with ``apb_pslverr``
-   * - ``reset_port``
-     - 30
-     - port p's ready outputs from A to A + 2 (port 1 in its read burst
-       0x7, 0x5 and 0x5); no ``host_ca_err`` for the entries sampled at A
-       and A + 1; ``POP_NO_CREDIT[1]`` not set by the pops from A
-   * - ``reset_sweep``
-     - 4,663 and 4,666
-     - ``host_rb_n`` as in ``reset_core``; accesses held at B answered
-       there (54); one started at Q + 1 answered normally (3); one port
-       reset's ready outputs from A to A + 2
-   * - ``deskew``
-     - 3
-     - one port reset's ready outputs from A to A + 2
-   * - ``zq``
-     - 94
-     - the codes 32 from edge A of the core reset alone (49), then on the
-       pins and in ``ZQ_STATUS``; ``host_rb_n`` as in ``reset_core``
 
 Results of the reset monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
