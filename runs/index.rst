@@ -289,3 +289,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,629 / 1,723 / 1,070 of cells
+   * - `next base revision <28_base_revision.rst>`__
+     - e4db80d
+     - both levels laid out again from the mended RTL, trim ECO, metal ECO and four-port top
+     - ``make signoff RELEASE=1`` from a clean checkout: SIGNOFF PASS at the frozen and trim ECO configurations of both levels; ``make signoff-metal``: SIGNOFF PASS at the three metal ECO configurations; not released, since the design review then found a fault in the write stage (mended in 600dd24, not signed off)
+     - +187 / +126 (sign-off)
+     - 0
+     - +17 / +18 (sign-off)
+     - 0
+     - 0
+     - 2,636 / 1,754 of cells
