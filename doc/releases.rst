@@ -1,15 +1,19 @@
 Releases
 ========
 
-Every release is built from the RTL frozen at commit 86c473d. A later RTL
-change needs a reason from a report, a review or a failing test. The trim
-ECO and the metal ECO change the RTL only by their patches in ``eco/``,
-which the build applies to a copy.
+Releases 1.0 to 1.3 are built from the RTL frozen at commit 86c473d.
+Release 1.4, the base revision, is built from the RTL of commit 600dd24,
+which mends five faults of the frozen RTL. A later RTL change needs a
+reason from a report, a review or a failing test. The trim ECO and the
+metal ECO change the RTL only by their patches in ``eco/``, which the build
+applies to a copy.
 
 A release is a commit whose build inputs one release run built from a
-clean checkout and signed off with the release bars. Each release keeps
-the earlier ones as they are, and its run rebuilt their layouts and views
-file for file. The configurations are these:
+clean checkout and signed off with the release bars. Releases 1.1 to 1.3
+kept the earlier ones as they were, and each run rebuilt their layouts and
+views file for file. Release 1.4 lays out every configuration again, with
+the partition's pins and outline and both tops' abstracts unchanged. The
+configurations are these:
 
 .. list-table::
    :header-rows: 1

@@ -612,14 +612,17 @@ mismatch, at 3.33 ns per word.
 Results
 -------
 
-The runs were made on the frozen RTL (commit ``86c473d``) with the
-testbench of this chapter. The check counts and Verilator times come from
-``signoff run signoff/fbc_core.toml -j 4 --only design,bench``, whose runs
-go side by side on a loaded machine and take 19.9 s of simulation
-together, within the 40 s allowed. The four-state results come from the
-testbench before the read-latency, turn-start and W1C checks were added,
-and were not repeated with them. There every run passed with seed 1, and
-the runs from a random start state passed for seeds 1 to 3.
+The runs were made on the RTL of release 1.4 (commit ``600dd24``) with
+the testbench of this chapter, at eight ports. The check counts and
+Verilator times come from the bench check of ``fbc_core`` in run 29
+(``signoff run`` with the release bars at 12 threads), whose runs go side
+by side and take 12.6 s of simulation together, within the 40 s allowed.
+The four-state runs were made with ``scripts/bench_run.sh`` on the same
+sources, once with seed 1 and once from a random start state
+(``-initreg random``) for each of seeds 1 to 3. Every run passed. They make
+the same checks as Verilator's, except that ``write_pages`` ends 190 ns
+earlier in the four-state simulator (37,930 ns against 38,120 ns) and makes
+383 fewer checks. The cause of that difference has not been traced.
 
 .. list-table::
    :header-rows: 1
@@ -629,55 +632,55 @@ the runs from a random start state passed for seeds 1 to 3.
      - Verilator
      - four-state
    * - ``workload``
-     - 38,085
-     - pass, 1.0 s
+     - 38,069
+     - pass, 0.5 s
      - pass
    * - ``read_paths``
-     - 71,663
-     - pass, 1.3 s
+     - 71,612
+     - pass, 0.8 s
      - pass
    * - ``write_pages``
-     - 86,793
-     - pass, 0.9 s
+     - 165,096
+     - pass, 1.2 s
      - pass
    * - ``odd_bursts``
-     - 73,753
-     - pass, 1.4 s
+     - 74,392
+     - pass, 1.1 s
      - pass
    * - ``deskew``
-     - 128,278
-     - pass, 3.1 s
+     - 128,264
+     - pass, 1.7 s
      - pass
    * - ``duty_loop``
-     - 195,309
-     - pass, 4.2 s
+     - 195,293
+     - pass, 2.8 s
      - pass
    * - ``registers``
-     - 176,118
-     - pass, 4.7 s
+     - 176,082
+     - pass, 2.6 s
      - pass
    * - ``reset_core``
-     - 27,746
-     - pass, 0.6 s
+     - 31,207
+     - pass, 0.4 s
      - pass
    * - ``reset_port``
-     - 14,517
-     - pass, 0.3 s
+     - 20,039
+     - pass, 0.2 s
      - pass
    * - ``reset_sweep``
-     - 106,189
-     - pass, 2.3 s
+     - 142,717
+     - pass, 1.7 s
      - pass
    * - ``zq``
-     - 9,270
-     - pass, 0.2 s
+     - 10,806
+     - pass, 0.1 s
      - pass
 
 ``workload`` prints ``FIGURE host_word_cycles 1.6672`` in both simulators,
 within the limit of 1.67, over a window of 7,592 words.
 
 In ``reset_sweep`` a port reset ends the access with ``apb_pslverr`` up to
-32 core cycles after PSEL and lets it complete from 33 on, against a plain
+31 core cycles after PSEL and lets it complete from 32 on, against a plain
 access of 65 ns. In ``reset_port`` the port whose write turn is aborted
 shows ``host_ca_ready`` again 115.0 ns after the release of its reset,
 within the bound of 117.7 ns, while the aborted turn's last word comes
@@ -689,7 +692,9 @@ every port count. Of the 39 clears, 4 are judged clear and 9 set, and the
 other 26 lie inside the margin. With these two expectations and the last
 clear's inverted, a scratch copy of the run fails in all 14 judged reads.
 
-The turn at ``CTRL.rd_latency`` 15 passes with ``rd_return`` 7. A scratch
+The scratch copies of this paragraph and the next were run on the frozen
+RTL and not repeated on release 1.4's. The turn at ``CTRL.rd_latency`` 15
+passes with ``rd_return`` 7. A scratch
 copy of ``read_paths`` at four ports still passes with ``rd_return`` 10,
 beyond the bound, and gives ``host_rd_err`` only from ``rd_return`` 12,
 on the last pop of the turn (three pops at 16). At ``CTRL.rd_latency`` 9 the
