@@ -767,15 +767,14 @@ same top figures (27 of 30 and 20 of 20) with the same three survivors, and
 Survivors of the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draw on the RTL of run 28 (commit e4db80d) leaves three survivors
-besides the FIFO places above and the two partition mutants of section
-Metal ECO (a command FIFO place and the slip burst's edge counts). The
-write stage's mend (commit 600dd24) changes the partition's RTL and so its
-draw; there the partition's survivors are the port reset synchronizer's
-stage below, the command FIFO place and the slip burst's edge counts
-(landing checks of that commit). Each was applied by hand to a
-copy of the RTL under ``build/`` and run with ``scripts/bench_run.sh`` in
-the four-state simulator.
+The draws of run 29, on the RTL of release 1.4 (commit 600dd24), leave
+four survivors at the partition and, at the eight-port top, the three FIFO
+places above. Two of the partition's are the mutants of section Metal ECO
+(a command FIFO place and the slip burst's edge counts), and two are
+described below. Run 28's draw, on the RTL before the write stage's mend,
+also left a top survivor in control logic, which a testbench case now
+catches. Each was applied by hand to a copy of the RTL under ``build/``
+and run with ``scripts/bench_run.sh`` in the four-state simulator.
 
 Port 2's write drain held on bank 1 after a burst cut short from bank 1
 (top, control logic: ``drain_bank`` stuck at 0 in ``!drain_bank`` of
