@@ -622,7 +622,7 @@ buffers. The inside share is the period less the outside share and the
 on outputs, so each output holds 25 ps past the mean edge, since the
 stations are clocked slightly after the mean at the fast corner.
 
-The station side's need was measured on the routed top of run 28, at the
+The station side's need was measured on the routed top of run 29, at the
 slow corner for the maximum and at the fast corner for the minimum, from
 the mean ``core_clk`` arrival at the top's registers. For an input it is
 the arrival at the partition pin from the station register's clock edge.
@@ -644,17 +644,17 @@ one corner a session.
      - 600 ps
      - 0 ps
      - 370 ps
-     - 235 ps (``sp_ca_ce`` of port 6)
-     - 35.2 ps (``sp_wr_abort`` of port 0)
+     - 229 ps (``sp_ca_data`` of port 6)
+     - 36.1 ps (``sp_ca_data`` of port 1)
    * - output
      - 600 ps
      - -25 ps
      - 370 ps
-     - 287 ps (``sp_reg_ack`` of port 7)
-     - -21.2 ps (``sp_rd_data`` of port 7)
+     - 311 ps (``sp_reg_ack`` of port 7)
+     - -16.8 ps (``sp_rd_mask`` of port 7)
 
-Every measured need fits the split, with at least 313 ps to spare on a
-maximum and 3.8 ps on a minimum (``make spine-budget``).
+Every measured need fits the split, with at least 289 ps to spare on a
+maximum and 8.2 ps on a minimum (``make spine-budget``).
 
 ``sp_reg_ack`` selects the read-back data of a pair in its station, and
 synthesis merges it with the core reset into one gate. The top's placement
@@ -713,7 +713,7 @@ activity read 1.25% in the partition (8.8 mV, at 28 mW a partition, of it
 22.8 mW charged to the SRAMs) and, at the top, first 3.9% with M8 straps
 1.6 um wide every 20 um: most of it was taken in M8 carrying current
 sideways between fed M9 columns and in the partitions' M6 pins. With the
-grid above, the top reads 1.25% on VDD and 1.42% on VSS at 229 mW. The
+grid above, the top reads 1.26% on VDD and 1.42% on VSS at 229 mW. The
 SRAM powers are the stated figures, so these drops are estimates.
 
 Clock trees
@@ -878,29 +878,29 @@ partitions apart).
      - partition
      - top
    * - synthesized
-     - 14,509
+     - 14,621
      - 6,722
    * - clock tree buffers
+     - 226
      - 153
-     - 168
    * - hold delay cells at the sample pins (HB4xp67)
      - 576
      -
    * - hold buffers
-     - 1,599
-     - 1,126
+     - 1,556
+     - 1,074
    * - timing and slew repair
-     - 499
-     - 3,093
+     - 516
+     - 3,052
    * - port buffers
-     - 451
+     - 450
      - 373
    * - die PHY strip, one buffer for each ``dp_`` port
      -
      - 1,712
    * - OR chain rebuilt as two-input gates in the stations
      -
-     - 301
+     - 304
    * - spare cells
      - 78
      -
@@ -911,25 +911,26 @@ partitions apart).
      - 8
      - 4
    * - synthesized cells removed
-     - -27
-     - -178
+     - -22
+     - -181
    * - placed
-     - 17,914
-     - 13,340
+     - 18,077
+     - 13,232
 
-The table's figures are those of run 28, laid out again from the RTL that
-mends the port and reset faults. That RTL synthesizes to 172 cells fewer
-in the partition and 66 more at the top than the frozen RTL of the unit
-tables above. At eight ports the design has 122,794 synthesized cells
-(8 x 14,509 + 6,722) and 156,652 placed cells (8 x 17,914 + 13,340).
+The table's figures are those of run 29, laid out again from the RTL that
+mends the port and reset faults and counts the fills of each write bank.
+That RTL synthesizes to 60 cells fewer in the partition and 66 more at the
+top than the frozen RTL of the unit tables above. At eight ports the design
+has 123,690 synthesized cells (8 x 14,621 + 6,722) and 157,848 placed cells
+(8 x 18,077 + 13,232).
 Before the die-PHY budgets counted from the pin, the top carried 9,216
 delay buffers in its edge strips in place of the 576 delay cells that each
 partition now holds, and the placed total was 165,191.
 
 The design misses the specification's estimate of 24,000 cells a partition,
-12,000 at the top and 204,000 in all. Synthesized in run 28, the partition
-is 9,491 cells (40%) and the top 5,278 cells (44%) below it, and the placed
-total is 47,348 cells (23.2%) below 204,000. Every unit holds what the
+12,000 at the top and 204,000 in all. Synthesized in run 29, the partition
+is 9,379 cells (39%) and the top 5,278 cells (44%) below it, and the placed
+total is 46,152 cells (22.6%) below 204,000. Every unit holds what the
 specification's function names, at the widths it states, so the gap lies
 in the estimate, whose basis the specification does not give. Storage does
 not account for it. The four SRAMs of a partition hold 38,656 bits, more
@@ -1090,7 +1091,7 @@ many (16). The sign-off run of the derivative (run 20) counts each
 partition instance with the 28.22 mW of the partition's own sign-off run
 and takes 115.3 mW for the core, of which 2.5 mW are the top's own cells.
 That is 165 mA at 0.7 V, or 5.9 mA for each bump of a rail, the same as at
-eight ports (229.0 mW over 56 bumps). The north row of bumps lies at
+eight ports (229.4 mW over 56 bumps). The north row of bumps lies at
 y = 140 um, 22 um below the top of pair 1, where at eight ports it lay
 9 um below the top of pair 3, so the north partitions are fed from
 farther. The drop is largest there, over port 2 at (69.9, 126.1) um:
@@ -1100,25 +1101,25 @@ farther. The drop is largest there, over port 2 at (69.9, 126.1) um:
 
    * - rail
      - four ports (run 20)
-     - eight ports (run 28)
+     - eight ports (run 29)
      - share
    * - VDD
      - 1.216% (8.51 mV)
-     - 1.255% (8.78 mV)
+     - 1.257% (8.80 mV)
      - 1.5%
    * - VSS
      - 1.426% (9.98 mV)
-     - 1.418% (9.92 mV)
+     - 1.420% (9.94 mV)
      - 1.5%
 
 The specification's estimate for four ports is 4 x 24,000 + 12,000 =
 108,000 cells. The derivative places 80,314 cells (4 x 18,127 in the
 partitions after the trim ECO and 7,806 at the top), 25.6% below the
 estimate, with 63,392 from synthesis (4 x 14,713 + 4,540). The top's own
-cells shrink with the port count (7,806 against 13,137 placed at eight
+cells shrink with the port count (7,806 against 13,232 placed at eight
 ports), since the strips, spine stations and per-port front-end state
-halve. At eight ports the design has 122,794 synthesized and 156,652
-placed cells against 204,000 (run 28).
+halve. At eight ports the design has 123,690 synthesized and 157,848
+placed cells against 204,000 (run 29).
 
 Metal ECO of the error counters
 -------------------------------
