@@ -1137,7 +1137,7 @@ the trim ECO's patches stay as released.
 Change at gate level
 ~~~~~~~~~~~~~~~~~~~~
 
-The eight lanes share one check enable, the output of an AND2 (``_18194_``)
+The eight lanes share one check enable, the output of an AND2 (``_18384_``)
 of ``prbs_check`` and ``valid_2``, each taken through an inverter from its
 register's QN. ``train_2``, the burst's training flag held from its first
 byte, is a register whose QN is the inverted flag that the new term needs.
@@ -1164,17 +1164,19 @@ before and after.
    * - item
      - value
    * - input taken through the spare
-     - ``prbs_check`` (``_06973_``), routed on M2 to M4 as released
+     - ``prbs_check`` (``_07087_``), routed on M2 and M3 as released
    * - spare
-     - ``spare_4_11`` (MAJx2) of cluster 4, at (91.530, 46.710) um, the
-       nearest, 11.80 um (Manhattan, centre to centre) from the AND gate
-   * - branch of the ``train_2`` net (``_03328_``)
-     - from its second-nearest load pin, the scan input of lane 7's
-       ``mismatch_seen[4]``, 14.69 um from the spare; on the nearest pin
-       the router left two markers
+     - ``spare_5_11`` (MAJx2) of cluster 5, at (96.444, 46.710) um, the
+       second-nearest, 11.91 um (Manhattan, centre to centre) from the AND
+       gate; with the nearest, ``spare_4_11`` at 6.99 um, the router left
+       markers on each of the three load pins of ``train_2`` nearest to it
+   * - branch of the ``train_2`` net (``_03364_``)
+     - from its second-nearest load pin, the scan input of ``valid_2``,
+       14.85 um from the spare; on the nearest pin the router left four
+       markers
    * - nets with new wires
-     - ``_06973_``, ``deskew_check_enable`` (new), ``_03328_``,
-       ``spare_4_low`` (the tie net)
+     - ``_07087_``, ``deskew_check_enable`` (new), ``_03364_``,
+       ``spare_5_low`` (the tie net)
    * - other nets moved
      - none
 
@@ -1188,19 +1190,20 @@ Masks
 
 The masks are compared layer by layer by ``scripts/gds_layers.py``, from
 the released and the new GDS of each configuration. In the partition V1,
-M2, V2, M3, V3 and M4 change, within 6.6 x 13.8 um between the AND gate and
-the spare. Every base layer, V0, M1, V4, M5, V5 and M6 are held. V3 and M4
-change because both inputs of the AND gate reach M4 in the rebuilt
-partition. The tops change in the same six masks, inside the partition's
-cell, and their own wiring is unchanged. The figures are those of run 28.
+M2, V2, M3, V3 and M4 change, within 11.6 x 10.3 um between the AND gate,
+the spare and the branch's load pin. Every base layer, V0, M1, V4, M5, V5
+and M6 are held. V3 and M4 change because the router takes each of the
+four nets up to M4, the highest layer that the edit may use. The tops
+change in the same six masks, inside the partition's cell, and their own
+wiring is unchanged. The figures are those of run 29.
 
 Timing
 ~~~~~~
 
 The changed path starts at ``train_2`` or ``prbs_check`` and ends at the
 lanes' ``check_total`` registers, one port clock later. At the end of the
-edit stage its setup slack is +803 ps at SS and +1,234 ps at FF, and its
-hold slack +299 ps at SS and +133 ps at FF, so no buffer is needed. The
+edit stage its setup slack is +805.3 ps at SS and +1,235.3 ps at FF, and
+its hold slack +296.1 ps at SS and +133.5 ps at FF, so no buffer is needed. The
 partition's worst slacks are those of the frozen partition after the trim
 ECO.
 
