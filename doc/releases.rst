@@ -508,3 +508,69 @@ Still open, besides the items of releases 1.2, 1.1 and 1.0:
 - The landing checks took 979 s, 10 passed, in a clean clone of commit
   f735f5b with only ``PATH`` set and an empty ``HOME``, beside the release
   run at a lower priority. They were not timed on an idle machine.
+
+Release 1.4
+-----------
+
+Release 1.4 is the next base revision. It mends five faults of the frozen
+RTL at the ports and in the resets, lays every configuration out again from
+the mended RTL, and makes the trim ECO and the metal ECO again on the new
+databases. The partition's pins and outline and both tops' abstracts are
+those of the earlier releases. Its build inputs are those of commit
+12af8ea, which run 29 built and signed off from a clean checkout with
+``make signoff RELEASE=1``, ``make signoff-p4 RELEASE=1`` and ``make
+signoff-metal RELEASE=1``, one after the other (exit 0 in 5,312 s, 1,155 s
+and 3,981 s). With the release bars, ``signoff run`` ends in SIGNOFF
+PASS on all eight configurations, and the own checks of every
+configuration pass. The run records Next base revision (run 28) and
+Release 1.4 (run 29) give the faults, the tests, the layouts and the runs.
+
+The faults mended are these:
+
+- A reset synchronizer's output, which falls at any time in the period,
+  reached through logic registers that the same reset does not clear, so
+  that after a core reset a port could stop taking entries for good and a
+  register access could go unanswered. Such logic now takes the reset from
+  one register of its own clock (Plan, Resets), and ``make
+  reset-crossings`` fails where the rule is broken. The APB answer to an
+  access held at B of a core reset now comes at B + 1, and the APB side
+  runs again from Q + 2 (Interface, Outputs in reset).
+- A write burst shorter than its bank held the port while the rest of the
+  bank drained. The rest is now dropped without being sent, and the bank
+  is free again at once, unless it already holds a later fill (Interface,
+  Write turns).
+- ``host_rb_n`` is 0 for every die from A to R + 4 of a core reset.
+- A port's ready outputs are 0 from edge A of its reset, and every entry
+  and first write word for it sampled from A on is refused.
+- The ZQ codes are kept across a core reset alone, and return to 32 only
+  while the core and the APB resets are both asserted.
+
+The testbench has a case for each of the last four faults, each failing on
+release 1.3's RTL, and cuts write bursts short from either bank and in
+short turns.
+
+The metal edit on the rebuilt partition changes six masks, V1 to M4, where
+release 1.2's changed four, because the router takes the edit's nets up to
+M4 there (Plan, Metal ECO of the error counters). V4 and every
+mask above it are held, and the tops keep their layouts.
+
+``make handoff-compare`` finds the eight abstracts and the metal ECO's RTL
+patch equal to release 1.3's by their hashes, and the other 111 files
+different by design, as the manifest's notes say. The manifest of run 29
+is ``runs/29_release_manifest.tsv``.
+
+In run 29 the mutant draws catch 27 of 30 and 19 of 20 at the partition,
+27 of 30 and 20 of 20 at the eight-port top and 27 of 30 and 19 of 20 at
+the four-port top. Coverage is 98.9% and 97.2% (partition) and 98.6% and
+96.9% (top).
+
+Still open, besides the items of releases 1.3, 1.2, 1.1 and 1.0 that the
+base revision did not close:
+
+- The top's worst setup path is a scan output of a partition in the
+  functional mode, with 25 ps of slack at SS.
+- Fault 1 has no simulation case, since a zero-delay simulation never
+  splits a cone. ``make reset-crossings`` stands for it, reads structure
+  only and sees the partition as a black box at the top.
+- The mutant survivors of run 29 have no proof (Verification, Survivors
+  of the present RTL).

@@ -249,6 +249,6 @@ short could free a later fill of the same bank (design review, R39): with
 short turns the skip arrives after the cut fill has left for the drain
 FIFO and the bank has been filled again. Commit 600dd24 mends it in the
 RTL, so commit e4db80d is not released. The mend changes the partition,
-so every layout of this run is built again from it, and no release run
-has yet signed it off. Two further review findings changed only the
+so every layout of this run is built again from it. Run 29 (release 1.4)
+signed it off. Two further review findings changed only the
 Interface chapter (R40, R41).

@@ -299,3 +299,13 @@ Area is the placed standard-cell and macro area of the level.
      - 0
      - 0
      - 2,636 / 1,754 of cells
+   * - `release 1.4 <29_release_1_4.rst>`__
+     - 12af8ea
+     - both levels, trim ECO, four-port top and metal ECO, laid out again from the base revision's RTL
+     - ``make signoff``, ``make signoff-p4`` and ``make signoff-metal``, each with ``RELEASE=1``, from a clean checkout: SIGNOFF PASS at all eight configurations with the release bars
+     - +163 / +25 / +176 (sign-off)
+     - 0
+     - +16 / +18 / +17 (sign-off)
+     - 0
+     - 0
+     - 2,651 / 1,748 / 1,095 of cells
