@@ -16,13 +16,11 @@ handoff_run = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS)))
 # git history must give HANDOFF_DATE in seconds since the epoch.
 HANDOFF_DATE ?= $(shell test -e .git && git log -1 --format=%ct 2>/dev/null)
 
-# The last release's manifest, the files that differ from it by design, and the notes that the manifest gives on them
-RELEASED_MANIFEST = runs/27_release_manifest.tsv
-HANDOFF_CHANGED = *.gds *.odb *.def *.v *.lib *.spef *.sdc *.patch *.tcl *.txt
-HANDOFF_NOTES = --note "every file but the abstracts and this script differs from release 1.3 by design: both levels \
-were laid out again from the RTL of the next base revision, which mends five faults at the ports and in the resets, \
-and the trim and metal ECOs were made again on the new databases; the abstracts of every level, with their pins and \
-outlines, are equal to release 1.3's"
+# The last release's manifest, the files that differ from it by design (none), and the notes that the manifest
+# gives on them
+RELEASED_MANIFEST = runs/29_release_manifest.tsv
+HANDOFF_CHANGED =
+HANDOFF_NOTES =
 
 level_files = $(addprefix $(1)/$(2),.gds .lef .odb .def .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 PORT_HANDOFF = $(call level_files,$(PORT_FINAL_DIR),fbc_port) $(PORT_FINAL_DIR)/fbc_port.spef
