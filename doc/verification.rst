@@ -618,8 +618,9 @@ Verilator times come from the bench check of ``fbc_core`` in run 29
 (``signoff run`` with the release bars at 12 threads), whose runs go side
 by side and take 12.6 s of simulation together, within the 40 s allowed.
 The four-state runs were made with ``scripts/bench_run.sh`` on the same
-sources, once with seed 1 and once from a random start state
-(``-initreg random``) for each of seeds 1 to 3. Every run passed. They make
+sources, once with seed 1 and once from a random start state of every
+register and memory word of the design for each of seeds 1 to 3. Every
+run passed. They make
 the same checks as Verilator's, except that ``write_pages`` ends 190 ns
 earlier in the four-state simulator (37,930 ns against 38,120 ns) and makes
 383 fewer checks. The cause of that difference has not been traced.
