@@ -936,8 +936,9 @@ in the estimate, whose basis the specification does not give. Storage does
 not account for it. The four SRAMs of a partition hold 38,656 bits, more
 than the estimate counts cells, so the estimate must already have taken
 them as macros. The logic maps compactly, with AND-OR and OR-AND gates
-(AO32, OA332 and the like) making up 32% of the partition's cells and
-taking a whole select term each. No logic is added to reach the estimate.
+(AO32, OA332 and the like) making up 30% of the partition's cells in
+run 29 and taking a whole select term each. No logic is added to reach the
+estimate.
 
 Trim ECO
 --------
@@ -961,10 +962,10 @@ change. Only ``loop_code[5:0]`` and ``step[3:0]`` differ. Their new cones are
 copied into the frozen routed database, from the register outputs and ports
 that both netlists share, and the old cone cells that nothing else reads
 are removed, with ``step_valid``, which the patched RTL no longer has. The
-copy takes 67 cells, 11 of them spares of the middle zone, and 56 new cells
-are legalized with every frozen cell locked. Only the changed nets are
-routed again. The scan chains keep their order, with the removed flop's
-link bridged.
+copy takes 65 cells in run 29, 11 of them spares of the middle zone, and
+the 54 new cells are legalized with every frozen cell locked. Only the
+changed nets are routed again. The scan chains keep their order, with the
+removed flop's link bridged.
 
 The top keeps its frozen database, because the partition keeps its outline,
 pins and SRAM placement. It is timed with the patched partition's views,
@@ -1044,10 +1045,10 @@ gate in front of each E3 register, so the layout flow has no chain of
 station gates to build, and each station's 72-bit pick bus runs on its own
 to the south region. The spine beside pair 0 therefore carries two copies
 of the bus where the eight-port spine carries one, which the 10 um channel
-routes without a violation. On the final layout of run 20 the path from
-station 1 has 556 ps of setup slack at SS in the flow's own timing, against
+routes without a violation. On the final layout of run 29 the path from
+station 1 has 578 ps of setup slack at SS in the flow's own timing, against
 about 525 ps planned for station 3 at eight ports, and the top's worst
-setup slack is +207.1 ps in sign-off and in flat timing.
+setup slack is +176.2 ps in sign-off and in flat timing.
 
 The read path keeps 4 core cycles from the FIFO read to the host pins
 (E0 to E4) from every port, and ``RD_LATENCY`` stays 9 cycles. The pipeline
@@ -1087,9 +1088,9 @@ from the final layout's M9 straps by ``scripts/bump_sources.py`` into
 The drop limit is split as at eight ports, with 1.5% per rail at the top
 and 1.5% in the partition. The SRAMs are charged 4, 2 and 1 mW for each
 256x64, 64x64 and 64x28 macro, as at eight ports, and there are half as
-many (16). The sign-off run of the derivative (run 20) counts each
+many (16). The sign-off run of the derivative (run 29) counts each
 partition instance with the 28.22 mW of the partition's own sign-off run
-and takes 115.3 mW for the core, of which 2.5 mW are the top's own cells.
+and takes 115.4 mW for the core, of which 2.5 mW are the top's own cells.
 That is 165 mA at 0.7 V, or 5.9 mA for each bump of a rail, the same as at
 eight ports (229.4 mW over 56 bumps). The north row of bumps lies at
 y = 140 um, 22 um below the top of pair 1, where at eight ports it lay
@@ -1100,7 +1101,7 @@ farther. The drop is largest there, over port 2 at (69.9, 126.1) um:
    :header-rows: 1
 
    * - rail
-     - four ports (run 20)
+     - four ports (run 29)
      - eight ports (run 29)
      - share
    * - VDD
@@ -1113,10 +1114,10 @@ farther. The drop is largest there, over port 2 at (69.9, 126.1) um:
      - 1.5%
 
 The specification's estimate for four ports is 4 x 24,000 + 12,000 =
-108,000 cells. The derivative places 80,314 cells (4 x 18,127 in the
-partitions after the trim ECO and 7,806 at the top), 25.6% below the
-estimate, with 63,392 from synthesis (4 x 14,713 + 4,540). The top's own
-cells shrink with the port count (7,806 against 13,232 placed at eight
+108,000 cells. The derivative places 80,370 cells (4 x 18,092 in the
+partitions after the trim ECO and 8,002 at the top), 25.6% below the
+estimate, with 63,164 from synthesis (4 x 14,644 + 4,588). The top's own
+cells shrink with the port count (8,002 against 13,232 placed at eight
 ports), since the strips, spine stations and per-port front-end state
 halve. At eight ports the design has 123,690 synthesized and 157,848
 placed cells against 204,000 (run 29).
