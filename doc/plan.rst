@@ -541,7 +541,8 @@ block.
 
 The ``host_``, ``apb_``, ``zq_`` and scan pins and ``core_clk`` lie on the
 south edge around the spine, on M5 and M7 at a 0.192 um pitch, between
-124.7 and 182.5 um, clear of the power straps. At the frozen outline the
+107.8 and 182.5 um (the host and APB pins from 124.7 um), clear of the
+power straps. At the frozen outline the
 top die is 281.5 x 310.8 um. The ``dp_`` pins lie on the west
 and east edges on M4 and M6. The stations sit in the spine channel beside
 their pairs. Top signals use M1 to M7, and the long spine wires run on M7
