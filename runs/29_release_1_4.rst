@@ -30,11 +30,11 @@ hand-off folders.
 Each report holds ``"release": true``, and the record check passed at all
 eight configurations against ``runs/signoff.csv`` as recorded in 12af8ea.
 
-The run's first start was stopped 20 seconds in, before its layouts, and
-started again on the same commit. One stage of the first start went on
-after the stop: it wrote seven lines into the head of the new log of ``make
-signoff`` and then failed to write its database into the removed build
-folder (``ODB-0172``). The run's DEFs of the partition, the top and the
+The run's first start was stopped 20 seconds in, during the partition's
+first stages, and started again on the same commit. One stage of the first
+start went on after the stop: it wrote seven lines into the head of the new
+log of ``make signoff`` and then failed to write its clock tree database
+into the removed build folder. The run's DEFs of the partition, the top and the
 trim ECO's partition equal those of the main build at the same commit byte
 for byte, so the stray stage left nothing in the run.
 
