@@ -623,7 +623,23 @@ register and memory word of the design for each of seeds 1 to 3. Every
 run passed. They make
 the same checks as Verilator's, except that ``write_pages`` ends 190 ns
 earlier in the four-state simulator (37,930 ns against 38,120 ns) and makes
-383 fewer checks. The cause of that difference has not been traced.
+383 fewer checks.
+
+That difference is a race in the testbench. In the sixth and seventh
+phases of ``write_pages`` a job of each port polls ``PORT_STATE`` until the
+port is idle, and ``apb_access`` claims the shared APB driver with a
+blocking test of ``apb_busy`` after the falling edge of ``apb_clk``, which
+coincides with a falling edge of ``core_clk``. When two jobs wake at the
+same edge, the simulator's choice of which runs first decides the grant.
+The two simulators first choose differently at 13,510 ns, after which the
+DUT sees the same legal APB traffic in another order and the seventh phase
+ends later in Verilator. No check reads a DUT output differently, but from
+there on the stimulus timing depends on the simulator. In a scratch copy
+that polls every port once all jobs have joined, as the eighth phase does,
+both simulators end at 37,930 ns with 164,685 checks. The same
+first-to-run claim guards the command and write drivers (``ca_busy``,
+``wr_busy``) and the polling of other runs, which give the same counts in
+both simulators today. The testbench of release 1.4 is not changed.
 
 .. list-table::
    :header-rows: 1
