@@ -142,7 +142,10 @@ Landing checks
 
 The landing checks ran in a clean clone of 12af8ea with only ``PATH`` set
 and an empty ``HOME``, at the lowest scheduling priority beside this run:
-11 passed, 0 failed, in 2,014 s.
+11 passed, 0 failed, in 2,014 s. They ran again after the release, in a
+clean clone of 703afd1 (hand-off comparison against release 1.4) at normal
+priority beside one simulation job of up to three threads: 11 passed, 0
+failed, in 1,138 s.
 
 Not run
 -------
