@@ -1509,6 +1509,24 @@ logic. It needs only the sources, so the landing checks run it. It reads
 structure alone and each level on its own, and does not see the timing of
 the release or clock-domain crossings, which the sign-off command checks.
 
+A directed simulation (``make reset-split``) shows the same hazard on the
+sequencer. Two copies of ``fbc_sequencer`` stream a long read with an RE
+cycle every port clock and see the core reset rise 20 ps before and 20 ps
+after one port clock edge. Just after that edge the delay line and return
+stages of one copy are written into the other, in both orders, which gives
+the state of a port whose cones took the fall at different edges. The core
+reset is released after 40 ns, a command, an address and a read of 32 bytes
+are offered, and the port must have ``drop`` at 0, every entry taken and
+``port_idle`` at 1 within 46 port clocks, a bound derived in the testbench
+from its timing settings. Because every consumer reads ``core_reset_seen``,
+the registers written at the edge equal the copy's own. With the direct
+``core_rst`` terms of release 1.3 restored (``make reset-split-case``), the
+delay lines differ by one frame marker, and ``in_flight`` stays at 63 or at
+1 with ``drop`` held at 1. The simulation covers the read side of the
+sequencer only. The write-side terms, the register bridge and the APB
+answer are not simulated this way, and the check is not part of
+``own-checks``.
+
 For the trim ECO, ``eco-own-checks`` runs scan shift, layout targets and
 flat timing on the patched partition and the reassembled top, and compares
 the reassembled top's DEF with the frozen top's byte for byte. The

@@ -90,6 +90,15 @@ reset-crossings-case:
 	  --work $(CHECK_DIR)/cases/reset_crossing_accept rtl/lib/fbc_reset_sync.sv \
 	  tests/cases/reset_crossing_accept/reset_crossing_accept.sv)
 
+# a core reset whose assertion reaches the sequencer's registers on either side of a port clock edge
+.PHONY: reset-split reset-split-case
+reset-split:
+	$(SIM_ENV) scripts/rtl_check.sh reset_split_tb $(CHECK_DIR)/reset_split
+
+reset-split-case:
+	$(call expect_failure,reset_split_direct_terms,$(SIM_ENV) scripts/rtl_check.sh reset_split_tb \
+	  $(CHECK_DIR)/cases/reset_split_direct_terms tests/cases/reset_split_direct_terms/direct_core_reset.patch)
+
 # FIFO read to the host PHY pins, for every port
 read-latency:
 	$(SIM_ENV) CHECK_DEFINES="$(CHECK_DEFINES)" scripts/rtl_check.sh read_latency_tb $(CHECK_DIR)/read_latency
