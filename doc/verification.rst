@@ -1489,6 +1489,9 @@ runs. Each one fails on a bad case of its own in ``tests/cases``
      - no reset synchronizer output reaches, through logic, a register or
        memory write that the same reset does not clear, in the partition
        and at the top at eight and four ports
+   * - reset split
+     - the sequencer settles and takes entries after a core reset whose
+       assertion its registers took on either side of a port clock edge
 
 A reset synchronizer clears both stages asynchronously, so its output
 falls at any time within the period of the clock that reads it, and
@@ -1524,8 +1527,9 @@ the registers written at the edge equal the copy's own. With the direct
 delay lines differ by one frame marker, and ``in_flight`` stays at 63 or at
 1 with ``drop`` held at 1. The simulation covers the read side of the
 sequencer only. The write-side terms, the register bridge and the APB
-answer are not simulated this way, and the check is not part of
-``own-checks``.
+answer are not simulated this way. The check and its case were added to
+the own checks and the landing checks after release 1.4, so run 29 did not
+run them.
 
 For the trim ECO, ``eco-own-checks`` runs scan shift, layout targets and
 flat timing on the patched partition and the reassembled top, and compares

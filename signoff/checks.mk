@@ -6,9 +6,10 @@ OPENROAD_BATCH = openroad -exit -no_init -no_splash -threads 4
 
 SIM_ENV = SIM_BENCH="$(SIM_BENCH)"
 
-own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing scan-enable-timing reset-crossings
+own-checks: scan-shift reset-x read-latency layout-targets flat-timing phy-timing scan-enable-timing reset-crossings \
+            reset-split
 own-check-cases: scan-shift-case reset-x-case read-latency-case layout-targets-case flat-timing-case phy-timing-case scan-enable-timing-case \
-                 bench-throughput-case reset-crossings-case
+                 bench-throughput-case reset-crossings-case reset-split-case
 
 # the final layout of each level once it exists, else the placed one
 PORT_CHECK_DEF ?= $(firstword $(wildcard $(PORT_DIR)/final/fbc_port.def) $(PORT_DIR)/7_detail_place.def)
