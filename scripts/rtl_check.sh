@@ -20,7 +20,7 @@ fi
     for define in ${CHECK_DEFINES:-}; do
         echo "+define+$define"
     done
-    echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    echo "$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
     ls models/*.sv "$rtl"/lib/*.sv "$rtl"/port/*.sv "$rtl"/core/*.sv
     echo "+incdir+tests"
     echo "tests/$bench.sv"

@@ -57,7 +57,7 @@ def main():
         expected = partition_lengths
         flops = flop_counts[0]
 
-    platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
+    platform = Path(os.environ["PLATFORM_DIR"]) / "verilog/stdcell"
     file_list = work / "files.f"
     lines = [str(platform / model) for model in CELL_MODELS]
     lines += [str(Path(model).resolve()) for model in SRAM_MODELS]
