@@ -145,10 +145,18 @@ and an empty ``HOME``, at the lowest scheduling priority beside this run:
 11 passed, 0 failed, in 2,014 s. They ran again after the release, in a
 clean clone of 703afd1 (hand-off comparison against release 1.4) at normal
 priority beside one simulation job of up to three threads: 11 passed, 0
-failed, in 1,138 s.
+failed, in 1,138 s. With the reset split check added to them, they ran in
+a clean clone of 61caa7e on an otherwise idle machine: 11 passed, 0
+failed, in 1,146 s.
 
-Not run
--------
+Limits of the run
+-----------------
+
+The own checks ``reset-x``, ``read-latency`` and ``scan-shift`` of this
+run read the cell models under ``FLOW_HOME`` from the environment, where
+the shell had set it to the Makefile's default. Commit 61caa7e makes them
+read the ``PLATFORM_DIR`` that the Makefile exports, so that they also run
+with ``PATH`` alone.
 
 The four-state simulator ran the testbench on the RTL of this commit at
 eight ports only (Verification, Results). The trim ECO's and the metal
